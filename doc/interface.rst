@@ -1,0 +1,350 @@
+dpd_top interface
+=================
+
+This document gives what is seen at the ports and in the registers of dpd_top, fully enough to verify the block
+from. The arithmetic behind the transmit path and the update is in the specification (doc/spec.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 115 MHz (25 MHz shift clock in shift mode)
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, asserted asynchronously, released through a synchronizer
+   * - hclk
+     - in
+     - 1
+     -
+     - fabric clock, 100 MHz, asynchronous to core_clk (25 MHz shift clock in shift mode)
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, released in step with hclk
+   * - sample_valid, sample_data
+     - in
+     - 1, 16
+     - core_clk
+     - modulator samples, Q1.15
+   * - dac_valid, dac_code
+     - out
+     - 1, 12
+     - core_clk
+     - DAC code, unsigned, from a register at the pins
+   * - adc_valid, adc_data
+     - in
+     - 1, 12
+     - core_clk
+     - photodiode ADC samples, unsigned
+   * - ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hburst, ahb_hprot, ahb_hwdata, ahb_hready
+     - in
+     - 1, 14, 2, 1, 3, 3, 4, 32, 1
+     - hclk
+     - AHB-Lite slave inputs
+   * - ahb_hreadyout, ahb_hrdata, ahb_hresp, ahb_irq
+     - out
+     - 1, 32, 1, 1
+     - hclk
+     - AHB-Lite slave outputs and the interrupt (level, high)
+   * - scan_en, scan_mode
+     - in
+     - 1 each
+     - static in each mode
+     - scan shift enable; test mode (bypasses the reset synchronizers, enables the clock gates)
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     - shift clock
+     - scan chains 0 to 7; chain 7 is on hclk, chains 0 to 6 on core_clk
+
+In functional mode scan_en and scan_mode are held low. scan_out is driven low by the RTL; the scan chains are
+stitched after synthesis.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ahb_haddr[13:0] as a byte address and supports 32-bit accesses only (ahb_hsize = 2). A transfer
+of another size, or to an address that is not listed, gets an ERROR response. ahb_hburst and ahb_hprot are not
+used: bursts are taken as single transfers. Writes take the data in the data phase, as the protocol says.
+
+Register accesses complete with no wait state. Accesses to the command register and to core resources (the
+status snapshot, the clip counters and the table window) insert wait states until the core has answered. An ERROR
+response takes two cycles, the first with ahb_hreadyout low, as the protocol requires.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x44504401
+     - identification
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x00000001
+     - bit 0 bypass, bit 1 auto_swap, bit 2 use_held
+   * - 0x008
+     - GAIN
+     - RW
+     - 0x00004000
+     - transmit gain, Q2.14 signed, bits 15:0
+   * - 0x00C
+     - BIAS
+     - RW
+     - 0x00000000
+     - transmit bias, Q1.15 signed, bits 15:0
+   * - 0x010
+     - CLIP_LO
+     - RW
+     - 0x00008000
+     - low clip level, Q1.15 signed, bits 15:0
+   * - 0x014
+     - CLIP_HI
+     - RW
+     - 0x00007FFF
+     - high clip level, Q1.15 signed, bits 15:0
+   * - 0x018
+     - ADC_OFFSET
+     - RW
+     - 0x00000000
+     - ADC offset, bits 11:0 unsigned
+   * - 0x01C
+     - ADC_GAIN
+     - RW
+     - 0x00004000
+     - ADC gain, Q2.14 signed, bits 15:0
+   * - 0x020
+     - DIAG_LOAD
+     - RW
+     - 0x00000040
+     - diagonal load, Q1.16 unsigned, bits 15:0
+   * - 0x024
+     - COMMAND
+     - WO
+     - 
+     - one command a bit, see below; reads as zero
+   * - 0x028
+     - STATUS
+     - RO, wait states
+     - 
+     - snapshot of the core status, see below
+   * - 0x02C
+     - CLIP_LO_COUNT
+     - RO, wait states
+     - 0
+     - low clip events, 32 bits, saturating
+   * - 0x030
+     - CLIP_HI_COUNT
+     - RO, wait states
+     - 0
+     - high clip events, 32 bits, saturating
+   * - 0x034
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bit 0 update done, bit 1 update error
+   * - 0x038
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - enables for the bits of IRQ_STATUS
+   * - 0x2000 to 0x27FC
+     - TABLE0
+     - RW, wait states
+     -
+     - table of tap 0, word w at offset 4w; bit 8 of w is the page
+   * - 0x2800 to 0x2FFC
+     - TABLE1
+     - RW, wait states
+     -
+     - table of tap 1
+   * - 0x3000 to 0x37FC
+     - TABLE2
+     - RW, wait states
+     -
+     - table of tap 2
+
+ahb_irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. Writes to the configuration registers (CONFIG to
+DIAG_LOAD) change only the hclk-side copies. They reach the core with the apply command.
+
+Commands
+~~~~~~~~
+
+A write to COMMAND with one or more bits set runs those commands in one crossing to the core, in the order of the
+table. The write holds ahb_hreadyout low until the core has acted on the commands and the handshake has ended, so
+commands take effect in the order in which they are written and the next transfer sees their result. A write of
+zero completes at once.
+
+.. list-table:: COMMAND bits
+   :header-rows: 1
+
+   * - bit
+     - command
+     - effect in the core
+   * - 0
+     - apply
+     - copies the configuration registers into the core shadows, all in one cycle
+   * - 1
+     - clear
+     - sets both clip counters to zero
+   * - 2
+     - abort
+     - ends a running update or capture with the abort error; ignored when idle
+   * - 3
+     - set_valid0
+     - marks page 0 valid, unless an update is writing it
+   * - 4
+     - set_valid1
+     - marks page 1 valid, unless an update is writing it
+   * - 5
+     - swap
+     - makes the other page active; refused while busy
+   * - 6
+     - trigger
+     - starts a capture alone; refused while busy
+   * - 7
+     - start
+     - starts an update; refused while busy
+
+The apply command copies the configuration into an hclk-side bank that stays frozen until the handshake ends, and
+the core loads its shadows from that bank in one cycle. A sample therefore sees either the whole old or the whole
+new configuration. Every core cycle is a sample boundary, whether it holds a valid sample or not.
+
+A refused command sets a sticky flag in STATUS (bits 14 to 12). The flags clear on a STATUS read.
+
+STATUS fields
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - busy
+     - an update or a capture runs
+   * - 3:1
+     - phase
+     - 0 idle, 1 capture, 2 align, 3 accumulate, 4 normalize, 5 solve, 6 tabulate
+   * - 5:4
+     - error
+     - result of the last update or capture: 0 none, 1 pivot, 2 abort
+   * - 6
+     - active_page
+     - page used at stage 5
+   * - 8:7
+     - page_valid
+     - valid flags of pages 1 and 0
+   * - 9
+     - held
+     - a complete capture is held
+   * - 10
+     - restart
+     - sticky: a capture restarted after a gap in the valid strobes
+   * - 11
+     - bypass_active
+     - bypass is in effect at stage 5
+   * - 12
+     - start_refused
+     - sticky
+   * - 13
+     - trigger_refused
+     - sticky
+   * - 14
+     - swap_refused
+     - sticky, also set by a swap to a page that is not valid
+   * - 21:15
+     - delay
+     - round-trip delay found by the last align, 2 to 65
+   * - 27:22
+     - exponent
+     - shared exponent of the last normalize
+   * - 31:28
+     - reserved
+     - zero
+
+The sticky flags (restart, start_refused, trigger_refused, swap_refused) clear when STATUS is read.
+
+Table window
+~~~~~~~~~~~~
+
+Table accesses go to port B of the table SRAMs through the core. A read returns the 32-bit word (value in bits
+15:0, slope in 31:16). The following accesses get an ERROR response and change nothing:
+
+- a write to the active page,
+- any table access while an update or capture is busy,
+- any access to a core resource (STATUS, the counters, the table window, COMMAND) while core_rst_n is asserted or
+  its release has not yet been seen on the hclk side.
+
+Port B of a table is shared between the table writer and the AHB window. The two never meet, because the window
+is refused while busy. Port A reads the active page every cycle, and a window write never goes to the active page,
+so port A and port B never address the same word in one cycle with one of them writing. A swap command and a window
+access are serialized by the AHB order of their transfers.
+
+Register file
+-------------
+
+The solver's lane register file has 32 entries of 18 bits, two read ports and one write port per lane. A read
+address registered at the end of cycle t gives the data at the end of cycle t + 1, and a write at the end of cycle t
+is seen by a read in cycle t + 1. Two lanes never write one entry in the same cycle. If that happened, the highest
+lane would win. A testbench assertion in the RTL fails on it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - leaves
+   * - core_rst_n
+     - 100 ns
+     - transmit and ADC pipelines, configuration shadows (to the register reset values), clip counters, page
+       valid flags, active page (0), the engine (idle, error none), the core side of every crossing
+     - the SRAM contents; the core flops that hold snapshots and table read data
+   * - hresetn
+     - 100 ns
+     - the AHB slave and register bank, the hclk side of every crossing
+     - the core and its shadows; the hclk flops that hold a request's address and data
+
+Each reset is asserted asynchronously. core_rst_n is released through a two-stage synchronizer on core_clk;
+hresetn is released by the fabric in step with hclk and reaches the AHB slave directly, so the slave accepts a
+transfer in the first hclk cycle after the release. Each domain sees the other's reset through a synchronizer. The
+minimum length covers two hclk and two core_clk periods for those synchronizers, the four-phase handshake's
+return to idle, and the clear of the transmit pipeline, with margin.
+
+- core_rst_n alone: the transmit output goes to bypass with dac_valid low until samples arrive again, and an
+  update in progress is lost with both pages invalid. An open AHB access to a core resource ends with an ERROR
+  response. Configuration registers on the hclk side keep their values; they reach the core again with the next
+  apply.
+- hresetn alone: the core keeps running with its shadows. An open handshake is completed or dropped by the core
+  side without effect on the transmit path; a table write whose request had reached the core is completed.
+- Both together: every register takes its reset value.
+
+While core_rst_n is asserted, or until its release has been seen on the hclk side, the slave answers every access
+to a core resource with ERROR. Register accesses on the hclk side are answered normally.
+
+In scan mode (scan_mode high) both reset synchronizers are bypassed, so the tester controls both resets directly.

@@ -1,0 +1,31 @@
+// Single-port 64x64 SRAM wrapper for the Gram matrix store.
+module sram_1p_64x64 (
+    input  logic        clk,
+    input  logic        en,
+    input  logic        write,
+    input  logic [5:0]  addr,
+    input  logic [63:0] wdata,
+    output logic [63:0] rdata
+);
+
+    RM_IHPSG13_1P_64x64_c2_bm_bist macro (
+        .A_CLK       (clk),
+        .A_MEN       (en),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (6'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule
