@@ -155,7 +155,7 @@ Normalize
 ~~~~~~~~~
 
 Let ``M`` be the largest of the 54 sums. The shared exponent is ``e = max(0, bitlen(M) - 16)`` (0 when ``M = 0``),
-and each entry becomes ``sat(rhu(E, e), 18)``. Normalized values are read as Q1.16 and are below 1.0. The
+and each entry becomes ``sat(rhu(E, e), 18)``. Normalized values are read as Q1.16 and are at most 1.0. The
 diagonal load ``lambda`` (unsigned, 16 bits, Q1.16) is then added to each diagonal entry ``G[i][i]`` (entry
 ``i * (i + 3) / 2``), saturated to 18 bits. The exponent is reported in the status.
 
