@@ -2,7 +2,7 @@ dpd_top interface
 =================
 
 This document gives what is seen at the ports and in the registers of dpd_top, fully enough to verify the block
-from. The arithmetic behind the transmit path and the update is in the specification (doc/spec.rst).
+from. The arithmetic behind the transmit path and the update is in the dpd_top specification.
 
 Ports
 -----
@@ -64,7 +64,7 @@ Ports
      - in
      - 1 each
      - static in each mode
-     - scan shift enable; test mode (bypasses the reset synchronizers, enables the clock gates)
+     - scan shift enable (also the test enable of every clock gate); test mode (bypasses the reset synchronizers)
    * - scan_in, scan_out
      - in, out
      - 8, 8

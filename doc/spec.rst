@@ -8,8 +8,8 @@ An adaptation engine captures what was sent and what the photodiode saw, fits th
 learning, and rewrites the idle page of each table. An AHB-Lite slave on the fabric clock controls the block.
 
 The block is one level, implemented flat, with six SRAM macros. Register-level behaviour, the register map and the
-reset rules are in the interface document (doc/interface.rst). This document gives the function, the arithmetic
-that the reference model (model/dpd_model.py) and the RTL share bit for bit, the clocking, and the floorplan.
+reset rules are in dpd_top interface. This document gives the function, the arithmetic
+that the reference model and the RTL share bit for bit, the clocking, and the floorplan.
 
 Notation
 --------
@@ -112,7 +112,7 @@ A capture stores 1,024 pairs ``(x[n], y[n])``. ``y`` is the corrected ADC sample
 stood at the dac_code pins, with dac_valid, in the cycle in which that ADC sample stood at the adc_data pins. The
 capture unit delays the DAC register by the three stages of the ADC front end to line the two up, so a lag of D
 means that adc_data in cycle t answers dac_code in cycle t - D. A pair is stored only when both are valid. The 1,024 pairs must come from 1,024 successive core cycles: a cycle in
-which either valid is low after the first pair discards what was stored, counts a capture restart in the status,
+which either valid is low after the first pair discards what was stored, sets the restart flag in the status,
 and starts again with the next cycle in which both are valid. The buffers hold two 12-bit samples a word (sample
 ``2w`` in bits 15:0, ``2w+1`` in bits 31:16, zero-extended). The trigger command starts a capture alone. The start
 command starts an update with a capture, unless the configuration bit use_held is set and a complete capture is
@@ -268,3 +268,373 @@ Memories
 Each macro sits behind a wrapper (sram_2p_512x32, sram_1p_512x32, sram_1p_64x64) that ties A_DLY and B_DLY to 1,
 the bit masks to all ones and the BIST inputs off. The macros deliver read data one cycle after the address, and
 hold it until the next read.
+
+Clocks and resets
+-----------------
+
+The block has two clocks, which are asynchronous to each other in every mode. Setup uncertainty is 3% of the
+period and hold uncertainty is 50 ps on both.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty (func, shift)
+     - sinks, estimated
+   * - core_clk
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - 0.261 ns, 1.2 ns
+     - about 2,700 flops and the nine SRAM clock pins
+   * - hclk
+     - 10.0 ns (100 MHz)
+     - 40 ns (25 MHz)
+     - 0.3 ns, 1.2 ns
+     - about 380 flops
+
+There are two modes. In func, scan_en and scan_mode are held low. In shift, both are held high and both clock
+ports carry the tester's 25 MHz shift clock. Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV
+derates, and hold at the slow and fast corners.
+
+core_clk enters at the mouth of the channel between table1 and table2, and its trunk runs north through that
+channel, so the south band and the solver band are reached from the middle of the core. The kit's fanout limit
+of 8 applies to clock nets as well, so every leaf cluster holds at most eight sinks. hclk drives a small tree in
+the south-west corner, under table0.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is an sg13g2_slgcp_1 inside the clock_gate wrapper. Gates cover the adaptation engine (basis
+generator, lanes, register file, normalizer, divider, sequencer), the capture unit, the port B write logic of the
+tables, and register groups that load rarely, such as the configuration shadows and the snapshot registers. The
+transmit path and the AHB slave are not gated. The test enable of every gate is scan_en, so every gate passes the
+clock while a chain shifts.
+
+Scan
+~~~~
+
+Every flop becomes an sg13g2_sdfrbpq_1 and the block has eight chains. Chain 7 holds the hclk flops and chains 0 to
+6 the core_clk flops, so no chain mixes clocks. The chains are balanced to within 10% of each other. With about
+3,100 flops a chain takes about 390, and the hclk domain (about 380) falls inside that window. If the synthesized
+counts move it outside, chain 7 is extended with core_clk flops behind a lockup latch (sg13g2_dllrq_1 with RESET_B
+tied high). No chain ends on the first stage of a synchronizer.
+
+Resets
+~~~~~~
+
+core_rst_n is asserted asynchronously and released through reset_sync, a two-stage synchronizer on core_clk.
+hresetn is released by the fabric in step with hclk and reaches the AHB slave's flops directly. Each domain sees
+the other's reset through a sync_bit. In scan mode reset_sync passes its input straight through, so the tester
+drives both resets. What each reset clears and its minimum length are given in dpd_top interface, section Resets.
+
+Crossings
+~~~~~~~~~
+
+Every signal between the two clocks passes a sync_bit or is held for a whole four-phase handshake. The request
+and acknowledge of each handshake pass a sync_bit. The requesting side holds its data from before the request
+rises until the acknowledge falls, and the answering side holds its answer from before the acknowledge rises until
+the request falls.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - circuit
+     - held data
+   * - core reset, seen by the hclk side
+     - into hclk
+     - sync_bit
+     -
+   * - fabric reset, seen by the core
+     - into core_clk
+     - sync_bit
+     -
+   * - commands
+     - hclk to core_clk
+     - four-phase handshake
+     - command bits and the frozen configuration bank
+   * - status and counter reads
+     - both ways
+     - four-phase handshake
+     - snapshot, held by the core until the request falls
+   * - table accesses
+     - both ways
+     - four-phase handshake
+     - address, write data and direction from the hclk side, read data and outcome from the core
+   * - update done and update error
+     - core_clk to hclk
+     - four-phase handshake started by the core
+     - the two event bits
+
+Each crossing, held data included, is bounded by set_max_delay -ignore_clock_latency 8.695 ns and has
+set_false_path -hold. The receiver loads held data only once the synchronized request or acknowledge is high,
+which is at least two of its own periods (17.4 ns or more) after that signal reaches the synchronizer, so data that
+arrives within 8.695 ns of its launch has settled.
+The input core_rst_n gets the same bound. The SDC declares no clock groups, because a clock group would remove
+these bounds.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The transmit path, the ADC front end and the AHB slave work at the pins, so
+they fill a band along the south edge. The three tables sit above it with their pins facing south, so that each
+tap's read register is placed under its own table. The solver works on the tables' port B, the capture buffers and
+gram, so it fills the band between the table row and the north strip.
+
+::
+
+          0                                                                               2116.5
+    1060  +-----------------------------+--+-------------+--+-------------+--------------------+
+          | gram                        |  | capture_x   |  | capture_y   |                    |
+    996   +-----------------------------+  |             |  |             |                    |
+          | normalizer, divider            |             |  |             |                    |
+    869   |                                +-------------+  +-------------+                    |
+          |                                                                                    |
+          |    basis generator under the capture pins                                          |
+          |    lane 0   lane 1   [ register file ]   lane 2   lane 3         table writer      |
+          |    sequencer                                                                       |
+    390   +---------------------------+--+---------------------------+-------+-----------------+
+          | table0                    |  | table1                    | chan  | table2          |
+    170   +---------------------------+--+---------------------------+-------+-----------------+
+          | AHB slave, crossings,     | front end, tap 1, sum,               | tap 2,          |
+          | tap 0                     | DAC register                         | ADC front end   |
+      0   +------------------------------------------------------------------------------------+
+            hclk hresetn ahb_*  scan_*   sample_*   dac_*                 core_clk   adc_*
+                                                                          core_rst_n
+
+The drawing is not to scale, and its coordinates are in um. Sizes and positions are in the tables below.
+
+.. list-table:: Macro placement, first cut
+   :header-rows: 1
+
+   * - instance
+     - lower left (um)
+     - orientation
+   * - table0
+     - 0, 170.0
+     - R0
+   * - table1
+     - 695.5, 170.0
+     - R0
+   * - table2
+     - 1,431.0, 170.0
+     - R0
+   * - gram
+     - 0, 995.6
+     - R0
+   * - capture_x
+     - 794.5, 868.7
+     - R0
+   * - capture_y
+     - 1,221.1, 868.7
+     - R0
+
+Every macro has its pins on the bottom edge, so R0 faces them south. table0 and table1 stand 10 um apart, as do
+the macros of the north strip, and every macro has a 10 um halo where it does not touch the core edge. Both ends of the channel get soft blockages,
+so the placer keeps logic out of its mouths and buffers can still go there.
+
+Sizes
+~~~~~
+
+The core is sized from the netlist at the start of placement, after scan replacement and before any repair or
+clock tree, at 52% utilization with the macros counted. Until the first synthesis we use an estimate of 29,000
+cells, 3,100 of them flops. Macro sizes come from the kit's LEF views, and the scanned flop is sg13g2_sdfrbpq_1
+(63.504 um2, against 48.989 um2 for the plain sg13g2_dfrbpq_1).
+
+.. list-table:: Derived sizes
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - value
+   * - table0 to table2
+     - 3 x 685.49 x 219.77 um
+     - 0.4520 mm2
+   * - capture_x, capture_y
+     - 2 x 416.64 x 191.34 um
+     - 0.1594 mm2
+   * - gram
+     - 784.48 x 64.36 um
+     - 0.0505 mm2
+   * - macros in all
+     -
+     - 0.6619 mm2
+   * - scanned flops
+     - 3,100 x 63.504 um2
+     - 0.197 mm2
+   * - other cells
+     - 25,900 at about 12 um2
+     - 0.308 mm2
+   * - cell area at the start of placement
+     -
+     - 0.505 mm2
+   * - core area
+     - (0.505 + 0.662) / 0.52
+     - 2.244 mm2
+   * - core width, set by the table row
+     - 3 x 685.49 + 10 + 50
+     - 2,116.5 um
+   * - core height
+     - 2.244 mm2 / 2,116.5 um
+     - 1,060 um (2.0:1)
+   * - south band height
+     - 0.065 mm2 under table0 needs 146 um at 65%
+     - 170 um (56% under table0)
+   * - solver band height
+     - 1,060 - 170 - 219.77 - 191.34
+     - 479 um
+   * - vertical tracks through the table row
+     - 2 layers x (50 + 10) um / 0.48 um
+     - 2 x (104 + 20) = 248
+   * - signals through the table row
+     - aim below 200, first count about 130
+     - 81% of the tracks at most
+
+The south band is sized by its densest part, the area under table0. It holds the AHB slave, both register banks
+and the hclk side of the crossings (about 380 flops and 1,700 other cells), and the core side of the crossings with
+tap 0 (about 170 flops and 800 other cells). That is about 0.065 mm2, which needs 146 um of height at 65% local
+density over the width of table0. At 170 um it starts at 56%.
+
+Signals cross the table row only through the 50 um channel and the 10 um gap, on the vertical layers Metal2 and
+Metal4, because the macros block Metal1 to Metal4 and Metal5 runs horizontally. The first count is the table write
+bus (about 44), the capture samples and their valid strobes (26), the solver's configuration and its status (about
+50), the command handshake (about 10), and the clock trunk and reset. Fewer than 200 signals fill at most 81% of
+the tracks. Metal2 in the channel also serves the buffers placed there, so the count and the channel's congestion
+are checked again at the trial placement.
+
+These figures are estimates. The trial placement's figures replace them.
+
+Timing budgets
+--------------
+
+SRAM read
+~~~~~~~~~
+
+An SRAM's read data goes straight into a register placed at its pins. The budget at the slow corner is the period
+less the setup uncertainty (8.695 - 0.261 = 8.434 ns), less the clock-to-output with a 5% late derate, less the
+setup of the read register. Clock-to-output is read from the kit's slow Liberty views at 0.107 ns of clock slew and
+5.1 fF of load (the register's D pin and a short wire). The setup is that of the D pin of sg13g2_sdfrbpq_1 in the
+slow standard-cell Liberty, about 0.33 ns at 0.07 ns of data slew and 0.107 ns of clock slew.
+
+.. list-table:: SRAM read at the slow corner (ns)
+   :header-rows: 1
+
+   * - macro
+     - clock-to-output
+     - with 5% derate
+     - setup
+     - slack
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 6.60
+     - 6.93
+     - 0.33
+     - 1.17
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 6.43
+     - 6.75
+     - 0.33
+     - 1.36
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 5.21
+     - 5.47
+     - 0.33
+     - 2.64
+
+The 1.17 ns left on the tables pays for the wire from the pins to the register and for the derate on the clock
+branches that the macro and the register do not share. The address and write-data setups of the macros are
+negative in the slow view, so their inputs have several ns to spare. If the read paths need it, the SRAM clock
+pins take an earlier tap of the tree.
+
+Latency
+~~~~~~~
+
+The transmit path takes 12 cycles from the sample pins to the DAC pins, against the limit of 13. The spare cycle is
+not used. The stages expected to have the least slack are the table read (stage 6, above), the 16 x 8 multiply of
+stage 8, and stage 10, where the results of tap 0 and tap 2 travel about 700 um to the sum near the middle of the
+south band.
+
+Register file
+~~~~~~~~~~~~~
+
+A read has one full cycle from the address register to the lane's operand register, through the 32-to-1 selection
+of 18 bits and the wire to the lane. The write-back has one cycle from the lane's result register into the flops.
+Every path from or to a register-file flop is in the path group regfile and has no timing exception.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers. What is left inside the block is the period less
+the outside delay and the setup uncertainty. The transmit and ADC ports have a register at the pins, so their share
+covers only the port buffer, the wire and the register's own setup or clock-to-output. The AHB share also holds the
+slave's decoding and read selection.
+
+.. list-table:: Port budgets (ns)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside
+     - inside
+   * - sample_valid, sample_data
+     - core_clk
+     - 3.9 input
+     - 8.695 - 3.9 - 0.261 = 4.53
+   * - dac_valid, dac_code
+     - core_clk
+     - 4.3 output
+     - 8.695 - 4.3 - 0.261 = 4.13
+   * - adc_valid, adc_data
+     - core_clk
+     - 4.3 input
+     - 4.13
+   * - ahb inputs, hresetn
+     - hclk
+     - 4.0 input
+     - 10.0 - 4.0 - 0.3 = 5.7
+   * - ahb outputs
+     - hclk
+     - 4.5 output
+     - 10.0 - 4.5 - 0.3 = 5.2
+   * - scan_in, scan_out (shift)
+     - shift clock
+     - 16.0 (40%)
+     - 40 - 16 - 1.2 = 22.8
+
+Every AHB output is driven from registers, with no path from an AHB input, because such a path would have only
+10.0 - 4.0 - 4.5 - 0.3 = 1.2 ns. The minimum input and output delays are 0 ns, so each input path must be longer
+than the hold time of its register plus 50 ps and the register's offset from the mean arrival. The fast corner
+checks it.
+
+Power grid
+----------
+
+The grid has three layers of its own and leaves TopMetal2 to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+   * - Metal1
+     - horizontal
+     - followpins on every row
+   * - Metal5
+     - horizontal
+     - straps across the core and over every SRAM, where they cross the macro's Metal4 supply pins (VDD! and
+       VDDARRAY! to VDD, VSS! to VSS) and join them by vias
+   * - TopMetal1
+     - vertical
+     - straps over the full height, joined to the followpins by via stacks and to the Metal5 straps, and used as
+       the block's VDD and VSS pins
+   * - TopMetal2
+     -
+     - nothing
+
+The static drop limit is 3% per rail, 36 mV at the typical corner (1.20 V). We size the straps for 2% (24 mV),
+because the chip's grid above the block adds its own drop to ours. The drop is measured at the typical corner with
+the workload's power, and the rails are fed at the points where the chip's TopMetal2 straps cross our TopMetal1
+straps. Those points are listed as power sources in the block's sign-off configuration.

@@ -1,0 +1,121 @@
+dpd_top design review
+=====================
+
+The plan was reviewed against the requirements before design work began (R1 to R12), and the revised
+specification was reviewed again in the same way (S1 to S4). Every finding below is a case that was worked through
+the plan and failed. The plan and the specification were changed as stated, and each fix has a run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 36 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The core was sized from a cell area that already held the growth from repair and the clock tree, so it
+       started placement at about 49% utilization. A 2:1 core at 52% is 2,078 um wide, and the table row as drawn
+       needed 2,171.5 um.
+     - serious
+     - The core is sized at 52% from the scanned netlist at the start of placement. The table row is packed to
+       2,116.5 um and sets the width, and the height of about 1,060 um follows.
+     - ``scripts/check_floorplan.tcl``, trial placement run
+   * - R2
+     - With the AHB slave released through a synchronizer, a write in the first hclk cycle after hresetn rises
+       found the slave still in reset with ahb_hreadyout high. It completed with OKAY and the data was lost.
+     - serious
+     - hresetn, which the fabric releases in step with hclk, resets the slave's flops directly and is timed for
+       recovery and removal against the 4.0 ns input budget. Only the core's copy is synchronized.
+     - ``+test=fabric_reset``, ``+test=both_resets``
+   * - R3
+     - The core loads its shadows at a time unrelated to hclk. A zero-wait write in that window could load a mix of
+       the old and new gain (0x7FFF from 0x4000 and 0x3FFF), or a low clip level above the high one.
+     - serious
+     - The apply command copies the configuration into an hclk-side bank that stays frozen until its handshake
+       ends, and the core loads every shadow from that bank in one cycle.
+     - ``+test=apply``
+   * - R4
+     - A trigger during align restarted capture into the buffers that align was reading. A manual swap in the
+       middle of tabulate made a half-written page active, and the writer then carried on into the active page.
+     - serious
+     - start, trigger and manual swap are refused while busy and flagged in STATUS. The automatic swap is the
+       update's last step, and busy clears only once the new page is in use at stage 5.
+     - ``+test=commands``
+   * - R5
+     - After an update to page 1 and with bypass cleared, core_rst_n alone set the page bit back to 0, and the next
+       apply drove the DAC from page 0, which had never been written.
+     - serious
+     - Each page has a valid flag, cleared by core_rst_n and when an update starts rewriting the page. Bypass is
+       forced while the active page is not valid.
+     - ``+test=core_reset``
+   * - R6
+     - hresetn during a table-write handshake cleared the held address and data, so the core could register a
+       mixture of old and cleared bits (0x105 taken as 0x104).
+     - minor
+     - The flops that hold a request's address and data have no reset.
+     - ``+test=fabric_reset``, ``+test=both_resets``
+   * - R7
+     - With 960 products and three taps, the end lags of the correlation read sample -1 or sample 1,024, which
+       wraps to word 0 of the capture buffer.
+     - minor
+     - Lags run from 2 to 65 over 959 products (n = 0 to 958), which keeps every index inside the capture.
+     - ``+test=delays`` (round-trip delay 2 and 65)
+   * - R8
+     - The register-file path group held only the read paths, so the write-back into the 576 flops had no report
+       of its own.
+     - minor
+     - The group regfile holds every path from or to a register-file flop, with no timing exception.
+     - regfile path-group report
+   * - R9
+     - Tabulate was budgeted at 600 cycles, but its 768 writes share one write bus.
+     - minor
+     - Tabulate is budgeted at 800 cycles, which brings the update to 31,714 cycles against the goal of 33,600.
+     - ``+test=workload`` (update_cycles)
+   * - R10
+     - The widths in the table row did not add up to the core width, and the core_clk pin stood 340 um from the
+       channel that carries its trunk.
+     - minor
+     - The widths were restated, and core_clk and core_rst_n are placed at the mouth of the channel.
+     - ``scripts/check_floorplan.tcl``
+   * - R11
+     - The block took the whole 3% IR-drop limit, although the chip's grid above the block adds its own drop.
+     - minor
+     - The 3% limit stays. The straps are sized for 2%, fed at the chip's TopMetal2 crossings, and dpd_top
+       integration, section Power, gives the drop and the feed points.
+     - sign-off ir check
+   * - R12
+     - The density of the south band was not shown, and one estimate put the area under table0 (AHB slave,
+       crossings, tap 0) near 80%.
+     - minor
+     - The band's height is set from the units' synthesized area, so that no part of it starts above 65%.
+     - trial placement run (density map)
+   * - S1
+     - A cycle with either valid strobe low shifted one captured series against the other. The update still
+       completed and wrote tables fitted to misaligned pairs.
+     - serious
+     - A capture takes only 1,024 successive cycles in which both strobes are valid. A gap restarts it and sets
+       the restart flag in STATUS.
+     - ``+test=capture_gap``
+   * - S2
+     - COMMAND writes completed without wait states, so a command written while the previous one was still
+       crossing could be lost or take effect out of order.
+     - serious
+     - A COMMAND write holds wait states until the core has acted and the handshake has ended, so commands take
+       effect in AHB order. Every core cycle is a sample boundary, so an apply never waits for a valid sample.
+     - ``+test=ordering``
+   * - S3
+     - With the rule of S1, a capture that never sees 1,024 successive valid pairs kept busy set for good. Every
+       command that starts work was refused, and only a core reset, which invalidates both pages, ended it.
+     - serious
+     - An abort command is accepted while busy. It returns the engine to idle with the abort error and leaves the
+       active page and its valid flag unchanged.
+     - ``+test=capture_gap``
+   * - S4
+     - core_rst_n asserted while hclk was sampling a held snapshot or table read word could clear those flops,
+       and the read still returned OKAY.
+     - minor
+     - The core flops that hold snapshots and table read data have no reset and do not load while in reset. The
+       hclk side answers ERROR to every access to a core resource while it sees the core reset.
+     - ``+test=errors``, ``+test=core_reset``

@@ -1,0 +1,192 @@
+dpd_top integration
+===================
+
+dpd_top is handed to the chip as one hard block with a core of about 2,116.5 x 1,060 um. All its signal pins are
+on the south edge, its supply pins are TopMetal1 straps, and it draws nothing on TopMetal2. The outline figures
+are those of the first cut in dpd_top specification, section Floorplan, and the signed-off run replaces them.
+
+Views
+-----
+
+The Makefile builds every view from the signed-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the routed and filled layout, with the standard cells and the six SRAM macros
+   * - LEF
+     - outline, signal pins on the south edge, VDD and VSS pins on TopMetal1, obstructions on Metal1 to TopMetal1
+   * - Liberty
+     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast corners
+   * - netlist
+     - the final Verilog netlist, with the scan chains and the clock tree
+   * - SPEF
+     - parasitics at each corner (slow with max RC, fast with min RC, typical)
+   * - SDC
+     - one file for each mode, func and shift
+
+Each Liberty model is written in a session with only its own corner loaded. With several corners loaded, the fast
+model picks up the slow clock-to-output and hides hold misses at the chip. The models include the block's clock
+insertion delay, and the chip balances its registers that face the block against it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - func
+     - shift
+     - relation
+   * - core_clk
+     - 115 MHz
+     - 25 MHz shift clock
+     - asynchronous to hclk
+   * - hclk
+     - 100 MHz
+     - 25 MHz shift clock
+     - asynchronous to core_clk
+   * - core_rst_n
+     - active low, at least 100 ns
+     - held high
+     - asserted and released at any time, independent of hresetn
+   * - hresetn
+     - active low, at least 100 ns
+     - held high
+     - asserted at any time, released in step with hclk, independent of core_rst_n
+   * - scan_mode
+     - low
+     - high
+     - high throughout test
+   * - scan_en
+     - low
+     - high
+     - high while the chains shift
+
+The block times every path between core_clk and hclk with its own bounds (set_max_delay -ignore_clock_latency
+8.695 ns). The chip's constraints may treat the two clocks as asynchronous, but must not put them in clock groups
+around the block, since a group removes those bounds. Either reset may be applied alone or both together, and
+dpd_top interface, section Resets, gives what each one clears. In test, scan_mode bypasses the block's reset
+synchronizers, so the tester drives both resets directly.
+
+There are eight scan chains of about 390 flops. Chain 7 is on hclk and chains 0 to 6 on core_clk, so the chip
+routes both clock ports from the tester's shift clock.
+
+Pins
+----
+
+Every signal pin is on the south edge, because the chip routes the sample, DAC, ADC and AHB-Lite buses to the
+analog front end and the fabric in one channel. From west to east the groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - hclk
+     - 1
+   * - hresetn
+     - 1
+   * - ahb_*
+     - 96 (61 in, 35 out)
+   * - scan_*
+     - 18
+   * - sample_*
+     - 17
+   * - dac_*
+     - 13
+   * - core_clk, core_rst_n
+     - 2, at the mouth of the channel between table1 and table2 (x about 1,381 to 1,431 um)
+   * - adc_*
+     - 13
+
+The exact order within each group, and every pin's coordinates, will be written down at RTL freeze from the placed
+design.
+
+Power
+-----
+
+VDD and VSS are the block's vertical TopMetal1 straps, which run over its full height. The chip joins them from its
+own TopMetal2 straps at the crossings. Metal1 to TopMetal1 over the block belong to the block, and TopMetal2 over
+it belongs to the chip. The chip's TopMetal2 lines over the block must keep 5 um apart where one is wider than 5 um
+and they run side by side for over 50 um (TM2.bR).
+
+The static IR drop limit of 3% per rail applies to the block's own drop, measured at the typical corner from the
+TopMetal2 crossings that the block's sign-off configuration lists as power sources. The chip's grid adds its own
+drop from the pads to those crossings, so the chip must cross each TopMetal1 strap at least as often as those
+sources assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail drop at 1.20 V
+     - share
+     - mV
+   * - limit of the block
+     - 3%
+     - 36
+   * - block's design target
+     - 2%
+     - 24
+   * - left to the chip's grid, for 3% in all
+     - 1%
+     - 12
+   * - measured at sign-off
+     - not yet measured
+     -
+
+Port budgets
+------------
+
+The chip meets the outside share below. Budgets count from the mean clock arrival at the block's registers, and
+the minimum delays are 0 ns. Every input is modelled as driven by sg13g2_buf_4 (the clocks by sg13g2_buf_8) and
+every output as loaded by 20 fF. The share left inside the block is derived in dpd_top specification, section
+Timing budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, func
+     - outside, shift
+   * - sample_valid, sample_data
+     - core_clk
+     - 3.9 ns input
+     - 16 ns input
+   * - dac_valid, dac_code
+     - core_clk
+     - 4.3 ns output
+     - 16 ns output
+   * - adc_valid, adc_data
+     - core_clk
+     - 4.3 ns input
+     - 16 ns input
+   * - ahb_* inputs
+     - hclk
+     - 4.0 ns input
+     - 16 ns input
+   * - ahb_* outputs
+     - hclk
+     - 4.5 ns output
+     - 16 ns output
+   * - hresetn
+     - hclk
+     - 4.0 ns input (recovery and removal)
+     - held
+   * - scan_in, scan_out
+     - core_clk (chains 0 to 6), hclk (chain 7)
+     - 40% of the period
+     - 16 ns input and output
+   * - scan_en, scan_mode
+     - 
+     - held low
+     - held high
+   * - core_rst_n
+     - asynchronous
+     - bounded inside the block
+     - held
