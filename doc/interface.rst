@@ -44,7 +44,7 @@ Ports
      - out
      - 1, 12
      - core_clk
-     - DAC code, unsigned, from a register at the pins
+     - DAC code, unsigned, from a register at the pins; holds the last valid code while dac_valid is low
    * - adc_valid, adc_data
      - in
      - 1, 12
@@ -184,16 +184,25 @@ response takes two cycles, the first with ahb_hreadyout low, as the protocol req
      -
      - table of tap 2
 
-ahb_irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. Writes to the configuration registers (CONFIG to
+ahb_irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. Update done is set when the new page is in effect
+at stage 5 (with auto_swap), or when the engine ends a successful update (without it). Update error is set each
+time the engine's error status changes from none to pivot or abort, which includes an aborted capture. Both events
+cross to hclk through a four-phase handshake.
+
+Writes to ID, STATUS and the counters are ignored with OKAY and no wait state. A read of COMMAND returns zero with
+no wait state. A misaligned address gets ERROR. Writes to the configuration registers (CONFIG to
 DIAG_LOAD) change only the hclk-side copies. They reach the core with the apply command.
 
 Commands
 ~~~~~~~~
 
-A write to COMMAND with one or more bits set runs those commands in one crossing to the core, in the order of the
-table. The write holds ahb_hreadyout low until the core has acted on the commands and the handshake has ended, so
-commands take effect in the order in which they are written and the next transfer sees their result. A write of
-zero completes at once.
+A write to COMMAND with one or more bits set runs those commands in one crossing to the core. The write holds
+ahb_hreadyout low until the core has acted on the commands and the handshake has ended, so commands take effect in
+the order in which they are written and the next transfer sees their result. A write of zero completes with one
+wait state and no crossing. Commands of one write run in three steps: apply, clear and abort first, then
+set_valid0, set_valid1, swap and trigger (after the engine has gone idle from an abort), then start. So set_valid1
+with swap in one write selects page 1, trigger with start refuses the start, and abort with start begins a new
+update.
 
 .. list-table:: COMMAND bits
    :header-rows: 1
@@ -226,9 +235,12 @@ zero completes at once.
      - start
      - starts an update; refused while busy
 
-The apply command copies the configuration into an hclk-side bank that stays frozen until the handshake ends, and
-the core loads its shadows from that bank in one cycle. A sample therefore sees either the whole old or the whole
-new configuration. Every core cycle is a sample boundary, whether it holds a valid sample or not.
+The apply command copies the configuration into an hclk-side bank that stays frozen until the handshake ends. The
+core loads its shadows from that bank in step with the pipeline: gain, the ADC settings, the diagonal load,
+use_held and auto_swap in apply cycle A, the bias and clip levels in cycle A + 2, and bypass in cycle A + 3. The
+sample that meets the new gain at stage 2 therefore meets the new bias and clip levels at stage 4 and the new
+bypass bit at stage 5, and every sample sees either the whole old or the whole new configuration. Every core cycle
+is a sample boundary, whether it holds a valid sample or not.
 
 A refused command sets a sticky flag in STATUS (bits 14 to 12). The flags clear on a STATUS read.
 
@@ -297,6 +309,9 @@ Table accesses go to port B of the table SRAMs through the core. A read returns 
 - any access to a core resource (STATUS, the counters, the table window, COMMAND) while core_rst_n is asserted or
   its release has not yet been seen on the hclk side.
 
+A table access takes about six core cycles and two synchronizer delays in each direction, so it completes in
+roughly ten to fifteen hclk cycles.
+
 Port B of a table is shared between the table writer and the AHB window. The two never meet, because the window
 is refused while busy. Port A reads the active page every cycle, and a window write never goes to the active page,
 so port A and port B never address the same word in one cycle with one of them writing. A swap command and a window
@@ -336,12 +351,17 @@ transfer in the first hclk cycle after the release. Each domain sees the other's
 minimum length covers two hclk and two core_clk periods for those synchronizers, the four-phase handshake's
 return to idle, and the clear of the transmit pipeline, with margin.
 
-- core_rst_n alone: the transmit output goes to bypass with dac_valid low until samples arrive again, and an
-  update in progress is lost with both pages invalid. An open AHB access to a core resource ends with an ERROR
-  response. Configuration registers on the hclk side keep their values; they reach the core again with the next
+- core_rst_n alone: the transmit output goes to bypass with dac_valid low (dac_code 0) until samples arrive
+  again, and an update in progress is lost with both pages invalid. An open AHB access to a core resource ends
+  with an ERROR response, even if the core had already acted on it (a table write may then have been stored). The
+  hclk side sees the core reset two to three hclk cycles late, so an access started in that window waits and then
+  gets ERROR. Configuration registers on the hclk side keep their values; they reach the core again with the next
   apply.
 - hresetn alone: the core keeps running with its shadows. An open handshake is completed or dropped by the core
-  side without effect on the transmit path; a table write whose request had reached the core is completed.
+  side without effect on the transmit path; a table write whose request had reached the core is completed. After
+  hresetn alone the hclk side takes the core as running, so a core access in the first cycle is served. The held
+  request has no reset, so the 100 ns minimum length also covers the six or so core cycles in which the core
+  finishes a request that it has accepted.
 - Both together: every register takes its reset value.
 
 While core_rst_n is asserted, or until its release has been seen on the hclk side, the slave answers every access
