@@ -211,21 +211,34 @@ module core_ctrl (
     // CONFIGURATION SHADOWS
     // Each group loads when the sample that first sees the new gain reaches the stage that uses it,
     // so every sample runs on either the whole old or the whole new configuration.
-    // The loads fall inside the handshake by sequence; they are also gated by the synchronized request
-    // so that the held bank is qualified in structure.
-    logic [2:0] shadow_load;
+    // The whole bank is taken in one cycle, while the synchronized request still qualifies it. The later
+    // groups load from a core-side copy, so a fabric reset between the steps cannot split a configuration.
+    logic [2:0]  shadow_load;
+    logic [15:0] pending_bias;
+    logic [15:0] pending_clip_lo;
+    logic [15:0] pending_clip_hi;
+    logic        pending_bypass;
+
+    assign shadow_load[0] = apply_now && request_active;
+    assign shadow_load[1] = apply_stage[2];
+    assign shadow_load[2] = apply_stage[3];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             apply_stage <= '0;
         end else begin
-            apply_stage <= {apply_stage[2:1], apply_now};
+            apply_stage <= {apply_stage[2:1], shadow_load[0]};
         end
     end
 
-    assign shadow_load[0] = apply_now && request_active;
-    assign shadow_load[1] = apply_stage[2] && request_active;
-    assign shadow_load[2] = apply_stage[3] && request_active;
+    always_ff @(posedge clk) begin
+        if (shadow_load[0]) begin
+            pending_bias    <= bank_bias;
+            pending_clip_lo <= bank_clip_lo;
+            pending_clip_hi <= bank_clip_hi;
+            pending_bypass  <= bank_config[0];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -252,9 +265,9 @@ module core_ctrl (
             clip_lo <= 16'h8000;
             clip_hi <= 16'h7FFF;
         end else if (shadow_load[1]) begin
-            bias    <= bank_bias;
-            clip_lo <= bank_clip_lo;
-            clip_hi <= bank_clip_hi;
+            bias    <= pending_bias;
+            clip_lo <= pending_clip_lo;
+            clip_hi <= pending_clip_hi;
         end
     end
 
@@ -263,7 +276,7 @@ module core_ctrl (
         if (!rst_n) begin
             bypass <= 1'b1;
         end else if (shadow_load[2]) begin
-            bypass <= bank_config[0];
+            bypass <= pending_bypass;
         end
     end
 

@@ -1,0 +1,312 @@
+set design dpd_top
+set build_dir $::env(FLOW_BUILD)
+set constraint_file $::env(SDC)
+
+# THREADS
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_macros {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+foreach macro $sram_macros {
+    lappend lef_files $sram_dir/lef/$macro.lef
+}
+
+# CORNERS
+# Setup is judged at the slow corner and hold at the fast one. Both are loaded
+# together so that repair sees every corner at once.
+set corner_libs(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $sram_macros {
+    lappend corner_libs(slow) $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+    lappend corner_libs(fast) $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# The platform reserves these for hand instantiation (clock gates) or avoids them.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_halo 10.0
+set table_gap 10.0
+set channel_width 50.0
+set north_gap 20.0
+set south_band_density 0.65
+set channel_mouth_depth 30.0
+
+# Each macro is found by a pattern on its instance name.
+set macro_patterns {
+    table0    *table0*
+    table1    *table1*
+    table2    *table2*
+    gram      *gram*
+    capture_x *capture_x*
+    capture_y *capture_y*
+}
+
+# Logic of the south band and the column under the table strip where it sits.
+# A cell belongs to the first pattern that matches its name (brackets match ?).
+set south_band_logic {
+    u_ahb/*             west
+    u_access_cdc/*      west
+    u_event_cdc/*       west
+    u_tx_dpd/u_tap0/*   west
+    u_tx_dpd/u_tap2/*   east
+    u_adc_front/*       east
+    u_tx_front/*        centre
+    u_tx_dpd/*          centre
+}
+
+# Ports west to east in groups, each a scalar or a whole bus in ascending bit order
+set pin_groups {
+    ahb  {hclk hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot
+          ahb_hwdata ahb_hready ahb_hreadyout ahb_hrdata ahb_hresp ahb_irq}
+    scan {scan_en scan_mode scan_in scan_out}
+    tx   {sample_valid sample_data dac_valid dac_code}
+    core {core_clk core_rst_n}
+    adc  {adc_valid adc_data}
+}
+set site_name CoreSite
+set pin_layer Metal2
+set pin_size {0.20 1.00}
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_signal_layer Metal5
+set supply_layer TopMetal1
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 3.00
+set strap_pitch 60.00
+set strap_offset 15.00
+set sram_strap_width 2.00
+set sram_strap_pitch 10.00
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set scan_chain_count 8
+set scan_chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 hclk}
+set scan_balance_tolerance 0.10
+set scan_stripe_height 40.0
+set scan_enable_port scan_en
+set scan_in_port {scan_in[%d]}
+set scan_out_port {scan_out[%d]}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_clock_pin CLK
+set scan_output_pin Q
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+# First stages of the synchronizers, which must never be the last cell of a chain
+set synchronizer_first_stages {*/meta*}
+
+# Ports of the named scalars and buses, each bus in ascending bit order
+proc ports_in_order {names} {
+    set ports {}
+    foreach name $names {
+        set bits {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set port [$bterm getName]
+            if {$port eq $name} {
+                lappend bits [list -1 $port]
+            } elseif {[string match "${name}\\\[*\\\]" $port]} {
+                regexp {\[(\d+)\]$} $port -> bit
+                lappend bits [list $bit $port]
+            }
+        }
+        if {[llength $bits] == 0} {
+            utl::error FLW 13 "the pin order names $name, which is no port"
+        }
+        foreach bit [lsort -integer -index 0 $bits] {
+            lappend ports [lindex $bit 1]
+        }
+    }
+    return $ports
+}
+
+# LIBRARY AND DESIGN LOADING
+proc read_libraries {} {
+    global lef_files corner_libs
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $corner_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_lefs {} {
+    global lef_files
+    foreach lef $lef_files {
+        read_lef $lef
+    }
+}
+
+proc set_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+}
+
+proc make_routing_tracks {} {
+    # The platform's tracks miss the cell grid, so every routing layer gets the
+    # site pitch across and the Metal1 pitch upward.
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc set_layers {} {
+    global signal_layers clock_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc set_route_adjustments {} {
+    global route_adjustments
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# A constraint file must read without a single warning, so that a constraint
+# matching nothing stops the flow rather than silently timing less.
+proc read_constraints {} {
+    global constraint_file
+    # The constraints leave scan_en and scan_mode free when asked, so that the
+    # shift paths are timed and repaired beside the functional ones.
+    set ::scan_controls_free 1
+    utl::teeStringBegin
+    read_sdc $constraint_file
+    set log [utl::teeStringEnd]
+    set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} $log]
+    if {[llength $warnings] > 0} {
+        utl::error FLW 1 "[llength $warnings] warnings while reading $constraint_file:\n[join $warnings \n]"
+    }
+}
+
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints
+    set log [utl::teeStringEnd]
+    if {[regexp {There (is|are) (\d+) unconstrained endpoint} $log -> verb count]} {
+        utl::error FLW 2 "$count unconstrained endpoints"
+    }
+}
+
+proc load_stage {stage} {
+    global build_dir dont_use_cells
+    read_db $build_dir/$stage.odb
+    read_libraries
+    read_constraints
+    set_parasitics
+    set_dont_use $dont_use_cells
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb
+}
+
+# Macros by role, from their instance names
+proc find_macros {} {
+    global macro_patterns
+    set block [ord::get_db_block]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks $inst
+        }
+    }
+    set macros [dict create]
+    foreach {role pattern} $macro_patterns {
+        set found {}
+        foreach inst $blocks {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            utl::error FLW 4 "macro $role: pattern $pattern matches [llength $found] instances"
+        }
+        dict set macros $role [lindex $found 0]
+    }
+    if {[dict size $macros] != [llength $blocks]} {
+        utl::error FLW 5 "[llength $blocks] macros in the netlist, [dict size $macros] expected"
+    }
+    return $macros
+}
+
+# CHECKS
+# Every macro must be placed and fixed, upright, on the manufacturing grid,
+# inside the core and clear of the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            utl::error FLW 30 "macro $name is [$inst getPlacementStatus]"
+        }
+        if {[$inst getOrient] ne "R0"} {
+            utl::error FLW 31 "macro $name is in [$inst getOrient], not R0"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            utl::error FLW 32 "macro $name is off the manufacturing grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            utl::error FLW 33 "macro $name leaves the core"
+        }
+        foreach other $boxes {
+            lassign $other other_name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                utl::error FLW 34 "macros $name and $other_name overlap"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Every supply pin of every instance is on a supply net, and the grid
+# reaches each of them and the block's pins.
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![$net isSpecial]} {
+                    if {[incr open] <= 10} {
+                        puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                    }
+                }
+            }
+        }
+    }
+    if {$open > 0} {
+        utl::error FLW 35 "$open supply pins are not connected"
+    }
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+}
