@@ -73,7 +73,8 @@
       "+test=delays",
       "+test=capture_gap",
       "+test=errors",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=pivot"
     ]
   },
   "spec": "doc/spec.rst",

@@ -23,7 +23,20 @@ Testbench
   the state in effect (configuration, active page, valid flags). A command opens a window in which the old or the
   new state is accepted. The switch happens once, and every sample sent after the command has completed on AHB
   must use the new state. A dac_valid with no sample outstanding fails, as does a sample that never comes out.
-- Each run has a watchdog, and every wait for the design has its own limit.
+- Each run has a watchdog, and every wait for the design has its own limit. An update, and every wait for an
+  update phase, may take up to 80,000 core cycles. That covers the two-lane update of about 60,500 cycles with
+  margin. The bench does not know the lane count, and its limits and reset windows hold for two to six lanes.
+
+Release of the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In one reset of the core_reset run, core_rst_n is released between core_clk edges R and R + 1, 30% to 70% of a
+period after edge R, while sample_valid is high in every cycle before and after the release. The first stage of
+the synchronizer takes the release at edge R + 1, and the second releases the core at edge R + 2. The sample
+register therefore first loads at edge R + 3, with the sample presented after edge R + 2, and the samples
+presented before it are lost. With the 12-cycle latency, the first dac_valid must stand at the pins in the cycle
+after edge R + 14, and that code must belong to the sample presented after edge R + 2. A synchronizer that
+releases one edge early gives the first dac_valid one cycle sooner.
 
 Runs
 ----
@@ -36,10 +49,11 @@ Runs
      - what it checks
      - covers
    * - ``+test=workload``
-     - Update of case update_d40 while one sample per cycle streams. Every DAC code against the bypass codes until
-       a single switch to the new tables at the end of the update, and against the new-table codes after it. The
-       768 written words read back, STATUS (delay, exponent, error, page, valid flags), the clip counters after
-       all samples, the done interrupt and its clear. Prints the figures below.
+     - Update of case update_d40 while its 66,000 samples stream one per cycle, through the whole update and past
+       the switch. Every DAC code against the bypass codes until a single switch to the new tables at the end of
+       the update, and against the new-table codes after it. The 768 written words read back, STATUS (delay,
+       exponent, error, page, valid flags, bypass), the clip counters after all samples, the done interrupt and
+       its clear. Prints the figures below.
      - bit-exact update and transmit path, throughput, R9
    * - ``+test=transmit``
      - Both pages loaded over the table window from case transmit, random gaps in sample_valid, an apply that
@@ -60,10 +74,11 @@ Runs
        and writes the same tables into page 0.
      - R4
    * - ``+test=core_reset``
-     - core_rst_n alone in traffic, in each of the six update phases and after a completed update. STATUS answers
-       ERROR and CONFIG answers OKAY during the reset, and the first access after the release has been seen works.
-       STATUS, counters and DAC at their reset state. After an apply with bypass off the DAC stays in bypass until
-       a page is marked valid and made active.
+     - core_rst_n alone in traffic, with the timed release described above, in each of the six update phases and
+       after a completed update whose result is checked in full. STATUS answers ERROR and CONFIG answers OKAY
+       during the reset, and the first access after the release has been seen works. STATUS, counters and DAC at
+       their reset state. After an apply with bypass off the DAC stays in bypass until a page is marked valid and
+       made active.
      - R5, S4, Resets
    * - ``+test=fabric_reset``
      - hresetn alone in traffic, then a write and a read-back from the first cycle after its release. The hclk
@@ -77,8 +92,9 @@ Runs
        cycle after hresetn, core resources after the core reset, and every register and STATUS field at reset.
      - R2, Resets
    * - ``+test=delays``
-     - Updates of update_d2 and update_d65 with a core reset between them. Delay found, exponent, error code,
-       tables, counters and DAC.
+     - Updates of update_d2 and update_d65 with a core reset between them. The case's samples are followed by
+       bench samples until the update ends, so that the single switch is seen at any update length. Delay found,
+       exponent, error code, tables, counters and DAC.
      - R7
    * - ``+test=capture_gap``
      - A one-cycle gap in sample_valid and a three-cycle gap in adc_valid during the capture set the restart flag
@@ -97,6 +113,14 @@ Runs
        read of one register; table writes followed by a swap, and writes to both pages right after a swap; a clear
        followed by both counter reads; an INCR burst of writes and reads.
      - S2
+   * - ``+test=pivot``
+     - Update of update_pivot (constant photodiode response, no diagonal load) with bypass set and both pages
+       valid: error 1 in STATUS with the case's delay and exponent, the error interrupt alone, busy clear, no
+       swap, both valid flags kept, tabulate never reported, and page 1 unchanged. Then core_rst_n alone at
+       100 ns and an update of update_dim (weak optical path, saturation both ways) with its 768 words read back
+       and the new tables at the DAC. The case's 3,000 samples stream first, and sample_valid then stays low until
+       the update ends.
+     - pivot error, saturation, nothing kept over a core reset
 
 Figures
 -------
@@ -114,7 +138,7 @@ Figures
        exactly 12)
    * - samples_per_cycle
      - workload
-     - DAC codes per core cycle from the first to the last code of the 40,000-sample stream
+     - DAC codes per core cycle from the first to the last code of the 66,000-sample stream
    * - update_cycles
      - workload
      - core cycles from the completion of the start command on AHB to the done interrupt seen on hclk. It includes
@@ -123,7 +147,41 @@ Figures
 Results
 -------
 
-All eleven runs take about 3 s together in Verilator on the RTL. We also ran each of them with seeds 1 to 11.
+The RTL has two lanes. All twelve runs pass and take about 6 s together in Verilator on the RTL, and each of them also
+passes with seeds 1 to 11. Against a four-lane build every run passes as well, with 31,435 update
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - s
+     - run
+     - s
+   * - workload
+     - 0.47
+     - fabric_reset
+     - 0.08
+   * - transmit
+     - 0.14
+     - both_resets
+     - 0.25
+   * - apply
+     - 0.08
+     - delays
+     - 0.93
+   * - commands
+     - 0.94
+     - capture_gap
+     - 0.68
+   * - core_reset
+     - 1.74
+     - errors
+     - 0.01
+   * - pivot
+     - 0.45
+     - ordering
+     - 0.04
 
 .. list-table::
    :header-rows: 1
@@ -138,15 +196,23 @@ All eleven runs take about 3 s together in Verilator on the RTL. We also ran eac
      - 1.000
      - 1.0 or more
    * - update_cycles
-     - 31,435
-     - 33,600 or fewer
+     - 60,023
+     - dpd_top specification, section Update cycle count
 
-``+test=fabric_reset`` fails with every seed. hresetn a few hclk cycles into an apply leaves the core
-with the gain of the new configuration and the bias and clip levels of the old one, and every sample uses that
-mix until the next apply. The dpd_top interface requires an open handshake to complete or be dropped without
-effect on the transmit path (section Resets), and every sample to see a whole configuration (section Commands).
-The core loads its shadows in three steps, one for each stage that uses them, and each step needs the
-synchronized request, which the fabric reset drops between the steps. The other ten runs pass on every seed.
+The timed release of core_rst_n gives the first dac_valid exactly 14 cycles after edge R, as expected.
+
+No run catches the following mutants of the RTL, and we found no way for them to reach the ports:
+
+- the divider's bad and rounding flags without reset. Every edge of the engine clock rewrites them, and both are
+  read only in the solve phase, which an update reaches many edges after its start.
+- bit 3 of the term counter stuck at 0 in its increment. The counter is incremented only while it is below the
+  column or row number, which is at most 8.
+- the result-valid flag of lane 1 without reset. A stale result can land only in the capture phase of the next
+  update, and the update writes every register and gram entry before it reads it.
+- the gram enable held high. No table word, STATUS field or timing differs in any run.
+
+A settle count of 11 instead of 9 after the scale steps only lengthens the update, by 16 cycles. The dpd_top
+specification gives no exact update cycle count, so the bench does not check one.
 
 Limits
 ------
@@ -155,5 +221,5 @@ Limits
   complete inside it. The apply run places writes in the address phase that waits through the handshake and in
   the cycles around it, and moves the apply against core_clk with random delays.
 - The clip counters are not driven to their maximum of 2**32 - 1 events.
-- No case ends with the pivot error, so that outcome is checked only through the expected error code of each case.
-- Scan mode is not simulated, and only the planned four lanes are.
+- The update's exact cycle count is not checked, only its limit of 80,000 cycles and the figure.
+- Scan mode is not simulated. The RTL is run at two lanes, and a build at four lanes was run once.

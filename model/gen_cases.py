@@ -108,10 +108,10 @@ def write_case(name, params, samples, led, tables_in, dac, tables_out, trace):
     write_trace(folder / "trace.json", trace)
 
 
-def params_list(config, delay, count, result, clip_counts):
+def params_list(config, delay, count, result, clip_counts, diag_load=0x40):
     return [
         config["gain"], config["bias"], config["clip_lo"], config["clip_hi"],
-        ADC_OFFSET, ADC_GAIN, 0x40, delay, count,
+        ADC_OFFSET, ADC_GAIN, diag_load, delay, count,
         result["delay"], result["exponent"], result["error"], 1,
         clip_counts[0], clip_counts[1], 0,
     ]
@@ -141,7 +141,7 @@ def transmit_case(led):
     print(f"transmit: clip_lo_count {clip_lo}, clip_hi_count {clip_hi}")
 
 
-def update_case(name, delay, count, seed, led):
+def update_case(name, delay, count, seed, led, diag_load=0x40, expect_error=0):
     config = {"gain": 0x4000, "bias": 0x3333, "clip_lo": 0, "clip_hi": 0x7FFF}
     samples = ofdm_samples(count, 0.13, seed)
     zero_tables = [[0] * 512 for _ in range(3)]
@@ -153,15 +153,21 @@ def update_case(name, delay, count, seed, led):
     response = model.adc_front([led[code] for code in bypass], ADC_OFFSET, ADC_GAIN)
     x = bypass[delay:delay + model.CAPTURE_LENGTH]
     y = response[:model.CAPTURE_LENGTH]
-    result = model.update(x, y, 0x40)
-    if result["error"] or result["delay"] != delay:
+    result = model.update(x, y, diag_load)
+    if result["error"] != expect_error or (not expect_error and result["delay"] != delay):
         raise SystemExit(f"{name}: error {result['error']}, delay found {result['delay']}")
+    if result["error"]:
+        write_case(name, params_list(config, delay, count, result, (clip_lo, clip_hi), diag_load), samples, led,
+                   zero_tables, {"bypass": bypass, "page0": page0, "page1": page1, "new": bypass}, [0] * 768,
+                   {"x": x, "y": y, "delay": result["delay"], "exponent": result["exponent"], "D": result["D"]})
+        print(f"{name}: pivot error as intended, delay found {result['delay']}, exponent {result['exponent']}")
+        return
 
     # new tables in page 1
     tables_new = [[0] * 256 + result["table_words"][256 * tap:256 * (tap + 1)] for tap in range(3)]
     new = model.transmit(samples, config, tables_new, 1, False)[0]
     dac = {"bypass": bypass, "page0": page0, "page1": page1, "new": new}
-    params = params_list(config, delay, count, result, (clip_lo, clip_hi))
+    params = params_list(config, delay, count, result, (clip_lo, clip_hi), diag_load)
     trace = {"x": x, "y": y}
     for key in ("corr", "delay", "gram48", "exponent", "norm", "W", "D", "r", "beta", "L", "z", "w", "a", "P"):
         trace[key] = result[key]
@@ -179,9 +185,16 @@ def update_case(name, delay, count, seed, led):
 def main():
     led = led_curve()
     transmit_case(led)
-    update_case("update_d40", 40, 40000, 2040, led)
+    # the workload streams through a whole update at two lanes
+    update_case("update_d40", 40, 66000, 2040, led)
     update_case("update_d2", 2, 36000, 2002, led)
     update_case("update_d65", 65, 36000, 2065, led)
+
+    # a dead photodiode path with no diagonal load stops the solve at the second pivot
+    update_case("update_pivot", 10, 3000, 3010, [2048] * 4096, diag_load=0, expect_error=1)
+
+    # a weak optical path needs a gain of eight, so the lanes saturate in both directions
+    update_case("update_dim", 23, 3000, 3023, [code // 8 for code in led])
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 // Li-Fi LED transmit linearizer with table predistortion, adaptation engine and AHB-Lite control.
 module dpd_top #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
