@@ -5,7 +5,7 @@ module basis_gen #(
     input  logic                   clk,
     input  logic                   rst_n,
 
-    // STREAM STEP, in the cycle after its read address was registered
+    // STREAM STEP, registered with its read address
     input  logic                   step_valid,
     input  logic                   x_half,
     input  logic                   y_half,

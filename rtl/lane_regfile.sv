@@ -51,7 +51,7 @@ module lane_regfile #(
     always_ff @(posedge clk) begin
         for (int first = 0; first < LANES; first++) begin
             for (int second = first + 1; second < LANES; second++) begin
-                assert (!(write_enable[first] && write_enable[second] &&
+                assert (!(write_enable[first] === 1'b1 && write_enable[second] === 1'b1 &&
                           write_addr[first] == write_addr[second]))
                     else $error("lanes %0d and %0d write entry %0d in one cycle",
                                 first, second, write_addr[first]);

@@ -145,7 +145,6 @@ module mac_lane (
     end
 
     // MULTIPLIER, PARTIAL PRODUCTS
-    // Three 18x6 partial products in the first stage, their sum in the second.
     logic        partial_valid;
     logic        partial_first;
     logic        partial_last;
@@ -155,9 +154,8 @@ module mac_lane (
     logic [2:0]  partial_dest;
     logic [5:0]  partial_dest_addr;
     logic [17:0] partial_init;
-    logic [24:0] partial_low;      // x * y[5:0]
-    logic [24:0] partial_middle;   // x * y[11:6]
-    logic [23:0] partial_high;     // x * y[17:12], signed
+    logic [27:0] partial_low;    // x * y[8:0]
+    logic [26:0] partial_high;   // x * y[17:9]
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -175,9 +173,8 @@ module mac_lane (
         partial_dest      <= operand_dest;
         partial_dest_addr <= operand_dest_addr;
         partial_init      <= operand_init;
-        partial_low       <= 25'($signed(operand_x) * $signed({1'b0, operand_y[5:0]}));
-        partial_middle    <= 25'($signed(operand_x) * $signed({1'b0, operand_y[11:6]}));
-        partial_high      <= 24'($signed(operand_x) * $signed(operand_y[17:12]));
+        partial_low       <= 28'($signed(operand_x) * $signed({1'b0, operand_y[8:0]}));
+        partial_high      <= 27'($signed(operand_x) * $signed(operand_y[17:9]));
     end
 
     // MULTIPLIER, PRODUCT AND START VALUE
@@ -185,13 +182,13 @@ module mac_lane (
     logic [34:0] init_value;
     logic [34:0] round_value;
 
-    assign product = 36'($signed(partial_low)) + 36'($signed({partial_middle, 6'd0})) + {partial_high, 12'd0};
+    assign product = 36'($signed(partial_low)) + {partial_high, 9'd0};
 
     always_comb begin
         case (partial_init_sel)
             INIT_NONE:    init_value = '0;
             INIT_SHIFT12: init_value = {{5{partial_init[17]}}, partial_init, 12'd0};
-            default:      init_value = {{1{partial_init[17]}}, partial_init, 16'd0};
+            default:      init_value = {partial_init[17], partial_init, 16'd0};
         endcase
         round_value = '0;
         if (partial_shift != 5'd0)

@@ -283,14 +283,11 @@ module solver_seq #(
                             tab_begin <= 1'b1;
                         end
                     end
-                    PHASE_TABULATE: begin
+                    default: begin
                         if (table_finished) begin
                             phase_q <= PHASE_IDLE;
                             done    <= 1'b1;
                         end
-                    end
-                    default: begin
-                        phase_q <= PHASE_IDLE;
                     end
                 endcase
             end
@@ -521,7 +518,6 @@ module solver_seq #(
         solve_op        = '0;
         solve_read      = 1'b0;
         solve_read_addr = '0;
-        blocked         = 1'b0;
         solve_op.lane   = solve_lane;
         solve_op.shift  = 5'd12;
         solve_op.dest   = DEST_REGISTER;
@@ -540,7 +536,6 @@ module solver_seq #(
                 solve_op.dest_addr = 6'(5'(row_base - 6'(row) + 6'(column)));
                 solve_read         = 1'b1;
                 solve_read_addr    = row_base + 6'(term);
-                blocked            = term != column && pending1;
             end
             SOLVE_SCALE: begin
                 // L[row][column] = W[row][column] * r
@@ -553,7 +548,6 @@ module solver_seq #(
                 solve_op.shift     = beta + 5'd3;
                 solve_op.dest      = DEST_GRAM;
                 solve_op.dest_addr = row_base + 6'(column);
-                blocked            = pending1;
             end
             SOLVE_FORWARD: begin
                 // z[row]: g[row] << 12, then the L[row][k] * z[k] products
@@ -568,7 +562,6 @@ module solver_seq #(
                 solve_op.dest_addr = 6'(SLOT_Z) + 6'(row);
                 solve_read         = 1'b1;
                 solve_read_addr    = term != 4'd0 ? row_base + 6'(term) - 6'd1 : 6'(GRAM_CROSS) + 6'(row);
-                blocked            = term != 4'd0 && pending1;
             end
             SOLVE_DIAGONAL: begin
                 // w[row] = z[row] * r[row]
@@ -582,7 +575,6 @@ module solver_seq #(
                 solve_op.dest_addr = 6'(SLOT_W) + 6'(row);
                 solve_read         = 1'b1;
                 solve_read_addr    = 6'(GRAM_RECIPROCAL) + 6'(row);
-                blocked            = pending1;
             end
             SOLVE_BACK: begin
                 // a[row]: w[row] << 12 from the start value, then L[term][row] * a[term] for term = 8 down
@@ -599,13 +591,19 @@ module solver_seq #(
                 solve_op.dest_addr = 6'(SLOT_A) + 6'(row);
                 solve_read         = row != 4'd8;
                 solve_read_addr    = back_pointer;
-                blocked            = (row != 4'd8 && pending1) || (term == 4'd8 && pending0);
             end
             default: begin
             end
         endcase
     end
 
+    // An op waits while a register file word that it reads is still on its way.
+    logic reads0;
+    logic reads1;
+
+    assign reads0      = solve_state == SOLVE_BACK && term == 4'd8;
+    assign reads1      = solve_op.x_sel == X_REGISTER;
+    assign blocked     = (reads0 && pending0) || (reads1 && pending1);
     assign solve_issue = phase_q == PHASE_SOLVE && solve_op.valid && !blocked && !flush;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -876,25 +874,25 @@ module solver_seq #(
     // Bus 0 carries the stream products and the solve ops. These wait an extra cycle, the time of a
     // gram read, so that a gram operand and the register file words of one op meet at the operand
     // registers. Tabulate reads no gram, so its three Horner steps go straight to the issue stage.
-    micro_op_t       stream_op;
+    micro_op_t       op_next;
     micro_op_t       bus_decided;
     logic            decided_valid;
     micro_op_t [2:0] bus_issue;
     logic [2:0]      issue_ready;
 
     always_comb begin
-        stream_op = '0;
+        op_next = '0;
         if (phase_q == PHASE_SOLVE) begin
-            stream_op       = solve_op;
-            stream_op.valid = solve_issue;
+            op_next       = solve_op;
+            op_next.valid = solve_issue;
         end else begin
-            stream_op.valid     = stream_valid && !flush;
-            stream_op.broadcast = 1'b1;
-            stream_op.first     = stream_first;
-            stream_op.last      = stream_last;
-            stream_op.x_sel     = X_STREAM;
-            stream_op.y_sel     = Y_STREAM;
-            stream_op.dest      = DEST_STREAM;
+            op_next.valid     = stream_valid && !flush;
+            op_next.broadcast = 1'b1;
+            op_next.first     = stream_first;
+            op_next.last      = stream_last;
+            op_next.x_sel     = X_STREAM;
+            op_next.y_sel     = Y_STREAM;
+            op_next.dest      = DEST_STREAM;
         end
     end
 
@@ -903,7 +901,7 @@ module solver_seq #(
             decided_valid <= 1'b0;
             issue_ready   <= '0;
         end else begin
-            decided_valid  <= stream_op.valid && (phase_q == PHASE_ALIGN || phase_q == PHASE_ACCUMULATE ||
+            decided_valid  <= op_next.valid && (phase_q == PHASE_ALIGN || phase_q == PHASE_ACCUMULATE ||
                                                   phase_q == PHASE_SOLVE);
             issue_ready[0] <= (decided_valid || point_issue[0]) && !flush;
             issue_ready[1] <= point_issue[1];
@@ -912,7 +910,7 @@ module solver_seq #(
     end
 
     always_ff @(posedge clk) begin
-        bus_decided  <= stream_op;
+        bus_decided  <= op_next;
         bus_issue[0] <= phase_q == PHASE_TABULATE ? point_op[0] : bus_decided;
         bus_issue[1] <= point_op[1];
         bus_issue[2] <= point_op[2];

@@ -72,19 +72,23 @@ module table_writer (
         if (!rst_n) begin
             tw_valid <= 1'b0;
             finished <= 1'b0;
+            tw_tap   <= '0;
+            tw_addr  <= '0;
+            tw_data  <= '0;
         end else begin
             tw_valid <= point_q_valid && index != '0 && !flush;
             finished <= point_q_valid && index == 9'd256 && tap == 2'd2 && !flush;
+            if (point_q_valid) begin
+                tw_tap  <= tap;
+                tw_addr <= {write_page, 8'(index - 9'd1)};
+                tw_data <= {saturate16(step), saturate16(19'($signed(previous)))};
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (point_q_valid) begin
+        if (point_q_valid)
             previous <= point_q;
-            tw_tap   <= tap;
-            tw_addr  <= {write_page, 8'(index - 9'd1)};
-            tw_data  <= {saturate16(step), saturate16(19'($signed(previous)))};
-        end
     end
 
 endmodule

@@ -119,8 +119,16 @@ module engine_tb;
     int  update_cycles = 0;
     bit  busy_before = 1'b0;
     bit  check_tables = 1'b0;
+    int  phase_cycle = 0;
+    logic [2:0] phase_before = '0;
 
     always @(posedge clk) begin
+        if (phase != phase_before) begin
+            if (phase_before != 3'd0)
+                $display("phase %0d: %0d cycles", phase_before, cycle - phase_cycle);
+            phase_cycle  = cycle;
+            phase_before = phase;
+        end
         if (cmd_start && !busy)
             command_cycle = cycle;
         if (busy_before && !busy)
@@ -354,13 +362,16 @@ module engine_tb;
         rst_n = 1'b1;
         wait_cycles(5);
 
-        case (test)
-            "update":  test_update();
-            "restart": test_restart();
-            "abort":   test_abort();
-            "pivot":   test_pivot();
-            default:   fail("unknown test");
-        endcase
+        if (test == "update")
+            test_update();
+        else if (test == "restart")
+            test_restart();
+        else if (test == "abort")
+            test_abort();
+        else if (test == "pivot")
+            test_pivot();
+        else
+            fail("unknown test");
 
         wait_cycles(10);
         if (failures == 0)

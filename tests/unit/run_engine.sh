@@ -54,6 +54,15 @@ for name, delay, seed, knee, load in (("random_d2", 2, 11, 0.95, 0x40),
     x, y = pairs(delay, seed, knee)
     write(name, valid(x, y), x, y, load)
 
+# a dim and a strongly bent response drive the coefficients and breakpoints into saturation
+for name, seed, response, load in (("saturate_dim", 21, lambda code, rng: code / 30 + rng.gauss(0, 0.5), 0x4),
+                                   ("saturate_cube", 22, lambda code, rng: (code / 4096) ** 3 * 4095 + rng.gauss(0, 3), 0x40)):
+    rng = random.Random(seed)
+    codes = [model.usat(round(rng.gauss(1640, 540)), 12) for _ in range(1024 + 23)]
+    x = codes[23:23 + 1024]
+    y = [model.usat(round(response(code, rng)), 12) for code in codes[:1024]]
+    write(name, valid(x, y), x, y, load)
+
 # a first run of 500 pairs ends on a cycle without y, then the capture starts again
 x, y = pairs(20, 14, 0.95)
 lost_x, lost_y = pairs(20, 15, 0.95)
@@ -83,12 +92,8 @@ for lanes in $lanes_list; do
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$build/lanes$lanes.build.log" 2>&1
 
-    if [ "$lanes" = 4 ]; then
-        runs="random_d2:update random_d65:update random_d37:update restart:restart abort:abort pivot:pivot"
-    else
-        runs="random_d37:update"
-    fi
-    for run in $runs; do
+    for run in random_d2:update random_d65:update random_d37:update saturate_dim:update saturate_cube:update \
+               restart:restart abort:abort pivot:pivot; do
         case_name=${run%%:*}
         test_name=${run##*:}
         log=$build/lanes$lanes.$case_name.log
