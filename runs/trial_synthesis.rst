@@ -40,6 +40,9 @@ select, two-stage multiplier, 48-bit accumulator and variable result shift is ab
 clock tree add 15 to 20%, so four lanes would place near 72,000 cells, above the 68,000 ceiling of the limits,
 and two lanes near 48,000.
 
+The stock ABC script (ABC_AREA = 0) at LANES = 2 gave 41,473 cells and 1,268,000 um2, no fewer cells and 5% more
+area than ABC_AREA = 1, so the area script stays.
+
 We set LANES = 2. The update then takes about 60,500 cycles, since align and accumulate scale inversely with the
 lane count. The limit of 33,600 cycles is stated for four lanes, so it stays open in signoff/pending with that
 reason, and the figure is recorded from the workload run.
