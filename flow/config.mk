@@ -21,9 +21,20 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 
 # SYNTHESIS
-# The area script of ABC gave faster logic on this kit than the speed script.
+# ABC's area script gives the faster logic on this kit.
 export ABC_AREA = 1
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Flat, but the units of the south band keep their hierarchy, so that the
+# floorplan can size the band from their areas. Keeping every module apart
+# gave 5% more cells and 3% more cell area at the start of placement.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_KEEP_MODULES = ahb_slave$$dpd_top.u_ahb \
+                            cdc_handshake$$dpd_top.u_access_cdc \
+                            cdc_handshake$$dpd_top.u_event_cdc \
+                            tx_front$$dpd_top.u_tx_front \
+                            tx_dpd$$dpd_top.u_tx_dpd \
+                            dpd_tap$$dpd_top.u_tx_dpd.u_tap0 \
+                            dpd_tap$$dpd_top.u_tx_dpd.u_tap1 \
+                            dpd_tap$$dpd_top.u_tx_dpd.u_tap2 \
+                            adc_front$$dpd_top.u_adc_front
 
 export NUM_CORES = 8

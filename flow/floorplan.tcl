@@ -24,8 +24,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-set site_width 0.48
-set row_height 3.78
+foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $site_name]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
 set table_width [um [[[dict get $macros table0] getMaster] getWidth]]
 set table_height [um [[[dict get $macros table0] getMaster] getHeight]]
 set core_width [snap_up [expr {3 * $table_width + $table_gap + $channel_width}] $site_width]
@@ -119,10 +125,10 @@ if {$solver_band < 20 * $row_height} {
 
 foreach role [dict keys $macros] {
     set inst [dict get $macros $role]
-    # Positions are on the manufacturing grid already, so nothing moves them.
     place_macro -macro_name [$inst getName] -location [list $macro_x($role) $macro_y($role)] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }
+check_macros
 
 # HALOS AND BLOCKAGES
 # A 10 um halo round every macro. Beyond the core edge it has no effect.

@@ -7,6 +7,7 @@ check_macros
 check_constraints
 
 # ELECTRICAL RULES
+set_max_transition $max_slew [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -23,24 +24,54 @@ check_supplies
 check_macros
 
 # TIMING REPORT
+# Setup at the slow corner, from ideal clocks
 estimate_parasitics -placement
 set report_file $build_dir/reports/repair_timing.txt
-set report [open $report_file w]
-close $report
-report_worst_slack -max > $report_file
+proc heading {text} {
+    set report [open $::report_file a]
+    puts $report "\n==== $text"
+    close $report
+}
+close [open $report_file w]
+
+heading "Worst and total negative slack"
+report_worst_slack -max >> $report_file
 report_tns -max >> $report_file
 report_worst_slack -min >> $report_file
+heading "Path groups"
 report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_file
+heading "Worst path of each group"
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} >> $report_file
+heading "Register file"
+report_checks -path_delay max -scenes slow -path_group regfile -group_path_count 5 -format end >> $report_file
 report_checks -path_delay max -scenes slow -path_group regfile -fields {fanout slew} >> $report_file
 
-# SRAM read paths, from each macro's clock through its data outputs
 foreach {role inst} [find_macros] {
-    set outputs [get_pins -quiet [$inst getName]/*_DOUT*]
-    puts "SRAM $role ([$inst getName]):"
-    report_checks -path_delay max -scenes slow -through $outputs -format end -group_path_count 1 >> $report_file
-    report_checks -path_delay max -scenes slow -through $outputs >> $report_file
+    heading "SRAM read path of $role ([$inst getName])"
+    set outputs [get_pins [$inst getName]/*_DOUT*]
+    report_checks -path_delay max -scenes slow -through $outputs -fields {fanout slew} >> $report_file
 }
+
+# Nets that cross the table strip pass the channel or the gap between the tables.
+set strip [[dict get [find_macros] table0] getBBox]
+set crossing 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set south [expr {[llength [$net getBTerms]] > 0}]
+    set north 0
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[$box yMax] <= [$strip yMin]} {
+            set south 1
+        } elseif {[$box yMin] >= [$strip yMax]} {
+            set north 1
+        }
+    }
+    incr crossing [expr {$south && $north}]
+}
+heading "Nets through the table strip: $crossing"
 report_design_area >> $report_file
 
 save_stage repair

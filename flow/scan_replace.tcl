@@ -29,8 +29,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set path [split [$inst getName] /]
-    set module [expr {[llength $path] > 1 ? [lindex $path 0] : "(top)"}]
+    set path [split [string map {\\ {}} [$inst getName]] /.]
+    set module [expr {[llength $path] > 1 ? [lindex $path 0] : "(unnamed)"}]
     if {![info exists cells($module)]} {
         set cells($module) 0
         set area($module) 0.0

@@ -123,6 +123,14 @@ proc first_stage {inst} {
     return 0
 }
 
+set synchronizers 0
+foreach inst [concat {*}[dict values $chains]] {
+    incr synchronizers [first_stage $inst]
+}
+if {$synchronizers == 0} {
+    utl::error FLW 29 "no scan flop matches the synchronizer patterns $synchronizer_first_stages"
+}
+
 foreach index [dict keys $chains] {
     set chain [dict get $chains $index]
     for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {

@@ -84,6 +84,7 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set top_signal_layer Metal5
 set supply_layer TopMetal1
+# Global routing only. The placer reads these too and would inflate cells.
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 
 # POWER GRID
@@ -96,6 +97,11 @@ set sram_strap_pitch 10.00
 
 # PLACEMENT
 set place_density 0.60
+
+# REPAIR
+# The library allows 2.5 ns of slew. Repair works to a tighter limit so that
+# weak gates are not left driving long wires.
+set max_slew 1.0
 
 # SCAN
 set scan_chain_count 8
@@ -111,7 +117,7 @@ set scan_clock_pin CLK
 set scan_output_pin Q
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 # First stages of the synchronizers, which must never be the last cell of a chain
-set synchronizer_first_stages {*/meta*}
+set synchronizer_first_stages {*[./]meta*}
 
 # Ports of the named scalars and buses, each bus in ascending bit order
 proc ports_in_order {names} {
@@ -139,7 +145,7 @@ proc ports_in_order {names} {
 
 # LIBRARY AND DESIGN LOADING
 proc read_libraries {} {
-    global lef_files corner_libs
+    global corner_libs
     define_corners slow fast
     foreach corner {slow fast} {
         foreach lib $corner_libs($corner) {
@@ -173,13 +179,6 @@ proc make_routing_tracks {} {
 proc set_layers {} {
     global signal_layers clock_layers
     set_routing_layers -signal $signal_layers -clock $clock_layers
-}
-
-proc set_route_adjustments {} {
-    global route_adjustments
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
 }
 
 # A constraint file must read without a single warning, so that a constraint
