@@ -10,7 +10,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 HASH      := $(BUILD)/hash
 
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan pdn place check-floorplan cts route finish clean-flow FORCE
+.PHONY: help synth floorplan pdn place check-floorplan cts route finish clean-flow ci model-test cases-check FORCE
 
 help:
 	@echo "make synth            ORFS synthesis of rtl/*.sv       -> $(BUILD)/synth.v"
@@ -19,6 +19,9 @@ help:
 	@echo "make place            global placement, scan chains, repair -> $(BUILD)/repair.odb"
 	@echo "make check-floorplan  floorplan targets on $(BUILD)/place.odb"
 	@echo "make cts, route, finish are not built yet and stop with an error."
+	@echo "make model-test       tests of the reference model"
+	@echo "make cases-check      regenerates tests/cases and fails if they differ from the committed ones"
+	@echo "make ci               model tests, cases, bench, coverage and mutants, flow to placement, early sign-off"
 	@echo "Each stage saves a database in $(BUILD) and rebuilds when the content of its inputs changes."
 
 # CONTENT HASHES
@@ -97,3 +100,18 @@ cts route finish:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+CI_THREADS ?= 4
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+cases-check:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+ci: model-test cases-check
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_function
+	$(MAKE) place check-floorplan
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/repair.odb -j $(CI_THREADS)
