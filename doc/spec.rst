@@ -306,11 +306,12 @@ the south-west corner, under table0.
 Clock gating
 ~~~~~~~~~~~~
 
-Every clock gate is an sg13g2_slgcp_1 inside the clock_gate wrapper. Gates cover the adaptation engine (basis
-generator, lanes, register file, normalizer, divider, sequencer), the capture unit, the port B write logic of the
-tables, and register groups that load rarely, such as the configuration shadows and the snapshot registers. The
-transmit path and the AHB slave are not gated. The test enable of every gate is scan_en, so every gate passes the
-clock while a chain shifts.
+Every clock gate is an sg13g2_slgcp_1 inside the clock_gate wrapper. There are two. One stops the whole
+adaptation engine while it is idle: capture, basis generator, lanes, register file, normalizer, divider, sequencer
+and table writer, and the clock pins of capture_x, capture_y and gram. The other clocks the port B read-data
+registers of core_ctrl only when a table read returns. The transmit path, the configuration shadows and the AHB
+slave are not gated, since they load every cycle or hold too few flops to pay for a gate. The test enable of both
+gates is scan_en, so each gate passes the clock while a chain shifts.
 
 Scan
 ~~~~
