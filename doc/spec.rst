@@ -317,10 +317,11 @@ Scan
 ~~~~
 
 Every flop becomes an sg13g2_sdfrbpq_1 and the block has eight chains. Chain 7 holds the hclk flops and chains 0 to
-6 the core_clk flops, so no chain mixes clocks. The chains are balanced to within 10% of each other. With about
-3,100 flops a chain takes about 390, and the hclk domain (about 380) falls inside that window. If the synthesized
-counts move it outside, chain 7 is extended with core_clk flops behind a lockup latch (sg13g2_dllrq_1 with RESET_B
-tied high). No chain ends on the first stage of a synchronizer.
+6 the core_clk flops, so no chain mixes clocks. The plan balances the chains to within 10% of each other. At two
+lanes the netlist has 4,398 flops, of which 337 are on hclk, so chains 0 to 6 take 580 or 581 each and chain 7
+only 337. Extending chain 7 with core_clk flops behind a lockup latch (sg13g2_dllrq_1 with RESET_B tied high)
+would restore the balance and cut the longest chain to 550. It is not built yet, so shift takes 581 cycles
+instead of 550. No chain ends on the first stage of a synchronizer.
 
 Resets
 ~~~~~~
@@ -507,6 +508,16 @@ the tracks. Metal2 in the channel also serves the buffers placed there, so the c
 are checked again at the trial placement.
 
 These figures are estimates. The trial placement's figures replace them.
+
+As placed at two lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave more cells than the estimate, and the lane count was set to two from it (runs, trial
+synthesis). At the start of placement the netlist holds 40,475 cells, 4,398 of them scanned flops, for
+0.596 mm2. At 52.04% the core is 2,116.8 x 1,141.6 um (1.85:1), the south band 151.2 um and the solver band
+559.3 um high. The placer draws the AHB slave, the crossings, core_ctrl and the transmit front end north of the
+table row to the channel mouth, next to the logic that they talk to, so the south band holds the taps and the DAC
+stage at about 20% density, and 264 nets cross the table row (runs, trial placement).
 
 Timing budgets
 --------------
