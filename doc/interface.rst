@@ -244,6 +244,36 @@ is a sample boundary, whether it holds a valid sample or not.
 
 A refused command sets a sticky flag in STATUS (bits 14 to 12). The flags clear on a STATUS read.
 
+Update duration
+~~~~~~~~~~~~~~~
+
+An update runs for a fixed number of core cycles that depends on the lane count alone. It does not depend on the
+data or on the delay found. The duration is counted from the completion of the COMMAND write that starts the
+update to the rise of ahb_irq with the done interrupt enabled. The capture takes its first pair in the first cycle
+in which dac_valid and adc_valid are both high. If that cycle comes after the write has completed, as when the
+samples begin with the update, the duration is counted from that cycle instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - duration
+   * - 2
+     - 59,955 to 59,972 core cycles
+   * - 3
+     - 40,961 to 40,978 core cycles
+   * - 4
+     - 31,368 to 31,385 core cycles
+   * - 5
+     - 25,613 to 25,630 core cycles
+   * - 6
+     - 21,780 to 21,797 core cycles
+
+The ranges hold at the nominal clocks, with auto_swap set or clear. They contain the spread of the command and
+interrupt crossings, widened by one hclk period (two core cycles) on each side. An update from a held capture
+(use_held) has no capture phase and is shorter, and a gap in the pairs restarts the capture and makes the update
+longer.
+
 STATUS fields
 ~~~~~~~~~~~~~
 

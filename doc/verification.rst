@@ -26,6 +26,13 @@ Testbench
 - Each run has a watchdog, and every wait for the design has its own limit. An update, and every wait for an
   update phase, may take up to 80,000 core cycles. That covers the two-lane update of about 60,500 cycles with
   margin. The bench does not know the lane count, and its limits and reset windows hold for two to six lanes.
+- After each update that captures a continuous stream and ends with the done interrupt, the bench counts the core
+  cycles from the first cycle after the start command with dac_valid and adc_valid both high to the rise of
+  ahb_irq. Its streams begin after the command, so this is the duration defined in the dpd_top interface, section
+  Update duration. The count must fall in the range of one lane count, the same for every update of the run, or
+  the run fails with the count. A fault that only lengthens or shortens the update is caught in this way. The
+  workload, commands, core_reset, delays and pivot runs make the check. The update from a held capture, the one
+  with capture gaps and the failed one are not checked.
 
 Release of the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -52,8 +59,8 @@ Runs
      - Update of case update_d40 while its 66,000 samples stream one per cycle, through the whole update and past
        the switch. Every DAC code against the bypass codes until a single switch to the new tables at the end of
        the update, and against the new-table codes after it. The 768 written words read back, STATUS (delay,
-       exponent, error, page, valid flags, bypass), the clip counters after all samples, the done interrupt and
-       its clear. Prints the figures below.
+       exponent, error, page, valid flags, bypass), the clip counters after all samples, the update duration, the
+       done interrupt and its clear. Prints the figures below.
      - bit-exact update and transmit path, throughput, R9
    * - ``+test=transmit``
      - Both pages loaded over the table window from case transmit, random gaps in sample_valid, an apply that
@@ -142,14 +149,15 @@ Figures
    * - update_cycles
      - workload
      - core cycles from the completion of the start command on AHB to the done interrupt seen on hclk. It includes
-       a few cycles of interrupt synchronization, so the update itself is slightly shorter.
+       the 53 cycles until dac_valid and adc_valid are first high together (the start of the stream, the 12-cycle
+       latency and the loop delay of 40) and a few cycles of interrupt synchronization.
 
 Results
 -------
 
-The RTL has two lanes. All twelve runs pass and take about 6 s together in Verilator on the RTL, and each of them also
-passes with seeds 1 to 11. Against a four-lane build every run passes as well, with 31,435 update
-cycles.
+The RTL has two lanes. All twelve runs pass and take about 5 s together in Verilator on the RTL, and each of them also
+passes with seeds 1 to 11. Against builds at three to six lanes every run passes as well, with seeds 1 and 2 and
+without a seed, and every update falls in the range of its lane count (31,435 update cycles at four lanes).
 
 .. list-table::
    :header-rows: 1
@@ -159,23 +167,23 @@ cycles.
      - run
      - s
    * - workload
-     - 0.47
+     - 0.50
      - fabric_reset
-     - 0.08
+     - 0.09
    * - transmit
-     - 0.14
+     - 0.17
      - both_resets
-     - 0.25
+     - 0.21
    * - apply
-     - 0.08
+     - 0.09
      - delays
-     - 0.93
+     - 0.52
    * - commands
-     - 0.94
+     - 0.57
      - capture_gap
-     - 0.68
+     - 0.48
    * - core_reset
-     - 1.74
+     - 1.01
      - errors
      - 0.01
    * - pivot
@@ -211,8 +219,9 @@ No run catches the following mutants of the RTL, and we found no way for them to
   update, and the update writes every register and gram entry before it reads it.
 - the gram enable held high. No table word, STATUS field or timing differs in any run.
 
-A settle count of 11 instead of 9 after the scale steps only lengthens the update, by 16 cycles. The dpd_top
-specification gives no exact update cycle count, so the bench does not check one.
+A settle count of 11 instead of 9 after the scale steps only lengthens the update, by 16 cycles. The check of the
+update duration catches it. The workload, commands, core_reset, delays and pivot runs fail with 59,985 or 59,986
+cycles, above the two-lane range.
 
 Limits
 ------
@@ -221,5 +230,8 @@ Limits
   complete inside it. The apply run places writes in the address phase that waits through the handshake and in
   the cycles around it, and moves the apply against core_clk with random delays.
 - The clip counters are not driven to their maximum of 2**32 - 1 events.
-- The update's exact cycle count is not checked, only its limit of 80,000 cycles and the figure.
-- Scan mode is not simulated. The RTL is run at two lanes, and a build at four lanes was run once.
+- Every stream of the bench begins after the start command, so no run counts the update duration from the
+  completion of the write with traffic already running. That end of the ranges was measured with ten seeds at
+  each lane count, with the stream and the photodiode loop running before the command.
+- Scan mode is not simulated. The RTL is run at two lanes. Builds at three to six lanes were run only to measure
+  the update duration and to repeat the runs.
