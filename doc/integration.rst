@@ -73,8 +73,8 @@ around the block, since a group removes those bounds. Either reset may be applie
 dpd_top interface, section Resets, gives what each one clears. In test, scan_mode bypasses the block's reset
 synchronizers, so the tester drives both resets directly.
 
-There are eight scan chains of about 390 flops. Chain 7 is on hclk and chains 0 to 6 on core_clk, so the chip
-routes both clock ports from the tester's shift clock.
+There are eight scan chains. Chain 7 holds the 337 hclk flops and chains 0 to 6 hold 580 or 581 core_clk flops
+each, so the chip routes both clock ports from the tester's shift clock.
 
 Pins
 ----
@@ -104,8 +104,69 @@ analog front end and the fabric in one channel. From west to east the groups are
    * - adc_*
      - 13
 
-The exact order within each group, and every pin's coordinates, will be written down at RTL freeze from the placed
-design.
+The floorplan script places the pins in this order by query, so it does not change with the netlist. The order
+and the coordinates below were read from the placed database of the trial placement with scripts/pin_order.tcl,
+which prints every pin. They become final at RTL freeze.
+
+.. list-table:: South-edge pin order, west to east (Metal2, pin centres at y = 0.5 um)
+   :header-rows: 1
+
+   * - pins
+     - x of the first and last pin (um)
+   * - hclk
+     - 33.600
+   * - hresetn
+     - 39.840
+   * - ahb_hsel
+     - 46.560
+   * - ahb_haddr[0] to ahb_haddr[13], bit 0 westmost
+     - 53.280 to 138.720
+   * - ahb_htrans[0] to ahb_htrans[1], bit 0 westmost
+     - 145.440 to 152.160
+   * - ahb_hwrite
+     - 158.400
+   * - ahb_hsize[0] to ahb_hsize[2], bit 0 westmost
+     - 165.120 to 178.080
+   * - ahb_hburst[0] to ahb_hburst[2], bit 0 westmost
+     - 184.800 to 198.240
+   * - ahb_hprot[0] to ahb_hprot[3], bit 0 westmost
+     - 204.480 to 224.160
+   * - ahb_hwdata[0] to ahb_hwdata[31], bit 0 westmost
+     - 230.880 to 435.360
+   * - ahb_hready
+     - 441.600
+   * - ahb_hreadyout
+     - 448.320
+   * - ahb_hrdata[0] to ahb_hrdata[31], bit 0 westmost
+     - 455.040 to 659.040
+   * - ahb_hresp
+     - 665.760
+   * - ahb_irq
+     - 672.480
+   * - scan_en
+     - 730.560
+   * - scan_mode
+     - 740.640
+   * - scan_in[0] to scan_in[7], bit 0 westmost
+     - 750.720 to 820.800
+   * - scan_out[0] to scan_out[7], bit 0 westmost
+     - 830.400 to 900.480
+   * - sample_valid
+     - 952.800
+   * - sample_data[0] to sample_data[15], bit 0 westmost
+     - 967.200 to 1185.120
+   * - dac_valid
+     - 1199.520
+   * - dac_code[0] to dac_code[11], bit 0 westmost
+     - 1213.920 to 1373.760
+   * - core_clk
+     - 1403.520
+   * - core_rst_n
+     - 1428.960
+   * - adc_valid
+     - 1652.160
+   * - adc_data[0] to adc_data[11], bit 0 westmost
+     - 1674.240 to 1915.680
 
 Power
 -----
