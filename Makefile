@@ -10,7 +10,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 HASH      := $(BUILD)/hash
 
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan pdn place check-floorplan cts route finish clean-flow ci model-test cases-check FORCE
+.PHONY: help synth floorplan pdn place check-floorplan cts groute route finish all signoff clean-flow ci model-test cases-check FORCE
 
 help:
 	@echo "make synth            ORFS synthesis of rtl/*.sv       -> $(BUILD)/synth.v"
@@ -18,7 +18,12 @@ help:
 	@echo "make pdn              power grid                       -> $(BUILD)/pdn.odb"
 	@echo "make place            global placement, scan chains, repair -> $(BUILD)/repair.odb"
 	@echo "make check-floorplan  floorplan targets on $(BUILD)/place.odb"
-	@echo "make cts, route, finish are not built yet and stop with an error."
+	@echo "make cts              clock tree and timing repair     -> $(BUILD)/cts.odb"
+	@echo "make groute           SRAM diodes, global route, antennas -> $(BUILD)/groute.odb"
+	@echo "make route            detailed route                   -> $(BUILD)/route.odb"
+	@echo "make finish           fill, netlist, DEF and GDS       -> $(BUILD)/final.gds"
+	@echo "make all              the whole flow to GDS"
+	@echo "make signoff          full sign-off of the routed block (about an hour, outside CI)"
 	@echo "make model-test       tests of the reference model"
 	@echo "make cases-check      regenerates tests/cases and fails if they differ from the committed ones"
 	@echo "make ci               model tests, cases, bench, coverage and mutants, flow to placement, early sign-off"
@@ -86,17 +91,75 @@ $(BUILD)/scan_stitch.odb: $(BUILD)/place.odb $(call stage_inputs,scan_stitch)
 $(BUILD)/repair.odb: $(BUILD)/scan_stitch.odb $(call stage_inputs,repair)
 	$(call run_stage,repair)
 
+$(BUILD)/cts.odb: $(BUILD)/repair.odb $(call stage_inputs,cts)
+	$(call run_stage,cts)
+
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(call stage_inputs,groute)
+	$(call run_stage,groute)
+
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute)
+	$(call run_stage,droute)
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(call stage_inputs,finish)
+	$(call run_stage,finish)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# GDS
+# KLayout reads the DEF with the LEFs named in a technology file written for
+# this build folder, then merges the cells' and SRAMs' layouts.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_INPUTS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
+	    --reference-dir $(abspath $(BUILD)) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(call hashes,flow/pins_gds.py)
+	env GDS_ALLOW_EMPTY='RM_IHPSG13_.*BITKIT.*' /usr/bin/time -f "gds: %e s, %M kB" -o $(BUILD)/logs/gds.time \
+	    klayout -zz -rd design_name=$(DESIGN) \
+	    -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(GDS_INPUTS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$(BUILD)/merged.gds \
+	    -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 \
+	    || (tail -30 $(BUILD)/logs/gds.log; exit 1)
+	klayout -zz -rd input=$(BUILD)/merged.gds -rd output=$@ -r flow/pins_gds.py >> $(BUILD)/logs/gds.log 2>&1
+	rm $(BUILD)/merged.gds
+	@cat $(BUILD)/logs/gds.time
+
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/repair.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.gds
+all: finish
+
+# SIGN-OFF
+# The whole sign-off of the routed block. It takes about an hour, so it is
+# not part of CI.
+SIGNOFF_THREADS ?= 8
+
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS)
+
+# PICTURE
+$(BUILD)/reports/final.png: $(BUILD)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd layout_def=$< -rd png=$@
 
 check-floorplan: $(BUILD)/place.odb
 	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
-
-cts route finish:
-	@echo "The $@ stage is not built yet."
-	@exit 1
 
 clean-flow:
 	rm -rf $(BUILD)

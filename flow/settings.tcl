@@ -85,7 +85,9 @@ set clock_layers Metal2-Metal5
 set top_signal_layer Metal5
 set supply_layer TopMetal1
 # Global routing only. The placer reads these too and would inflate cells.
-set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Vertical routes cross the table strip only in the channel, the gap and the
+# die margins, so Metal2 and Metal4 keep most of their tracks.
+set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.05 Metal5 0.05}
 
 # POWER GRID
 set rail_width 0.44
@@ -309,3 +311,74 @@ proc check_supplies {} {
     check_power_grid -net VDD
     check_power_grid -net VSS
 }
+
+# CLOCK TREE
+set sram_clock_mterms {A_CLK B_CLK}
+set clock_max_fanout 8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Insertion delay and skew of each clock at each corner, over the register
+# clock pins, with the SRAM clock pins beside them
+proc report_clock_tree {report_file} {
+    global sram_clock_mterms
+    set report [open $report_file a]
+    set latencies [::clock_arrival::latencies]
+    foreach clock [dict keys $latencies] {
+        set by_corner [dict create]
+        dict for {pin corners} [dict get $latencies $clock] {
+            dict for {corner seconds} $corners {
+                dict lappend by_corner $corner $seconds
+            }
+        }
+        dict for {corner values} $by_corner {
+            set total 0.0
+            foreach value $values {
+                set total [expr {$total + $value}]
+            }
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            puts $report [format "\n==== Clock %s at %s: %d register clock pins, latency min %.3f mean %.3f max %.3f ns, spread %.3f ns" \
+                $clock $corner [llength $values] [expr {$low * 1e9}] [expr {$total / [llength $values] * 1e9}] \
+                [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
+        }
+    }
+    puts $report "\n==== SRAM clock pins"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach mterm $sram_clock_mterms {
+            set pin [get_pins -quiet [$inst getName]/$mterm]
+            if {$pin eq ""} {
+                continue
+            }
+            dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+                dict for {corner seconds} $corners {
+                    puts $report [format "%-32s %-6s %-9s %-5s latency %.3f ns" [$inst getName] $mterm $clock $corner [expr {$seconds * 1e9}]]
+                }
+            }
+        }
+    }
+    close $report
+    foreach corner {slow fast} {
+        report_clock_latency -scenes $corner >> $report_file
+        report_clock_skew -setup -scenes $corner >> $report_file
+        report_clock_skew -hold -scenes $corner >> $report_file
+    }
+}
+
+# ROUTING STAGES
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+set antenna_iterations 5
+set route_end_iteration 64
+set route_seed 42
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,159 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage repair
+set_layers
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder puts macro clock pins on a tree of their own that arrives
+# far earlier than the registers. They are taken off the clock nets here and
+# hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $sram_clock_mterms} {
+            lappend sram_clock_pins [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+puts "Disconnected [llength $sram_clock_pins] SRAM clock pins"
+
+# CLOCK TREE
+# The tree builder finds no layout for its dummy load cells on this kit
+# (CTS-0118), so the tree is balanced without them.
+repair_clock_inverters
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -dont_use_dummy_load \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin joins the nearest leaf net of its own clock net that
+# still has room under the fanout limit, so it sees the same number of
+# buffers as the registers beside it.
+proc clock_leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            } else {
+                incr registers
+            }
+        }
+        if {$registers > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        incr count [$iterm isInputSignal]
+    }
+    return $count
+}
+
+foreach entry $sram_clock_pins {
+    lassign $entry iterm root
+    lassign [center [$iterm getBBox]] pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    foreach net [clock_leaf_nets $root] {
+        if {[sink_count $net] >= $clock_max_fanout} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                lassign [center [[$driver getInst] getBBox]] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 40 "no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# LEGAL PLACEMENT
+detailed_placement
+estimate_parasitics -placement
+
+# PROPAGATED CLOCKS
+# Port budgets move to the mean register arrival once the tree exists, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# TIMING REPAIR
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+set report_file $build_dir/reports/cts.txt
+close [open $report_file w]
+proc heading {text} {
+    set report [open $::report_file a]
+    puts $report "\n==== $text"
+    close $report
+}
+
+heading "Worst and total negative slack over both corners"
+report_worst_slack -max >> $report_file
+report_tns -max >> $report_file
+report_worst_slack -min >> $report_file
+report_tns -min >> $report_file
+heading "Setup by path group at slow"
+report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_file
+heading "Hold by path group at fast"
+report_checks -path_delay min -scenes fast -group_path_count 1 -format end >> $report_file
+heading "Worst setup path"
+report_checks -path_delay max -scenes slow -fields {fanout slew} >> $report_file
+heading "Worst hold path"
+report_checks -path_delay min -scenes fast -fields {fanout slew} >> $report_file
+report_design_area >> $report_file
+save_stage cts
+report_clock_tree $report_file

@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+load_stage route
+set_layers
+
+# FILL
+# Fill cells only. The decap cells break Metal1 spacing (M1.b) beside some
+# cells.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# OUTPUTS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage final
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final.spef
+}
+
+# REPORTS
+set report_file $build_dir/reports/finish.txt
+close [open $report_file w]
+proc heading {text} {
+    set report [open $::report_file a]
+    puts $report "\n==== $text"
+    close $report
+}
+heading "Worst and total negative slack over both corners, extracted parasitics"
+report_worst_slack -max >> $report_file
+report_tns -max >> $report_file
+report_worst_slack -min >> $report_file
+report_tns -min >> $report_file
+heading "Setup by path group at slow"
+report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_file
+heading "Hold by path group at fast"
+report_checks -path_delay min -scenes fast -group_path_count 1 -format end >> $report_file
+heading "Worst setup path"
+report_checks -path_delay max -scenes slow -fields {fanout slew} >> $report_file
+heading "Worst hold path"
+report_checks -path_delay min -scenes fast -fields {fanout slew} >> $report_file
+heading "Antennas"
+check_antennas -report_file $build_dir/reports/finish_antennas.txt
+report_design_area >> $report_file
+report_clock_tree $report_file

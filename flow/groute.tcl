@@ -1,0 +1,143 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+load_stage cts
+set_layers
+set block [ord::get_db_block]
+
+# SRAM ANTENNA DIODES
+# The SRAM abstracts carry no antenna areas, so check_antennas cannot see the
+# gates behind an SRAM input or the long wires from its outputs. A diode goes
+# beside every SRAM input that logic drives and beside every gate that an SRAM
+# output drives.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+proc is_tie {iterm} {
+    string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]
+}
+
+proc add_diode {net x y} {
+    global block diode_master
+    set name "sram_diode_[incr ::diode_count]"
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+}
+
+set ::diode_count 0
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro_bottom [[$inst getBBox] yMin]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$iterm isInputSignal]} {
+            set driven 1
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [is_tie $other]} {
+                    set driven 0
+                }
+            }
+            if {$driven} {
+                add_diode $net $pin_x [expr {max([$core yMin], $macro_bottom - 20000)}]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+                    lassign [[$sink getInst] getLocation] x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "Placed $::diode_count antenna diodes at the SRAM pins"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set report_file $build_dir/reports/groute.txt
+# ALLOW_CONGESTION=1 keeps an overflowing route for a first look at the
+# layout. Such a database is not fit for sign-off. Every incremental route
+# would spend all its iterations on the overflow, so they are cut short.
+set forced [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)}]
+set route_args [list -congestion_report_file $build_dir/reports/groute_congestion.rpt -verbose]
+set incremental_args {}
+if {$forced} {
+    lappend route_args -allow_congestion -congestion_iterations 5
+    set incremental_args -allow_congestion
+} else {
+    lappend route_args -congestion_iterations 50
+}
+utl::teeStringBegin
+global_route {*}$route_args
+set route_log [utl::teeStringEnd]
+set report [open $report_file w]
+puts $report "==== Global route"
+foreach line [split $route_log \n] {
+    if {![string match {\[INFO GRT-0*} $line] || [string match *overflow* [string tolower $line]]} {
+        puts $report $line
+    }
+}
+close $report
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Nets that cross the table strip detour through the channel, so some wires
+# are far longer than placement estimated.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$incremental_args
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$incremental_args
+check_placement -verbose
+global_connect
+
+# ANTENNAS
+# On an overflowing route the incremental reroutes of the repair do not end
+# in reasonable time, so the repair is left to the detailed route.
+if {!$forced} {
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    check_placement -verbose
+    global_connect
+}
+check_antennas -report_file $build_dir/reports/groute_antennas.txt
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+proc heading {text} {
+    set report [open $::report_file a]
+    puts $report "\n==== $text"
+    close $report
+}
+heading "Worst and total negative slack over both corners, global-route parasitics"
+report_worst_slack -max >> $report_file
+report_tns -max >> $report_file
+report_worst_slack -min >> $report_file
+report_tns -min >> $report_file
+heading "Setup by path group at slow"
+report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_file
+heading "Hold by path group at fast"
+report_checks -path_delay min -scenes fast -group_path_count 1 -format end >> $report_file
+heading "Worst setup path"
+report_checks -path_delay max -scenes slow -fields {fanout slew} >> $report_file
+report_design_area >> $report_file
+
+save_stage groute
