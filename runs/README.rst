@@ -34,5 +34,35 @@ Runs
      - not run
      - 2.416
      - 45,525
+   * - port logic guided south (fence_south_band.rst)
+     - e5e5ea3
+     - global route
+     - 0.00 after repair
+     -
+     - -0.68 before the tree
+     - 34,737
+     - not run
+     - 2.416
+     -
+   * - wider gap and channel (wide_channel.rst)
+     - e5e5ea3
+     - global route
+     - -1.13 at global route
+     - -28.73
+     - -0.18
+     - 1,311
+     - not run
+     - 2.416
+     -
+   * - first full pass and sign-off (first_full_pass.rst)
+     - 27db254
+     - GDS, whole sign-off run
+     - -1.92 (slow, extracted)
+     - -38.06
+     - -0.146 (fast)
+     - 2,656
+     - 780 router, 39 DRC
+     - 2.416
+     - 47,865
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.
