@@ -150,8 +150,45 @@ all: finish
 # not part of CI.
 SIGNOFF_THREADS ?= 8
 
+# The command's verdict and the project's own checks are both run, and either
+# failing fails the target.
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# What the sign-off command does not measure: scan shift through every chain,
+# four-state reset, the whole clock tree, the regfile path group, TopMetal2,
+# and the floorplan targets on the final layout.
+CHECK_DB   ?= $(BUILD)/final.odb
+CHECK_GDS  ?= $(BUILD)/final.gds
+CHECK_SPEF ?= $(BUILD)/final.spef
+.PHONY: checks check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final
+
+checks: check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final
+
+check-scan:
+	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(CHECK_DB)
+
+check-four-state:
+	scripts/four_state_sim.sh
+
+check-clocks:
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
+
+check-regfile:
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/regfile_report.tcl
+
+check-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_GDS)
+
+check-floorplan-final: check-floorplan
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) CHECK_DB=$(CHECK_DB) AFTER_PLACEMENT=1 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # PICTURE
 $(BUILD)/reports/final.png: $(BUILD)/final.def

@@ -35,9 +35,16 @@ foreach inst [$block getInsts] {
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict [expr {abs($utilization - $core_utilization) <= 0.01}] utilization \
-    [format "%.2f%% of %.0f x %.0f um, target %.0f%% +-1" [expr {100 * $utilization}] \
-    $core_width $core_height [expr {100 * $core_utilization}]]
+# The target holds at the start of placement. A later database carries repair
+# buffers, the clock tree and fill, so there it is only reported.
+if {[info exists ::env(AFTER_PLACEMENT)] && $::env(AFTER_PLACEMENT)} {
+    puts [format "NOTE utilization: %.2f%% after placement, not judged here; check-floorplan judges it on place.odb" \
+        [expr {100 * $utilization}]]
+} else {
+    verdict [expr {abs($utilization - $core_utilization) <= 0.01}] utilization \
+        [format "%.2f%% of %.0f x %.0f um, target %.0f%% +-1" [expr {100 * $utilization}] \
+        $core_width $core_height [expr {100 * $core_utilization}]]
+}
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {$aspect >= 1.8 && $aspect <= 2.2}] aspect [format "%.2f:1, long edge south" $aspect]
 
