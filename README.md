@@ -6,10 +6,12 @@ in three two-port SRAMs, and drives a 12-bit DAC code. An adaptation engine capt
 photodiode saw, solves for the inverse of the LED by least squares, and rewrites the idle page of each table. An
 AHB-Lite slave on the 100 MHz fabric clock controls the block.
 
-![Placement at two lanes (run trial_placement)](runs/images/trial_placement.png)
+![Routed layout of the first full pass (run first_full_pass)](runs/images/first_route.png)
 
-The block is not signed off. It is placed, with timing met at the slow corner before the clock tree; clock tree,
-routing, GDS and the full sign-off run are open. Figures below come from commit e5e5ea3 and the runs named.
+The block is not signed off. It has been taken once through clock tree, routing and GDS, and the whole sign-off run
+on that layout (runs/first_full_pass.rst, flow at commit 27db254) ended in SIGNOFF FAIL: the function, coverage,
+mutant, gate-simulation, equivalence, structure, crossing, grid, power and constraint checks pass, while routing
+over the table row, timing, DRC, LVS, antennas and IR are open. The figures below come from the runs named.
 
 ## Targets and results
 
@@ -19,24 +21,31 @@ routing, GDS and the full sign-off run are open. Figures below come from commit 
 | sample rate | 1 sample a cycle | 1.000 | bench workload |
 | update cycles | 33,600 at four lanes | 60,023 at two lanes (open: the limit is for four lanes) | bench workload |
 | transmit path and tables bit-exact against the model | exact | exact on every case | bench, all twelve runs |
-| core clock | 115 MHz at the slow corner with 5% OCV | WNS -0.00 ns after placement, ideal clocks | trial placement |
-| hold at the fast corner | no violation | -0.69 ns before the clock tree and hold repair (open) | trial placement |
-| cells as placed | about 34,000, at most 68,000 | 45,525 | trial placement |
+| setup at 115 MHz, slow corner, 5% OCV | no violation | -1.92 ns, 82 endpoints (open) | first full pass |
+| hold, fast corner | no violation | -0.146 ns, 9 endpoints (open) | first full pass |
+| shift mode (25 MHz) setup | no violation | +5.44 ns | first full pass |
+| cells as placed | about 34,000, at most 68,000 | 47,865 | first full pass |
 | starting utilization | 52% | 52.04% | trial placement |
 | aspect | about 2:1, long edge south | 1.85:1 | trial placement |
-| static IR drop | 3% per rail | not measured at sign-off (open) | |
+| pins | all on the south edge, planned order | passed | floorplan check |
+| signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | floorplan and TopMetal2 checks |
+| static IR drop | 3% per rail | not measured (open: feed points) | first full pass |
+| power on the workload | | 64.3 mW | first full pass |
+| routing, DRC, LVS | clean | 780 router markers, 39 DRC markers, 1 short (open) | first full pass |
 | coverage | 90% of lines and branches | passed | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | passed | signoff mutants |
-| DRC, LVS, antennas | clean | not run (no GDS yet) | |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants |
+| scan chains balanced within 10% | 10% | 337 to 581 flops (open) | scan shift check |
 
 The lane count is 2, chosen from trial synthesis (runs/trial_synthesis.rst): 41,095 cells against 62,182 at four
 lanes. The update-cycle limit is stated for four lanes, so it stays open in signoff/pending.
 
 ## Open items
 
-Every miss stands in signoff/pending with its reason. The main ones are the clock tree, routing and GDS stages,
-hold repair, the full sign-off run, the update-cycle limit at two lanes, and the short
-hclk scan chain (337 flops against 580 on each core_clk chain).
+Every miss stands in signoff/pending with its figure and cause. The main one is the table row: 284 nets cross it
+through 248 vertical tracks, and the router drove the rest over the SRAMs into the supply straps, which causes the
+shorts, DRC and LVS markers and the setup miss on the detoured paths (runs/wide_channel.rst gives the next step).
+The IR feed points, port buffers, the clock-slew leaf, the RTL comparison of the lanes' issue queue, the balance
+of scan chain 7 and the update-cycle limit at two lanes are also open.
 
 ## Tools
 
@@ -56,8 +65,11 @@ It runs the model's tests, regenerates the test cases and compares them with the
 (`make place`), holds the placed design to the floorplan targets (`make check-floorplan`), and runs
 `signoff run signoff/dpd_top.toml --early build/flow/repair.odb`.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`. Each stage saves a database under
-build/flow and is rebuilt when the content of its inputs changes.
+Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`,
+`make finish`, `make all` (to GDS), and `make signoff`, which rebuilds everything from a clean checkout, runs the
+whole sign-off and the project's own checks (`make checks`: scan shift, four-state reset, clock tree, regfile
+path group, TopMetal2, floorplan on the final layout). It takes about 1.5 hours and runs outside CI. Each stage
+saves a database under build/flow and is rebuilt when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -70,6 +82,6 @@ build/flow and is rebuilt when the content of its inputs changes.
 | tests/ | test cases written by the model, unit bench of the adaptation engine |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS synthesis settings and the project's own openroad stages |
-| scripts/ | floorplan target check, layout picture |
+| scripts/ | the project's own checks, pin order, layout picture |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table and records |
