@@ -119,3 +119,29 @@ the plan and failed. The plan and the specification were changed as stated, and 
      - The core flops that hold snapshots and table read data have no reset and do not load while in reset. The
        hclk side answers ERROR to every access to a core resource while it sees the core reset.
      - ``+test=errors``, ``+test=core_reset``
+
+Two later changes to the plan came from runs rather than from reading, and are kept here in the same form. Neither
+has been through a separate review yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - At four lanes the first synthesis gave 62,182 cells, against about 34,000 planned as placed, because the
+       register file's read multiplexers and each MAC lane are larger than estimated.
+     - serious
+     - LANES = 2 (41,095 cells). The update then takes 60,023 cycles, and the limit of 33,600 (stated for four
+       lanes) stays open.
+     - trial synthesis, ``+test=workload``
+   * - T2
+     - About 280 nets cross the table row, which had 248 vertical tracks in a 10 um gap and a 50 um channel. The
+       router drove the rest over the SRAMs into their supply straps: 1,470 route markers and a supply short.
+     - serious
+     - Gap 60 um and channel 120 um (750 tracks). The core keeps its area and becomes about 2.07:1.
+     - wide-channel trial, global-route overflow in every routed run

@@ -519,6 +519,18 @@ synthesis). At the start of placement the netlist holds 40,475 cells, 4,398 of t
 table row to the channel mouth, next to the logic that they talk to, so the south band holds the taps and the DAC
 stage at about 20% density, and 264 nets cross the table row (runs, trial placement).
 
+Table row widened
+~~~~~~~~~~~~~~~~~
+
+The first route showed that the estimate of the crossing signals was too low. About 280 nets cross the table row,
+against 248 tracks in the 10 um gap and the 50 um channel, and the router drove the rest over the SRAMs into their
+supply straps (runs, first full pass). Guiding the port logic into the south band raised the crossings to 621, since
+those units talk mostly to the engine (runs, south-band guide). We therefore widened the gap to 60 um and the
+channel to 120 um. The row is then 3 x 685.49 + 60 + 120 = 2,236.5 um wide and carries 2 x 180 / 0.48 = 750
+vertical tracks, so 280 nets fill 37% of them. At the same utilization the core keeps its area and becomes about
+2,236.5 x 1,082 um (2.07:1). A trial with these widths routed globally with no overflow and in detail with no
+violation (runs, wide channel). The drawing and the first-cut table above keep the earlier widths.
+
 Timing budgets
 --------------
 

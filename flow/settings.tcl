@@ -37,8 +37,8 @@ set core_utilization 0.52
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 10.0
-set table_gap 10.0
-set channel_width 50.0
+set table_gap 60.0
+set channel_width 120.0
 set north_gap 20.0
 set south_band_density 0.65
 set channel_mouth_depth 30.0
