@@ -179,7 +179,8 @@ and they run side by side for over 50 um (TM2.bR).
 The static IR drop limit of 3% per rail applies to the block's own drop, measured at the typical corner from the
 TopMetal2 crossings that the block's sign-off configuration lists as power sources. The chip's grid adds its own
 drop from the pads to those crossings, so the chip must cross each TopMetal1 strap at least as often as those
-sources assume.
+sources assume. The configuration takes three chip TopMetal2 rows, at y = 200, 550 and 900 um over the block, each
+crossing every strap: 37 VDD straps every 60 um from x = 55.08 um and 38 VSS straps from x = 25.08 um.
 
 .. list-table::
    :header-rows: 1
