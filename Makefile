@@ -121,7 +121,8 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	    --reference-dir $(abspath $(BUILD)) \
 	    --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(call hashes,flow/pins_gds.py)
+# final.def has no recipe of its own, so the GDS also names the database that writes it.
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/klayout.lyt $(call hashes,flow/pins_gds.py)
 	env GDS_ALLOW_EMPTY='RM_IHPSG13_.*BITKIT.*' /usr/bin/time -f "gds: %e s, %M kB" -o $(BUILD)/logs/gds.time \
 	    klayout -zz -rd design_name=$(DESIGN) \
 	    -rd in_def=$(BUILD)/final.def \
