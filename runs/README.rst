@@ -64,5 +64,15 @@ Runs
      - 780 router, 39 DRC
      - 2.416
      - 47,865
+   * - widened row, make all and sign-off (widened_row.rst)
+     - 275d73f
+     - GDS, whole sign-off run
+     - -1.54 (slow, extracted)
+     - -15.63
+     - -0.068 (fast)
+     - 0
+     - 0 router; decks rerun
+     - 2.418
+     - 47,583
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.
