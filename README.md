@@ -6,12 +6,14 @@ in three two-port SRAMs, and drives a 12-bit DAC code. An adaptation engine capt
 photodiode saw, solves for the inverse of the LED by least squares, and rewrites the idle page of each table. An
 AHB-Lite slave on the 100 MHz fabric clock controls the block.
 
-![Routed layout of the first full pass (run first_full_pass)](runs/images/first_route.png)
+![Routed layout with the widened table row (run widened_row)](runs/images/widened_route.png)
 
-The block is not signed off. It has been taken once through clock tree, routing and GDS, and the whole sign-off run
-on that layout (runs/first_full_pass.rst, flow at commit 27db254) ended in SIGNOFF FAIL: the function, coverage,
-mutant, gate-simulation, equivalence, structure, crossing, grid, power and constraint checks pass, while routing
-over the table row, timing, DRC, LVS, antennas and IR are open. The figures below come from the runs named.
+The block is not signed off. It is routed with no router violation, and the whole sign-off run on that layout
+(runs/widened_row.rst, flow at commit 275d73f) passes the function, coverage, mutant, gate-simulation,
+equivalence, structure, crossing, placement, macro, grid, routing, antenna, power, IR-drop and constraint checks.
+Setup and hold, clock slew on two pins, electrical limits, one net's parasitics, the RTL comparison of merged
+registers and the update-cycle limit are open, and DRC and LVS are being rerun on the rebuilt GDS. The figures
+below come from the runs named.
 
 ## Targets and results
 
@@ -21,17 +23,18 @@ over the table row, timing, DRC, LVS, antennas and IR are open. The figures belo
 | sample rate | 1 sample a cycle | 1.000 | bench workload |
 | update cycles | 33,600 at four lanes | 60,023 at two lanes (open: the limit is for four lanes) | bench workload |
 | transmit path and tables bit-exact against the model | exact | exact on every case | bench, all twelve runs |
-| setup at 115 MHz, slow corner, 5% OCV | no violation | -1.92 ns, 82 endpoints (open) | first full pass |
-| hold, fast corner | no violation | -0.146 ns, 9 endpoints (open) | first full pass |
-| shift mode (25 MHz) setup | no violation | +5.44 ns | first full pass |
-| cells as placed | about 34,000, at most 68,000 | 47,865 | first full pass |
-| starting utilization | 52% | 52.04% | trial placement |
-| aspect | about 2:1, long edge south | 1.85:1 | trial placement |
+| setup at 115 MHz, slow corner, 5% OCV | no violation | -1.54 ns, 26 endpoints (open) | widened row |
+| hold, fast corner | no violation | -0.068 ns, 7 endpoints (open) | widened row |
+| register-file path group, no exception | own group | +1.35 ns at slow, 1,268 endpoints | widened row, make checks |
+| cells as placed | about 34,000, at most 68,000 | 47,583 | widened row |
+| starting utilization | 52% | 52.00% | widened row |
+| aspect | about 2:1, long edge south | 2.07:1 | widened row |
 | pins | all on the south edge, planned order | passed | floorplan check |
-| signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | floorplan and TopMetal2 checks |
-| static IR drop | 3% per rail | not measured (open: feed points) | first full pass |
-| power on the workload | | 64.3 mW | first full pass |
-| routing, DRC, LVS | clean | 780 router markers, 39 DRC markers, 1 short (open) | first full pass |
+| signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | routing, TopMetal2 check |
+| static IR drop | 3% per rail | 0.14% (1.68 mV) | widened row |
+| power on the workload | | 64.3 mW | widened row |
+| routing | no marker | 0 | widened row |
+| DRC, LVS | clean | rerun on the rebuilt GDS (open) | |
 | coverage | 90% of lines and branches | passed | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants |
 | scan chains balanced within 10% | 10% | 337 to 581 flops (open) | scan shift check |
@@ -41,11 +44,11 @@ lanes. The update-cycle limit is stated for four lanes, so it stays open in sign
 
 ## Open items
 
-Every miss stands in signoff/pending with its figure and cause. The main one is the table row: 284 nets cross it
-through 248 vertical tracks, and the router drove the rest over the SRAMs into the supply straps, which causes the
-shorts, DRC and LVS markers and the setup miss on the detoured paths (runs/wide_channel.rst gives the next step).
-The IR feed points, port buffers, the clock-slew leaf, the RTL comparison of the lanes' issue queue, the balance
-of scan chain 7 and the update-cycle limit at two lanes are also open.
+Every miss stands in signoff/pending with its figure and cause. The setup miss sits on the adaptation engine's
+clock-gate enable, because the tree clocks the gate about 1.5 ns before its registers. Hold and slew repair after
+routing, port buffers, the RTL comparison of registers merged in synthesis, the balance of scan chain 7 and the
+update-cycle limit at two lanes are also open. The first pass with the narrower table row is kept in
+runs/first_full_pass.rst.
 
 ## Tools
 
