@@ -100,12 +100,12 @@ analog front end and the fabric in one channel. From west to east the groups are
    * - dac_*
      - 13
    * - core_clk, core_rst_n
-     - 2, at the mouth of the channel between table1 and table2 (x about 1,381 to 1,431 um)
+     - 2, at the mouth of the channel between table1 and table2 (x about 1,461 to 1,581 um)
    * - adc_*
      - 13
 
 The floorplan script places the pins in this order by query, so it does not change with the netlist. The order
-and the coordinates below were read from the placed database of the trial placement with scripts/pin_order.tcl,
+and the coordinates below were read from the placed database of the widened-row run with scripts/pin_order.tcl,
 which prints every pin. They become final at RTL freeze.
 
 .. list-table:: South-edge pin order, west to east (Metal2, pin centres at y = 0.5 um)
@@ -144,29 +144,29 @@ which prints every pin. They become final at RTL freeze.
    * - ahb_irq
      - 672.480
    * - scan_en
-     - 730.560
+     - 780.960
    * - scan_mode
-     - 740.640
+     - 791.040
    * - scan_in[0] to scan_in[7], bit 0 westmost
-     - 750.720 to 820.800
+     - 801.120 to 871.200
    * - scan_out[0] to scan_out[7], bit 0 westmost
-     - 830.400 to 900.480
+     - 880.800 to 950.880
    * - sample_valid
-     - 952.800
+     - 1003.200
    * - sample_data[0] to sample_data[15], bit 0 westmost
-     - 967.200 to 1185.120
+     - 1017.600 to 1235.520
    * - dac_valid
-     - 1199.520
+     - 1249.920
    * - dac_code[0] to dac_code[11], bit 0 westmost
-     - 1213.920 to 1373.760
+     - 1264.320 to 1424.160
    * - core_clk
-     - 1403.520
+     - 1471.680
    * - core_rst_n
-     - 1428.960
+     - 1531.200
    * - adc_valid
-     - 1652.160
+     - 1772.160
    * - adc_data[0] to adc_data[11], bit 0 westmost
-     - 1674.240 to 1915.680
+     - 1794.240 to 2035.680
 
 Power
 -----
