@@ -12,7 +12,7 @@ The block is not signed off. It is routed with no router violation, and the whol
 (runs/widened_row.rst, flow at commit 275d73f) passes the function, coverage, mutant, gate-simulation,
 equivalence, structure, crossing, placement, macro, grid, routing, antenna, power, IR-drop and constraint checks.
 Setup and hold, clock slew on two pins, electrical limits, one net's parasitics, the RTL comparison of merged
-registers and the update-cycle limit are open, and DRC and LVS are being rerun on the rebuilt GDS. The figures
+registers and the update-cycle limit are open. LVS passes on the rebuilt GDS; DRC on it is not judged yet. The figures
 below come from the runs named.
 
 ## Targets and results
@@ -34,7 +34,8 @@ below come from the runs named.
 | static IR drop | 3% per rail | 0.14% (1.68 mV) | widened row |
 | power on the workload | | 64.3 mW | widened row |
 | routing | no marker | 0 | widened row |
-| DRC, LVS | clean | rerun on the rebuilt GDS (open) | |
+| LVS | clean | passed on the rebuilt GDS | signoff lvs on the widened row |
+| DRC | clean | not judged yet (open: run on the rebuilt GDS unfinished) | |
 | coverage | 90% of lines and branches | passed | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants |
 | scan chains balanced within 10% | 10% | 337 to 581 flops (open) | scan shift check |
