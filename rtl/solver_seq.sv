@@ -772,7 +772,7 @@ module solver_seq #(
     logic [2:0][8:0]  point_index;
     logic [2:0][2:0]  point_lane;
     logic [2:0]       point_parity;
-    micro_op_t [2:0]  point_op;
+    micro_op_t        point_op;
     logic             table_active;
 
     assign table_active = phase_q == PHASE_TABULATE && !flush;
@@ -817,43 +817,46 @@ module solver_seq #(
     end
 
     // h = (a2 << 16) + a3 * v, h = (a1 << 16) + h * v, P = h * v, with v = (index - 128) * 512
-    always_comb begin
-        for (int step_index = 0; step_index < 3; step_index++) begin
-            micro_op_t  op;
-            logic [4:0] coefficient;
-            coefficient = 5'(SLOT_A) + 5'(point_tap[step_index]) * 5'd3;
-            op          = '0;
-            op.valid    = point_issue[step_index];
-            op.lane     = point_lane[step_index];
-            op.first    = 1'b1;
-            op.last     = 1'b1;
-            op.x_sel    = X_REGISTER;
-            op.y_sel    = Y_IMMEDIATE;
-            op.imm      = point_index[step_index] - 9'd128;
-            op.init_sel = INIT_SHIFT16;
-            op.shift    = 5'd16;
-            op.dest     = DEST_REGISTER;
-            case (step_index)
-                0: begin
-                    op.read0     = coefficient + 5'd1;
-                    op.read1     = coefficient + 5'd2;
-                    op.dest_addr = 6'(SLOT_FIRST) + 6'(point_parity[step_index]);
-                end
-                1: begin
-                    op.read0     = coefficient;
-                    op.read1     = 5'(SLOT_FIRST) + 5'(point_parity[step_index]);
-                    op.dest_addr = 6'(SLOT_SECOND) + 6'(point_parity[step_index]);
-                end
-                default: begin
-                    op.read1    = 5'(SLOT_SECOND) + 5'(point_parity[step_index]);
-                    op.init_sel = INIT_NONE;
-                    op.shift    = 5'd13;
-                    op.dest     = DEST_TABLE;
-                end
-            endcase
-            point_op[step_index] = op;
-        end
-    end
+    function automatic micro_op_t horner_op(input int step_index, input logic valid, input logic [2:0] lane,
+                                            input logic [1:0] tap, input logic [8:0] index,
+                                            input logic parity);
+        micro_op_t  op;
+        logic [4:0] coefficient;
+        coefficient = 5'(SLOT_A) + 5'(tap) * 5'd3;
+        op          = '0;
+        op.valid    = valid;
+        op.lane     = lane;
+        op.first    = 1'b1;
+        op.last     = 1'b1;
+        op.x_sel    = X_REGISTER;
+        op.y_sel    = Y_IMMEDIATE;
+        op.imm      = index - 9'd128;
+        op.init_sel = INIT_SHIFT16;
+        op.shift    = 5'd16;
+        op.dest     = DEST_REGISTER;
+        case (step_index)
+            0: begin
+                op.read0     = coefficient + 5'd1;
+                op.read1     = coefficient + 5'd2;
+                op.dest_addr = 6'(SLOT_FIRST) + 6'(parity);
+            end
+            1: begin
+                op.read0     = coefficient;
+                op.read1     = 5'(SLOT_FIRST) + 5'(parity);
+                op.dest_addr = 6'(SLOT_SECOND) + 6'(parity);
+            end
+            default: begin
+                op.read1    = 5'(SLOT_SECOND) + 5'(parity);
+                op.init_sel = INIT_NONE;
+                op.shift    = 5'd13;
+                op.dest     = DEST_TABLE;
+            end
+        endcase
+        return op;
+    endfunction
+
+    assign point_op = horner_op(0, point_issue[0], point_lane[0], point_tap[0], point_index[0],
+                                point_parity[0]);
 
     table_writer u_table_writer (
         .clk         (clk),
@@ -877,6 +880,11 @@ module solver_seq #(
     micro_op_t       op_next;
     micro_op_t       bus_decided;
     logic            decided_valid;
+    micro_op_t       bus_zero;
+    logic [2:1][2:0] step_lane;
+    logic [2:1][8:0] step_index;
+    logic [2:1]      step_parity;
+    logic [1:0]      second_tap;
     micro_op_t [2:0] bus_issue;
     logic [2:0]      issue_ready;
 
@@ -909,11 +917,22 @@ module solver_seq #(
         end
     end
 
+    // Buses 1 and 2 register only the fields that change from point to point and decode the rest of
+    // the op after the register, so that synthesis finds no constant or duplicate flops to remove there.
     always_ff @(posedge clk) begin
-        bus_decided  <= op_next;
-        bus_issue[0] <= phase_q == PHASE_TABULATE ? point_op[0] : bus_decided;
-        bus_issue[1] <= point_op[1];
-        bus_issue[2] <= point_op[2];
+        bus_decided <= op_next;
+        bus_zero    <= phase_q == PHASE_TABULATE ? point_op : bus_decided;
+        step_lane   <= point_lane[2:1];
+        step_index  <= point_index[2:1];
+        step_parity <= point_parity[2:1];
+        second_tap  <= point_tap[1];
+    end
+
+    always_comb begin
+        bus_issue[0] = bus_zero;
+        for (int bus = 1; bus < 3; bus++)
+            bus_issue[bus] = horner_op(bus, issue_ready[bus], step_lane[bus], second_tap, step_index[bus],
+                                       step_parity[bus]);
     end
 
     always_comb begin
