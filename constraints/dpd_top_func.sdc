@@ -62,18 +62,17 @@ set_input_delay {*}$fabric_outside -max 4.0 [get_ports hresetn]
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports hresetn]
 
 # SCAN PORTS
-# Chains 0 to 6 run on core_clk and chain 7 on hclk, each at 40% of the period
+# Chains 0 to 6 run on core_clk. Chain 7 starts on hclk and ends on core_clk behind its lockup latch. Each port
+# is at 40% of its clock's period.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -max 3.478 $core_chains
 set_input_delay {*}$core_outside -min 0.0 $core_chains
-set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_chain_ends [get_ports {scan_out*}]
 set_output_delay {*}$core_outside -max 3.478 $core_chain_ends
 set_output_delay {*}$core_outside -min 0.0 $core_chain_ends
 
 set_input_delay {*}$fabric_outside -max 4.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric_outside -max 4.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # scan_en and scan_mode reach registers of both clocks
 set test_controls [get_ports {scan_en scan_mode}]

@@ -41,7 +41,8 @@ set core_inputs [get_ports {sample_valid sample_data* adc_valid adc_data* scan_i
 set_input_delay {*}$core_outside -max 16.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 
-set core_outputs [get_ports {dac_valid dac_code* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Chain 7 ends on core_clk flops, behind its lockup latch
+set core_outputs [get_ports {dac_valid dac_code* scan_out*}]
 set_output_delay {*}$core_outside -max 16.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
@@ -52,17 +53,22 @@ set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsi
 set_input_delay {*}$fabric_outside -max 16.0 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0.0 $fabric_inputs
 
-set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq scan_out[7]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq}]
 set_output_delay {*}$fabric_outside -max 16.0 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $fabric_outputs
 
 # CROSSINGS
-# No chain crosses between the clocks and their trees are not balanced against each other, so the functional
-# crossings keep their bound of one core period and have no hold check in this mode too.
+# The trees of the two clocks are not balanced against each other, so the functional crossings keep their bound of
+# one core period and have no hold check in this mode too.
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to [get_clocks hclk]
 # No hold check on the synchronized or handshake-held paths from core_clk to hclk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
-# Crossing from hclk to core_clk, bounded as above
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks hclk] -to [get_clocks core_clk]
-# No hold check on the synchronized or handshake-held paths from hclk to core_clk
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# Chain 7 passes from hclk to core_clk through its lockup latch, which opens on the falling edge of hclk. That hop
+# is timed like any path between two phases of one clock, with setup and hold, so the bound from hclk starts at its
+# flops and leaves the latch out.
+set fabric_flops [all_registers -clock hclk -edge_triggered]
+# Crossing from the hclk flops to core_clk, bounded as above
+set_max_delay -ignore_clock_latency 8.695 -from $fabric_flops -to [get_clocks core_clk]
+# No hold check on the synchronized or handshake-held paths from the hclk flops to core_clk
+set_false_path -hold -from $fabric_flops -to [get_clocks core_clk]

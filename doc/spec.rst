@@ -11,6 +11,11 @@ The block is one level, implemented flat, with six SRAM macros. Register-level b
 reset rules are in dpd_top interface. This document gives the function, the arithmetic
 that the reference model and the RTL share bit for bit, the clocking, and the floorplan.
 
+The RTL was frozen after the first full pass through sign-off, at commit f4d5b94. Its last change before the freeze
+made the sequencer's second and third issue buses register only the fields of a Horner step that vary, because
+synthesis had removed the constant flops of those buses and the sign-off comparison of the layout with the RTL could
+not match the registers they fed. Any later RTL change needs a reason from a report, a review or a failing test.
+
 Notation
 --------
 
@@ -316,12 +321,34 @@ gates is scan_en, so each gate passes the clock while a chain shifts.
 Scan
 ~~~~
 
-Every flop becomes an sg13g2_sdfrbpq_1 and the block has eight chains. Chain 7 holds the hclk flops and chains 0 to
-6 the core_clk flops, so no chain mixes clocks. The plan balances the chains to within 10% of each other. At two
-lanes the netlist has 4,398 flops, of which 337 are on hclk, so chains 0 to 6 take 580 or 581 each and chain 7
-only 337. Extending chain 7 with core_clk flops behind a lockup latch (sg13g2_dllrq_1 with RESET_B tied high)
-would restore the balance and cut the longest chain to 550. It is not built yet, so shift takes 581 cycles
-instead of 550. No chain ends on the first stage of a synchronizer.
+Every flop becomes an sg13g2_sdfrbpq_1 and the block has eight chains, balanced to within 10% of each other. At
+two lanes the netlist has 4,398 flops, 337 of them on hclk. That is too few for a chain of their own, so chain 7
+goes on from its hclk flops through a lockup latch into core_clk flops. A full shift takes 550 cycles.
+
+.. list-table:: Scan chains at two lanes
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 6
+     - core_clk
+     - 549 or 550
+   * - 7
+     - hclk, then core_clk behind the lockup latch
+     - 337 + 213 = 550
+
+The chains are stitched after placement in order of location. The core_clk part of chain 7 is taken from
+whichever end of the core_clk order lies nearer the last hclk flop.
+
+The lockup latch (scan_lockup_7) is an sg13g2_dllrq_1 with RESET_B tied high, placed beside the last hclk flop.
+Its GATE_N takes the same clock as that flop, so the latch is open while hclk is low and holds the flop's value
+through the high phase, when the core_clk flops take it. The hop from the latch to the first core_clk flop is
+therefore a half-cycle path. Both clocks carry the same waveform in shift mode, so the hop is timed there with
+setup and hold and no exception. Its hold margin is half a shift period (20 ns), far more than the skew between
+the two clock trees. In functional mode the latch drives only a scan data input, which scan_en deselects.
+
+No chain ends on the first stage of a synchronizer, and no such flop feeds the lockup latch.
 
 Resets
 ~~~~~~

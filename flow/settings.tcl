@@ -109,6 +109,11 @@ set max_slew 1.0
 set scan_chain_count 8
 set scan_chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 hclk}
 set scan_balance_tolerance 0.10
+# hclk has too few flops to fill its chain, so chain 7 runs on into
+# core_clk flops behind a lockup latch
+set scan_lockup_chains {7 core_clk}
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_tie_high {sg13g2_tiehi L_HI}
 set scan_stripe_height 40.0
 set scan_enable_port scan_en
 set scan_in_port {scan_in[%d]}

@@ -125,9 +125,9 @@ def describe(bit):
     return net_names.get(bit, f"constant {bit}")
 
 
-def clock_of(flop):
-    """Clock port of a flop, and whether the flop sees it inverted."""
-    bit = input_bit(flop, "CLK")
+def clock_of(register, pin="CLK"):
+    """Clock port of a register, and whether the register sees it inverted."""
+    bit = input_bit(register, pin)
     inverted = False
     for _ in range(200):
         source = drivers.get(bit)
@@ -200,7 +200,13 @@ for index, (stages, inverted) in enumerate(chains):
     latched = False
     domains = {}
     for role, name in stages:
+        # A lockup latch must be open while the clock of the flop before it is low, so that it holds that flop's
+        # old value through the high phase
         if role == "latch":
+            if previous is None or "GATE_N" not in pins(name) or clock_of(name, "GATE_N") != (previous, False):
+                errors.append(f"chain {index}: lockup latch {name} is not open in the low phase of {previous}")
+            elif fnmatch.fnmatch(last_flop, "*meta*"):
+                errors.append(f"chain {index}: the synchronizer first stage {last_flop} feeds {name}")
             latched = True
             continue
         clock, falling = clock_of(name)
@@ -217,6 +223,7 @@ for index, (stages, inverted) in enumerate(chains):
             errors.append(f"chain {index} holds {name} on {clock}")
         domains[clock] = domains.get(clock, 0) + 1
         previous = clock
+        last_flop = name
         latched = False
     last = flops[-1]
     if fnmatch.fnmatch(last, "*meta*"):

@@ -66,6 +66,11 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection is not used, and ahb_htrans[1] alone tells an active transfer from IDLE or BUSY"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch of scan chain 7 between its hclk and core_clk flops, which drives only a scan data input"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
