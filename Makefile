@@ -10,7 +10,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 HASH      := $(BUILD)/hash
 
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan pdn place check-floorplan cts groute route finish all signoff clean-flow ci model-test cases-check FORCE
+.PHONY: help synth floorplan pdn place check-floorplan cts groute route eco finish all signoff clean-flow ci model-test cases-check FORCE
 
 help:
 	@echo "make synth            ORFS synthesis of rtl/*.sv       -> $(BUILD)/synth.v"
@@ -21,6 +21,7 @@ help:
 	@echo "make cts              clock tree and timing repair     -> $(BUILD)/cts.odb"
 	@echo "make groute           SRAM diodes, global route, antennas -> $(BUILD)/groute.odb"
 	@echo "make route            detailed route                   -> $(BUILD)/route.odb"
+	@echo "make eco              repair on extracted parasitics, incremental route -> $(BUILD)/eco.odb"
 	@echo "make finish           fill, netlist, DEF and GDS       -> $(BUILD)/final.gds"
 	@echo "make all              the whole flow to GDS"
 	@echo "make signoff          full sign-off of the routed block (about an hour, outside CI)"
@@ -100,7 +101,10 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(call stage_inputs,groute)
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute)
 	$(call run_stage,droute)
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(call stage_inputs,finish)
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(call stage_inputs,eco) $(call hashes,scripts/scale_spef.py)
+	$(call run_stage,eco)
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(call stage_inputs,finish) $(call hashes,scripts/scale_spef.py)
 	$(call run_stage,finish)
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -143,6 +147,7 @@ place: $(BUILD)/repair.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.gds
 all: finish
 
@@ -150,12 +155,13 @@ all: finish
 # The whole sign-off of the routed block. It takes about an hour, so it is
 # not part of CI.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
 
 # The command's verdict and the project's own checks are both run, and either
 # failing fails the target.
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

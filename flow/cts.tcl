@@ -107,6 +107,76 @@ foreach entry $sram_clock_pins {
         [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# REGISTERS ON TRUNK NETS
+# The tree builder leaves a few registers on nets that also drive clock
+# buffers, far from the driver and with a slow edge. Each one joins the
+# nearest leaf of its clock that has room.
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc is_register {inst} {
+    string match sg13g2_*df* [[$inst getMaster] getName]
+}
+
+set clock_roots {}
+foreach clock_port {core_clk hclk} {
+    lappend clock_roots [[$block findBTerm $clock_port] getNet]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $clock_gate_cells} {
+        lappend clock_roots [[$inst findITerm GCLK] getNet]
+    }
+}
+
+foreach root $clock_roots {
+    set leaves {}
+    set trunk_registers {}
+    foreach net [clock_leaf_nets $root] {
+        if {![drives_buffers $net]} {
+            lappend leaves $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+                lappend trunk_registers $iterm
+            }
+        }
+    }
+    foreach iterm $trunk_registers {
+        lassign [center [[$iterm getInst] getBBox]] pin_x pin_y
+        set best ""
+        set best_distance 1e12
+        foreach net $leaves {
+            if {[sink_count $net] >= $clock_max_fanout} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lassign [center [[$driver getInst] getBBox]] x y
+                    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                    if {$distance < $best_distance} {
+                        set best $net
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 45 "no leaf of [$root getName] has room for [[$iterm getInst] getName]"
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "%s moved from a trunk net to %s, driver %.1f um away" [[$iterm getInst] getName] \
+            [$best getName] [expr {$best_distance / 1000.0}]]
+    }
+}
+
 # LEGAL PLACEMENT
 detailed_placement
 estimate_parasitics -placement
@@ -117,6 +187,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set_repair_limits
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_layers
 
 # FILL
@@ -21,10 +21,11 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
+foreach {corner factor} $rc_corner_scale {
+    exec python3 $script_dir/scale_spef.py $build_dir/final.spef $build_dir/final_$corner.spef $factor
+    read_spef -corner $corner $build_dir/final_$corner.spef
 }
 
 # REPORTS

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 load_stage cts
 set_layers
+set_repair_limits
 set block [ord::get_db_block]
 
 # SRAM ANTENNA DIODES

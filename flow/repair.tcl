@@ -6,8 +6,11 @@ load_stage scan_stitch
 check_macros
 check_constraints
 
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
 # ELECTRICAL RULES
-set_max_transition $max_slew [current_design]
+set_repair_limits
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -102,8 +102,11 @@ set place_density 0.60
 
 # REPAIR
 # The library allows 2.5 ns of slew. Repair works to a tighter limit so that
-# weak gates are not left driving long wires.
+# weak gates are not left driving long wires. Every stage that repairs sets it.
 set max_slew 1.0
+proc set_repair_limits {} {
+    set_max_transition $::max_slew [current_design]
+}
 
 # SCAN
 set scan_chain_count 8
@@ -325,7 +328,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set setup_margin 0.0
+# Setup is repaired with a margin because detailed routing lengthens the
+# nets that cross the table row.
+set setup_margin 0.15
 set hold_margin 0.05
 
 # Insertion delay and skew of each clock at each corner, over the register
@@ -384,6 +389,15 @@ set antenna_margin 30
 set antenna_iterations 5
 set route_end_iteration 64
 set route_seed 42
+
+# ECO ON THE ROUTED DATABASE
+# The kit's extraction rules are nominal; sign-off scales their capacitance by
+# 1.12 for the slow corner and by 0.88 for the fast one.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_corner_scale {slow 1.12 fast 0.88}
+set script_dir [file normalize [file join [file dirname [info script]] .. scripts]]
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
