@@ -120,8 +120,8 @@ the plan and failed. The plan and the specification were changed as stated, and 
        hclk side answers ERROR to every access to a core resource while it sees the core reset.
      - ``+test=errors``, ``+test=core_reset``
 
-Two later changes to the plan came from runs rather than from reading, and are kept here in the same form. Neither
-has been through a separate review yet.
+Later changes to the plan came from runs rather than from reading, and are kept here in the same form. None of
+them has been through a separate review yet.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,26 @@ has been through a separate review yet.
      - serious
      - Gap 60 um and channel 120 um (750 tracks). The core keeps its area and becomes about 2.07:1.
      - wide-channel trial, global-route overflow in every routed run
+   * - T3
+     - The netlist has 337 hclk flops against 4,061 on core_clk, so with one chain for hclk the chains were 337
+       and 580 long, more than 10% apart.
+     - minor
+     - Chain 7 runs on from its hclk flops through a lockup latch (sg13g2_dllrq_1, open while hclk is low) into
+       213 core_clk flops. All eight chains hold 549 or 550 flops.
+     - scan shift simulation on the final netlist, with hclk a quarter period ahead of core_clk
+   * - T4
+     - After detailed routing the engine's clock-gate enable missed setup by 1.54 ns. Its last gate drove a wire
+       across the table row with a 2.8 ns edge, because the tighter repair slew limit was set only before the
+       tree, and the gate's clock arrives about 1.9 ns before its registers'.
+     - serious
+     - Every repairing stage sets the 1 ns limit, setup is repaired with 0.15 ns of margin, and a stage after
+       detailed routing repairs on extracted parasitics scaled to the sign-off corners and routes again.
+     - whole sign-off run of the rebuilt layout
+   * - T5
+     - Synthesis removed 22 constant flops of the sequencer's issue buses 1 and 2. The sign-off comparison of
+       the layout with the RTL then could not match 34 lane and register-file registers that they fed, and its
+       random runs never clock the engine, so listing them as moved registers could not help.
+     - minor
+     - The two buses register only the fields of a Horner step that vary and decode the rest after the register.
+       The issue order and every op are unchanged.
+     - ``rtl`` check, ``+test=workload``, the engine's unit bench at LANES 2 to 6

@@ -209,15 +209,23 @@ without a seed, and every update falls in the range of its lane count (31,435 up
 
 The timed release of core_rst_n gives the first dac_valid exactly 14 cycles after edge R, as expected.
 
-No run catches the following mutants of the RTL, and we found no way for them to reach the ports:
+Sign-off's mutant draw on the frozen RTL leaves eight survivors. No run catches them, and we found no way for
+them to reach the ports within a simulation's length:
 
 - the divider's bad and rounding flags without reset. Every edge of the engine clock rewrites them, and both are
   read only in the solve phase, which an update reaches many edges after its start.
-- bit 3 of the term counter stuck at 0 in its increment. The counter is incremented only while it is below the
-  column or row number, which is at most 8.
 - the result-valid flag of lane 1 without reset. A stale result can land only in the capture phase of the next
   update, and the update writes every register and gram entry before it reads it.
 - the gram enable held high. No table word, STATUS field or timing differs in any run.
+- the engine's clock-gate enable held high. The engine then sees every clock edge, but its registers hold their
+  state while it is idle, so only the power changes.
+- the first stage of the acknowledge synchronizer without reset. It takes the source's value at the first edge,
+  before any handshake can start.
+- bit 16 of the clip counter's saturation compare stuck at 1. The counter would stop at 2**32 - 2**16 - 1 events
+  instead of 2**32 - 1, which no run reaches (see Limits).
+- the lane limit in the tabulate phase's lane counter inverted, so that every Horner point goes to one lane. Both
+  lanes compute the same step, so the table words do not change, and the update duration stays within the range
+  that the bench allows.
 
 A settle count of 11 instead of 9 after the scale steps only lengthens the update, by 16 cycles. The check of the
 update duration catches it. The workload, commands, core_reset, delays and pivot runs fail with 59,985 or 59,986
@@ -233,5 +241,13 @@ Limits
 - Every stream of the bench begins after the start command, so no run counts the update duration from the
   completion of the write with traffic already running. That end of the ranges was measured with ten seeds at
   each lane count, with the stream and the photodiode loop running before the command.
-- Scan mode is not simulated. The RTL is run at two lanes. Builds at three to six lanes were run only to measure
+- Scan mode is not simulated by this bench. The scan shift simulation of the project pushes a pattern through all
+  eight chains of the final netlist with hclk a quarter period ahead of core_clk. In that order chain 7 loses a bit
+  where it passes from hclk to core_clk without a latch that holds through the high phase of hclk, which a copy of
+  the netlist with a positive latch in its place showed. The chain trace also checks the latch's gate.
+- The sign-off comparison of the layout with the RTL leaves 15 points undecided: bits of the lanes' numbers that
+  synthesis recoded in the sequencer and one bit of the normalizer's scaled value. Such points rest on random runs
+  of the netlist, which never start the adaptation engine and so never clock them. They are exercised only by the
+  gate-level runs of this bench in sign-off, which start it.
+- The RTL is run at two lanes. Builds at three to six lanes were run only to measure
   the update duration and to repeat the runs.
