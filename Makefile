@@ -21,7 +21,7 @@ help:
 	@echo "make cts              clock tree and timing repair     -> $(BUILD)/cts.odb"
 	@echo "make groute           SRAM diodes, global route, antennas -> $(BUILD)/groute.odb"
 	@echo "make route            detailed route                   -> $(BUILD)/route.odb"
-	@echo "make eco              repair on extracted parasitics, incremental route -> $(BUILD)/eco.odb"
+	@echo "make eco              detailed route, then repair on extracted parasitics and incremental route -> $(BUILD)/eco.odb"
 	@echo "make finish           fill, netlist, DEF and GDS       -> $(BUILD)/final.gds"
 	@echo "make all              the whole flow to GDS"
 	@echo "make signoff          full sign-off of the routed block (about an hour, outside CI)"
@@ -98,11 +98,12 @@ $(BUILD)/cts.odb: $(BUILD)/repair.odb $(call stage_inputs,cts)
 $(BUILD)/groute.odb: $(BUILD)/cts.odb $(call stage_inputs,groute)
 	$(call run_stage,groute)
 
-$(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute)
+# The ECO runs in the router's session, so that stage writes both databases.
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute) $(call hashes,flow/eco.tcl scripts/scale_spef.py)
 	$(call run_stage,droute)
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(call stage_inputs,eco) $(call hashes,scripts/scale_spef.py)
-	$(call run_stage,eco)
+$(BUILD)/eco.odb: $(BUILD)/route.odb
+	@test -s $@ || (echo "$@ is missing: the detailed-route stage writes it"; exit 1)
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(call stage_inputs,finish) $(call hashes,scripts/scale_spef.py)
 	$(call run_stage,finish)

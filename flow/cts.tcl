@@ -109,8 +109,8 @@ foreach entry $sram_clock_pins {
 
 # REGISTERS ON TRUNK NETS
 # The tree builder leaves a few registers on nets that also drive clock
-# buffers, far from the driver and with a slow edge. Each one joins the
-# nearest leaf of its clock that has room.
+# buffers, far from the driver and with a slow edge. Each one gets a leaf
+# buffer of its own beside it.
 proc drives_buffers {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
@@ -118,10 +118,6 @@ proc drives_buffers {net} {
         }
     }
     return 0
-}
-
-proc is_register {inst} {
-    string match sg13g2_*df* [[$inst getMaster] getName]
 }
 
 set clock_roots {}
@@ -134,48 +130,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+set dbu [$block getDbUnitsPerMicron]
+set trunk_registers 0
 foreach root $clock_roots {
-    set leaves {}
-    set trunk_registers {}
     foreach net [clock_leaf_nets $root] {
         if {![drives_buffers $net]} {
-            lappend leaves $net
             continue
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
-                lappend trunk_registers $iterm
-            }
-        }
-    }
-    foreach iterm $trunk_registers {
-        lassign [center [[$iterm getInst] getBBox]] pin_x pin_y
-        set best ""
-        set best_distance 1e12
-        foreach net $leaves {
-            if {[sink_count $net] >= $clock_max_fanout} {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
                 continue
             }
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal]} {
-                    lassign [center [[$driver getInst] getBBox]] x y
-                    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                    if {$distance < $best_distance} {
-                        set best $net
-                        set best_distance $distance
-                    }
-                }
-            }
+            lassign [center [$inst getBBox]] x y
+            buffer_loads $net [list $iterm] $trunk_leaf_buffer clkbuf_trunk_[incr trunk_registers] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
         }
-        if {$best eq ""} {
-            utl::error FLW 45 "no leaf of [$root getName] has room for [[$iterm getInst] getName]"
-        }
-        $iterm disconnect
-        $iterm connect $best
-        puts [format "%s moved from a trunk net to %s, driver %.1f um away" [[$iterm getInst] getName] \
-            [$best getName] [expr {$best_distance / 1000.0}]]
     }
 }
+puts "Gave $trunk_registers registers on trunk nets a leaf buffer"
 
 # LEGAL PLACEMENT
 detailed_placement

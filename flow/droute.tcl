@@ -48,3 +48,6 @@ if {![design_is_routed]} {
 report_design_area
 
 save_stage route
+
+# ECO
+source [file join [file dirname [info script]] eco.tcl]

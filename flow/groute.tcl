@@ -97,7 +97,7 @@ close $report
 # Nets that cross the table strip detour through the channel, so some wires
 # are far longer than placement estimated.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$incremental_args

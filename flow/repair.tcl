@@ -9,6 +9,35 @@ check_constraints
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# SRAM OUTPUT BUFFERS
+# An SRAM data output may drive 64 fF, and its logic sits across the channel or
+# the row, so each output drives only a buffer below its pin.
+set block [ord::get_db_block]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set bottom [[$inst getBBox] yMin]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {$bottom / double([$block getDbUnitsPerMicron]) - $macro_halo - 2.0}]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        buffer_loads $net $loads $sram_output_buffer sram_output_[incr sram_buffers] $x $y
+    }
+}
+puts "Inserted $sram_buffers buffers at SRAM outputs"
+
 # ELECTRICAL RULES
 set_repair_limits
 estimate_parasitics -placement

@@ -104,6 +104,7 @@ set place_density 0.60
 # The library allows 2.5 ns of slew. Repair works to a tighter limit so that
 # weak gates are not left driving long wires. Every stage that repairs sets it.
 set max_slew 1.0
+set sram_output_buffer sg13g2_buf_4
 proc set_repair_limits {} {
     set_max_transition $::max_slew [current_design]
 }
@@ -230,6 +231,24 @@ proc save_stage {stage} {
     write_db $build_dir/$stage.odb
 }
 
+# A buffer at (x, y) in um between a net and some of its loads. The netlist is
+# edited in the database, because insert_buffer crashes on this build.
+proc buffer_loads {net loads master_name name x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    return $buffer
+}
+
 # Macros by role, from their instance names
 proc find_macros {} {
     global macro_patterns
@@ -328,6 +347,7 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+set trunk_leaf_buffer sg13g2_buf_4
 # Setup is repaired with a margin because detailed routing lengthens the
 # nets that cross the table row.
 set setup_margin 0.15
@@ -398,6 +418,10 @@ set rc_corner_scale {slow 1.12 fast 0.88}
 set script_dir [file normalize [file join [file dirname [info script]] .. scripts]]
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+# Margins in percent under the slew and capacitance limits at global route
+# and in the ECO, for wires that detailed routing lengthens
+set route_slew_margin 20
+set route_cap_margin 20
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
