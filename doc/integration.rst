@@ -73,8 +73,9 @@ around the block, since a group removes those bounds. Either reset may be applie
 dpd_top interface, section Resets, gives what each one clears. In test, scan_mode bypasses the block's reset
 synchronizers, so the tester drives both resets directly.
 
-There are eight scan chains. Chain 7 holds the 337 hclk flops and chains 0 to 6 hold 580 or 581 core_clk flops
-each, so the chip routes both clock ports from the tester's shift clock.
+There are eight scan chains of 549 or 550 flops. Chain 7 starts with the 337 hclk flops and runs on through a
+lockup latch into core_clk flops, so the chip routes both clock ports from the tester's shift clock. The latch
+tolerates almost half a shift period of skew between the two ports either way. scan_out[7] is launched on core_clk.
 
 Pins
 ----
@@ -106,7 +107,7 @@ analog front end and the fabric in one channel. From west to east the groups are
 
 The floorplan script places the pins in this order by query, so it does not change with the netlist. The order
 and the coordinates below were read from the placed database of the widened-row run with scripts/pin_order.tcl,
-which prints every pin. They become final at RTL freeze.
+which prints every pin. The RTL is frozen, so this order is final.
 
 .. list-table:: South-edge pin order, west to east (Metal2, pin centres at y = 0.5 um)
    :header-rows: 1
