@@ -173,9 +173,9 @@ signoff: $(BUILD)/final.gds
 CHECK_DB   ?= $(BUILD)/final.odb
 CHECK_GDS  ?= $(BUILD)/final.gds
 CHECK_SPEF ?= $(BUILD)/final.spef
-.PHONY: checks check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final
+.PHONY: checks check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
 
-checks: check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final
+checks: check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
 
 check-scan:
 	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(CHECK_DB)
@@ -193,6 +193,17 @@ check-regfile:
 
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_GDS)
+
+# Nets whose extracted network misses a piece of wire, and a check that the
+# layout joins that piece to the rest of the net
+check-split-wires:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/spef_open_nets.py $(CHECK_SPEF) > $(BUILD)/checks/spef_open_nets.txt || true
+	@cat $(BUILD)/checks/spef_open_nets.txt
+	@nets=$$(sed -n 's/^\([^ ]*\): .* not reached$$/\1/p' $(BUILD)/checks/spef_open_nets.txt); \
+	grep -q "nets with unreached pins" $(BUILD)/checks/spef_open_nets.txt || { echo "SPLIT WIRES FAIL: $(CHECK_SPEF) was not read"; exit 1; }; \
+	if [ -z "$$nets" ]; then echo "SPLIT WIRES PASS: every extracted net reaches all its pins"; \
+	else env DB=$(CHECK_DB) NETS="$$nets" $(OPENROAD) -no_init -no_splash -exit scripts/check_split_wires.tcl; fi
 
 check-floorplan-final: check-floorplan
 	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) CHECK_DB=$(CHECK_DB) AFTER_PLACEMENT=1 \
