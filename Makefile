@@ -10,7 +10,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 HASH      := $(BUILD)/hash
 
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan pdn place check-floorplan cts groute route eco finish all signoff clean-flow ci model-test cases-check FORCE
+.PHONY: help synth floorplan pdn place check-floorplan cts groute route eco reroute finish all signoff clean-flow ci model-test cases-check FORCE
 
 help:
 	@echo "make synth            ORFS synthesis of rtl/*.sv       -> $(BUILD)/synth.v"
@@ -22,6 +22,7 @@ help:
 	@echo "make groute           SRAM diodes, global route, antennas -> $(BUILD)/groute.odb"
 	@echo "make route            detailed route                   -> $(BUILD)/route.odb"
 	@echo "make eco              detailed route, then repair on extracted parasitics and incremental route -> $(BUILD)/eco.odb"
+	@echo "make reroute          full detailed route of the repaired design -> $(BUILD)/reroute.odb"
 	@echo "make finish           fill, netlist, DEF and GDS       -> $(BUILD)/final.gds"
 	@echo "make all              the whole flow to GDS"
 	@echo "make signoff          full sign-off of the routed block (about an hour, outside CI)"
@@ -105,7 +106,10 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute) $(call hashe
 $(BUILD)/eco.odb: $(BUILD)/route.odb
 	@test -s $@ || (echo "$@ is missing: the detailed-route stage writes it"; exit 1)
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(call stage_inputs,finish) $(call hashes,scripts/scale_spef.py)
+$(BUILD)/reroute.odb: $(BUILD)/eco.odb $(call stage_inputs,reroute)
+	$(call run_stage,reroute)
+
+$(BUILD)/final.odb: $(BUILD)/reroute.odb $(call stage_inputs,finish) $(call hashes,scripts/scale_spef.py)
 	$(call run_stage,finish)
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -149,6 +153,7 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+reroute: $(BUILD)/reroute.odb
 finish: $(BUILD)/final.gds
 all: finish
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage reroute
 set_layers
 
 # FILL
