@@ -75,4 +75,15 @@ Runs
      - 2.418
      - 47,583
 
+   * - closure: frozen RTL, ECO and second route, make signoff from a clean clone (closure.rst)
+     - fa1ae0f
+     - GDS, whole sign-off run
+     - -0.171 (slow, extracted)
+     - -1.28
+     - -0.065 (typical)
+     - 0
+     - 0 router; DRC and LVS passed
+     - 2.418
+     - 48,078
+
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.
