@@ -150,7 +150,7 @@ them has been through a separate review yet.
        and 580 long, more than 10% apart.
      - minor
      - Chain 7 runs on from its hclk flops through a lockup latch (sg13g2_dllrq_1, open while hclk is low) into
-       213 core_clk flops. All eight chains hold 549 or 550 flops.
+       212 core_clk flops. All eight chains hold 549 or 550 flops.
      - scan shift simulation on the final netlist, with hclk a quarter period ahead of core_clk
    * - T4
      - After detailed routing the engine's clock-gate enable missed setup by 1.54 ns. Its last gate drove a wire
@@ -158,8 +158,9 @@ them has been through a separate review yet.
        tree, and the gate's clock arrives about 1.9 ns before its registers'.
      - serious
      - Every repairing stage sets the 1 ns limit, setup is repaired with 0.15 ns of margin, and a stage after
-       detailed routing repairs on extracted parasitics scaled to the sign-off corners and routes again.
-     - whole sign-off run of the rebuilt layout
+       detailed routing repairs on extracted parasitics scaled to the sign-off corners, after which the repaired
+       design is routed again. The enable path then meets setup. Setup still misses by 0.171 ns on another path.
+     - whole sign-off run of the closure run
    * - T5
      - Synthesis removed 22 constant flops of the sequencer's issue buses 1 and 2. The sign-off comparison of
        the layout with the RTL then could not match 34 lane and register-file registers that they fed, and its

@@ -322,8 +322,8 @@ Scan
 ~~~~
 
 Every flop becomes an sg13g2_sdfrbpq_1 and the block has eight chains, balanced to within 10% of each other. At
-two lanes the netlist has 4,398 flops, 337 of them on hclk. That is too few for a chain of their own, so chain 7
-goes on from its hclk flops through a lockup latch into core_clk flops. A full shift takes 550 cycles.
+two lanes the frozen netlist has 4,394 flops, 337 of them on hclk. That is too few for a chain of their own, so
+chain 7 goes on from its hclk flops through a lockup latch into core_clk flops. A full shift takes 550 cycles.
 
 .. list-table:: Scan chains at two lanes
    :header-rows: 1
@@ -336,7 +336,7 @@ goes on from its hclk flops through a lockup latch into core_clk flops. A full s
      - 549 or 550
    * - 7
      - hclk, then core_clk behind the lockup latch
-     - 337 + 213 = 550
+     - 337 + 212 = 549
 
 The chains are stitched after placement in order of location. The core_clk part of chain 7 is taken from
 whichever end of the core_clk order lies nearer the last hclk flop.
