@@ -110,7 +110,7 @@ Whole sign-off of the second route
    N/A   record       16 figures were written to runs/signoff.csv, not compared
 
 The slack row was not in signoff/pending ahead of the run, so the verdict is FAIL rather than OPEN. It stands
-there now. The setup misses share one path: the register-access decode from u_core_ctrl.access_word, south of
+there now, and ``signoff run --only slack`` on the same layout then reports slack as OPEN. The setup misses share one path: the register-access decode from u_core_ctrl.access_word, south of
 the table row, to the capture registers north of it, about 7.6 ns of logic and fanout trees after a clock
 latency of 2.3 ns. The hold miss is one capture-SRAM data input, driven straight from its flop (0.29 ns), against
 the SRAM's hold time of 0.37 ns, with the SRAM's clock 0.05 ns after the flop's.
