@@ -7,6 +7,9 @@ layout. Its routing check found min-area markers, so the reroute stage was added
 brought to that commit and the same make target was run again with twelve threads. Make rebuilt only the
 reroute and finish stages and everything after them.
 
+The picture runs/images/closure_route.png was drawn by scripts/layout_picture.py from the final DEF of this run,
+and runs/signoff.csv was written by the run's ``--record``.
+
 What changed since the widened-row run
 --------------------------------------
 
