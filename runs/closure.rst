@@ -179,8 +179,13 @@ Open and not tried
 
 - The ECO's predicted slack (+0.06 ns setup, +0.03 ns hold) did not survive the second full route. A second ECO
   round in the router's session was tried on a small block and failed there in the resizer (RSZ-0074) with the
-  global route read from guides, so it was not put into the flow. Extracting in a separate process would keep
-  the router's patches and let the incremental route stand. On the small block, an incremental route with no
-  extraction in its session ended in a segmentation fault of the router, and it was not tried on this block.
+  global route read from guides, so it was not put into the flow.
+- Extracting in a separate process keeps the router's patches, so the incremental route can stand without the
+  second full route. This was tried after the closure run, in a scratch copy of the flow from the closure run's
+  global route (the ECO writes its database and extracts it in another openroad process; finish starts from the
+  ECO). The ECO's database kept 73,218 patch rectangles, and ``signoff run --only routing,slack`` gave routing
+  PASS, setup -0.194 ns on 16 endpoints (-1.56 ns in all) and the same hold miss, with no output miss. That is no
+  better than the second full route, though about 20 minutes shorter, so the flow was not changed. On a small
+  block, an incremental route without any extraction in its session had ended in a segmentation fault.
 - The hold miss at the capture SRAM needs a delay on that one data input. The ECO's hold repair reported it
   fixed before the second route, and no further repair was done.
