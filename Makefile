@@ -10,7 +10,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 HASH      := $(BUILD)/hash
 
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan pdn place check-floorplan cts groute route eco reroute finish all signoff clean-flow ci model-test cases-check FORCE
+.PHONY: help synth floorplan pdn place check-floorplan cts groute route eco finish all signoff clean-flow ci model-test cases-check FORCE
 
 help:
 	@echo "make synth            ORFS synthesis of rtl/*.sv       -> $(BUILD)/synth.v"
@@ -21,8 +21,7 @@ help:
 	@echo "make cts              clock tree and timing repair     -> $(BUILD)/cts.odb"
 	@echo "make groute           SRAM diodes, global route, antennas -> $(BUILD)/groute.odb"
 	@echo "make route            detailed route                   -> $(BUILD)/route.odb"
-	@echo "make eco              detailed route, then repair on extracted parasitics and incremental route -> $(BUILD)/eco.odb"
-	@echo "make reroute          full detailed route of the repaired design -> $(BUILD)/reroute.odb"
+	@echo "make eco              detailed route, then rounds of repair on extracted parasitics and incremental route -> $(BUILD)/eco.odb"
 	@echo "make finish           fill, netlist, DEF and GDS       -> $(BUILD)/final.gds"
 	@echo "make all              the whole flow to GDS"
 	@echo "make signoff          full sign-off of the routed block (about an hour, outside CI)"
@@ -100,16 +99,13 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(call stage_inputs,groute)
 	$(call run_stage,groute)
 
 # The ECO runs in the router's session, so that stage writes both databases.
-$(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute) $(call hashes,flow/eco.tcl scripts/scale_spef.py)
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute) $(call hashes,flow/eco.tcl flow/extract.tcl scripts/scale_spef.py)
 	$(call run_stage,droute)
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb
 	@test -s $@ || (echo "$@ is missing: the detailed-route stage writes it"; exit 1)
 
-$(BUILD)/reroute.odb: $(BUILD)/eco.odb $(call stage_inputs,reroute)
-	$(call run_stage,reroute)
-
-$(BUILD)/final.odb: $(BUILD)/reroute.odb $(call stage_inputs,finish) $(call hashes,scripts/scale_spef.py)
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(call stage_inputs,finish) $(call hashes,scripts/scale_spef.py)
 	$(call run_stage,finish)
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -153,7 +149,6 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
-reroute: $(BUILD)/reroute.odb
 finish: $(BUILD)/final.gds
 all: finish
 
@@ -178,6 +173,7 @@ signoff: $(BUILD)/final.gds
 CHECK_DB   ?= $(BUILD)/final.odb
 CHECK_GDS  ?= $(BUILD)/final.gds
 CHECK_SPEF ?= $(BUILD)/final.spef
+CHECK_SPEF_SLOW ?= $(BUILD)/final_slow.spef
 .PHONY: checks check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
 
 checks: check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
@@ -192,8 +188,9 @@ check-clocks:
 	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
 
+# The group is reported at the slow corner, so it reads that corner's scaled parasitics
 check-regfile:
-	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SLOW) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/regfile_report.tcl
 
 check-topmetal2:

@@ -106,3 +106,9 @@ if {![llength $regfile_flops]} {
 group_path -name regfile -from $regfile_flops
 # Paths into the register-file flops join the same group
 group_path -name regfile -to $regfile_flops
+# So does the read, from the registered read addresses through the 32-way selection to the lanes' operand registers
+set read_address_flops [get_cells u_engine*u_regfile*addr*_q*]
+if {![llength $read_address_flops]} {
+    error "no read-address register matches u_engine*u_regfile*addr*_q*"
+}
+group_path -name regfile -from $read_address_flops

@@ -81,9 +81,12 @@ The slave decodes ahb_haddr[13:0] as a byte address and supports 32-bit accesses
 of another size, or to an address that is not listed, gets an ERROR response. ahb_hburst and ahb_hprot are not
 used: bursts are taken as single transfers. Writes take the data in the data phase, as the protocol says.
 
-Register accesses complete with no wait state. Accesses to the command register and to core resources (the
-status snapshot, the clip counters and the table window) insert wait states until the core has answered. An ERROR
-response takes two cycles, the first with ahb_hreadyout low, as the protocol requires.
+Every ahb_* output is driven from a flop with only a port buffer after it. Register writes complete with no wait
+state. A register read inserts exactly one wait state, in which the selected register is loaded into the read-data
+flops. Accesses to the command register and to core resources (the status snapshot, the clip counters and the
+table window) insert wait states until the core has answered, and a read takes its data from the core's answer in
+the same cycle as ahb_hreadyout rises. An ERROR response takes two cycles, the first with ahb_hreadyout low, as the
+protocol requires.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -184,13 +187,14 @@ response takes two cycles, the first with ahb_hreadyout low, as the protocol req
      -
      - table of tap 2
 
-ahb_irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. Update done is set when the new page is in effect
+ahb_irq is registered and is high from the cycle after ``IRQ_STATUS & IRQ_ENABLE`` becomes nonzero until the
+cycle after it becomes zero. Update done is set when the new page is in effect
 at stage 5 (with auto_swap), or when the engine ends a successful update (without it). Update error is set each
 time the engine's error status changes from none to pivot or abort, which includes an aborted capture. Both events
 cross to hclk through a four-phase handshake.
 
 Writes to ID, STATUS and the counters are ignored with OKAY and no wait state. A read of COMMAND returns zero with
-no wait state. A misaligned address gets ERROR. Writes to the configuration registers (CONFIG to
+one wait state, like any register read. A misaligned address gets ERROR. Writes to the configuration registers (CONFIG to
 DIAG_LOAD) change only the hclk-side copies. They reach the core with the apply command.
 
 Commands
@@ -203,6 +207,11 @@ wait state and no crossing. Commands of one write run in three steps: apply, cle
 set_valid0, set_valid1, swap and trigger (after the engine has gone idle from an abort), then start. So set_valid1
 with swap in one write selects page 1, trigger with start refuses the start, and abort with start begins a new
 update.
+
+Start, trigger and abort are registered in the core before they reach the engine, so the engine acts on each one
+core cycle after its step. The write still completes only after the engine has acted, and an accepted start or
+trigger counts as busy from its step on. An abort that reaches the engine in the last cycle of an update comes too
+late: the update ends normally and the abort is ignored, as it is when the engine is idle.
 
 .. list-table:: COMMAND bits
    :header-rows: 1
@@ -285,7 +294,8 @@ STATUS fields
      - meaning
    * - 0
      - busy
-     - an update or a capture runs
+     - an update or a capture runs, a start or trigger is on its way to the engine, or, with auto_swap, the
+       finished update's page swap is pending (from the cycle of done until the new page is in effect)
    * - 3:1
      - phase
      - 0 idle, 1 capture, 2 align, 3 accumulate, 4 normalize, 5 solve, 6 tabulate

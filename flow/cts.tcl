@@ -185,19 +185,21 @@ proc heading {text} {
     close $report
 }
 
-heading "Worst and total negative slack over both corners"
+heading "Worst and total negative slack over every corner"
 report_worst_slack -max >> $report_file
 report_tns -max >> $report_file
 report_worst_slack -min >> $report_file
 report_tns -min >> $report_file
 heading "Setup by path group at slow"
 report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_file
-heading "Hold by path group at fast"
-report_checks -path_delay min -scenes fast -group_path_count 1 -format end >> $report_file
+foreach corner $corners {
+    heading "Hold by path group at $corner"
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report_file
+}
 heading "Worst setup path"
 report_checks -path_delay max -scenes slow -fields {fanout slew} >> $report_file
 heading "Worst hold path"
-report_checks -path_delay min -scenes fast -fields {fanout slew} >> $report_file
+report_checks -path_delay min -fields {fanout slew} >> $report_file
 report_design_area >> $report_file
 save_stage cts
 report_clock_tree $report_file

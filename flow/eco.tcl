@@ -1,23 +1,9 @@
 # The detailed-route stage sources this script once the design is routed. A
 # router started in a new session does not take over the wires of a routed
-# database (it routes every guide again on top of them), so the repair and its
-# incremental route run in the router's own session.
+# database (it routes every guide again on top of them), so the repairs and
+# their incremental routes run in the router's own session.
 set_repair_limits
 set block [ord::get_db_block]
-
-# EXTRACTED PARASITICS
-# The routed wires are extracted with the kit's rules and the capacitance is
-# scaled to the max-RC and min-RC corners, so that repair sees what sign-off
-# will time. Placement estimates stand for the nets that repair changes.
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco_nominal.spef
-foreach {corner factor} $rc_corner_scale {
-    exec python3 $script_dir/scale_spef.py $build_dir/eco_nominal.spef $build_dir/eco_$corner.spef $factor
-    read_spef -corner $corner $build_dir/eco_$corner.spef
-}
-
 set report_file $build_dir/reports/eco.txt
 close [open $report_file w]
 proc heading {text} {
@@ -25,12 +11,54 @@ proc heading {text} {
     puts $report "\n==== $text"
     close $report
 }
-heading "Before the repair, extracted parasitics"
-report_worst_slack -max >> $report_file
-report_tns -max >> $report_file
-report_worst_slack -min >> $report_file
-report_tns -min >> $report_file
-report_check_types -max_slew -max_capacitance -violators >> $report_file
+
+# EXTRACTION IN A SEPARATE PROCESS
+# Extraction inside this session drops the router's patches from the database,
+# so the design is written out and extracted by a process of its own. The
+# capacitance is scaled to each corner as sign-off does, and new nets keep
+# their placement estimates until the next extraction.
+proc extract_apart {round} {
+    global build_dir rcx_rules rc_corner_scale script_dir
+    write_db $build_dir/eco_extract.odb
+    exec env EXTRACT_DB=$build_dir/eco_extract.odb EXTRACT_RULES=$rcx_rules EXTRACT_SPEF=$build_dir/eco_nominal.spef \
+        openroad -no_init -no_splash -exit [file join [file dirname $script_dir] flow extract.tcl] \
+        > $build_dir/logs/eco_extract_$round.log 2>@1
+    file delete $build_dir/eco_extract.odb
+    foreach {corner factor} $rc_corner_scale {
+        exec python3 $script_dir/scale_spef.py $build_dir/eco_nominal.spef $build_dir/eco_$corner.spef $factor
+        read_spef -corner $corner $build_dir/eco_$corner.spef
+    }
+}
+
+# Worst setup and hold slack in ns over every corner, and the count of slew and
+# capacitance violators
+proc eco_figures {} {
+    set violators 0
+    foreach type {max_slew max_capacitance} {
+        utl::teeStringBegin
+        report_check_types -$type -violators
+        set text [utl::teeStringEnd]
+        incr violators [regexp -all -line {\(VIOLATED\)} $text]
+    }
+    return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $violators]
+}
+
+proc report_round {title} {
+    global report_file
+    heading $title
+    report_worst_slack -max >> $report_file
+    report_tns -max >> $report_file
+    report_worst_slack -min >> $report_file
+    report_tns -min >> $report_file
+    foreach corner $::corners {
+        set report [open $report_file a]
+        puts $report [format "corner %s: setup %.3f ns, hold %.3f ns" $corner \
+            [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e9}] \
+            [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]]
+        close $report
+    }
+    report_check_types -max_slew -max_capacitance -violators >> $report_file
+}
 
 # NET SIGNATURES
 # A net keeps its wires only if its pins and their cells, with the same
@@ -47,97 +75,114 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 
-set signatures [dict create]
-set masters [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set signatures [$net getName] [net_signature $net]
-    }
-}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# REPAIR
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-
-# Only new and resized cells may move, so the routed neighbours keep their
-# wires.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The router would keep the old wires of a net that repair split or whose
-# cells changed, so they are removed.
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "Wires removed from $rerouted changed nets"
-global_route -end_incremental
-global_connect
-
-# INCREMENTAL ROUTE
-# The router reroutes only the nets whose pins or cells changed.
+# ROUNDS
+# Each round repairs on the wires as routed, reroutes what changed and extracts
+# again. The loop ends once the extracted figures meet the acceptance margins,
+# whose derivation is in the specification.
 set route_args [list \
     -output_drc $build_dir/reports/eco_drc.rpt \
     -droute_end_iter $route_end_iteration \
     -or_seed $route_seed \
     -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+set round 0
+extract_apart $round
+report_round "Round 0: detailed route, extracted parasitics"
+lassign [eco_figures] setup hold violators
+puts [format "ECO round 0: setup %.3f ns, hold %.3f ns, %d slew and capacitance violators" $setup $hold $violators]
+
+while {$round < $eco_rounds
+       && ($setup < $eco_accept_setup || $hold < $eco_accept_hold || $violators > 0)} {
+    incr round
+
+    set signatures [dict create]
+    set masters [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set signatures [$net getName] [net_signature $net]
+        }
+    }
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # Repair
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+
+    # Only new and resized cells may move, so the routed neighbours keep their
+    # wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # The router would keep the old wires of a net that repair split or whose
+    # cells changed, so they are removed.
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "ECO round $round: wires removed from $rerouted changed nets"
+    global_route -end_incremental
+    global_connect
+
+    # Incremental route
     detailed_route {*}$route_args
-}
-check_antennas -report_file $build_dir/reports/eco_antennas.txt
-global_connect
-if {![design_is_routed]} {
-    utl::error FLW 44 "unrouted nets remain after the ECO"
+    for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
+        repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+        detailed_route {*}$route_args
+    }
+    global_connect
+    if {![design_is_routed]} {
+        utl::error FLW 44 "unrouted nets remain after ECO round $round"
+    }
+
+    extract_apart $round
+    report_round "Round $round: repair and incremental route of $rerouted nets, extracted parasitics"
+    lassign [eco_figures] setup hold violators
+    puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d slew and capacitance violators" \
+        $round $setup $hold $violators]
 }
 
-# TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco_nominal.spef
-foreach {corner factor} $rc_corner_scale {
-    exec python3 $script_dir/scale_spef.py $build_dir/eco_nominal.spef $build_dir/eco_$corner.spef $factor
-    read_spef -corner $corner $build_dir/eco_$corner.spef
-}
-heading "After the repair and the incremental route of $rerouted nets, extracted parasitics"
-report_worst_slack -max >> $report_file
-report_tns -max >> $report_file
-report_worst_slack -min >> $report_file
-report_tns -min >> $report_file
-report_check_types -max_slew -max_capacitance -violators >> $report_file
+# FIGURES OF THE DATABASE THAT SIGN-OFF READS
+set met [expr {$setup >= $eco_accept_setup && $hold >= $eco_accept_hold && $violators == 0}]
+set report [open $report_file a]
+puts $report [format "\n==== Last round %d: setup %.3f ns, hold %.3f ns, %d violators, margins %s" \
+    $round $setup $hold $violators [expr {$met ? "met" : "NOT met"}]]
+close $report
+puts [format "ECO ends after round %d: setup %.3f ns, hold %.3f ns, margins %s" $round $setup $hold \
+    [expr {$met ? "met" : "not met"}]]
+check_antennas -report_file $build_dir/reports/eco_antennas.txt
 heading "Setup by path group at slow"
 report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_file
-heading "Hold by path group at fast"
-report_checks -path_delay min -scenes fast -group_path_count 1 -format end >> $report_file
+foreach corner $corners {
+    heading "Hold by path group at $corner"
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report_file
+}
 heading "Worst setup path"
 report_checks -path_delay max -scenes slow -fields {fanout slew} >> $report_file
 heading "Worst hold path"
-report_checks -path_delay min -scenes fast -fields {fanout slew} >> $report_file
+report_checks -path_delay min -fields {fanout slew} >> $report_file
 report_design_area >> $report_file
 
 save_stage eco

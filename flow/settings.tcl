@@ -20,12 +20,15 @@ foreach macro $sram_macros {
 }
 
 # CORNERS
-# Setup is judged at the slow corner and hold at the fast one. Both are loaded
-# together so that repair sees every corner at once.
+# Sign-off judges hold at all three corners, and an SRAM's hold time is longest
+# at the typical one, so every repairing stage loads all three together.
+set corners {slow typ fast}
 set corner_libs(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(typ)  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set corner_libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro $sram_macros {
     lappend corner_libs(slow) $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+    lappend corner_libs(typ)  $sram_dir/lib/${macro}_typ_1p20V_25C.lib
     lappend corner_libs(fast) $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
 }
 
@@ -156,9 +159,9 @@ proc ports_in_order {names} {
 
 # LIBRARY AND DESIGN LOADING
 proc read_libraries {} {
-    global corner_libs
-    define_corners slow fast
-    foreach corner {slow fast} {
+    global corner_libs corners
+    define_corners {*}$corners
+    foreach corner $corners {
         foreach lib $corner_libs($corner) {
             read_liberty -corner $corner $lib
         }
@@ -396,7 +399,7 @@ proc report_clock_tree {report_file} {
         }
     }
     close $report
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         report_clock_latency -scenes $corner >> $report_file
         report_clock_skew -setup -scenes $corner >> $report_file
         report_clock_skew -hold -scenes $corner >> $report_file
@@ -414,10 +417,16 @@ set route_seed 42
 # The kit's extraction rules are nominal; sign-off scales their capacitance by
 # 1.12 for the slow corner and by 0.88 for the fast one.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set rc_corner_scale {slow 1.12 fast 0.88}
+set rc_corner_scale {slow 1.12 typ 1.0 fast 0.88}
 set script_dir [file normalize [file join [file dirname [info script]] .. scripts]]
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+# The rounds end once setup and hold on the extracted wires are at least this
+# far above zero at every corner. The flow's extraction agreed with sign-off's
+# to 5 ps on the same layout.
+set eco_rounds 3
+set eco_accept_setup 0.01
+set eco_accept_hold 0.01
 # Margins in percent under the slew and capacitance limits at global route
 # and in the ECO, for wires that detailed routing lengthens
 set route_slew_margin 20

@@ -65,14 +65,14 @@ module ahb_slave (
         DATA_ERROR,
         DATA_COMMAND,
         DATA_START,
-        DATA_WAIT
+        DATA_WAIT,
+        DATA_READ
     } state_t;
 
     state_t      state;
     logic        data_write;
     logic [11:0] data_word;
     logic        register_write;
-    logic        core_read;
     logic [1:0]  irq_status;
     logic [1:0]  irq_enable;
 
@@ -100,7 +100,7 @@ module ahb_slave (
     assign core_access   = is_table || (is_core && !hwrite && word != WORD_COMMAND);
 
     // DATA PHASE
-    // ahb_hreadyout and ahb_hresp come from flops; an ERROR is two cycles, the first with ahb_hreadyout low.
+    // Every ahb_* output comes from a flop. An ERROR is two cycles, the first with ahb_hreadyout low.
     logic start_phase;
 
     assign start_phase  = state == DATA_START || (state == DATA_COMMAND && hwdata[7:0] != 8'd0);
@@ -114,7 +114,6 @@ module ahb_slave (
             data_write     <= 1'b0;
             data_word      <= '0;
             register_write <= 1'b0;
-            core_read      <= 1'b0;
         end else begin
             register_write <= 1'b0;
             unique case (state)
@@ -124,7 +123,6 @@ module ahb_slave (
                     if (transfer) begin
                         data_write <= hwrite;
                         data_word  <= haddr[13:2];
-                        core_read  <= 1'b0;
                         if (refused) begin
                             state     <= DATA_ERROR;
                             hreadyout <= 1'b0;
@@ -135,13 +133,19 @@ module ahb_slave (
                         end else if (core_access) begin
                             state     <= DATA_START;
                             hreadyout <= 1'b0;
-                            core_read <= !hwrite;
+                        end else if (hwrite) begin
+                            register_write <= 1'b1;
                         end else begin
-                            register_write <= hwrite;
+                            state     <= DATA_READ;
+                            hreadyout <= 1'b0;
                         end
                     end
                 end
                 DATA_ERROR: begin
+                    state     <= DATA_IDLE;
+                    hreadyout <= 1'b1;
+                end
+                DATA_READ: begin
                     state     <= DATA_IDLE;
                     hreadyout <= 1'b1;
                 end
@@ -221,7 +225,13 @@ module ahb_slave (
         end
     end
 
-    assign irq = (irq_status & irq_enable) != 2'b00;
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            irq <= 1'b0;
+        end else begin
+            irq <= (irq_status & irq_enable) != 2'b00;
+        end
+    end
 
     // READ DATA
     logic [31:0] register_data;
@@ -243,6 +253,16 @@ module ahb_slave (
         endcase
     end
 
-    assign hrdata = core_read ? access_rdata : register_data;
+    // ahb_hrdata leaves from this register with only the port buffer after it. A local register read takes one wait
+    // state (DATA_READ) to load it, and a read through the core loads it when the core answers.
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            hrdata <= '0;
+        end else if (state == DATA_READ) begin
+            hrdata <= register_data;
+        end else if (state == DATA_WAIT && access_done && !data_write) begin
+            hrdata <= access_rdata;
+        end
+    end
 
 endmodule

@@ -133,7 +133,10 @@ module core_ctrl (
     assign is_table       = access_word[11];
     assign is_command     = !is_table && access_word[3:0] == WORD_COMMAND;
     assign access_tap     = access_word[10:9];
-    assign status_busy    = engine_busy || swap_armed || swap_settle;
+    // A start or trigger on its way to the engine counts as busy, and so does the cycle of done when the swap is
+    // automatic, because swap_armed is set only after it
+    assign status_busy    = engine_busy || cmd_start || cmd_trigger || swap_armed || swap_settle
+                         || (done && auto_swap);
     assign window_refused = status_busy || (access_write && access_word[8] == active_page);
     assign step_a         = state == EXECUTE && is_command;
     assign step_b         = state == COMMAND_B && !(access_wdata[2] && engine_busy);
@@ -192,9 +195,11 @@ module core_ctrl (
     logic       trigger_request;
     logic       start_request;
 
-    assign apply_now    = step_a && access_wdata[0];
-    assign clear_counts = step_a && access_wdata[1];
-    assign cmd_abort    = step_a && access_wdata[2] && engine_busy;
+    logic       abort_request;
+
+    assign apply_now     = step_a && access_wdata[0];
+    assign clear_counts  = step_a && access_wdata[1];
+    assign abort_request = step_a && access_wdata[2] && engine_busy;
 
     // A page under rewrite keeps its valid flag clear
     assign set_valid[0] = step_b && access_wdata[3] && !(rewriting && write_page == 1'b0);
@@ -204,9 +209,23 @@ module core_ctrl (
     assign swap_request    = step_b && access_wdata[5];
     assign swap_ok         = swap_request && !status_busy && valid_after_set[~active_page];
     assign trigger_request = step_b && access_wdata[6];
-    assign cmd_trigger     = trigger_request && !status_busy;
     assign start_request   = step_c && access_wdata[7];
-    assign cmd_start       = start_request && !status_busy;
+
+    // ENGINE COMMANDS
+    // Start, trigger and abort are registered here, south of the table row, so that the decode of the access word
+    // and the engine's flush and load enables north of it fall in different cycles. Each takes effect one cycle
+    // after its step. COMMAND_B waits for the engine to leave busy after an abort, so the order of the steps holds.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_abort   <= 1'b0;
+            cmd_trigger <= 1'b0;
+            cmd_start   <= 1'b0;
+        end else begin
+            cmd_abort   <= abort_request;
+            cmd_trigger <= trigger_request && !status_busy;
+            cmd_start   <= start_request && !status_busy;
+        end
+    end
 
     // CONFIGURATION SHADOWS
     // Each group loads when the sample that first sees the new gain reaches the stage that uses it,

@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
 set output_dir [file normalize [file join $build_dir .. checks regfile_report]]
-set regfile_pattern {u_engine?u_regfile?entry*}
+# Entry flops, and the read-address registers that start the read through the 32-way selection
+set regfile_patterns {u_engine?u_regfile?entry* u_engine?u_regfile?addr?_q*}
 set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay set_disable_timing}
 
 set failures {}
@@ -70,15 +71,26 @@ if {$clock_loads <= 8} {
 puts "$database, slow corner, parasitics $parasitics, clocks $clocking"
 
 # REGISTER FILE FLOPS
-set flops {}
-foreach cell [all_registers -cells] {
-    if {[string match $regfile_pattern [get_full_name $cell]]} {
-        lappend flops $cell
+proc regfile_name {name} {
+    foreach pattern $::regfile_patterns {
+        if {[string match $pattern $name]} {
+            return $pattern
+        }
     }
+    return ""
 }
-puts "[llength $flops] register-file flops"
-if {[llength $flops] == 0} {
-    failed "no register matches $regfile_pattern"
+set registers [all_registers -cells]
+foreach pattern $regfile_patterns {
+    set count 0
+    foreach cell $registers {
+        if {[string match $pattern [get_full_name $cell]]} {
+            incr count
+        }
+    }
+    puts "$count register-file flops match $pattern"
+    if {$count == 0} {
+        failed "no register matches $pattern"
+    }
 }
 if {"regfile" ni [sta::group_path_names]} {
     failed "the constraints define no path group regfile"
@@ -103,6 +115,21 @@ foreach end $ends {
     }
 }
 puts [format "regfile: %d endpoints, %d failing, worst slack %.3f ns, TNS %.3f ns" [llength $ends] $failing $worst $tns]
+if {[llength $ends] > 0} {
+    set worst_path [lindex $ends 0]
+    puts [format "regfile worst path: %s -> %s, %.3f ns" [get_full_name [sta::get_property $worst_path startpoint]] \
+        [get_full_name [$worst_path pin]] [expr {[$worst_path slack] * 1e9}]]
+}
+# The read arc from the read-address registers must be in the group
+set address_registers [get_cells -quiet {u_engine?u_regfile?addr?_q*}]
+set read_arcs [find_timing_paths -path_group regfile -path_delay max -scenes slow -from $address_registers \
+    -group_path_count 1000000 -endpoint_path_count 1]
+puts "regfile: [llength $read_arcs] endpoints reached from the read-address registers"
+if {[llength $read_arcs] == 0} {
+    failed "the path group regfile holds no path from the read-address registers"
+} else {
+    report_checks -path_delay max -scenes slow -path_group regfile -from $address_registers -fields {fanout slew}
+}
 report_checks -path_delay max -scenes slow -path_group regfile -group_path_count 10 -format end
 report_checks -path_delay max -scenes slow -path_group regfile -fields {fanout capacitance slew}
 
@@ -133,7 +160,7 @@ foreach command $exception_commands {
 
 proc names_regfile {objects} {
     foreach object $objects {
-        if {[string match $::regfile_pattern [get_full_name $object]]} {
+        if {[regfile_name [get_full_name $object]] ne ""} {
             return [get_full_name $object]
         }
     }
