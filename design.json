@@ -72,9 +72,9 @@
       "+test=both_resets",
       "+test=delays",
       "+test=capture_gap",
-      "+test=errors",
-      "+test=ordering",
-      "+test=pivot"
+      "+test=errors,ordering",
+      "+test=pivot",
+      "+test=autoswap_end"
     ]
   },
   "spec": "doc/spec.rst",

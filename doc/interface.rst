@@ -268,18 +268,20 @@ samples begin with the update, the duration is counted from that cycle instead.
    * - lanes
      - duration
    * - 2
-     - 59,955 to 59,972 core cycles
+     - 59,960 to 59,973 core cycles
    * - 3
-     - 40,961 to 40,978 core cycles
+     - 40,966 to 40,979 core cycles
    * - 4
-     - 31,368 to 31,385 core cycles
+     - 31,373 to 31,386 core cycles
    * - 5
-     - 25,613 to 25,630 core cycles
+     - 25,617 to 25,631 core cycles
    * - 6
-     - 21,780 to 21,797 core cycles
+     - 21,785 to 21,798 core cycles
 
 The ranges hold at the nominal clocks, with auto_swap set or clear. They contain the spread of the command and
-interrupt crossings, widened by one hclk period (two core cycles) on each side. An update from a held capture
+interrupt crossings, widened by two core cycles on each side. At two lanes the engine ends the update 59,962 cycles
+after the first pair (capture 1,028, align 30,734, accumulate 25,964, normalize 114, solve 559, tabulate 1,563),
+and ahb_irq rises 8 or 9 core cycles later. An update from a held capture
 (use_held) has no capture phase and is shorter, and a gap in the pairs restarts the capture and makes the update
 longer.
 

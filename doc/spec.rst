@@ -16,6 +16,12 @@ made the sequencer's second and third issue buses register only the fields of a 
 synthesis had removed the constant flops of those buses and the sign-off comparison of the layout with the RTL could
 not match the registers they fed. Any later RTL change needs a reason from a report, a review or a failing test.
 
+Three changes came after the freeze, each with such a reason (design review U1, U3 and the closure run's output
+miss). The core registers the start, trigger and abort pulses before they reach the engine, because the decode of
+the access word and the engine's flush fell in one cycle across the table row. STATUS busy covers the cycle of done
+when auto_swap is set, because a start taken there was lost. Every AHB output leaves from a flop, so a register read
+has one wait state.
+
 Notation
 --------
 
