@@ -169,3 +169,61 @@ them has been through a separate review yet.
      - The two buses register only the fields of a Horner step that vary and decode the rest after the register.
        The issue order and every op are unchanged.
      - ``rtl`` check, ``+test=workload``, the engine's unit bench at LANES 2 to 6
+
+The changes above (T1 to T5) and the fixes of S1 to S4 were read again against the requirements, the
+specification, the interface and the closure run record. Nothing was run for that reading. Its findings U1 to U5
+follow, with the change and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The abort command reached the capture's load enables in the cycle of its decode: access_word, is_command,
+       step_a, cmd_abort, abort, flush, capture stop and the y_even load enable, from south of the table row to
+       north of it. flush also fans out to the lanes, the divider, the normalizer and the table writer. This was
+       the closure run's worst setup path (-0.171 ns at the slow corner on 15 endpoints).
+     - serious
+     - The core registers start, trigger and abort before they go to the engine, so each takes effect one cycle
+       after its step, and a start or trigger in flight counts as busy. The COMMAND write still waits for the
+       engine. The 80 worst setup endpoints of the closure run were read by start and end. Besides the capture,
+       the access word reached only the sequencer's point counter, through the start and trigger decode that the
+       same registers now cut. The table window's address and data run from the access word to the SRAM pins
+       south of the row and were not among them.
+     - sign-off slack check, ``+test=commands`` (trigger with start, abort with start), ``+test=capture_gap``
+   * - U2
+     - The last repair acted on the first route's parasitics, and a full second route then replaced every wire
+       with nothing timed after it. The swing between the two routes (0.23 ns) was larger than the repair margin.
+     - serious
+     - The stage after detailed routing repeats repair, incremental route and extraction in a separate process,
+       so the router's patches stay, until setup and hold on the extracted wires are at least 0.01 ns at every
+       corner or three rounds have run. The database that sign-off reads is the one the last round judged. The
+       repairing stages load the slow, typical and fast corners.
+     - the ECO report beside sign-off's slack in the run record
+   * - U3
+     - With auto_swap set, STATUS busy was low in the cycle after the table writer finished, because done was
+       high while the engine's busy, swap_armed and swap_settle were all low. A start taken there was accepted,
+       the finished tables never reached the DAC and one done interrupt was lost. A STATUS read or a window write
+       to the rewritten page in that cycle saw the block idle.
+     - serious
+     - busy also covers the cycle of done when auto_swap is set.
+     - ``+test=autoswap_end``, which fails on the RTL before the fix
+   * - U4
+     - The update goal was stated for four lanes, so it stayed open at the chosen two lanes whatever else was
+       fixed.
+     - minor
+     - The goal is stated at two lanes as 62,670 cycles (33,600 with align and accumulate once more), and the
+       specification gives the budget of each phase at two lanes.
+     - sign-off goals check, ``+test=workload``
+   * - U5
+     - The regfile path group held only paths that start or end on an entry flop, so the read from the registered
+       read address through the 32-way selection to a lane's operand register fell in the core_clk group.
+     - minor
+     - The group and the regfile report also take the paths from the read-address registers, and the report
+       names the group's worst path.
+     - ``make check-regfile`` on each routed run

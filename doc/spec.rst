@@ -221,37 +221,47 @@ idle and valid, and the swap command selects it. The idle page is marked invalid
 Update cycle count
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Update budget at four lanes
+.. list-table:: Update budget at two lanes
    :header-rows: 1
 
    * - phase
      - work
-     - cycles
+     - budget
+     - RTL
    * - capture
      - 1,024 pairs
      - 1,024
+     - 1,028
    * - align
-     - 64 lags x 959 products, four lags a pass
-     - 16 x 969 = 15,504
+     - 64 lags x 959 products, two lags a pass
+     - 32 x 969 = 31,008
+     - 30,734
    * - accumulate
-     - 54 sums x 959 products, four sums a pass
-     - 14 x 969 = 13,566
+     - 54 sums x 959 products, two sums a pass
+     - 27 x 969 = 26,163
+     - 25,964
    * - normalize
      - 54 reads and writes of gram
      - 120
+     - 114
    * - solve
      - LDL^T of 9 x 9, two substitutions, 9 divisions
      - 700
+     - 559
    * - tabulate
-     - 3 x 257 Horner evaluations, 768 writes
-     - 800
+     - 3 x 257 Horner evaluations, one point every two cycles, 768 writes
+     - 1,560
+     - 1,563
    * - total
      -
-     - 31,714
+     - 60,575
+     - 59,962
 
-The goal is 33,600 cycles (32,000 and 5%) at four lanes, measured from the core cycle in which the start command
-takes effect to the cycle in which busy clears. A pass costs 959 product cycles and about 10 cycles of pipeline
-fill and write-back.
+The budget column is the estimate of the plan, and the RTL column counts core cycles from the first pair to done
+in the bench at two lanes. Align and accumulate scale inversely with the lane count, and the rest does not. The
+goal is 62,670 cycles at two lanes: 33,600 at four lanes (32,000 and 5%) with align (15,504) and accumulate
+(13,566) once more. The bench measures from the first pair to the rise of ahb_irq, which adds the done interrupt's
+crossing (8 or 9 core cycles), and reports 59,971.
 
 Memories
 --------

@@ -85,6 +85,7 @@ set route_args [list \
     -or_seed $route_seed \
     -verbose 1]
 set round 0
+estimate_parasitics -placement
 extract_apart $round
 report_round "Round 0: detailed route, extracted parasitics"
 lassign [eco_figures] setup hold violators
