@@ -16,7 +16,8 @@ Testbench
   runs that test resets hold them for the minimum length of 100 ns.
 - The AHB-Lite master issues pipelined sequences, so the address phase of one transfer waits in the data phase of
   the one before. On every transfer of every run it checks the response, the two-cycle shape of an ERROR, and that
-  the slave is ready with OKAY when no transfer is open.
+  the slave is ready with OKAY when no transfer is open. An OKAY read of a register that the slave answers itself
+  (ID, CONFIG to DIAG_LOAD, COMMAND, IRQ_STATUS and IRQ_ENABLE) must take exactly one wait state.
 - The photodiode loop drives adc_data in core cycle t with the case's LED curve applied to dac_code in cycle t - D,
   and adc_valid with dac_valid of that cycle.
 - Every sample that enters is followed to the DAC. Its latency must be exactly 12 cycles, and its code must match
@@ -24,15 +25,26 @@ Testbench
   new state is accepted. The switch happens once, and every sample sent after the command has completed on AHB
   must use the new state. A dac_valid with no sample outstanding fails, as does a sample that never comes out.
 - Each run has a watchdog, and every wait for the design has its own limit. An update, and every wait for an
-  update phase, may take up to 80,000 core cycles. That covers the two-lane update of about 60,500 cycles with
-  margin. The bench does not know the lane count, and its limits and reset windows hold for two to six lanes.
+  update phase, may take up to 80,000 core cycles. That covers the two-lane update of about 60,000 cycles with
+  margin. The limits and reset windows hold for two to six lanes.
 - After each update that captures a continuous stream and ends with the done interrupt, the bench counts the core
   cycles from the first cycle after the start command with dac_valid and adc_valid both high to the rise of
   ahb_irq. Its streams begin after the command, so this is the duration defined in the dpd_top interface, section
-  Update duration. The count must fall in the range of one lane count, the same for every update of the run, or
-  the run fails with the count. A fault that only lengthens or shortens the update is caught in this way. The
-  workload, commands, core_reset, delays and pivot runs make the check. The update from a held capture, the one
-  with capture gaps and the failed one are not checked.
+  Update duration. The count must fall in the range of the lane count that the bench finds (see below), or the run
+  fails with the count. A fault that only lengthens or shortens the update is caught in this way. The workload,
+  commands, core_reset, delays and pivot runs make the check. The updates from a held capture, the one with
+  capture gaps and the failed one are not checked.
+
+Lane count
+~~~~~~~~~~
+
+The bench is not told the lane count. It takes it from the align phase, which runs ceil(64 / lanes) passes of 959
+cycles (30,688 cycles at two lanes and 15,344 at four). The runs that check the duration poll STATUS through the
+update, no more than about 35 hclk cycles apart. When polls no more than 200 core cycles apart bracket both the
+start and the end of align, the time from the first poll that shows align to the first that shows accumulate is its
+length. The lane count is the one whose align length lies within 5% of it, and a length that fits no count from two
+to six fails the run. An update whose align the polls do not bracket takes the count of an earlier update of the
+run, or two when there is none. Every update of a run must give the same count.
 
 Release of the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,9 +89,11 @@ Runs
      - Update of update_d40 with page 1 marked valid beforehand, so that only the busy rule can refuse a swap.
        Start, trigger and swap in each phase as STATUS reports it, with the refused flags set and cleared by the
        next read. set_valid1 ignored while tabulate writes page 1. Tables equal the model's afterwards. A trigger
-       while idle, a swap to an invalid page, and an update from a held capture (use_held) that starts at align
-       and writes the same tables into page 0.
-     - R4
+       while idle, a swap to an invalid page, and an update from a held capture (use_held) that starts at align and
+       writes the same tables into page 0. Finally commands combined in one write, with start, trigger and abort
+       registered in the core: trigger with start runs the capture and refuses the start, and abort with start ends
+       the capture with the error interrupt alone and begins a new update in capture.
+     - R4, U1
    * - ``+test=core_reset``
      - core_rst_n alone in traffic, with the timed release described above, in each of the six update phases and
        after a completed update whose result is checked in full. STATUS answers ERROR and CONFIG answers OKAY
@@ -109,17 +123,15 @@ Runs
        With the ADC stopped the update waits in capture until abort, which leaves pages and flags as they were.
        Abort in align keeps both valid flags, and abort in tabulate leaves the page under rewrite invalid.
      - S1, S3
-   * - ``+test=errors``
-     - ID and the reset value of every register, the width of every field, writes to ID and IRQ_STATUS, a
+   * - ``+test=errors,ordering``
+     - Two runs in one simulation, with both resets between them. Errors: ID and the reset value of every
+       register, each read with its one wait state, the width of every field, writes to ID and IRQ_STATUS, a
        transfer with hsel low, 8-bit and 16-bit transfers, unmapped addresses, writes to the active page, table
        accesses while a capture or an update is busy, core resources during a core reset, and a STATUS read left
-       open by a core reset.
-     - S4, ERROR cases
-   * - ``+test=ordering``
-     - Back-to-back transfers: set_valid0, swap and STATUS; two applies with writes between them; a write and a
-       read of one register; table writes followed by a swap, and writes to both pages right after a swap; a clear
-       followed by both counter reads; an INCR burst of writes and reads.
-     - S2
+       open by a core reset. Ordering, with back-to-back transfers: set_valid0, swap and STATUS; two applies with
+       writes between them; a write and a read of one register; table writes followed by a swap, and writes to
+       both pages right after a swap; a clear followed by both counter reads; an INCR burst of writes and reads.
+     - S2, S4, ERROR cases
    * - ``+test=pivot``
      - Update of update_pivot (constant photodiode response, no diagonal load) with bypass set and both pages
        valid: error 1 in STATUS with the case's delay and exponent, the error interrupt alone, busy clear, no
@@ -128,6 +140,18 @@ Runs
        and the new tables at the DAC. The case's 3,000 samples stream first, and sample_valid then stays low until
        the update ends.
      - pivot error, saturation, nothing kept over a core reset
+   * - ``+test=autoswap_end``
+     - A held capture of update_d40, a table that gives code 0 in both pages, and auto_swap with use_held, so that
+       every update rewrites page 1 while page 0 is active. A first update, with samples throughout, measures where
+       the engine ends, taken as two cycles after the first sample that meets page 1 was sent, and is checked in
+       full. In each of 39 further updates one access arrives in a chosen core cycle, from 6 cycles before to 6
+       after the engine ends: a start, a STATUS read or a window write to page 1, each at all 13 offsets. A start
+       must be refused until page 1 is in effect and taken from then on, and a STATUS read that shows busy clear
+       must show page 1 active and valid. The offsets with a refused start or a busy read must all come before those
+       without, and both must occur. Every window write must get ERROR. Each update must give one done interrupt and
+       switch the DAC to page 1 at the measured cycle. An accepted start runs a second update, which an abort ends
+       in align.
+     - U3
 
 Figures
 -------
@@ -148,16 +172,16 @@ Figures
      - DAC codes per core cycle from the first to the last code of the 66,000-sample stream
    * - update_cycles
      - workload
-     - core cycles from the completion of the start command on AHB to the done interrupt seen on hclk. It includes
-       the 53 cycles until dac_valid and adc_valid are first high together (the start of the stream, the 12-cycle
-       latency and the loop delay of 40) and a few cycles of interrupt synchronization.
+     - core cycles from the first cycle after the start command with dac_valid and adc_valid both high to the
+       done interrupt seen on hclk, the update duration of the dpd_top interface. It includes the synchronization
+       of the interrupt.
 
 Results
 -------
 
-The RTL has two lanes. All twelve runs pass and take about 5 s together in Verilator on the RTL, and each of them also
-passes with seeds 1 to 11. Against builds at three to six lanes every run passes as well, with seeds 1 and 2 and
-without a seed, and every update falls in the range of its lane count (31,435 update cycles at four lanes).
+We ran sign-off's design and bench checks on the RTL, which has two lanes. All twelve entries pass and take
+26.1 s together in Verilator, run four at a time on a shared machine. autoswap_end alone takes 16.0 s of that,
+because it runs 40 updates. Every entry also passes with seeds 1 to 11.
 
 .. list-table::
    :header-rows: 1
@@ -167,29 +191,29 @@ without a seed, and every update falls in the range of its lane count (31,435 up
      - run
      - s
    * - workload
-     - 0.50
-     - fabric_reset
-     - 0.09
-   * - transmit
-     - 0.17
+     - 0.95
      - both_resets
-     - 0.21
-   * - apply
-     - 0.09
+     - 0.40
+   * - transmit
+     - 0.30
      - delays
-     - 0.52
-   * - commands
-     - 0.57
+     - 1.52
+   * - apply
+     - 0.13
      - capture_gap
-     - 0.48
+     - 1.24
+   * - commands
+     - 1.24
+     - errors,ordering
+     - 0.09
    * - core_reset
-     - 1.01
-     - errors
-     - 0.01
-   * - pivot
-     - 0.45
-     - ordering
-     - 0.04
+     - 2.63
+     - pivot
+     - 1.53
+   * - fabric_reset
+     - 0.14
+     - autoswap_end
+     - 16.02
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +228,46 @@ without a seed, and every update falls in the range of its lane count (31,435 up
      - 1.000
      - 1.0 or more
    * - update_cycles
-     - 60,023
+     - 59,971
      - dpd_top specification, section Update cycle count
+
+We also built the bench against copies of the RTL at three to six lanes. Every entry passes there, without a seed
+and with seeds 1 and 2. Every checked update found its lane count from align and fell in that count's range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - align as polled (cycles)
+     - update duration (cycles)
+   * - 2
+     - 30,713 to 30,752
+     - 59,970 to 59,971
+   * - 3
+     - 21,127 to 21,166
+     - 40,976 to 40,977
+   * - 4
+     - 15,375 to 15,414
+     - 31,383 to 31,384
+   * - 5
+     - 12,500 to 12,539
+     - 25,628 to 25,629
+   * - 6
+     - 10,613 to 10,622
+     - 21,795 to 21,796
 
 The timed release of core_rst_n gives the first dac_valid exactly 14 cycles after edge R, as expected.
 
-Sign-off's mutant draw on the frozen RTL leaves eight survivors. No run catches them, and we found no way for
-them to reach the ports within a simulation's length:
+In autoswap_end a start is refused at offsets -6 to 0 and taken from +1 on. A STATUS read shows busy from -6 to +2
+and page 1 active from +3 on, and the window write gets ERROR at all 13 offsets. Every seed gives the same pattern.
+On the RTL of the freeze, which lacks the fix of design review U3, the run fails. The start at offset -2 is taken
+while page 0 is still active, so the finished update never reaches the DAC and its done interrupt is lost. At
+offset 0 a STATUS read shows busy clear with page 0 active, and the window write to page 1 gets OKAY. Its local
+register reads also take no wait state, which the wait-state check reports.
+
+Sign-off's mutant draw on the RTL leaves nine survivors. It catches 26 of 30 mutants over all modules and 15 of 20
+in control logic, and three more were proved to change no output. No run catches the survivors, and we found no
+way for them to reach the ports within a simulation's length:
 
 - the divider's bad and rounding flags without reset. Every edge of the engine clock rewrites them, and both are
   read only in the solve phase, which an update reaches many edges after its start.
@@ -226,9 +283,13 @@ them to reach the ports within a simulation's length:
 - the lane limit in the tabulate phase's lane counter inverted, so that every Horner point goes to one lane. Both
   lanes compute the same step, so the table words do not change, and the update duration stays within the range
   that the bench allows.
+- bit 3 of the solve's term counter stuck at 0 where the column step increments it. That step counts term from 0
+  up to the column number and increments it only while it is below. The column number never exceeds 8, so term
+  is at most 7 there and bit 3 is always 0. The mutant therefore never changes the counter, but the bound holds
+  only in states reached from reset, and sign-off's proof leaves the mutant undecided.
 
 A settle count of 11 instead of 9 after the scale steps only lengthens the update, by 16 cycles. The check of the
-update duration catches it. The workload, commands, core_reset, delays and pivot runs fail with 59,985 or 59,986
+update duration catches it. The workload, commands, core_reset, delays and pivot runs fail with 59,986 or 59,987
 cycles, above the two-lane range.
 
 Limits
@@ -241,6 +302,9 @@ Limits
 - Every stream of the bench begins after the start command, so no run counts the update duration from the
   completion of the write with traffic already running. That end of the ranges was measured with ten seeds at
   each lane count, with the stream and the photodiode loop running before the command.
+- autoswap_end needs one update for each access kind and offset. Two core accesses in a row arrive 14 to 17 core
+  cycles apart, because each waits for the four-phase handshake of the one before, and the window is only 13 cycles
+  long. Its 40 updates make it the longest run, on the RTL and in the gate-level runs of sign-off.
 - Scan mode is not simulated by this bench. The scan shift simulation of the project pushes a pattern through all
   eight chains of the final netlist with hclk a quarter period ahead of core_clk. In that order chain 7 loses a bit
   where it passes from hclk to core_clk without a latch that holds through the high phase of hclk, which a copy of
@@ -249,5 +313,5 @@ Limits
   synthesis recoded in the sequencer and one bit of the normalizer's scaled value. Such points rest on random runs
   of the netlist, which never start the adaptation engine and so never clock them. They are exercised only by the
   gate-level runs of this bench in sign-off, which start it.
-- The RTL is run at two lanes. Builds at three to six lanes were run only to measure
-  the update duration and to repeat the runs.
+- The RTL is run at two lanes. Builds at three to six lanes were run only to measure the update duration and to
+  repeat the runs.
