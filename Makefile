@@ -28,7 +28,10 @@ help:
 	@echo "make model-test       tests of the reference model"
 	@echo "make cases-check      regenerates tests/cases and fails if they differ from the committed ones"
 	@echo "make ci               model tests, cases, bench, coverage and mutants, flow to placement, early sign-off"
+	@echo "make views            hand-off views of the final database -> build/views"
 	@echo "Each stage saves a database in $(BUILD) and rebuilds when the content of its inputs changes."
+
+include views.mk
 
 # CONTENT HASHES
 # A hash file is rewritten only when its source changes, so stages depend on
@@ -176,7 +179,8 @@ CHECK_SPEF ?= $(BUILD)/final.spef
 CHECK_SPEF_SLOW ?= $(BUILD)/final_slow.spef
 .PHONY: checks check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
 
-checks: check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
+checks: check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires \
+    check-views-lef check-views-timing
 
 check-scan:
 	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(CHECK_DB)

@@ -1,36 +1,138 @@
 dpd_top integration
 ===================
 
-dpd_top is handed to the chip as one hard block with a core of about 2,116.5 x 1,060 um. All its signal pins are
-on the south edge, its supply pins are TopMetal1 straps, and it draws nothing on TopMetal2. The outline figures
-are those of the first cut in dpd_top specification, section Floorplan, and the signed-off run replaces them.
+dpd_top is handed to the chip as one hard block. Its 161 signal pins sit on the south edge on Metal2, its
+supply pins are vertical TopMetal1 straps over the full height, and it draws nothing on TopMetal2. The block is
+routed flat with its six SRAMs inside, so the chip sees a single macro.
+
+Every measured figure in these notes comes from the closure run (runs, closure run) and stands in the tables
+of the last section, so that the release run can replace them in one pass. The closure run is not signed off,
+and its misses inside the block are given there too.
 
 Views
 -----
 
-The Makefile builds every view from the signed-off run.
+``make views`` writes the views into build/views from the final database of the flow and the committed files.
+It never starts the flow, so ``make finish`` must have run first.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
-     - the routed and filled layout, with the standard cells and the six SRAM macros
+     - dpd_top.gds
+     - the routed and filled layout, with the standard cells and the three SRAM masters merged in
    * - LEF
-     - outline, signal pins on the south edge, VDD and VSS pins on TopMetal1, obstructions on Metal1 to TopMetal1
+     - dpd_top.lef
+     - outline, signal pins with their antenna gate and diffusion areas, VDD and VSS on TopMetal1, obstructions
    * - Liberty
-     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast corners
+     - dpd_top_slow.lib, dpd_top_typ.lib, dpd_top_fast.lib
+     - timing models of the functional mode, one for each corner
    * - netlist
-     - the final Verilog netlist, with the scan chains and the clock tree
+     - dpd_top.v, dpd_top_pg.v
+     - the final netlist without and with supply pins, fill cells left out
    * - SPEF
-     - parasitics at each corner (slow with max RC, fast with min RC, typical)
+     - dpd_top_slow.spef, dpd_top_typ.spef, dpd_top_fast.spef
+     - the flow's extraction at each corner
    * - SDC
-     - one file for each mode, func and shift
+     - constraints/dpd_top_chip.sdc
+     - clocks, port budgets and crossings of the functional mode, for the chip
+   * - pin order
+     - dpd_top_pins.txt
+     - name, layer and centre of every signal pin, west to east
 
-Each Liberty model is written in a session with only its own corner loaded. With several corners loaded, the fast
-model picks up the slow clock-to-output and hides hold misses at the chip. The models include the block's clock
-insertion delay, and the chip balances its registers that face the block against it.
+The GDS holds the kit's own layouts of the three SRAM masters (RM_IHPSG13_2P_512x32_c2_bm_bist,
+RM_IHPSG13_1P_512x32_c2_bm_bist and RM_IHPSG13_1P_64x64_c2_bm_bist) under their kit cell names, merged from the
+kit's GDS files, and likewise the standard cells. Sixteen BITKIT cells of the SRAMs are empty in the kit's GDS and
+stay empty here. The chip merges dpd_top.gds as it is. Where the chip uses the same masters or cells, their names
+collide with identical content, and the merge must keep one copy rather than rename either.
+
+The SPEF views are the flow's own extraction with the kit's OpenRCX rules. The typical file is that extraction
+as written, and the slow and fast files scale its capacitance by 1.12 and 0.88, as sign-off does for its corners.
+
+The LEF is written from the database by our own script rather than by write_abstract_lef. Metal1 to Metal5 are
+obstructed over the whole outline, with a notch of one spacing around each pin on its own layer. TopMetal1 is
+obstructed between the straps, and TopMetal2 carries nothing. Each input gives the gate area that it reaches
+inside the block (ANTENNAGATEAREA) and each output the diffusion area of its driver (ANTENNADIFFAREA), so the
+chip's antenna check and repair see them. The block's own wire from the pin to its first cell is not given as a
+partial metal area.
+
+Two checks of the views run with the project's own checks. ``make check-views-lef`` compares the LEF with the
+final database and the pin table below. ``make check-views-timing`` compares the slow and fast models with flat
+timing of the block (see Timing models).
+
+Pins
+----
+
+Every signal pin is a 0.2 x 1.0 um Metal2 rectangle on the south edge, because the chip routes the sample, DAC,
+ADC and AHB-Lite buses to the analog front end and the fabric in one channel. The floorplan script places them in
+this order by query. The RTL is frozen, so the order is final. A bus runs from bit 0 at its west end, and the x of
+its first and last pins is given.
+
+.. list-table:: South-edge pin order, west to east (Metal2, pin centres at y = 0.5 um)
+   :header-rows: 1
+
+   * - pins
+     - x of the first and last pin (um)
+   * - hclk
+     - 33.600
+   * - hresetn
+     - 39.840
+   * - ahb_hsel
+     - 46.560
+   * - ahb_haddr[0] to ahb_haddr[13]
+     - 53.280 to 138.720
+   * - ahb_htrans[0] to ahb_htrans[1]
+     - 145.440 to 152.160
+   * - ahb_hwrite
+     - 158.400
+   * - ahb_hsize[0] to ahb_hsize[2]
+     - 165.120 to 178.080
+   * - ahb_hburst[0] to ahb_hburst[2]
+     - 184.800 to 198.240
+   * - ahb_hprot[0] to ahb_hprot[3]
+     - 204.480 to 224.160
+   * - ahb_hwdata[0] to ahb_hwdata[31]
+     - 230.880 to 435.360
+   * - ahb_hready
+     - 441.600
+   * - ahb_hreadyout
+     - 448.320
+   * - ahb_hrdata[0] to ahb_hrdata[31]
+     - 455.040 to 659.040
+   * - ahb_hresp
+     - 665.760
+   * - ahb_irq
+     - 672.480
+   * - scan_en
+     - 780.960
+   * - scan_mode
+     - 791.040
+   * - scan_in[0] to scan_in[7]
+     - 801.120 to 871.200
+   * - scan_out[0] to scan_out[7]
+     - 880.800 to 950.880
+   * - sample_valid
+     - 1003.200
+   * - sample_data[0] to sample_data[15]
+     - 1017.600 to 1235.520
+   * - dac_valid
+     - 1249.920
+   * - dac_code[0] to dac_code[11]
+     - 1264.320 to 1424.160
+   * - core_clk
+     - 1471.680
+   * - core_rst_n
+     - 1531.200
+   * - adc_valid
+     - 1772.160
+   * - adc_data[0] to adc_data[11]
+     - 1794.240 to 2035.680
+
+core_clk and core_rst_n sit at the mouth of the channel between table1 and table2, where the clock trunk runs
+north.
 
 Clocks and resets
 -----------------
@@ -43,11 +145,11 @@ Clocks and resets
      - shift
      - relation
    * - core_clk
-     - 115 MHz
+     - 115 MHz (8.695 ns)
      - 25 MHz shift clock
      - asynchronous to hclk
    * - hclk
-     - 100 MHz
+     - 100 MHz (10.0 ns)
      - 25 MHz shift clock
      - asynchronous to core_clk
    * - core_rst_n
@@ -67,148 +169,26 @@ Clocks and resets
      - high
      - high while the chains shift
 
-The block times every path between core_clk and hclk with its own bounds (set_max_delay -ignore_clock_latency
-8.695 ns). The chip's constraints may treat the two clocks as asynchronous, but must not put them in clock groups
-around the block, since a group removes those bounds. Either reset may be applied alone or both together, and
-dpd_top interface, section Resets, gives what each one clears. In test, scan_mode bypasses the block's reset
+The 100 ns minimum covers two periods of each clock for the reset synchronizers, the return of a four-phase
+handshake to idle and the clear of the transmit pipeline. Either reset may be applied alone or both together, and
+dpd_top interface, section Resets, gives what each one clears. In test, scan_mode bypasses the reset
 synchronizers, so the tester drives both resets directly.
 
-There are eight scan chains of 549 or 550 flops. Chain 7 starts with the 337 hclk flops and runs on through a
-lockup latch into core_clk flops, so the chip routes both clock ports from the tester's shift clock. The latch
-tolerates almost half a shift period of skew between the two ports either way. scan_out[7] is launched on core_clk.
+The block bounds every path between core_clk and hclk to one core period with set_max_delay
+-ignore_clock_latency 8.695 ns, and core_rst_n likewise. The chip may treat the two clocks as asynchronous, but
+must not put them in clock groups around the block, because a group removes those bounds.
 
-Pins
-----
-
-Every signal pin is on the south edge, because the chip routes the sample, DAC, ADC and AHB-Lite buses to the
-analog front end and the fabric in one channel. From west to east the groups are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - pins
-   * - hclk
-     - 1
-   * - hresetn
-     - 1
-   * - ahb_*
-     - 96 (61 in, 35 out)
-   * - scan_*
-     - 18
-   * - sample_*
-     - 17
-   * - dac_*
-     - 13
-   * - core_clk, core_rst_n
-     - 2, at the mouth of the channel between table1 and table2 (x about 1,461 to 1,581 um)
-   * - adc_*
-     - 13
-
-The floorplan script places the pins in this order by query, so it does not change with the netlist. The order
-and the coordinates below were read from the placed database of the widened-row run with scripts/pin_order.tcl,
-which prints every pin. The RTL is frozen, so this order is final.
-
-.. list-table:: South-edge pin order, west to east (Metal2, pin centres at y = 0.5 um)
-   :header-rows: 1
-
-   * - pins
-     - x of the first and last pin (um)
-   * - hclk
-     - 33.600
-   * - hresetn
-     - 39.840
-   * - ahb_hsel
-     - 46.560
-   * - ahb_haddr[0] to ahb_haddr[13], bit 0 westmost
-     - 53.280 to 138.720
-   * - ahb_htrans[0] to ahb_htrans[1], bit 0 westmost
-     - 145.440 to 152.160
-   * - ahb_hwrite
-     - 158.400
-   * - ahb_hsize[0] to ahb_hsize[2], bit 0 westmost
-     - 165.120 to 178.080
-   * - ahb_hburst[0] to ahb_hburst[2], bit 0 westmost
-     - 184.800 to 198.240
-   * - ahb_hprot[0] to ahb_hprot[3], bit 0 westmost
-     - 204.480 to 224.160
-   * - ahb_hwdata[0] to ahb_hwdata[31], bit 0 westmost
-     - 230.880 to 435.360
-   * - ahb_hready
-     - 441.600
-   * - ahb_hreadyout
-     - 448.320
-   * - ahb_hrdata[0] to ahb_hrdata[31], bit 0 westmost
-     - 455.040 to 659.040
-   * - ahb_hresp
-     - 665.760
-   * - ahb_irq
-     - 672.480
-   * - scan_en
-     - 780.960
-   * - scan_mode
-     - 791.040
-   * - scan_in[0] to scan_in[7], bit 0 westmost
-     - 801.120 to 871.200
-   * - scan_out[0] to scan_out[7], bit 0 westmost
-     - 880.800 to 950.880
-   * - sample_valid
-     - 1003.200
-   * - sample_data[0] to sample_data[15], bit 0 westmost
-     - 1017.600 to 1235.520
-   * - dac_valid
-     - 1249.920
-   * - dac_code[0] to dac_code[11], bit 0 westmost
-     - 1264.320 to 1424.160
-   * - core_clk
-     - 1471.680
-   * - core_rst_n
-     - 1531.200
-   * - adc_valid
-     - 1772.160
-   * - adc_data[0] to adc_data[11], bit 0 westmost
-     - 1794.240 to 2035.680
-
-Power
------
-
-VDD and VSS are the block's vertical TopMetal1 straps, which run over its full height. The chip joins them from its
-own TopMetal2 straps at the crossings. Metal1 to TopMetal1 over the block belong to the block, and TopMetal2 over
-it belongs to the chip. The chip's TopMetal2 lines over the block must keep 5 um apart where one is wider than 5 um
-and they run side by side for over 50 um (TM2.bR).
-
-The static IR drop limit of 3% per rail applies to the block's own drop, measured at the typical corner from the
-TopMetal2 crossings that the block's sign-off configuration lists as power sources. The chip's grid adds its own
-drop from the pads to those crossings, so the chip must cross each TopMetal1 strap at least as often as those
-sources assume. The configuration takes three chip TopMetal2 rows, at y = 200, 550 and 900 um over the block, each
-crossing every strap: 37 VDD straps every 60 um from x = 55.08 um and 38 VSS straps from x = 25.08 um.
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail drop at 1.20 V
-     - share
-     - mV
-   * - limit of the block
-     - 3%
-     - 36
-   * - block's design target
-     - 2%
-     - 24
-   * - left to the chip's grid, for 3% in all
-     - 1%
-     - 12
-   * - measured at sign-off
-     - not yet measured
-     -
+The chip's clock tree drives each clock pin and balances the registers that face the block against the block's
+mean register arrival, which the clock insertion table under Figures of the closure run gives for each corner.
+The arrivals count from an ideal edge at the clock pin. An sg13g2_buf_8 driving the pin directly adds about the
+delay given in the same table.
 
 Port budgets
 ------------
 
 The chip meets the outside share below. Budgets count from the mean clock arrival at the block's registers, and
-the minimum delays are 0 ns. Every input is modelled as driven by sg13g2_buf_4 (the clocks by sg13g2_buf_8) and
-every output as loaded by 20 fF. The share left inside the block is derived in dpd_top specification, section
-Timing budgets.
+the minimum delays are 0 ns. The block assumes every input driven by sg13g2_buf_4 and every output loaded by
+20 fF. The share left inside the block is derived in dpd_top specification, section Timing budgets.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +226,210 @@ Timing budgets.
      - 40% of the period
      - 16 ns input and output
    * - scan_en, scan_mode
-     - 
+     -
      - held low
      - held high
    * - core_rst_n
      - asynchronous
      - bounded inside the block
      - held
+
+constraints/dpd_top_chip.sdc states these budgets for the functional mode and sources nothing outside the
+repository. Because it cannot use the sign-off command's measurement, it holds the mean register arrival of each
+clock at each corner as a figure and adds it to each budget, scaled by the 5% derates to its late value for -max
+and its early value for -min. The reader sets the Tcl variable dpd_top_corner to slow, typ or fast before reading the file, one
+corner a session. ``make views`` reads the file with the final netlist and SPEF at every corner, and fails on any
+object that it does not match, on an unconstrained endpoint, or where the layout's mean arrival is more than
+10 ps from the file's figure. The clock ports get no driving cell in this file, so the chip's own clock buffer is
+counted once.
+
+Scan
+----
+
+There are eight scan chains of 549 or 550 flops. Chains 0 to 6 run on core_clk. Chain 7 starts with the 337 hclk
+flops and runs on through a lockup latch (scan_lockup_7, an sg13g2_dllrq_1) into 212 core_clk flops, so the chip
+drives both clock ports from the tester's shift clock. The latch is open while hclk is low and tolerates almost
+half a shift period of skew between the two ports either way. scan_out[7] is launched on core_clk. A full shift
+takes 550 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - use
+   * - scan_en
+     - input
+     - high while the chains shift, low in functional mode
+   * - scan_mode
+     - input
+     - high throughout test, bypasses both reset synchronizers
+   * - scan_in[0] to scan_in[7]
+     - input
+     - chain inputs, chain 7 on hclk
+   * - scan_out[0] to scan_out[7]
+     - output
+     - chain outputs, all launched on core_clk
+
+Power
+-----
+
+VDD and VSS are the block's vertical TopMetal1 straps, 3 um wide, which run from y = 10.71 to 1,093.05 um. There
+are 37 VDD straps every 60 um from x = 55.08 um and 38 VSS straps every 60 um from x = 25.08 um (strap centres).
+Metal1 to TopMetal1 over the block belong to the block, and TopMetal2 over it belongs to the chip.
+
+The chip joins the straps from its own TopMetal2 straps at the crossings. The block's static IR drop was
+measured at the typical corner with the workload's power, with the supplies taken as ideal at the feed points
+that the block's sign-off configuration lists. These are the crossings of every strap with three chip TopMetal2
+rows at y = 200, 550 and 900 um, and each row holds a VDD and a VSS strap side by side. The chip must cross each
+strap at least at those heights, with a via array at each crossing, or the block's drop is no longer the one
+measured.
+
+The limit of 3% per rail (36 mV at 1.20 V) covers the drop from the pads to the cells, so the chip's grid and the
+block share it. The block keeps 0.5% (6 mV), over three times its measured drop, and the chip's grid from the pads
+to the feed points gets the other 2.5% (30 mV). The release run must stay within the block's share.
+
+The chip's TopMetal2 lines over the block must keep 5 um apart where one of them is wider than 5 um and the two
+run side by side for over 50 um. This is the kit's TM2.bR (5.0 um, for lines over 5.0 um wide and a parallel run
+over 50.0 um), a recommended rule that the kit's deck checks only with its recommended rules switched on. The
+plain TopMetal2 rules (TM2.a and TM2.b, 2.0 um width and space) apply as well. A VDD and a VSS strap that share a
+row are the usual case for TM2.bR.
+
+Timing models
+-------------
+
+Each Liberty model is written by write_timing_model in an OpenSTA session with only its own corner loaded,
+because with several corners loaded the fast model picks up the slow clock-to-output. The session reads the final
+netlist, that corner's SPEF and the chip SDC. A model holds:
+
+- setup and hold at every input against its clock (recovery and removal of hresetn appear as setup and hold), one
+  value per edge, taken at the slew of an sg13g2_buf_4 driver
+- clock-to-output of every output as a table over its load, from 1 to 300 fF
+- the insertion delay at each clock pin (min_clock_tree_path and max_clock_tree_path) and the pin capacitances
+
+The models cover the functional mode only. scan_en and scan_mode have no arcs and must be held low, and the shift
+mode is timed on the netlist with the SPEF and the block's own shift constraints. The chip reads the model of a
+corner as that corner's library of dpd_top and applies its own 5% derates to the instance as to any other cell.
+
+The models leave out the following, and the chip must allow for it:
+
+- OCV inside the block. write_timing_model ignores set_timing_derate. With the chip's derates on the instance,
+  the outputs match the flat block, but the inputs read more setup and hold slack than the flat block has, by up
+  to the figures in the table below. The chip keeps that margin on paths into the block or times them flat.
+- The shortest clock-to-output. A model has one arc for each output, from the longest path, so hold at the chip
+  on paths out of the block must be judged with the shortest flat clock-to-output in the table below.
+- The bounds of the crossings and of core_rst_n, which are set_max_delay -ignore_clock_latency inside the block.
+  The model's arcs for core_rst_n and for hresetn into the core hold the insertion delay, so they read more
+  slack than those bounds (table below). The block meets the bounds itself, and the chip's reset paths are
+  asynchronous.
+- Paths from register to register inside the block, power and noise. The model's area is the cell area, not the
+  outline, which the LEF gives.
+
+``make check-views-timing`` times the block flat, with its netlist and SPEF, and the model alone in a wrapper with
+the same ports, both under the chip SDC at the slow and fast corners. It compares the worst slack of every port
+for each launching and capturing clock. Without the derates, which the model cannot carry, they must agree to
+within 10 ps. The model interpolates between load points and takes its input checks at one slew, which costs a
+few ps. The typical model put in place of the slow one was off by 2.4 ns, and a model written after a timing
+update in its session by 0.1 ns, so both fail. The check then prints the OCV gap and the shortest
+clock-to-output that the table below records.
+
+Figures of the closure run
+--------------------------
+
+.. list-table:: Block
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - outline
+     - 2,256.96 x 1,103.76 um (core 2,236.8 x 1,081.08 um from 10.08, 11.34 um)
+   * - static IR drop at typical, VDD
+     - 0.15% (1.78 mV)
+   * - static IR drop at typical, VSS
+     - 0.10% (1.16 mV)
+   * - power on the workload at typical
+     - 64.9 mW, 18.1 mW of it in the SRAMs
+   * - setup and hold inside the block (sign-off)
+     - -0.171 ns at slow, -0.065 ns at typical
+   * - area in the Liberty models (cell area)
+     - 1.36 mm2
+
+.. list-table:: Clock insertion from an ideal edge at the clock pin (ns)
+   :header-rows: 1
+
+   * - clock and sinks
+     - slow
+     - typ
+     - fast
+   * - core_clk, 4,057 registers, min / mean / max
+     - 1.943 / 2.051 / 2.235
+     - 1.250 / 1.329 / 1.463
+     - 0.878 / 0.927 / 1.047
+   * - core_clk, skew over the registers (max less min)
+     - 0.292
+     - 0.213
+     - 0.170
+   * - core_clk, 9 SRAM clock pins, min to max
+     - 1.903 to 2.209
+     - 1.234 to 1.459
+     - 0.859 to 1.050
+   * - hclk, 338 registers, min / mean / max
+     - 1.236 / 1.300 / 1.495
+     - 0.806 / 0.859 / 1.020
+     - 0.567 / 0.614 / 0.754
+   * - hclk, skew over the registers (max less min)
+     - 0.258
+     - 0.214
+     - 0.186
+   * - added by an sg13g2_buf_8 driving the pin (sign-off's mean arrival less the one above), core_clk / hclk
+     - 0.177 / 0.089
+     - 0.091 / 0.046
+     - 0.049 / 0.023
+   * - pin capacitance, core_clk / hclk (pF)
+     - 0.217 / 0.091
+     - 0.200 / 0.084
+     - 0.183 / 0.077
+
+.. list-table:: Timing models against flat timing
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - largest difference without OCV (240 port checks)
+     - 6.6 ps
+     - 3.0 ps
+   * - more setup slack at the inputs with the chip's derates
+     - 0.202 ns
+     - 0.083 ns
+   * - more hold slack at the inputs with the chip's derates
+     - 0.159 ns
+     - 0.071 ns
+   * - more setup slack at the outputs with the chip's derates
+     - 0
+     - 0
+   * - shortest flat clock-to-output (ahb_hrdata[25])
+     - 2.327 ns
+     - 1.010 ns
+   * - more slack on the core_rst_n bound in the model
+     - 1.954 ns
+     - 0.881 ns
+   * - more slack on the bound from hresetn into the core in the model
+     - 2.034 ns
+     - 0.930 ns
+
+Figures that rest on the kit's SRAM models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs enter the block as the kit's LEF abstracts and Liberty views, so some figures are estimates:
+
+- The IR drop counts each SRAM as a current drawn at its supply pins, with the power of the kit's Liberty view,
+  and leaves out the SRAM's own grid.
+- The SRAMs' share of the power comes from the kit's Liberty power tables at typical.
+- The SRAM clock pin arrivals and the read paths inside the block rest on the kit's Liberty timing at each
+  corner.
+- DRC and LVS of the block treat the three SRAMs as black boxes, so the chip's own DRC and LVS on the merged GDS
+  are the first to see inside them.
+
+The port timing, the models' arcs and the pin and power geometry do not depend on the SRAM models, because every
+port has a register or buffer of standard cells at the pin.
