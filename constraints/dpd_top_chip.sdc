@@ -5,12 +5,12 @@ if {![info exists ::dpd_top_corner] || $::dpd_top_corner ni {slow typ fast}} {
     error "dpd_top_chip.sdc: set dpd_top_corner to slow, typ or fast before reading it"
 }
 
-# Mean clock arrival at the block's registers in ns, midway between early and late, from the closure run. make
+# Mean clock arrival at the block's registers in ns, midway between early and late, from the release run. make
 # views fails when the layout differs from these by more than 10 ps.
 set register_arrival {
-    slow {core_clk 2.051 hclk 1.300}
-    typ  {core_clk 1.329 hclk 0.859}
-    fast {core_clk 0.927 hclk 0.614}
+    slow {core_clk 2.113 hclk 1.112}
+    typ  {core_clk 1.379 hclk 0.739}
+    fast {core_clk 0.968 hclk 0.527}
 }
 
 # CLOCKS

@@ -246,11 +246,11 @@ counted once.
 Scan
 ----
 
-There are eight scan chains of 549 or 550 flops. Chains 0 to 6 run on core_clk. Chain 7 starts with the 337 hclk
-flops and runs on through a lockup latch (scan_lockup_7, an sg13g2_dllrq_1) into 212 core_clk flops, so the chip
+There are eight scan chains of 553 or 554 flops. Chains 0 to 6 run on core_clk. Chain 7 starts with the 370 hclk
+flops and runs on through a lockup latch (scan_lockup_7, an sg13g2_dllrq_1) into 184 core_clk flops, so the chip
 drives both clock ports from the tester's shift clock. The latch is open while hclk is low and tolerates almost
 half a shift period of skew between the two ports either way. scan_out[7] is launched on core_clk. A full shift
-takes 550 cycles.
+takes 554 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -338,8 +338,8 @@ Scan
 ~~~~
 
 Every flop becomes an sg13g2_sdfrbpq_1 and the block has eight chains, balanced to within 10% of each other. At
-two lanes the frozen netlist has 4,394 flops, 337 of them on hclk. That is too few for a chain of their own, so
-chain 7 goes on from its hclk flops through a lockup latch into core_clk flops. A full shift takes 550 cycles.
+two lanes the netlist has 4,430 flops, 370 of them on hclk. That is too few for a chain of their own, so
+chain 7 goes on from its hclk flops through a lockup latch into core_clk flops. A full shift takes 554 cycles.
 
 .. list-table:: Scan chains at two lanes
    :header-rows: 1
@@ -349,10 +349,10 @@ chain 7 goes on from its hclk flops through a lockup latch into core_clk flops. 
      - flops
    * - 0 to 6
      - core_clk
-     - 549 or 550
+     - 553 or 554
    * - 7
      - hclk, then core_clk behind the lockup latch
-     - 337 + 212 = 549
+     - 370 + 184 = 554
 
 The chains are stitched after placement in order of location. The core_clk part of chain 7 is taken from
 whichever end of the core_clk order lies nearer the last hclk flop.
@@ -704,4 +704,6 @@ The grid has three layers of its own and leaves TopMetal2 to the chip.
 The static drop limit is 3% per rail, 36 mV at the typical corner (1.20 V). We size the straps for 2% (24 mV),
 because the chip's grid above the block adds its own drop to ours. The drop is measured at the typical corner with
 the workload's power, and the rails are fed at the points where the chip's TopMetal2 straps cross our TopMetal1
-straps. Those points are listed as power sources in the block's sign-off configuration.
+straps. Those points are listed as power sources in the block's sign-off configuration. The measured drop is far
+below the 2% the straps were sized for, so the hand-off gives the block 0.5% of the limit and the chip's grid the
+other 2.5% (dpd_top integration notes, section Power).
