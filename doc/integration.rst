@@ -5,9 +5,8 @@ dpd_top is handed to the chip as one hard block. Its 161 signal pins sit on the 
 supply pins are vertical TopMetal1 straps over the full height, and it draws nothing on TopMetal2. The block is
 routed flat with its six SRAMs inside, so the chip sees a single macro.
 
-Every measured figure in these notes comes from the closure run (runs, closure run) and stands in the tables
-of the last section, so that the release run can replace them in one pass. The closure run is not signed off,
-and its misses inside the block are given there too.
+Every measured figure in these notes is taken from the release run (runs, release 1.0) and stands in the tables
+of the last section. The release run's verdict is in runs, release 1.0.
 
 Views
 -----
@@ -179,7 +178,7 @@ The block bounds every path between core_clk and hclk to one core period with se
 must not put them in clock groups around the block, because a group removes those bounds.
 
 The chip's clock tree drives each clock pin and balances the registers that face the block against the block's
-mean register arrival, which the clock insertion table under Figures of the closure run gives for each corner.
+mean register arrival, which the clock insertion table under Figures of the release run gives for each corner.
 The arrivals count from an ideal edge at the clock pin. An sg13g2_buf_8 driving the pin directly adds about the
 delay given in the same table.
 
@@ -234,14 +233,19 @@ the minimum delays are 0 ns. The block assumes every input driven by sg13g2_buf_
      - bounded inside the block
      - held
 
+Every ahb_* output, ahb_irq included, leaves the block from a flop with only a port buffer after it, so no path
+runs from an input of the block straight to an output. In return a register read takes one wait state
+(ahb_hreadyout low for one cycle), and the fabric must accept it. Register writes take none. dpd_top interface,
+section AHB-Lite slave, gives the wait states of the other accesses.
+
 constraints/dpd_top_chip.sdc states these budgets for the functional mode and sources nothing outside the
 repository. Because it cannot use the sign-off command's measurement, it holds the mean register arrival of each
 clock at each corner as a figure and adds it to each budget, scaled by the 5% derates to its late value for -max
-and its early value for -min. The reader sets the Tcl variable dpd_top_corner to slow, typ or fast before reading the file, one
-corner a session. ``make views`` reads the file with the final netlist and SPEF at every corner, and fails on any
-object that it does not match, on an unconstrained endpoint, or where the layout's mean arrival is more than
-10 ps from the file's figure. The clock ports get no driving cell in this file, so the chip's own clock buffer is
-counted once.
+and its early value for -min. The reader sets the Tcl variable dpd_top_corner to slow, typ or fast before reading
+the file, one corner a session. ``make views`` reads the file with the final netlist and SPEF at every corner, and
+fails on any object that it does not match, on an unconstrained endpoint, or where the layout's mean arrival is
+more than 10 ps from the file's figure. The clock ports get no driving cell in this file, so the chip's own clock
+buffer is counted once.
 
 Scan
 ----
@@ -274,9 +278,9 @@ takes 554 cycles.
 Power
 -----
 
-VDD and VSS are the block's vertical TopMetal1 straps, 3 um wide, which run from y = 10.71 to 1,093.05 um. There
-are 37 VDD straps every 60 um from x = 55.08 um and 38 VSS straps every 60 um from x = 25.08 um (strap centres).
-Metal1 to TopMetal1 over the block belong to the block, and TopMetal2 over it belongs to the chip.
+VDD and VSS are the block's vertical TopMetal1 straps, 3 um wide, which lie between y = 10.71 and 1,096.83 um.
+There are 37 VDD straps every 60 um from x = 55.08 um and 38 VSS straps every 60 um from x = 25.08 um (strap
+centres). Metal1 to TopMetal1 over the block belong to the block, and TopMetal2 over it belongs to the chip.
 
 The chip joins the straps from its own TopMetal2 straps at the crossings. The block's static IR drop was
 measured at the typical corner with the workload's power, with the supplies taken as ideal at the feed points
@@ -286,8 +290,8 @@ strap at least at those heights, with a via array at each crossing, or the block
 measured.
 
 The limit of 3% per rail (36 mV at 1.20 V) covers the drop from the pads to the cells, so the chip's grid and the
-block share it. The block keeps 0.5% (6 mV), over three times its measured drop, and the chip's grid from the pads
-to the feed points gets the other 2.5% (30 mV). The release run must stay within the block's share.
+block share it. The block keeps 0.5% (6 mV), over three times the drop measured in the release run, and the chip's
+grid from the pads to the feed points gets the other 2.5% (30 mV).
 
 The chip's TopMetal2 lines over the block must keep 5 um apart where one of them is wider than 5 um and the two
 run side by side for over 50 um. This is the kit's TM2.bR (5.0 um, for lines over 5.0 um wide and a parallel run
@@ -314,8 +318,9 @@ corner as that corner's library of dpd_top and applies its own 5% derates to the
 The models leave out the following, and the chip must allow for it:
 
 - OCV inside the block. write_timing_model ignores set_timing_derate. With the chip's derates on the instance,
-  the outputs match the flat block, but the inputs read more setup and hold slack than the flat block has, by up
-  to the figures in the table below. The chip keeps that margin on paths into the block or times them flat.
+  the outputs match the flat block to within 1 ps, but the inputs read more setup and hold slack than the flat
+  block has, by up to the figures in the table below. The chip keeps that margin on paths into the block or
+  times them flat.
 - The shortest clock-to-output. A model has one arc for each output, from the longest path, so hold at the chip
   on paths out of the block must be judged with the shortest flat clock-to-output in the table below.
 - The bounds of the crossings and of core_rst_n, which are set_max_delay -ignore_clock_latency inside the block.
@@ -333,7 +338,7 @@ few ps. The typical model put in place of the slow one was off by 2.4 ns, and a 
 update in its session by 0.1 ns, so both fail. The check then prints the OCV gap and the shortest
 clock-to-output that the table below records.
 
-Figures of the closure run
+Figures of the release run
 --------------------------
 
 .. list-table:: Block
@@ -342,17 +347,19 @@ Figures of the closure run
    * - figure
      - value
    * - outline
-     - 2,256.96 x 1,103.76 um (core 2,236.8 x 1,081.08 um from 10.08, 11.34 um)
+     - 2,256.96 x 1,107.54 um (core 2,236.8 x 1,084.86 um from 10.08, 11.34 um)
    * - static IR drop at typical, VDD
-     - 0.15% (1.78 mV)
+     - 0.16% (1.91 mV)
    * - static IR drop at typical, VSS
-     - 0.10% (1.16 mV)
+     - 0.11% (1.35 mV)
    * - power on the workload at typical
-     - 64.9 mW, 18.1 mW of it in the SRAMs
-   * - setup and hold inside the block (sign-off)
-     - -0.171 ns at slow, -0.065 ns at typical
+     - 65.4 mW, 18.1 mW of it in the SRAMs
+   * - worst setup and hold inside the block (sign-off, all 36 slack checks met)
+     - setup +0.080 ns at slow (register-file read), hold +0.036 ns at fast and +0.090 ns at typical
    * - area in the Liberty models (cell area)
-     - 1.36 mm2
+     - 1.37 mm2
+
+DRC and LVS of the release run are pending.
 
 .. list-table:: Clock insertion from an ideal edge at the clock pin (ns)
    :header-rows: 1
@@ -361,34 +368,34 @@ Figures of the closure run
      - slow
      - typ
      - fast
-   * - core_clk, 4,057 registers, min / mean / max
-     - 1.943 / 2.051 / 2.235
-     - 1.250 / 1.329 / 1.463
-     - 0.878 / 0.927 / 1.047
+   * - core_clk, 4,060 registers, min / mean / max
+     - 1.950 / 2.113 / 2.299
+     - 1.258 / 1.379 / 1.526
+     - 0.885 / 0.968 / 1.086
    * - core_clk, skew over the registers (max less min)
-     - 0.292
-     - 0.213
-     - 0.170
+     - 0.349
+     - 0.268
+     - 0.201
    * - core_clk, 9 SRAM clock pins, min to max
-     - 1.903 to 2.209
-     - 1.234 to 1.459
-     - 0.859 to 1.050
-   * - hclk, 338 registers, min / mean / max
-     - 1.236 / 1.300 / 1.495
-     - 0.806 / 0.859 / 1.020
-     - 0.567 / 0.614 / 0.754
+     - 2.095 to 2.274
+     - 1.368 to 1.503
+     - 0.958 to 1.080
+   * - hclk, 371 registers, min / mean / max
+     - 1.063 / 1.112 / 1.379
+     - 0.703 / 0.739 / 0.946
+     - 0.498 / 0.527 / 0.693
    * - hclk, skew over the registers (max less min)
-     - 0.258
-     - 0.214
-     - 0.186
+     - 0.317
+     - 0.243
+     - 0.195
    * - added by an sg13g2_buf_8 driving the pin (sign-off's mean arrival less the one above), core_clk / hclk
-     - 0.177 / 0.089
-     - 0.091 / 0.046
-     - 0.049 / 0.023
+     - 0.157 / 0.104
+     - 0.077 / 0.054
+     - 0.040 / 0.028
    * - pin capacitance, core_clk / hclk (pF)
-     - 0.217 / 0.091
-     - 0.200 / 0.084
-     - 0.183 / 0.077
+     - 0.243 / 0.118
+     - 0.222 / 0.108
+     - 0.202 / 0.099
 
 .. list-table:: Timing models against flat timing
    :header-rows: 1
@@ -397,26 +404,26 @@ Figures of the closure run
      - slow
      - fast
    * - largest difference without OCV (240 port checks)
-     - 6.6 ps
-     - 3.0 ps
+     - 8.1 ps
+     - 3.4 ps
    * - more setup slack at the inputs with the chip's derates
-     - 0.202 ns
-     - 0.083 ns
+     - 0.197 ns
+     - 0.081 ns
    * - more hold slack at the inputs with the chip's derates
-     - 0.159 ns
-     - 0.071 ns
+     - 0.157 ns
+     - 0.068 ns
    * - more setup slack at the outputs with the chip's derates
+     - 1 ps
      - 0
-     - 0
-   * - shortest flat clock-to-output (ahb_hrdata[25])
-     - 2.327 ns
-     - 1.010 ns
+   * - shortest flat clock-to-output (ahb_hrdata[26])
+     - 2.078 ns
+     - 0.907 ns
    * - more slack on the core_rst_n bound in the model
-     - 1.954 ns
-     - 0.881 ns
+     - 1.977 ns
+     - 0.889 ns
    * - more slack on the bound from hresetn into the core in the model
-     - 2.034 ns
-     - 0.930 ns
+     - 2.018 ns
+     - 0.924 ns
 
 Figures that rest on the kit's SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
