@@ -359,7 +359,7 @@ Figures of the release run
    * - area in the Liberty models (cell area)
      - 1.37 mm2
 
-DRC and LVS of the release run are pending.
+DRC and LVS of the release run passed, with the SRAMs as the kit's black boxes and without the density rules.
 
 .. list-table:: Clock insertion from an ideal edge at the clock pin (ns)
    :header-rows: 1

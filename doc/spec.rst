@@ -317,7 +317,7 @@ period and hold uncertainty is 50 ps on both.
 
 There are two modes. In func, scan_en and scan_mode are held low. In shift, both are held high and both clock
 ports carry the tester's 25 MHz shift clock. Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV
-derates, and hold at the slow and fast corners.
+derates, and hold at the slow, typical and fast corners.
 
 core_clk enters at the mouth of the channel between table1 and table2, and its trunk runs north through that
 channel, so the south band and the solver band are reached from the middle of the core. The kit's fanout limit
@@ -629,6 +629,17 @@ Register file
 A read has one full cycle from the address register to the lane's operand register, through the 32-to-1 selection
 of 18 bits and the wire to the lane. The write-back has one cycle from the lane's result register into the flops.
 Every path from or to a register-file flop is in the path group regfile and has no timing exception.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs setup with 0.15 ns of margin after the clock tree and at global route. Detailed routing still
+moves setup by much more than that (from +0.12 ns at global route to -0.54 ns on the extracted wires in the
+release run), so the stage after detailed routing repairs on the extracted parasitics in rounds. Each round
+repairs to 0.05 ns of setup and 0.03 ns of hold and routes the changed nets again. The rounds end once setup and
+hold on the extracted wires are at least 0.01 ns at every corner, or after three. That acceptance margin is
+small because the flow's extraction uses sign-off's rules and scaling: on the same layout it agreed with
+sign-off's setup to 5 ps in the closure run, and read +0.050 ns against sign-off's +0.080 ns in the release run.
 
 Ports
 ~~~~~

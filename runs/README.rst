@@ -74,7 +74,6 @@ Runs
      - 0 router; decks rerun
      - 2.418
      - 47,583
-
    * - closure: frozen RTL, ECO and second route, make signoff from a clean clone (closure.rst)
      - fa1ae0f
      - GDS, whole sign-off run
@@ -85,5 +84,26 @@ Runs
      - 0 router; DRC and LVS passed
      - 2.418
      - 48,078
+   * - closure rounds: registered commands, three corners, ECO rounds, make finish and sign-off without DRC and
+       LVS (closure_rounds.rst)
+     - 00dc9f4
+     - GDS, sign-off without DRC and LVS
+     - +0.080 (slow, extracted)
+     - 0.00
+     - +0.036 (fast)
+     - 0
+     - 0 router; DRC not run
+     - 2.427
+     - 48,334
+   * - release 1.0, make signoff and make views from a clean clone (release_1_0.rst)
+     - 7b4980b
+     - GDS, whole sign-off run, views
+     - +0.080 (slow, extracted)
+     - 0.00
+     - +0.036 (fast)
+     - 0
+     - 0 router; DRC and LVS passed
+     - 2.427
+     - 48,334
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.
