@@ -188,14 +188,14 @@ protocol requires.
      - table of tap 2
 
 ahb_irq is registered and is high from the cycle after ``IRQ_STATUS & IRQ_ENABLE`` becomes nonzero until the
-cycle after it becomes zero. Update done is set when the new page is in effect
-at stage 5 (with auto_swap), or when the engine ends a successful update (without it). Update error is set each
+cycle after it becomes zero. Update done is set when the new page is in effect at stage 5 (with auto_swap), or
+when the engine ends a successful update (without it). Update error is set each
 time the engine's error status changes from none to pivot or abort, which includes an aborted capture. Both events
 cross to hclk through a four-phase handshake.
 
 Writes to ID, STATUS and the counters are ignored with OKAY and no wait state. A read of COMMAND returns zero with
-one wait state, like any register read. A misaligned address gets ERROR. Writes to the configuration registers (CONFIG to
-DIAG_LOAD) change only the hclk-side copies. They reach the core with the apply command.
+one wait state, like any register read. A misaligned address gets ERROR. Writes to the configuration registers
+(CONFIG to DIAG_LOAD) change only the hclk-side copies. They reach the core with the apply command.
 
 Commands
 ~~~~~~~~
@@ -281,9 +281,8 @@ samples begin with the update, the duration is counted from that cycle instead.
 The ranges hold at the nominal clocks, with auto_swap set or clear. They contain the spread of the command and
 interrupt crossings, widened by two core cycles on each side. At two lanes the engine ends the update 59,962 cycles
 after the first pair (capture 1,028, align 30,734, accumulate 25,964, normalize 114, solve 559, tabulate 1,563),
-and ahb_irq rises 8 or 9 core cycles later. An update from a held capture
-(use_held) has no capture phase and is shorter, and a gap in the pairs restarts the capture and makes the update
-longer.
+and ahb_irq rises 8 or 9 core cycles later. An update from a held capture (use_held) has no capture phase and is
+shorter, and a gap in the pairs restarts the capture and makes the update longer.
 
 STATUS fields
 ~~~~~~~~~~~~~

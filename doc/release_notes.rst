@@ -10,8 +10,9 @@ controlled over AHB-Lite. It is built from commit 7b4980b. The commit after it a
 release run (runs/release_1_0.rst, runs/signoff.csv, the layout picture and the figures in the documents).
 
 The release run is ``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of
-7b4980b with an empty build folder, followed by ``make views`` in the same clone. Its verdict and figures are in
-runs/release_1_0.rst.
+7b4980b with an empty build folder, followed by ``make views`` and ``signoff run signoff/dpd_top.toml --release``
+in the same clone. Both sign-off runs ended with SIGNOFF PASS, and every own check and view check passed. The
+verdicts and figures are in runs/release_1_0.rst.
 
 Contents
 ~~~~~~~~

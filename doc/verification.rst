@@ -295,6 +295,8 @@ cycles, above the two-lane range.
 Limits
 ------
 
+- No run lands an abort in the last cycle of an update, where the interface says the update ends normally and the
+  abort is ignored. That case rests on reading the RTL: the engine takes abort only while its phase is not idle.
 - With one AHB-Lite master the data phase of the apply covers its whole handshake, so no configuration write can
   complete inside it. The apply run places writes in the address phase that waits through the handshake and in
   the cycles around it, and moves the apply against core_clk with random delays.

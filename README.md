@@ -11,7 +11,9 @@ AHB-Lite slave on the 100 MHz fabric clock controls the block.
 The block is signed off. `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit 7b4980b ended with
 SIGNOFF PASS at dpd_top (28 checks passed; lock, frozen, rebuilt, levels, faults and record had nothing to judge
 there), and every own check of the project passed, including the checks of the hand-off views. That run is
-release 1.0 (runs/release_1_0.rst, doc/release_notes.rst), and the figures below come from it. Its flow repeated
+release 1.0 (runs/release_1_0.rst, doc/release_notes.rst), and the figures below come from it.
+`signoff run signoff/dpd_top.toml --release` in the same clone also ended with SIGNOFF PASS (29 checks, record
+included). Its flow repeated
 the development run of runs/closure_rounds.rst byte for byte. The commits after 7b4980b add only its records and
 documents.
 
