@@ -7,6 +7,9 @@ in the same clone. The make target built the flow from synthesis to GDS, ran the
 project's own checks, which build the hand-off views on the way. runs/signoff.csv and the layout picture
 runs/images/release_layout.png come from this run (the picture by scripts/layout_picture.py from its final DEF).
 
+.. image:: images/release_layout.png
+   :alt: Final layout of the release run, SRAMs labelled, standard cells coloured by unit, the table-row channel framed
+
 The flow repeated the development run of closure_rounds.rst exactly: its global-route database and its final
 database and DEF are byte for byte the same files. The stage figures and the ECO rounds are therefore those given
 in that record.
