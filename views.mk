@@ -2,7 +2,8 @@
 BUILD         ?= build/flow
 VIEWS_DIR     ?= build/views
 VIEWS_THREADS ?= 4
-CHIP_SDC      ?= constraints/dpd_top_chip.sdc
+CHIP_TEMPLATE ?= constraints/dpd_top_chip.sdc
+CHIP_SDC      ?= $(VIEWS_DIR)/dpd_top_chip.sdc
 STA           ?= sta
 VIEW_CORNERS  := slow typ fast
 
@@ -23,10 +24,11 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(STDCELL_PVT.$(1)).lib \
 PHYSICAL_VIEWS := $(addprefix $(VIEWS_DIR)/,dpd_top.lef dpd_top.v dpd_top_pg.v dpd_top_pins.txt)
 TIMING_VIEWS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dpd_top_$(corner).lib)
 SPEF_VIEWS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dpd_top_$(corner).spef)
+CLOCK_REPORTS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dpd_top_$(corner)_clocks.txt)
 
 .PHONY: views check-views-lef check-views-timing FORCE
 
-views: $(VIEWS_DIR)/dpd_top.gds $(PHYSICAL_VIEWS) $(SPEF_VIEWS) $(TIMING_VIEWS)
+views: $(VIEWS_DIR)/dpd_top.gds $(PHYSICAL_VIEWS) $(SPEF_VIEWS) $(VIEWS_DIR)/dpd_top_chip.sdc $(TIMING_VIEWS)
 
 # The views see the flow's outputs only through this list of their sizes and dates, so that no view names a
 # target of the flow and make views can never start it. The list is rewritten only when an output changes.
@@ -58,16 +60,33 @@ $(VIEWS_DIR)/dpd_top_typ.spef: $(FLOW_STAMP)
 $(VIEWS_DIR)/dpd_top_fast.spef: $(FLOW_STAMP)
 	cp $(FINAL)_fast.spef $@
 
+# CHIP SDC
+# The clock arrivals are measured in a session of their own at each corner, because the timing model must be
+# written before anything is timed in its session.
+$(VIEWS_DIR)/dpd_top_%_clocks.txt: $(VIEWS_DIR)/dpd_top.v $(VIEWS_DIR)/dpd_top_%.spef $(CHIP_TEMPLATE) \
+    scripts/views/clock_arrival.tcl scripts/views/clock_sinks.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	env CORNER=$* LIBERTY="$(call corner_libs,$*)" TEMPLATE=$(CHIP_TEMPLATE) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) \
+	    OUT=$@ /usr/bin/time -f "clock arrival $*: %e s, %M kB" -o $(VIEWS_DIR)/logs/clock_arrival_$*.time \
+	    $(STA) -no_init -no_splash -exit scripts/views/clock_arrival.tcl > $(VIEWS_DIR)/logs/clock_arrival_$*.log 2>&1 \
+	    || (rm -f $@; tail -20 $(VIEWS_DIR)/logs/clock_arrival_$*.log; exit 1)
+	@cat $@
+	@cat $(VIEWS_DIR)/logs/clock_arrival_$*.time
+
+$(VIEWS_DIR)/dpd_top_chip.sdc: $(CHIP_TEMPLATE) $(CLOCK_REPORTS) scripts/views/chip_sdc.py
+	python3 scripts/views/chip_sdc.py $(CHIP_TEMPLATE) $@ $(CLOCK_REPORTS)
+
+# TIMING MODELS
 # Each corner is modelled in a session of its own. With several corners loaded, the fast model would get the
 # slow clock-to-output and hide hold misses at the chip.
-$(VIEWS_DIR)/dpd_top_%.lib: $(VIEWS_DIR)/dpd_top.v $(VIEWS_DIR)/dpd_top_%.spef $(CHIP_SDC) scripts/views/timing_model.tcl
+$(VIEWS_DIR)/dpd_top_%.lib: $(VIEWS_DIR)/dpd_top.v $(VIEWS_DIR)/dpd_top_%.spef $(CHIP_SDC) scripts/views/timing_model.tcl \
+    scripts/views/clock_sinks.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	env CORNER=$* LIBERTY="$(call corner_libs,$*)" CHIP_SDC=$(CHIP_SDC) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) \
 	    /usr/bin/time -f "timing model $*: %e s, %M kB" -o $(VIEWS_DIR)/logs/timing_model_$*.time \
 	    $(STA) -no_init -no_splash -exit scripts/views/timing_model.tcl > $(VIEWS_DIR)/logs/timing_model_$*.log 2>&1 \
 	    || (rm -f $@; tail -20 $(VIEWS_DIR)/logs/timing_model_$*.log; exit 1)
 	@grep "^VIEWS PASS" $(VIEWS_DIR)/logs/timing_model_$*.log
-	@cat $(VIEWS_DIR)/dpd_top_$*_clocks.txt
 	@cat $(VIEWS_DIR)/logs/timing_model_$*.time
 
 # CHECKS ON THE VIEWS

@@ -5,12 +5,11 @@ if {![info exists ::dpd_top_corner] || $::dpd_top_corner ni {slow typ fast}} {
     error "dpd_top_chip.sdc: set dpd_top_corner to slow, typ or fast before reading it"
 }
 
-# Mean clock arrival at the block's registers in ns, midway between early and late, from the release run. make
-# views fails when the layout differs from these by more than 10 ps.
-set register_arrival {
-    slow {core_clk 2.113 hclk 1.112}
-    typ  {core_clk 1.379 hclk 0.739}
-    fast {core_clk 0.968 hclk 0.527}
+# REGISTER ARRIVALS
+# make views measures the mean clock arrival at the block's registers on the final layout and puts it here, in its
+# copy build/views/dpd_top_chip.sdc. This template alone has no arrivals, so it stops rather than time anything.
+if {![info exists register_arrival]} {
+    error "dpd_top_chip.sdc: read the chip SDC that make views writes, which carries the register arrivals"
 }
 
 # CLOCKS

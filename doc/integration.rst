@@ -36,7 +36,7 @@ It never starts the flow, so ``make finish`` must have run first.
      - dpd_top_slow.spef, dpd_top_typ.spef, dpd_top_fast.spef
      - the flow's extraction at each corner
    * - SDC
-     - constraints/dpd_top_chip.sdc
+     - dpd_top_chip.sdc
      - clocks, port budgets and crossings of the functional mode, for the chip
    * - pin order
      - dpd_top_pins.txt
@@ -238,14 +238,31 @@ runs from an input of the block straight to an output. In return a register read
 (ahb_hreadyout low for one cycle), and the fabric must accept it. Register writes take none. dpd_top interface,
 section AHB-Lite slave, gives the wait states of the other accesses.
 
-constraints/dpd_top_chip.sdc states these budgets for the functional mode and sources nothing outside the
-repository. Because it cannot use the sign-off command's measurement, it holds the mean register arrival of each
-clock at each corner as a figure and adds it to each budget, scaled by the 5% derates to its late value for -max
-and its early value for -min. The reader sets the Tcl variable dpd_top_corner to slow, typ or fast before reading
-the file, one corner a session. ``make views`` reads the file with the final netlist and SPEF at every corner, and
-fails on any object that it does not match, on an unconstrained endpoint, or where the layout's mean arrival is
-more than 10 ps from the file's figure. The clock ports get no driving cell in this file, so the chip's own clock
-buffer is counted once.
+The chip SDC, dpd_top_chip.sdc among the views, states these budgets for the functional mode and sources nothing,
+so the chip reads it as it is. It cannot use the sign-off command's measurement, so it holds the mean register
+arrival of each clock at each corner as a figure and adds it to each budget, scaled by the 5% derates to its late
+value for -max and its early value for -min. The reader sets the Tcl variable dpd_top_corner to slow, typ or fast
+before reading the file, one corner a session. The clock ports get no driving cell in this file, so the chip's own
+clock buffer is counted once.
+
+We never type the arrivals in. ``make views`` writes the chip SDC from the template constraints/dpd_top_chip.sdc,
+which holds everything else, in two steps.
+
+- scripts/views/clock_arrival.tcl reads the final netlist, one corner's SPEF and the template in an OpenSTA
+  session of its own, with every arrival at zero because a budget moves no clock edge, and writes the clock
+  report dpd_top_CORNER_clocks.txt. The report gives the least, mean and greatest arrival at the registers and
+  at the SRAM clock pins, and the capacitance of each clock pin.
+- scripts/views/chip_sdc.py puts the mean register arrivals of the three reports, to 1 ps, in place of the
+  template's REGISTER ARRIVALS section, and heads the file with a note that it is generated and from what.
+
+The SRAM clock pins stay out of the mean, as sign-off keeps macros out of its own. The template stops with an
+error when it is read by itself. Clocks, budgets and exceptions are changed in the template, and a new layout
+needs nothing but ``make views``.
+
+The arrivals are measured apart from the timing models, because a model must be written before anything is timed
+in its session. Each model session then reads the chip SDC with the final netlist and SPEF of its corner.
+``make views`` fails on any object that the template or the chip SDC does not match, on an unconstrained
+endpoint, or where the layout's mean arrival differs from the file's figure by more than 1 ps.
 
 Scan
 ----

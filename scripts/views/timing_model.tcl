@@ -75,49 +75,23 @@ if {[string trim $log] ne ""} {
 }
 
 # CLOCK ARRIVAL
-# The measurement of the sign-off command is read here and compared with the figures that the chip SDC carries.
-source /opt/signoff/sdc.tcl
-set report [open $views_dir/dpd_top_${corner}_clocks.txt w]
-puts $report [format "%-9s %-6s %-9s %6s %7s %7s %7s %7s" clock corner sinks count min mean max spread]
-set sram_masters [lmap cell [get_lib_cells */RM_IHPSG13_*] {get_name $cell}]
+# The figures of the chip SDC are rounded to 1 ps, so a larger difference means the file was not written from
+# this layout.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set sinks [clock_sinks]
 set stale {}
-foreach clock {core_clk hclk} {
-    set registers {}
-    set macros {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
-        set latency [expr {[lindex [dict values $corners] 0] * 1e9}]
-        if {[[[$pin instance] cell] name] in $sram_masters} {
-            lappend macros $latency
-        } else {
-            lappend registers $latency
-        }
+dict for {clock expected} [dict get $register_arrival $corner] {
+    if {![dict exists $sinks $clock] || ![llength [dict get $sinks $clock registers]]} {
+        lappend stale "$clock reaches no register through a propagated tree"
+        continue
     }
-    foreach {sinks values} [list registers $registers "SRAM pins" $macros] {
-        if {![llength $values]} {
-            continue
-        }
-        set low [tcl::mathfunc::min {*}$values]
-        set high [tcl::mathfunc::max {*}$values]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        puts $report [format "%-9s %-6s %-9s %6d %7.3f %7.3f %7.3f %7.3f" $clock $corner $sinks [llength $values] \
-            $low $mean $high [expr {$high - $low}]]
-    }
-
-    set expected [dict get $register_arrival $corner $clock]
-    set measured [mean_clock_arrival $clock]
-    if {abs($measured - $expected) > 0.010} {
-        lappend stale [format "mean arrival of %s is %.3f ns, and %s gives %.3f ns" $clock $measured $chip_sdc $expected]
+    set measured [mean [dict get $sinks $clock registers]]
+    if {abs($measured - $expected) > 0.001} {
+        lappend stale [format "mean arrival of %s is %.4f ns, and %s gives %.3f ns" $clock $measured $chip_sdc $expected]
     }
 }
-foreach clock {core_clk hclk} {
-    sta::redirect_string_begin
-    report_net -digits 4 $clock
-    regexp {Total capacitance: \S+-(\S+)} [sta::redirect_string_end] -> capacitance
-    puts $report [format "%-9s clock pin capacitance %s pF" $clock $capacitance]
-}
-close $report
 if {[llength $stale] > 0} {
     fail [join $stale "\n"]
 }
 
-puts "VIEWS PASS ($corner): model, clock report and chip SDC checked"
+puts "VIEWS PASS ($corner): model and chip SDC checked against the layout"
