@@ -53,6 +53,11 @@ module adapt_engine #(
         .gated_clk   (engine_clk)
     );
 
+    // PHASE FLAGS
+    logic        capture_on;
+    logic        normalize_solve_on;
+    logic        solve_on;
+
     // CAPTURE
     logic        flush;
     logic        capture_start;
@@ -65,6 +70,8 @@ module adapt_engine #(
     capture u_capture (
         .clk           (engine_clk),
         .rst_n         (rst_n),
+        .test_enable   (test_enable),
+        .clock_enable  (capture_on),
         .start         (capture_start),
         .stop          (flush),
         .x_valid       (x_valid),
@@ -171,7 +178,7 @@ module adapt_engine #(
     logic [LANES-1:0][2:0]   result_dest;
     logic [LANES-1:0][5:0]   result_addr;
     logic [LANES-1:0][47:0]  result;
-    logic [LANES-1:0]        write_enable;
+    logic [LANES-1:0]        register_write;
     logic [LANES-1:0][4:0]   write_addr;
     logic [LANES-1:0][17:0]  write_data;
     logic [17:0]             reciprocal;
@@ -204,23 +211,24 @@ module adapt_engine #(
             .result_valid    (result_valid[lane]),
             .result_dest     (result_dest[lane]),
             .result_addr     (result_addr[lane]),
-            .result          (result[lane])
+            .result          (result[lane]),
+            .register_write  (register_write[lane])
         );
 
-        assign write_enable[lane] = result_valid[lane] && result_dest[lane] == DEST_REGISTER;
-        assign write_addr[lane]   = result_addr[lane][4:0];
-        assign write_data[lane]   = result[lane][17:0];
+        assign write_addr[lane] = result_addr[lane][4:0];
+        assign write_data[lane] = result[lane][17:0];
     end
 
     lane_regfile #(
         .LANES (LANES)
     ) u_regfile (
         .clk          (engine_clk),
+        .test_enable  (test_enable),
         .read_addr0   (read_addr0),
         .read_addr1   (read_addr1),
         .read_data0   (read_data0),
         .read_data1   (read_data1),
-        .write_enable (write_enable),
+        .write_enable (register_write),
         .write_addr   (write_addr),
         .write_data   (write_data)
     );
@@ -253,15 +261,17 @@ module adapt_engine #(
     logic [4:0] beta;
 
     serial_divider u_divider (
-        .clk        (engine_clk),
-        .rst_n      (rst_n),
-        .flush      (flush),
-        .start      (shared_valid && shared_dest == DEST_DIVIDER),
-        .pivot      (shared_value),
-        .done       (divide_done),
-        .bad        (divide_bad),
-        .reciprocal (reciprocal),
-        .beta       (beta)
+        .clk          (engine_clk),
+        .rst_n        (rst_n),
+        .test_enable  (test_enable),
+        .clock_enable (solve_on),
+        .flush        (flush),
+        .start        (shared_valid && shared_dest == DEST_DIVIDER),
+        .pivot        (shared_value),
+        .done         (divide_done),
+        .bad          (divide_bad),
+        .reciprocal   (reciprocal),
+        .beta         (beta)
     );
 
     // NORMALIZER
@@ -278,6 +288,8 @@ module adapt_engine #(
     normalizer u_normalizer (
         .clk           (engine_clk),
         .rst_n         (rst_n),
+        .test_enable   (test_enable),
+        .pass_enable   (normalize_solve_on),
         .flush         (flush),
         .clear         (sum_clear),
         .sum_valid     (sum_valid),
@@ -297,71 +309,75 @@ module adapt_engine #(
     solver_seq #(
         .LANES (LANES)
     ) u_seq (
-        .clk               (engine_clk),
-        .rst_n             (rst_n),
-        .cmd_start         (cmd_start),
-        .cmd_trigger       (cmd_trigger),
-        .cmd_abort         (cmd_abort),
-        .use_held          (use_held),
-        .write_page        (write_page),
-        .busy              (busy),
-        .phase             (phase),
-        .error             (error),
-        .delay             (delay),
-        .tab_begin         (tab_begin),
-        .done              (done),
-        .flush             (flush),
-        .capture_start     (capture_start),
-        .capture_done      (capture_done),
-        .held              (held),
-        .stream_read       (stream_read),
-        .x_read_addr       (x_read_addr),
-        .y_read_addr       (y_read_addr),
-        .stream_step       (stream_step),
-        .x_half            (x_half),
-        .y_half            (y_half),
-        .align_mode        (align_mode),
-        .issue_valid       (issue_valid),
-        .issue_first       (issue_first),
-        .issue_last        (issue_last),
-        .issue_sub         (issue_sub),
-        .issue_x_sel       (issue_x_sel),
-        .issue_y_sel       (issue_y_sel),
-        .issue_init_sel    (issue_init_sel),
-        .issue_imm         (issue_imm),
-        .issue_shift       (issue_shift),
-        .issue_dest        (issue_dest),
-        .issue_dest_addr   (issue_dest_addr),
-        .read_addr0        (read_addr0),
-        .read_addr1        (read_addr1),
-        .term_select       (term_select),
-        .stream_result     (result_valid[0] && result_dest[0] == DEST_STREAM),
-        .lane_result       (result),
-        .shared_valid      (shared_valid),
-        .shared_dest       (shared_dest),
-        .shared_addr       (shared_addr),
-        .shared_value      (shared_value),
-        .gram_en           (gram_en),
-        .gram_write        (gram_write),
-        .gram_addr         (gram_addr),
-        .gram_wdata        (gram_wdata),
-        .sum_clear         (sum_clear),
-        .sum_valid         (sum_valid),
-        .sum_value         (sum_value),
-        .normalize_start   (normalize_start),
-        .normalize_request (normalize_request),
-        .normalize_write   (normalize_write),
-        .normalize_addr    (normalize_addr),
-        .normalize_data    (normalize_data),
-        .normalize_done    (normalize_done),
-        .divide_done       (divide_done),
-        .divide_bad        (divide_bad),
-        .reciprocal        (reciprocal),
-        .beta              (beta),
-        .tw_valid          (tw_valid),
-        .tw_tap            (tw_tap),
-        .tw_addr           (tw_addr),
-        .tw_data           (tw_data)
+        .clk                (engine_clk),
+        .rst_n              (rst_n),
+        .test_enable        (test_enable),
+        .cmd_start          (cmd_start),
+        .cmd_trigger        (cmd_trigger),
+        .cmd_abort          (cmd_abort),
+        .use_held           (use_held),
+        .write_page         (write_page),
+        .busy               (busy),
+        .phase              (phase),
+        .error              (error),
+        .delay              (delay),
+        .tab_begin          (tab_begin),
+        .done               (done),
+        .flush              (flush),
+        .capture_on         (capture_on),
+        .normalize_solve_on (normalize_solve_on),
+        .solve_on           (solve_on),
+        .capture_start      (capture_start),
+        .capture_done       (capture_done),
+        .held               (held),
+        .stream_read        (stream_read),
+        .x_read_addr        (x_read_addr),
+        .y_read_addr        (y_read_addr),
+        .stream_step        (stream_step),
+        .x_half             (x_half),
+        .y_half             (y_half),
+        .align_mode         (align_mode),
+        .issue_valid        (issue_valid),
+        .issue_first        (issue_first),
+        .issue_last         (issue_last),
+        .issue_sub          (issue_sub),
+        .issue_x_sel        (issue_x_sel),
+        .issue_y_sel        (issue_y_sel),
+        .issue_init_sel     (issue_init_sel),
+        .issue_imm          (issue_imm),
+        .issue_shift        (issue_shift),
+        .issue_dest         (issue_dest),
+        .issue_dest_addr    (issue_dest_addr),
+        .read_addr0         (read_addr0),
+        .read_addr1         (read_addr1),
+        .term_select        (term_select),
+        .stream_result      (result_valid[0] && result_dest[0] == DEST_STREAM),
+        .lane_result        (result),
+        .shared_valid       (shared_valid),
+        .shared_dest        (shared_dest),
+        .shared_addr        (shared_addr),
+        .shared_value       (shared_value),
+        .gram_en            (gram_en),
+        .gram_write         (gram_write),
+        .gram_addr          (gram_addr),
+        .gram_wdata         (gram_wdata),
+        .sum_clear          (sum_clear),
+        .sum_valid          (sum_valid),
+        .sum_value          (sum_value),
+        .normalize_start    (normalize_start),
+        .normalize_request  (normalize_request),
+        .normalize_write    (normalize_write),
+        .normalize_addr     (normalize_addr),
+        .normalize_data     (normalize_data),
+        .normalize_done     (normalize_done),
+        .divide_done        (divide_done),
+        .divide_bad         (divide_bad),
+        .reciprocal         (reciprocal),
+        .beta               (beta),
+        .tw_valid           (tw_valid),
+        .tw_tap             (tw_tap),
+        .tw_addr            (tw_addr),
+        .tw_data            (tw_data)
     );
 
 endmodule

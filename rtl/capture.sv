@@ -2,6 +2,8 @@
 module capture (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
+    input  logic        clock_enable,  // capture
     input  logic        start,
     input  logic        stop,
 
@@ -23,13 +25,23 @@ module capture (
     output logic        restart_event
 );
 
+    // CAPTURE CLOCK
+    logic capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (capture_clk)
+    );
+
     // X DELAY
-    // Three stages match the ADC front end. The engine clock is stopped while idle, so the valid bits
-    // are cleared at a start to drop the codes left from the previous capture.
+    // Three stages match the ADC front end. The clock is stopped outside the capture phase, so the
+    // valid bits are cleared at a start to drop the codes left from the previous capture.
     logic [2:0]       delay_valid;
     logic [2:0][11:0] delay_code;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n)
             delay_valid <= '0;
         else if (start)
@@ -38,7 +50,7 @@ module capture (
             delay_valid <= {delay_valid[1:0], x_valid};
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clk) begin
         delay_code <= {delay_code[1:0], x_code};
     end
 
@@ -51,7 +63,7 @@ module capture (
 
     assign pair = running && !stop && delay_valid[2] && y_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             running       <= 1'b0;
             count         <= '0;
@@ -83,7 +95,7 @@ module capture (
 
     // BUFFER WRITE
     // Even samples wait in a register, and each odd sample writes the pair of words.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clk) begin
         if (pair && !count[0]) begin
             x_even <= delay_code[2];
             y_even <= y_data;
@@ -95,7 +107,7 @@ module capture (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n)
             write <= 1'b0;
         else

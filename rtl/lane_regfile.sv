@@ -3,6 +3,7 @@ module lane_regfile #(
     parameter int LANES = 4
 ) (
     input  logic                   clk,
+    input  logic                   test_enable,
 
     // READ PORTS, two per lane
     input  logic [LANES-1:0][4:0]  read_addr0,
@@ -10,7 +11,7 @@ module lane_regfile #(
     output logic [LANES-1:0][17:0] read_data0,
     output logic [LANES-1:0][17:0] read_data1,
 
-    // WRITE PORTS, one per lane
+    // WRITE PORTS, one per lane, from the lanes' result registers
     input  logic [LANES-1:0]       write_enable,
     input  logic [LANES-1:0][4:0]  write_addr,
     input  logic [LANES-1:0][17:0] write_data
@@ -36,14 +37,39 @@ module lane_regfile #(
         end
     end
 
-    // WRITE
-    // The loop gives the highest lane the last word when two lanes write one entry.
-    always_ff @(posedge clk) begin
+    // WRITE DECODE
+    // The loop gives the highest lane the word when two lanes write one entry.
+    logic [31:0]       entry_write;
+    logic [31:0][17:0] entry_data;
+
+    always_comb begin
         for (int index = 0; index < 32; index++) begin
+            entry_write[index] = 1'b0;
+            entry_data[index]  = write_data[0];
             for (int lane = 0; lane < LANES; lane++) begin
-                if (write_enable[lane] && write_addr[lane] == 5'(index))
-                    entry[index] <= write_data[lane];
+                if (write_enable[lane] && write_addr[lane] == 5'(index)) begin
+                    entry_write[index] = 1'b1;
+                    entry_data[index]  = write_data[lane];
+                end
             end
+        end
+    end
+
+    // ENTRIES
+    // Each entry has its own gate and takes a clock edge only when it is written, so its flops load the
+    // selected word with no hold path.
+    for (genvar index = 0; index < 32; index++) begin : word
+        logic entry_clk;
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_write[index]),
+            .test_enable (test_enable),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry[index] <= entry_data[index];
         end
     end
 

@@ -32,17 +32,19 @@ module mac_lane (
     output logic             result_valid,
     output logic [2:0]       result_dest,
     output logic [5:0]       result_addr,
-    output logic [47:0]      result
+    output logic [47:0]      result,
+    output logic             register_write   // result goes to the register file
 );
 
-    localparam logic [1:0] X_REGISTER   = 2'd0;
-    localparam logic [1:0] X_IMMEDIATE  = 2'd1;
-    localparam logic [1:0] Y_GRAM       = 2'd0;
-    localparam logic [1:0] Y_IMMEDIATE  = 2'd1;
-    localparam logic [1:0] Y_RECIPROCAL = 2'd2;
-    localparam logic [1:0] INIT_NONE    = 2'd0;
-    localparam logic [1:0] INIT_SHIFT12 = 2'd1;
-    localparam logic [2:0] DEST_STREAM  = 3'd5;
+    localparam logic [1:0] X_REGISTER    = 2'd0;
+    localparam logic [1:0] X_IMMEDIATE   = 2'd1;
+    localparam logic [1:0] Y_GRAM        = 2'd0;
+    localparam logic [1:0] Y_IMMEDIATE   = 2'd1;
+    localparam logic [1:0] Y_RECIPROCAL  = 2'd2;
+    localparam logic [1:0] INIT_NONE     = 2'd0;
+    localparam logic [1:0] INIT_SHIFT12  = 2'd1;
+    localparam logic [2:0] DEST_REGISTER = 3'd1;
+    localparam logic [2:0] DEST_STREAM   = 3'd5;
 
     // ISSUE STAGE
     logic        issue_q_valid;
@@ -269,10 +271,13 @@ module mac_lane (
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            result_valid <= 1'b0;
-        else
-            result_valid <= sum_valid && !flush;
+        if (!rst_n) begin
+            result_valid   <= 1'b0;
+            register_write <= 1'b0;
+        end else begin
+            result_valid   <= sum_valid && !flush;
+            register_write <= sum_valid && sum_dest == DEST_REGISTER && !flush;
+        end
     end
 
     always_ff @(posedge clk) begin

@@ -2,6 +2,8 @@
 module normalizer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
+    input  logic        pass_enable,    // normalize and solve
     input  logic        flush,
 
     // SUMS AS ACCUMULATE WRITES THEM
@@ -20,6 +22,17 @@ module normalizer (
     output logic        done,
     output logic [5:0]  exponent
 );
+
+    // PASS CLOCK
+    // sum_bits stays on the engine clock, because align clears it and accumulate loads it.
+    logic pass_clk;
+
+    clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      (pass_enable),
+        .test_enable (test_enable),
+        .gated_clk   (pass_clk)
+    );
 
     // LARGEST SUM
     // Every sum is non-negative, so the OR of all sums has the bit length of the largest.
@@ -41,7 +54,7 @@ module normalizer (
                 length = 6'(bit_index + 1);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n)
             exponent <= '0;
         else if (start)
@@ -60,7 +73,7 @@ module normalizer (
 
     assign issue = running && read_turn;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             running    <= 1'b0;
             read_turn  <= 1'b0;
@@ -103,7 +116,7 @@ module normalizer (
     logic [19:0]     rounded;
     logic [17:0]     scaled;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n)
             stage_valid <= '0;
         else if (flush)
@@ -112,7 +125,7 @@ module normalizer (
             stage_valid <= {stage_valid[3:0], issue};
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pass_clk) begin
         stage_addr     <= {stage_addr[3:0], read_entry};
         stage_diagonal <= {stage_diagonal[3:0], row < 4'd9 && column == row};
     end
@@ -120,7 +133,7 @@ module normalizer (
     assign shifted = {read_data, 1'b0} >> exponent;
     assign rounded = {1'b0, shifted_low} + 20'(exponent != 6'd0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pass_clk) begin
         shifted_low  <= shifted[18:0];
         shifted_high <= shifted[48:19] != '0;
         scaled       <= shifted_high || rounded[19:18] != 2'd0 ? 18'h1FFFF : rounded[18:1];
@@ -135,7 +148,7 @@ module normalizer (
     assign request_addr  = stage_valid[4] ? stage_addr[4] : read_entry;
     assign request_data  = loaded > 19'h1FFFF ? 18'h1FFFF : loaded[17:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n)
             done <= 1'b0;
         else

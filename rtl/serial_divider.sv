@@ -2,6 +2,8 @@
 module serial_divider (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
+    input  logic        clock_enable,  // solve
     input  logic        flush,
     input  logic        start,
     input  logic [17:0] pivot,
@@ -10,6 +12,16 @@ module serial_divider (
     output logic [17:0] reciprocal,  // (floor(2**(16 + beta) / pivot) + 1) >> 1
     output logic [4:0]  beta         // bitlen(pivot)
 );
+
+    // DIVIDER CLOCK
+    logic divide_clk;
+
+    clock_gate u_divide_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (divide_clk)
+    );
 
     // NORMALIZE
     // With the pivot shifted up to 17 bits (divisor), the quotient 2**(16 + beta) / pivot equals
@@ -38,7 +50,7 @@ module serial_divider (
     assign difference = remainder - {1'b0, divisor};
     assign fits       = remainder >= {1'b0, divisor};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge divide_clk or negedge rst_n) begin
         if (!rst_n) begin
             running  <= 1'b0;
             rounding <= 1'b0;
@@ -65,7 +77,7 @@ module serial_divider (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge divide_clk) begin
         if (start) begin
             divisor   <= normalized;
             remainder <= 18'h1_0000;

@@ -4,6 +4,7 @@ module solver_seq #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    test_enable,
 
     // COMMANDS AND STATUS
     input  logic                    cmd_start,
@@ -18,6 +19,11 @@ module solver_seq #(
     output logic                    tab_begin,
     output logic                    done,
     output logic                    flush,
+
+    // PHASE FLAGS, which open the clock gates of the units
+    output logic                    capture_on,
+    output logic                    normalize_solve_on,
+    output logic                    solve_on,
 
     // CAPTURE
     output logic                    capture_start,
@@ -202,6 +208,7 @@ module solver_seq #(
 
     // PHASE CONTROL
     logic [2:0]  phase_q;
+    logic [2:0]  phase_next;
     logic        update_q;
     logic        start_update;
     logic        start_capture;
@@ -222,6 +229,46 @@ module solver_seq #(
     assign busy          = phase_q != PHASE_IDLE;
     assign align_mode    = phase_q == PHASE_ALIGN;
 
+    always_comb begin
+        phase_next = phase_q;
+        if (flush) begin
+            phase_next = PHASE_IDLE;
+        end else begin
+            case (phase_q)
+                PHASE_IDLE: begin
+                    if (start_update && use_held && held)
+                        phase_next = PHASE_ALIGN;
+                    else if (start_update || start_capture)
+                        phase_next = PHASE_CAPTURE;
+                end
+                PHASE_CAPTURE: begin
+                    if (capture_done)
+                        phase_next = update_q ? PHASE_ALIGN : PHASE_IDLE;
+                end
+                PHASE_ALIGN: begin
+                    if (align_finished)
+                        phase_next = PHASE_ACCUMULATE;
+                end
+                PHASE_ACCUMULATE: begin
+                    if (sums_finished)
+                        phase_next = PHASE_NORMALIZE;
+                end
+                PHASE_NORMALIZE: begin
+                    if (normalize_done)
+                        phase_next = PHASE_SOLVE;
+                end
+                PHASE_SOLVE: begin
+                    if (solve_finished)
+                        phase_next = PHASE_TABULATE;
+                end
+                default: begin
+                    if (table_finished)
+                        phase_next = PHASE_IDLE;
+                end
+            endcase
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_q         <= PHASE_IDLE;
@@ -233,64 +280,43 @@ module solver_seq #(
             tab_begin       <= 1'b0;
             done            <= 1'b0;
         end else begin
-            capture_start   <= 1'b0;
-            normalize_start <= 1'b0;
-            tab_begin       <= 1'b0;
-            done            <= 1'b0;
+            phase_q         <= phase_next;
+            capture_start   <= phase_q == PHASE_IDLE && phase_next == PHASE_CAPTURE;
+            normalize_start <= phase_q == PHASE_ACCUMULATE && phase_next == PHASE_NORMALIZE;
+            tab_begin       <= phase_q == PHASE_SOLVE && phase_next == PHASE_TABULATE;
+            done            <= phase_q == PHASE_TABULATE && phase_next == PHASE_IDLE && !flush;
             if (abort) begin
-                phase_q <= PHASE_IDLE;
-                error   <= ERROR_ABORT;
+                error <= ERROR_ABORT;
             end else if (pivot_error) begin
-                phase_q <= PHASE_IDLE;
-                error   <= ERROR_PIVOT;
-            end else begin
-                case (phase_q)
-                    PHASE_IDLE: begin
-                        if (start_update || start_capture) begin
-                            error    <= 2'd0;
-                            update_q <= start_update;
-                            if (start_update && use_held && held) begin
-                                phase_q <= PHASE_ALIGN;
-                            end else begin
-                                phase_q       <= PHASE_CAPTURE;
-                                capture_start <= 1'b1;
-                            end
-                        end
-                    end
-                    PHASE_CAPTURE: begin
-                        if (capture_done)
-                            phase_q <= update_q ? PHASE_ALIGN : PHASE_IDLE;
-                    end
-                    PHASE_ALIGN: begin
-                        if (align_finished) begin
-                            phase_q <= PHASE_ACCUMULATE;
-                            delay   <= best_lag;
-                        end
-                    end
-                    PHASE_ACCUMULATE: begin
-                        if (sums_finished) begin
-                            phase_q         <= PHASE_NORMALIZE;
-                            normalize_start <= 1'b1;
-                        end
-                    end
-                    PHASE_NORMALIZE: begin
-                        if (normalize_done)
-                            phase_q <= PHASE_SOLVE;
-                    end
-                    PHASE_SOLVE: begin
-                        if (solve_finished) begin
-                            phase_q   <= PHASE_TABULATE;
-                            tab_begin <= 1'b1;
-                        end
-                    end
-                    default: begin
-                        if (table_finished) begin
-                            phase_q <= PHASE_IDLE;
-                            done    <= 1'b1;
-                        end
-                    end
-                endcase
+                error <= ERROR_PIVOT;
+            end else if (phase_q == PHASE_IDLE && phase_next != PHASE_IDLE) begin
+                error    <= 2'd0;
+                update_q <= start_update;
             end
+            if (phase_q == PHASE_ALIGN && phase_next == PHASE_ACCUMULATE)
+                delay <= best_lag;
+        end
+    end
+
+    // PHASE FLAGS
+    // Each flag is taken from the next phase, so it is already high in the first cycle of its phases and
+    // its gate passes the edge that ends that cycle.
+    logic solve_tabulate_on;
+    logic tabulate_on;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_on         <= 1'b0;
+            normalize_solve_on <= 1'b0;
+            solve_on           <= 1'b0;
+            solve_tabulate_on  <= 1'b0;
+            tabulate_on        <= 1'b0;
+        end else begin
+            capture_on         <= phase_next == PHASE_CAPTURE;
+            normalize_solve_on <= phase_next == PHASE_NORMALIZE || phase_next == PHASE_SOLVE;
+            solve_on           <= phase_next == PHASE_SOLVE;
+            solve_tabulate_on  <= phase_next == PHASE_SOLVE || phase_next == PHASE_TABULATE;
+            tabulate_on        <= phase_next == PHASE_TABULATE;
         end
     end
 
@@ -462,6 +488,16 @@ module solver_seq #(
     end
 
     // SOLVE
+    // The solve controller is restarted in the last cycle of normalize, so its gate opens with normalize.
+    logic solve_clk;
+
+    clock_gate u_solve_gate (
+        .clk         (clk),
+        .enable      (normalize_solve_on),
+        .test_enable (test_enable),
+        .gated_clk   (solve_clk)
+    );
+
     typedef enum logic [2:0] {
         SOLVE_COLUMN,     // W of one column, pivot first
         SOLVE_PIVOT,      // wait for the reciprocal
@@ -606,7 +642,7 @@ module solver_seq #(
     assign blocked     = (reads0 && pending0) || (reads1 && pending1);
     assign solve_issue = phase_q == PHASE_SOLVE && solve_op.valid && !blocked && !flush;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge solve_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= '0;
         end else begin
@@ -615,13 +651,13 @@ module solver_seq #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge solve_clk) begin
         pending_addr <= {pending_addr[3:0], solve_op.dest_addr[4:0]};
     end
 
     assign solve_finished = phase_q == PHASE_SOLVE && solve_state == SOLVE_FINISH && pending_valid == '0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge solve_clk or negedge rst_n) begin
         if (!rst_n) begin
             solve_state      <= SOLVE_COLUMN;
             column           <= '0;
@@ -757,14 +793,24 @@ module solver_seq #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge solve_clk) begin
         if (pivot_accept)
             beta_store[column] <= beta;
     end
 
     // TABULATE
     // Three generators walk the 771 points: the first issues step one of each point, the others
-    // follow at the two offsets with steps two and three.
+    // follow at the two offsets with steps two and three. They are cleared in the last cycle of solve,
+    // so their gate opens with solve.
+    logic horner_clk;
+
+    clock_gate u_horner_gate (
+        .clk         (clk),
+        .enable      (solve_tabulate_on),
+        .test_enable (test_enable),
+        .gated_clk   (horner_clk)
+    );
+
     logic [10:0]      table_cycle;
     logic [2:0]       point_issue;
     logic [2:0][9:0]  point_count;
@@ -789,7 +835,7 @@ module solver_seq #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge horner_clk) begin
         if (solve_finished) begin
             table_cycle  <= '0;
             point_count  <= '0;
@@ -859,18 +905,20 @@ module solver_seq #(
                                 point_parity[0]);
 
     table_writer u_table_writer (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .flush       (flush),
-        .start       (tab_begin),
-        .write_page  (write_page),
-        .point_valid (shared_valid && shared_dest == DEST_TABLE),
-        .point_value (shared_value),
-        .tw_valid    (tw_valid),
-        .tw_tap      (tw_tap),
-        .tw_addr     (tw_addr),
-        .tw_data     (tw_data),
-        .finished    (table_finished)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_enable  (test_enable),
+        .clock_enable (tabulate_on),
+        .flush        (flush),
+        .start        (tab_begin),
+        .write_page   (write_page),
+        .point_valid  (shared_valid && shared_dest == DEST_TABLE),
+        .point_value  (shared_value),
+        .tw_valid     (tw_valid),
+        .tw_tap       (tw_tap),
+        .tw_addr      (tw_addr),
+        .tw_data      (tw_data),
+        .finished     (table_finished)
     );
 
     // ISSUE BUSES
@@ -922,6 +970,9 @@ module solver_seq #(
     always_ff @(posedge clk) begin
         bus_decided <= op_next;
         bus_zero    <= phase_q == PHASE_TABULATE ? point_op : bus_decided;
+    end
+
+    always_ff @(posedge horner_clk) begin
         step_lane   <= point_lane[2:1];
         step_index  <= point_index[2:1];
         step_parity <= point_parity[2:1];

@@ -2,6 +2,8 @@
 module table_writer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
+    input  logic        clock_enable,  // tabulate
     input  logic        flush,
     input  logic        start,
     input  logic        write_page,
@@ -27,18 +29,28 @@ module table_writer (
             return value[15:0];
     endfunction
 
+    // WRITER CLOCK
+    logic writer_clk;
+
+    clock_gate u_writer_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (writer_clk)
+    );
+
     // INPUT REGISTER
     logic        point_q_valid;
     logic [17:0] point_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge writer_clk or negedge rst_n) begin
         if (!rst_n)
             point_q_valid <= 1'b0;
         else
             point_q_valid <= point_valid && !flush;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge writer_clk) begin
         point_q <= point_value;
     end
 
@@ -50,7 +62,7 @@ module table_writer (
 
     assign step = 19'($signed(point_q)) - 19'($signed(previous));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge writer_clk or negedge rst_n) begin
         if (!rst_n) begin
             tap   <= '0;
             index <= '0;
@@ -68,7 +80,7 @@ module table_writer (
     end
 
     // WRITE
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge writer_clk or negedge rst_n) begin
         if (!rst_n) begin
             tw_valid <= 1'b0;
             finished <= 1'b0;
@@ -86,7 +98,7 @@ module table_writer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge writer_clk) begin
         if (point_q_valid)
             previous <= point_q;
     end
