@@ -33,6 +33,8 @@ clock_tree_synthesis \
     -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
+    -tree_buf $cts_tree_buffer \
+    -sink_clustering_buffer $cts_leaf_buffer \
     -dont_use_dummy_load \
     -apply_ndr none \
     -repair_clock_nets
@@ -103,6 +105,12 @@ foreach entry $sram_clock_pins {
         utl::error FLW 40 "no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     $iterm connect $best
+    # A leaf that takes an SRAM clock pin drives a long wire to it, so it gets
+    # a stronger buffer to keep that pin's slew with the registers'.
+    set leaf [[$best getFirstOutput] getInst]
+    if {[[$leaf getMaster] getName] ne $sram_leaf_buffer} {
+        $leaf swapMaster [[ord::get_db] findMaster $sram_leaf_buffer]
+    }
     puts [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$best getName] [expr {$best_distance / 1000.0}]]
 }

@@ -104,10 +104,13 @@ set sram_strap_pitch 10.00
 set place_density 0.60
 
 # REPAIR
-# The library allows 2.5 ns of slew. Repair works to a tighter limit so that
-# weak gates are not left driving long wires. Every stage that repairs sets it.
-set max_slew 1.0
+# Sign-off holds the library's slew limit of 2.5 ns. Repair works to 2.0 ns,
+# because the placement estimate has no detours. Every stage that repairs
+# sets it.
+set max_slew 2.0
 set sram_output_buffer sg13g2_buf_4
+# Percentage of the paths with slack that power recovery may downsize
+set power_recovery_percent 100
 proc set_repair_limits {} {
     set_max_transition $::max_slew [current_design]
 }
@@ -175,9 +178,38 @@ proc read_lefs {} {
     }
 }
 
+# The platform's setRC.tcl gives Metal2 and Metal3 three to six times the
+# kit's resistance, Metal5 half its capacitance and vias a tenth of their
+# 20 ohms. These values come from the kit's extraction of the 1.0 detailed
+# route: 0.44 ohm/um on Metal2 to Metal5 as in IHP_rcx_patterns.rules, the
+# vias of the technology LEF, and capacitance per um of routed wire fitted at
+# nominal. Each corner takes sign-off's scale. Metal1 carries no routes and
+# keeps the platform's values.
+set layer_rc {
+    Metal2 4.40e-4 1.63e-4
+    Metal3 4.40e-4 1.68e-4
+    Metal4 4.40e-4 1.96e-4
+    Metal5 4.40e-4 1.76e-4
+}
+set via_resistance 20.0e-3
+set signal_wire_rc {4.46e-4 1.73e-4}
+set clock_wire_rc {4.43e-4 1.68e-4}
+
 proc set_parasitics {} {
-    global platform_dir
-    source $platform_dir/setRC.tcl
+    global layer_rc via_resistance signal_wire_rc clock_wire_rc rc_corner_scale
+    foreach {corner factor} $rc_corner_scale {
+        set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576e-3 -capacitance 1e-10
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -corner $corner -via $via -resistance $via_resistance
+        }
+        lassign $signal_wire_rc resistance capacitance
+        set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        lassign $clock_wire_rc resistance capacitance
+        set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
 }
 
 proc make_routing_tracks {} {
@@ -347,9 +379,14 @@ set sram_clock_mterms {A_CLK B_CLK}
 set clock_max_fanout 8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+set cts_buffer_distance 200
+# The tree builder takes the largest buffer of its list for the leaves and the
+# trunk unless told otherwise, so each level names its buffer.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_tree_buffer sg13g2_buf_8
+set cts_leaf_buffer sg13g2_buf_4
+set sram_leaf_buffer sg13g2_buf_8
 set trunk_leaf_buffer sg13g2_buf_4
 # Setup is repaired with a margin because detailed routing lengthens the
 # nets that cross the table row.
