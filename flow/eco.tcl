@@ -40,7 +40,22 @@ proc eco_figures {} {
         set text [utl::teeStringEnd]
         incr violators [regexp -all -line {\(VIOLATED\)} $text]
     }
-    return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $violators]
+    set hold [sta::worst_slack_cmd min]
+    tie_test_controls
+    set setup [sta::worst_slack_cmd max]
+    release_test_controls
+    return [list [expr {$setup * 1e9}] [expr {$hold * 1e9}] $violators]
+}
+
+# The flow leaves scan_en and scan_mode free so that shift paths get hold
+# repair, but sign-off times setup with both held low. Their own setup paths
+# (scan enables, the reset bypass) would otherwise set the round's figure.
+proc tie_test_controls {} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+proc release_test_controls {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 
 proc report_round {title} {
@@ -51,12 +66,21 @@ proc report_round {title} {
     report_worst_slack -min >> $report_file
     report_tns -min >> $report_file
     foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        set hold [sta::worst_slack_scene $scene min]
+        tie_test_controls
+        set setup [sta::worst_slack_scene $scene max]
+        release_test_controls
         set report [open $report_file a]
-        puts $report [format "corner %s: setup %.3f ns, hold %.3f ns" $corner \
-            [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e9}] \
-            [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]]
+        puts $report [format "corner %s: setup %.3f ns with scan_en and scan_mode low, hold %.3f ns" $corner \
+            [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
         close $report
     }
+    heading "Worst setup path with scan_en and scan_mode low"
+    tie_test_controls
+    report_checks -path_delay max -scenes slow -format end >> $report_file
+    report_checks -path_delay max -scenes slow -fields {fanout cap slew} >> $report_file
+    release_test_controls
     report_check_types -max_slew -max_capacitance -violators >> $report_file
 }
 
@@ -130,20 +154,24 @@ while {$round < $eco_rounds
     check_placement -verbose
 
     # The router would keep the old wires of a net that repair split or whose
-    # cells changed, so they are removed.
+    # cells changed, so they are removed. Resizing already drops the wires of
+    # the cell's nets, and new nets have none, so those are counted as well.
     set rerouted 0
     foreach net [$block getNets] {
         set name [$net getName]
-        set wire [$net getWire]
-        if {[$net isSpecial] || $wire eq "NULL"} {
+        if {[$net isSpecial]} {
             continue
         }
-        if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-            odb::dbWire_destroy $wire
-            incr rerouted
+        if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+            continue
         }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
     }
-    puts "ECO round $round: wires removed from $rerouted changed nets"
+    puts "ECO round $round: $rerouted changed nets to route"
     global_route -end_incremental
     global_connect
 
@@ -159,7 +187,7 @@ while {$round < $eco_rounds
     }
 
     extract_apart $round
-    report_round "Round $round: repair and incremental route of $rerouted nets, extracted parasitics"
+    report_round "Round $round: repair and incremental route of $rerouted changed nets, extracted parasitics"
     lassign [eco_figures] setup hold violators
     puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d slew and capacitance violators" \
         $round $setup $hold $violators]

@@ -41,6 +41,13 @@ report_worst_slack -max >> $report_file
 report_tns -max >> $report_file
 report_worst_slack -min >> $report_file
 report_tns -min >> $report_file
+# Sign-off times setup with scan_en and scan_mode low. The flow leaves them
+# free, and their own paths are not judged.
+heading "Setup over every corner with scan_en and scan_mode low, as sign-off times it"
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_worst_slack -max >> $report_file
+report_tns -max >> $report_file
+unset_case_analysis [get_ports {scan_en scan_mode}]
 heading "Setup by path group at slow"
 report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_file
 foreach corner $corners {

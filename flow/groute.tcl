@@ -104,6 +104,18 @@ global_route -end_incremental {*}$incremental_args
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+
+# POWER RECOVERY
+# Cells on paths with slack above the setup margin are downsized here, on
+# global-route parasitics, so that every later route and extraction sees them.
+# Recovery can take a path under the margin, so setup is repaired once more.
+report_design_area
+report_power -corner typ
+repair_timing -recover_power $power_recovery_percent -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+report_design_area
+report_power -corner typ
+
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
