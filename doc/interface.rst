@@ -4,6 +4,9 @@ dpd_top interface
 This document gives what is seen at the ports and in the registers of dpd_top, fully enough to verify the block
 from. The arithmetic behind the transmit path and the update is in the dpd_top specification.
 
+Release 1.1 adds clock gates inside the adaptation engine and changes nothing that is visible at the ports or in
+the registers, the update's cycle count included.
+
 Ports
 -----
 

@@ -327,12 +327,125 @@ the south-west corner, under table0.
 Clock gating
 ~~~~~~~~~~~~
 
-Every clock gate is an sg13g2_slgcp_1 inside the clock_gate wrapper. There are two. One stops the whole
-adaptation engine while it is idle: capture, basis generator, lanes, register file, normalizer, divider, sequencer
-and table writer, and the clock pins of capture_x, capture_y and gram. The other clocks the port B read-data
-registers of core_ctrl only when a table read returns. The transmit path, the configuration shadows and the AHB
-slave are not gated, since they load every cycle or hold too few flops to pay for a gate. The test enable of both
-gates is scan_en, so each gate passes the clock while a chain shifts.
+Every clock gate is an sg13g2_slgcp_1 inside the clock_gate wrapper, and the test enable of every gate is scan_en,
+so each gate passes the clock while a chain shifts. The gates form at most two levels below core_clk.
+
+The engine gate (u_engine.u_clock_gate) stops the whole adaptation engine while it is idle. It is opened by a start
+or trigger command, by busy and by done, and its output is engine_clk. The port B read gate of core_ctrl
+(u_read_gate) clocks the read-data registers of the tables only in the cycle after a window read. The transmit
+path, the configuration shadows and the AHB slave are not gated, since they load every cycle or hold too few flops
+to pay for a gate.
+
+Release 1.1 adds a second level for the release's power goal. Align and accumulate take about 58,000 of the
+60,000 cycles of an update, so the engine gate is open nearly all the time while several units wait for a later
+phase. Each of these units now has its own gate, and the register file has one gate per entry. Every second-level
+gate hangs directly on engine_clk, so no flop is more than two gates from core_clk. The instances below are in
+u_engine.
+
+.. list-table:: Second-level clock gates
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - open in
+     - clocks
+   * - u_capture.u_capture_gate
+     - capture_on
+     - capture
+     - the capture unit
+   * - u_normalizer.u_pass_gate
+     - normalize_solve_on
+     - normalize, solve
+     - the normalizer's pass: read schedule, pipeline, exponent and done
+   * - u_divider.u_divide_gate
+     - solve_on
+     - solve
+     - the serial divider
+   * - u_seq.u_solve_gate
+     - normalize_solve_on
+     - normalize, solve
+     - the sequencer's solve controller, its register file scoreboard and the stored beta values
+   * - u_seq.u_horner_gate
+     - solve_tabulate_on
+     - solve, tabulate
+     - the Horner point generators and the registered fields of issue buses 1 and 2
+   * - u_seq.u_table_writer.u_writer_gate
+     - tabulate_on
+     - tabulate
+     - the table writer
+   * - u_regfile.word[i].u_entry_gate, i = 0 to 31
+     - write decode of entry i
+     - a cycle in which a lane writes entry i
+     - entry i of the register file (18 flops)
+
+Phase flags
+^^^^^^^^^^^
+
+The enables of the unit gates are phase flags. Each is a flop in the sequencer, reset by core_rst_n and loaded
+from the decode of the next phase, the same value that phase_q takes. A flag is therefore high from the first
+cycle of its phases to the last, and its gate passes the edge that ends each of these cycles, so gating adds no
+cycle to the update.
+
+A unit keeps on engine_clk every register that a phase outside its own loads. The normalizer's sum_bits is
+cleared in the last cycle of align and loaded by each of the 54 sums in accumulate, so only the normalizer's pass
+is gated. The solve controller is restarted in the last cycle of normalize, so its gate opens with normalize. The
+Horner generators are cleared in the last cycle of solve, so their gate opens with solve. The phase control,
+the stream passes, the result drain, the issue buses and the gram port registers of the sequencer stay on
+engine_clk, as do the basis generator, the lanes and the gram read register, which work in align or accumulate.
+
+An abort or a pivot error flushes in a cycle of a phase, and the flags change only at the edge that ends it, so
+every unit that is at work sees the edge that clears it. A unit whose gate is closed is idle. After a flush the
+solve controller, the Horner generators and the table writer keep their state until they are restarted as in a
+normal update, just as they did in 1.0 once the engine gate closed. The solve controller's scoreboard is not
+restarted. It is read only in solve, and it shifts empty in the first five cycles of the next normalize, when its
+gate opens again.
+
+Register file
+^^^^^^^^^^^^^
+
+Each of the 32 entries has its own gate, enabled by the write decode of the lanes' write-back enable and write
+address. Both come straight from flops in the lanes (register_write and result_addr), so the gate enable is a
+decode of flops. An entry takes a clock edge only when it is written, and its flops load the selected write data
+with no hold path. When two lanes write one entry, the highest lane wins. The read-address registers addr0_q and
+addr1_q stay on engine_clk beside the lanes' operand registers, so the read arc keeps its common clock path.
+The timing rules of the file are unchanged. A read address registered at the end of cycle t delivers the word at
+the end of cycle t+1, and a write at the end of cycle t is seen by a read in cycle t+1. The gate instances match
+the pattern of the regfile path group, so the paths from the write decode to the gates are in that group, with no
+exception.
+
+Stuck enables
+^^^^^^^^^^^^^
+
+An entry gate held open writes its entry in every cycle, so a stuck entry enable corrupts the solve, and the
+entries keep no load enable of their own. A unit gate held open costs power only, because each gated unit keeps
+the start and valid controls that it had in 1.0. A unit gate held closed stops the update or corrupts its tables.
+
+SRAM port enables
+^^^^^^^^^^^^^^^^^
+
+Every SRAM port except port A of the tables is enabled only on an access.
+
+.. list-table:: SRAM port enables
+   :header-rows: 1
+
+   * - port
+     - clock
+     - enabled
+   * - table0 to table2, port A
+     - core_clk
+     - every cycle
+   * - table0 to table2, port B
+     - core_clk
+     - a table writer write to that tap, or a table window access to that tap
+   * - capture_x, capture_y
+     - engine_clk
+     - a capture write, or a stream read in align and accumulate
+   * - gram
+     - engine_clk
+     - an accumulate write, a normalizer read or write, a solve read, or an L or reciprocal write in solve
+
+The transmit path reads every table in every cycle, so port A is tied enabled. An enable there would save nothing
+while samples stream in every cycle.
 
 Scan
 ~~~~
