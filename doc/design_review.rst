@@ -227,3 +227,52 @@ follow, with the change and the run that covers each.
      - The group and the regfile report also take the paths from the read-address registers, and the report
        names the group's worst path.
      - ``make check-regfile`` on each routed run
+
+The release 1.1 power plan was read against the requirements, the whole plan, and the 1.0 specification, RTL,
+constraints, flow and run records. Nothing was run for that reading. Its findings P1 to P4 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 36 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate over the whole normalizer, open only in normalize and solve, loses the clear of sum_bits in the
+       last cycle of align and its 54 loads in accumulate. The exponent then comes from the power-up value, and
+       the tables after the update are wrong.
+     - serious
+     - Every register that a phase outside its unit's own loads stays on engine_clk. Only the normalizer's pass
+       and the divider are gated, and sum_bits stays on engine_clk.
+     - ``+test=workload`` and the update runs of the testbench, on the RTL and on both netlists (sign-off's bench
+       and gatesim checks, release 1.1 run)
+   * - P2
+     - A group gate over the register file under the engine gate, with per-entry gates below it, puts entry flops
+       three gates from the root. With the read-address registers under the group gate and the operand registers
+       on engine_clk, the read arc (1.0's worst path) splits at the engine gate's output and loses about 50 ps of
+       common path at the slow corner with 5% OCV.
+     - serious
+     - No group gate. The 32 entry gates hang directly on engine_clk, and addr0_q and addr1_q stay on engine_clk
+       beside the lanes' operand registers.
+     - ``make check-regfile``, which gives the read arc's common clock point and the insertion on each side
+       (release 1.1 run)
+   * - P3
+     - The mutant bars had no margin at 1.0 (26 of 30, 15 of 20), and the testbench is locked. An enable that only
+       saves power survives every functional run, and a port A enable on the tables would add one while saving
+       nothing, because the workload streams a sample every cycle.
+     - serious
+     - No port A enable. Each new enable is a flop, a decode of flops or a phase flag whose stuck value breaks
+       function where it can, and registers under a gate keep no enable that repeats it. Survivors stay listed
+       with their reasons.
+     - sign-off's mutants check on the 1.1 RTL (release 1.1 run)
+   * - P4
+     - Downsizing after the last ECO round leaves resized cells on wires that no extraction has measured, with
+       1.0's hold margin at only +0.036 ns at the fast corner.
+     - serious
+     - Power recovery runs at the end of global-route repair, on estimates corrected against the extraction,
+       followed by a second setup repair. The ECO rounds downsize nothing, and sign-off reads the database that
+       the last round judged.
+     - the stage reports and ECO rounds of the release 1.1 run, sign-off's slack and routing checks
