@@ -265,28 +265,31 @@ while page 0 is still active, so the finished update never reaches the DAC and i
 offset 0 a STATUS read shows busy clear with page 0 active, and the window write to page 1 gets OKAY. Its local
 register reads also take no wait state, which the wait-state check reports.
 
-Sign-off's mutant draw on the RTL leaves nine survivors. It catches 26 of 30 mutants over all modules and 15 of 20
-in control logic, and three more were proved to change no output. No run catches the survivors, and we found no
-way for them to reach the ports within a simulation's length:
+Sign-off's mutant draw on the 1.1 RTL leaves seven survivors. It catches 27 of 30 mutants over all modules and 16
+of 20 in control logic, and four more were proved to change no output. No run catches the survivors, and we found
+no way for them to reach the ports within a simulation's length:
 
-- the divider's bad and rounding flags without reset. Every edge of the engine clock rewrites them, and both are
-  read only in the solve phase, which an update reaches many edges after its start.
 - the result-valid flag of lane 1 without reset. A stale result can land only in the capture phase of the next
   update, and the update writes every register and gram entry before it reads it.
-- the gram enable held high. No table word, STATUS field or timing differs in any run.
-- the engine's clock-gate enable held high. The engine then sees every clock edge, but its registers hold their
-  state while it is idle, so only the power changes.
+- the gram enable held high by the accumulate write term. No table word, STATUS field or timing differs in any
+  run, so only the power changes.
 - the first stage of the acknowledge synchronizer without reset. It takes the source's value at the first edge,
   before any handshake can start.
 - bit 16 of the clip counter's saturation compare stuck at 1. The counter would stop at 2**32 - 2**16 - 1 events
   instead of 2**32 - 1, which no run reaches (see Limits).
-- the lane limit in the tabulate phase's lane counter inverted, so that every Horner point goes to one lane. Both
+- a constant bit of the Horner point lane counter inverted, so that one generator's steps all go to lane 0. Both
   lanes compute the same step, so the table words do not change, and the update duration stays within the range
   that the bench allows.
-- bit 3 of the solve's term counter stuck at 0 where the column step increments it. That step counts term from 0
-  up to the column number and increments it only while it is below. The column number never exceeds 8, so term
-  is at most 7 there and bit 3 is always 0. The mutant therefore never changes the counter, but the bound holds
-  only in states reached from reset, and sign-off's proof leaves the mutant undecided.
+- lane 0's term of the write decode of register-file entry 24 stuck at 0, and the address compare of lane 0 for
+  entry 12 stuck at 0 (1.1's entry gates). At two lanes the sequencer gives each register-file word a fixed lane.
+  A probe of the writes over all twelve runs shows that lane 0 never writes entries 4, 10, 12, 14, 22, 24 and 26,
+  and lane 1 never writes entries 1, 7, 9, 15, 17, 19, 29 and 31, so these decode terms are dead at LANES = 2 and
+  no run of the locked testbench can reach them.
+
+Of 1.0's nine survivors, four are not among 1.1's. The draw follows each expression's text, and the 1.1 RTL
+changed the divider and the engine's gate, so the divider's bad and rounding flags without reset and the engine's
+gate enable held high were not drawn. Bit 3 of the solve's term counter was drawn again and is now proved to
+change no output.
 
 A settle count of 11 instead of 9 after the scale steps only lengthens the update, by 16 cycles. The check of the
 update duration catches it. The workload, commands, core_reset, delays and pivot runs fail with 59,986 or 59,987

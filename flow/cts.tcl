@@ -158,6 +158,82 @@ foreach root $clock_roots {
 }
 puts "Gave $trunk_registers registers on trunk nets a leaf buffer"
 
+# CLOCK FANOUT
+# A gated net of a hundred flops gets an H-tree whose upper levels are too
+# short for a buffer, so its root drove 16 or 32 leaf buffers, twice or four
+# times the kit's fanout limit. The loads of each clock net over the limit are
+# halved by position until each group is within it, and every group gets a
+# buffer at its centre.
+proc clock_nets {root} {
+    set nets {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
+                lappend pending [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+proc split_by_position {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set placed {}
+    foreach iterm $loads {
+        lappend placed [list $iterm {*}[center [[$iterm getInst] getBBox]]]
+    }
+    set xs [lmap entry $placed {lindex $entry 1}]
+    set ys [lmap entry $placed {lindex $entry 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $placed]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+    return [concat [split_by_position $first $limit] [split_by_position $second $limit]]
+}
+
+set split_buffers 0
+set crowded 1
+while {$crowded} {
+    set crowded 0
+    foreach root $clock_roots {
+        foreach net [clock_nets $root] {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] <= $clock_max_fanout} {
+                continue
+            }
+            set crowded 1
+            foreach group [split_by_position $loads $clock_max_fanout] {
+                set x 0.0
+                set y 0.0
+                foreach iterm $group {
+                    lassign [center [[$iterm getInst] getBBox]] load_x load_y
+                    set x [expr {$x + $load_x}]
+                    set y [expr {$y + $load_y}]
+                }
+                set count [llength $group]
+                buffer_loads $net $group $cts_tree_buffer clkbuf_split_[incr split_buffers] \
+                    [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]
+            }
+            puts "Split the [llength $loads] loads of [$net getName] over the fanout limit"
+        }
+    }
+}
+puts "Added $split_buffers buffers on clock nets over the fanout limit"
+
 # LEGAL PLACEMENT
 detailed_placement
 estimate_parasitics -placement

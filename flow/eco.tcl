@@ -40,11 +40,54 @@ proc eco_figures {} {
         set text [utl::teeStringEnd]
         incr violators [regexp -all -line {\(VIOLATED\)} $text]
     }
+    incr violators [llength [near_limit_drivers]]
     set hold [sta::worst_slack_cmd min]
     tie_test_controls
     set setup [sta::worst_slack_cmd max]
     release_test_controls
     return [list [expr {$setup * 1e9}] [expr {$hold * 1e9}] $violators]
+}
+
+# DRIVERS NEAR THEIR CAPACITANCE LIMIT
+# Repair in a round sees global-route estimates, not the extraction, and the
+# flow's timer and sign-off's check differ by under 1 fF at the 0.3 pF limit of
+# the drive-1 cells. A drive-1 output whose extracted load is above 95% of that
+# limit is therefore taken to the drive-2 cell of the same function.
+set drive_one_limit 0.3
+set drive_one_margin 0.95
+
+proc near_limit_drivers {} {
+    global drive_one_limit drive_one_margin
+    set_max_capacitance [expr {$drive_one_limit * $drive_one_margin}] [current_design]
+    utl::teeStringBegin
+    report_check_types -max_capacitance -violators -digits 4
+    set text [utl::teeStringEnd]
+    set_max_capacitance 1000 [current_design]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [string match *_1 [[$inst getMaster] getName]]} {
+            lappend drivers $inst
+        }
+    }
+    return $drivers
+}
+
+proc upsize_near_limit_drivers {} {
+    set upsized 0
+    foreach inst [near_limit_drivers] {
+        set master [[ord::get_db] findMaster [regsub {_1$} [[$inst getMaster] getName] _2]]
+        if {$master eq "NULL"} {
+            utl::warn FLW 45 "[$inst getName] is near its capacitance limit and has no drive-2 cell"
+            continue
+        }
+        $inst swapMaster $master
+        incr upsized
+    }
+    return $upsized
 }
 
 # The flow leaves scan_en and scan_mode free so that shift paths get hold
@@ -132,6 +175,7 @@ while {$round < $eco_rounds
 
     # Repair
     global_route -start_incremental
+    puts "ECO round $round: [upsize_near_limit_drivers] drivers near their capacitance limit upsized"
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
