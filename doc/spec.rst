@@ -308,12 +308,12 @@ period and hold uncertainty is 50 ps on both.
      - 8.695 ns (115 MHz)
      - 40 ns (25 MHz)
      - 0.261 ns, 1.2 ns
-     - about 2,700 flops and the nine SRAM clock pins
+     - 4,067 flops and the nine SRAM clock pins
    * - hclk
      - 10.0 ns (100 MHz)
      - 40 ns (25 MHz)
      - 0.3 ns, 1.2 ns
-     - about 380 flops
+     - 370 flops
 
 There are two modes. In func, scan_en and scan_mode are held low. In shift, both are held high and both clock
 ports carry the tester's 25 MHz shift clock. Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV
@@ -451,8 +451,8 @@ Scan
 ~~~~
 
 Every flop becomes an sg13g2_sdfrbpq_1 and the block has eight chains, balanced to within 10% of each other. At
-two lanes the netlist has 4,430 flops, 370 of them on hclk. That is too few for a chain of their own, so
-chain 7 goes on from its hclk flops through a lockup latch into core_clk flops. A full shift takes 554 cycles.
+two lanes the netlist has 4,437 flops, 370 of them on hclk. That is too few for a chain of their own, so
+chain 7 goes on from its hclk flops through a lockup latch into core_clk flops. A full shift takes 555 cycles.
 
 .. list-table:: Scan chains at two lanes
    :header-rows: 1
@@ -462,10 +462,10 @@ chain 7 goes on from its hclk flops through a lockup latch into core_clk flops. 
      - flops
    * - 0 to 6
      - core_clk
-     - 553 or 554
+     - 554 or 555
    * - 7
      - hclk, then core_clk behind the lockup latch
-     - 370 + 184 = 554
+     - 370 + 185 = 555
 
 The chains are stitched after placement in order of location. The core_clk part of chain 7 is taken from
 whichever end of the core_clk order lies nearer the last hclk flop.
@@ -752,7 +752,9 @@ release run), so the stage after detailed routing repairs on the extracted paras
 repairs to 0.05 ns of setup and 0.03 ns of hold and routes the changed nets again. The rounds end once setup and
 hold on the extracted wires are at least 0.01 ns at every corner, or after three. That acceptance margin is
 small because the flow's extraction uses sign-off's rules and scaling: on the same layout it agreed with
-sign-off's setup to 5 ps in the closure run, and read +0.050 ns against sign-off's +0.080 ns in the release run.
+sign-off's setup to 5 ps in the closure run. In the 1.0 release run the rounds read +0.050 ns against
+sign-off's +0.080 ns, because they judged setup with scan_en and scan_mode free. They now hold both low, as
+sign-off does.
 
 Ports
 ~~~~~

@@ -40,7 +40,8 @@ proc eco_figures {} {
         set text [utl::teeStringEnd]
         incr violators [regexp -all -line {\(VIOLATED\)} $text]
     }
-    incr violators [llength [near_limit_drivers]]
+    set ::near_limit [lmap inst [near_limit_drivers] {$inst getName}]
+    incr violators [llength $::near_limit]
     set hold [sta::worst_slack_cmd min]
     tie_test_controls
     set setup [sta::worst_slack_cmd max]
@@ -49,10 +50,13 @@ proc eco_figures {} {
 }
 
 # DRIVERS NEAR THEIR CAPACITANCE LIMIT
-# Repair in a round sees global-route estimates, not the extraction, and the
-# flow's timer and sign-off's check differ by under 1 fF at the 0.3 pF limit of
-# the drive-1 cells. A drive-1 output whose extracted load is above 95% of that
-# limit is therefore taken to the drive-2 cell of the same function.
+# The flow's timer and sign-off's check differ by about 1 fF at the 0.3 pF
+# limit of the drive-1 cells, and the last round's reroute can push a long net
+# up to it with no repair after. A drive-1 output whose extracted load is above
+# 95% of that limit counts as a violator, and the next round takes it to the
+# drive-2 cell of the same function. The swap comes after the round's repairs,
+# because repair stops on its parasitics (EST-0104) once a master has been
+# swapped under the extracted parasitics.
 set drive_one_limit 0.3
 set drive_one_margin 0.95
 
@@ -76,12 +80,20 @@ proc near_limit_drivers {} {
     return $drivers
 }
 
-proc upsize_near_limit_drivers {} {
+proc upsize_drivers {names} {
     set upsized 0
-    foreach inst [near_limit_drivers] {
-        set master [[ord::get_db] findMaster [regsub {_1$} [[$inst getMaster] getName] _2]]
+    foreach inst_name $names {
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set name [[$inst getMaster] getName]
+        if {![string match *_1 $name]} {
+            continue
+        }
+        set master [[ord::get_db] findMaster [regsub {_1$} $name _2]]
         if {$master eq "NULL"} {
-            utl::warn FLW 45 "[$inst getName] is near its capacitance limit and has no drive-2 cell"
+            utl::warn FLW 45 "[$inst getName] ($name) is near its capacitance limit and has no drive-2 cell"
             continue
         }
         $inst swapMaster $master
@@ -175,10 +187,10 @@ while {$round < $eco_rounds
 
     # Repair
     global_route -start_incremental
-    puts "ECO round $round: [upsize_near_limit_drivers] drivers near their capacitance limit upsized"
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+    puts "ECO round $round: [upsize_drivers $::near_limit] drivers near their capacitance limit upsized"
 
     # Only new and resized cells may move, so the routed neighbours keep their
     # wires.
