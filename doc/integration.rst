@@ -5,8 +5,10 @@ dpd_top is handed to the chip as one hard block. Its 161 signal pins sit on the 
 supply pins are vertical TopMetal1 straps over the full height, and it draws nothing on TopMetal2. The block is
 routed flat with its six SRAMs inside, so the chip sees a single macro.
 
-Every measured figure in these notes is taken from the release run (runs, release 1.0) and stands in the tables
-of the last section. The release run's verdict is in runs, release 1.0.
+Every measured figure in these notes is taken from the release run of release 1.1 and stands in the tables of
+the last section. That run's verdict is in the release 1.1 run record. Release 1.1 changes nothing at the ports
+and keeps the pin positions of 1.0. Its outline is 3.78 um lower, because the smaller netlist at 52% starting
+utilization gives a lower core, and the clock insertion, IR drop and power below are its own.
 
 Views
 -----
@@ -295,7 +297,7 @@ takes 554 cycles.
 Power
 -----
 
-VDD and VSS are the block's vertical TopMetal1 straps, 3 um wide, which lie between y = 10.71 and 1,096.83 um.
+VDD and VSS are the block's vertical TopMetal1 straps, 3 um wide, which lie between y = 11.12 and 1,092.64 um.
 There are 37 VDD straps every 60 um from x = 55.08 um and 38 VSS straps every 60 um from x = 25.08 um (strap
 centres). Metal1 to TopMetal1 over the block belong to the block, and TopMetal2 over it belongs to the chip.
 
@@ -307,7 +309,7 @@ strap at least at those heights, with a via array at each crossing, or the block
 measured.
 
 The limit of 3% per rail (36 mV at 1.20 V) covers the drop from the pads to the cells, so the chip's grid and the
-block share it. The block keeps 0.5% (6 mV), over three times the drop measured in the release run, and the chip's
+block share it. The block keeps 0.5% (6 mV), about seven times the drop measured in the release run, and the chip's
 grid from the pads to the feed points gets the other 2.5% (30 mV).
 
 The chip's TopMetal2 lines over the block must keep 5 um apart where one of them is wider than 5 um and the two
@@ -364,17 +366,17 @@ Figures of the release run
    * - figure
      - value
    * - outline
-     - 2,256.96 x 1,107.54 um (core 2,236.8 x 1,084.86 um from 10.08, 11.34 um)
+     - 2,256.96 x 1,103.76 um (core 2,236.8 x 1,081.08 um from 10.08, 11.34 um)
    * - static IR drop at typical, VDD
-     - 0.16% (1.91 mV)
+     - 0.073% (0.87 mV)
    * - static IR drop at typical, VSS
-     - 0.11% (1.35 mV)
+     - 0.068% (0.81 mV)
    * - power on the workload at typical
-     - 65.4 mW, 18.1 mW of it in the SRAMs
+     - 48.3 mW, 18.1 mW of it in the SRAMs and 8.5 mW in the clock network (1.0: 65.4 mW)
    * - worst setup and hold inside the block (sign-off, all 36 slack checks met)
-     - setup +0.080 ns at slow (register-file read), hold +0.036 ns at fast and +0.090 ns at typical
+     - setup +0.061 ns at slow (table writer to table0 port B), hold +0.034 ns at fast and +0.105 ns at typical
    * - area in the Liberty models (cell area)
-     - 1.37 mm2
+     - 1.33 mm2
 
 DRC and LVS of the release run passed, with the SRAMs as the kit's black boxes and without the density rules.
 
@@ -385,34 +387,34 @@ DRC and LVS of the release run passed, with the SRAMs as the kit's black boxes a
      - slow
      - typ
      - fast
-   * - core_clk, 4,060 registers, min / mean / max
-     - 1.950 / 2.113 / 2.299
-     - 1.258 / 1.379 / 1.526
-     - 0.885 / 0.968 / 1.086
+   * - core_clk, 4,067 registers, min / mean / max
+     - 2.028 / 2.433 / 3.016
+     - 1.266 / 1.517 / 1.918
+     - 0.829 / 1.006 / 1.315
    * - core_clk, skew over the registers (max less min)
-     - 0.349
-     - 0.268
-     - 0.201
+     - 0.988
+     - 0.652
+     - 0.487
    * - core_clk, 9 SRAM clock pins, min to max
-     - 2.095 to 2.274
-     - 1.368 to 1.503
-     - 0.958 to 1.080
+     - 2.199 to 2.773
+     - 1.366 to 1.742
+     - 0.899 to 1.183
    * - hclk, 371 registers, min / mean / max
-     - 1.063 / 1.112 / 1.379
-     - 0.703 / 0.739 / 0.946
-     - 0.498 / 0.527 / 0.693
+     - 0.896 / 1.009 / 1.267
+     - 0.586 / 0.664 / 0.853
+     - 0.406 / 0.463 / 0.607
    * - hclk, skew over the registers (max less min)
-     - 0.317
-     - 0.243
-     - 0.195
+     - 0.370
+     - 0.266
+     - 0.202
    * - added by an sg13g2_buf_8 driving the pin (sign-off's mean arrival less the one above), core_clk / hclk
-     - 0.157 / 0.104
-     - 0.077 / 0.054
-     - 0.040 / 0.028
+     - 0.162 / 0.147
+     - 0.084 / 0.073
+     - 0.044 / 0.041
    * - pin capacitance, core_clk / hclk (pF)
-     - 0.243 / 0.118
-     - 0.222 / 0.108
-     - 0.202 / 0.099
+     - 0.198 / 0.232
+     - 0.179 / 0.208
+     - 0.161 / 0.185
 
 .. list-table:: Timing models against flat timing
    :header-rows: 1
@@ -421,26 +423,26 @@ DRC and LVS of the release run passed, with the SRAMs as the kit's black boxes a
      - slow
      - fast
    * - largest difference without OCV (240 port checks)
-     - 8.1 ps
-     - 3.4 ps
+     - 5.8 ps
+     - 2.3 ps
    * - more setup slack at the inputs with the chip's derates
-     - 0.197 ns
-     - 0.081 ns
+     - 0.241 ns
+     - 0.092 ns
    * - more hold slack at the inputs with the chip's derates
-     - 0.157 ns
-     - 0.068 ns
+     - 0.242 ns
+     - 0.093 ns
    * - more setup slack at the outputs with the chip's derates
-     - 1 ps
      - 0
-   * - shortest flat clock-to-output (ahb_hrdata[26])
-     - 2.078 ns
-     - 0.907 ns
+     - 0
+   * - shortest flat clock-to-output (ahb_hrdata[1] at slow, ahb_hresp at fast)
+     - 2.131 ns
+     - 0.893 ns
    * - more slack on the core_rst_n bound in the model
-     - 1.977 ns
-     - 0.889 ns
+     - 2.547 ns
+     - 1.059 ns
    * - more slack on the bound from hresetn into the core in the model
-     - 2.018 ns
-     - 0.924 ns
+     - 2.505 ns
+     - 1.047 ns
 
 Figures that rest on the kit's SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -321,7 +321,9 @@ derates, and hold at the slow, typical and fast corners.
 
 core_clk enters at the mouth of the channel between table1 and table2, and its trunk runs north through that
 channel, so the south band and the solver band are reached from the middle of the core. The kit's fanout limit
-of 8 applies to clock nets as well, so every leaf cluster holds at most eight sinks. hclk drives a small tree in
+of 8 applies to clock nets as well, so every leaf cluster holds at most eight sinks, and a gated net whose tree
+would drive more from one buffer is split by position. Leaves are sg13g2_buf_4 and the trunk sg13g2_buf_8, which
+meet the 150 ps clock-pin slew limit with a third of the clock power that buf_16 throughout took at 1.0. hclk drives a small tree in
 the south-west corner, under table0.
 
 Clock gating
@@ -747,8 +749,8 @@ Repair margins
 ~~~~~~~~~~~~~~
 
 The flow repairs setup with 0.15 ns of margin after the clock tree and at global route. Detailed routing still
-moves setup by much more than that (from +0.12 ns at global route to -0.54 ns on the extracted wires in the
-release run), so the stage after detailed routing repairs on the extracted parasitics in rounds. Each round
+moves setup by much more than that (from +0.13 ns at global route to -0.45 ns on the extracted wires in the
+release 1.1 run), so the stage after detailed routing repairs on the extracted parasitics in rounds. Each round
 repairs to 0.05 ns of setup and 0.03 ns of hold and routes the changed nets again. The rounds end once setup and
 hold on the extracted wires are at least 0.01 ns at every corner, or after three. That acceptance margin is
 small because the flow's extraction uses sign-off's rules and scaling: on the same layout it agreed with

@@ -105,5 +105,36 @@ Runs
      - 0 router; DRC and LVS passed
      - 2.427
      - 48,334
+   * - first 1.1 run: clock gating, sized clock tree, extracted layer values, make signoff from a clean clone
+       (power_recovery.rst)
+     - 1b7360c
+     - GDS, whole sign-off run
+     - +0.172 (slow, extracted)
+     - 0.00
+     - +0.028 (fast)
+     - 0
+     - 0 router; DRC and LVS passed; electrical failed
+     - 2.418
+     - 47,390
+   * - second 1.1 run, make signoff from a clean clone (power_recovery.rst)
+     - e9b70ea
+     - stopped in ECO round 1 (EST-0104)
+     - -0.448 at ECO round 0
+     -
+     - -0.007 (fast) at ECO round 0
+     - 0
+     - not run
+     - 2.418
+     -
+   * - release 1.1, make signoff and make views from a clean clone (release_1_1.rst)
+     - 3bed069
+     - GDS, whole sign-off run, views
+     - +0.061 (slow, extracted)
+     - 0.00
+     - +0.034 (fast)
+     - 0
+     - 0 router; DRC and LVS passed
+     - 2.418
+     - 47,438
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

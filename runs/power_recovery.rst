@@ -4,7 +4,8 @@ Power recovery for release 1.1
 Release 1.0 draws 65.37 mW on the workload at the typical corner. Release 1.1 must draw at most 58.8 mW on the
 same run (the whole ``+test=workload`` run of the locked testbench, 627,657 ns) with every other limit kept. We
 measured where 1.0's power goes, changed the RTL's clock gating, the clock tree, the estimates the flow repairs on
-and its sizing, and then ran the whole flow and sign-off once with all of it (release_1_1.rst).
+and its sizing, and then ran the whole flow and sign-off with all of it. Two fixes found by that run went into the
+release run (release_1_1.rst).
 
 Every power figure here is sign-off's power check: the final netlist with its extracted parasitics at the typical
 corner, annotated with the activity of the workload run. The figures by unit are sign-off's per-instance table
@@ -112,10 +113,16 @@ change above. The flow took 36 minutes. Sign-off read 48.34 mW, and 27 checks pa
 - The flag engine_held runs from the capture unit in the north to core control in the south, 0.29 pF of wire on
   a drive-1 flop. The flow read 0.3003 to 0.3009 pF and its timer did not flag it, and sign-off read 300.9 fF
   against the 300 fF limit. Repair in the ECO rounds sees global-route estimates, not the extraction, so it did
-  not act either. Each ECO round now takes a drive-1 cell whose extracted load is above 95% of its 0.3 pF limit
-  to the drive-2 cell of the same function, and counts such cells as violators.
+  not act either, and no round followed the last reroute. A drive-1 cell whose extracted load is above 95% of its
+  0.3 pF limit now counts as a violator, and the next round takes it to the drive-2 cell of the same function.
 
-Every other check and every own check passed in that run, so the fixes went straight into the release run.
+Every other check and every own check passed in that run, so the fixes went straight into a second clean run.
+That run (e9b70ea) stopped in ECO round 1 with EST-0104 (inconsistent parasitics state). It swapped the 19 cells
+near the limit before the round's repair, and repair then refuses to run on parasitics read from the extraction.
+We reproduced the stop on the first run's ECO database and found that a swap after the round's repairs,
+followed by detailed placement and the incremental route, goes through. The release run has the swap there.
+Four of the 19 cells were sg13g2_dlygate4sd3_1 that repair had used as wire buffers. They have no drive-2 cell,
+so the flow warns and leaves them to the round's own repair.
 
 Estimate against extraction in 1.1
 ----------------------------------
@@ -190,3 +197,301 @@ by 0.17 ns.
 One ECO round repaired it (300 changed nets, against 714 in 1.0's first round). We did not find why repair left
 input4345 at 2.31 ns against its own 2.0 ns limit. The likely fixes are a separate capacitance for long signal
 nets or a tighter slew limit on long nets, and neither has been tried. This item stays open.
+
+Release 1.1 run
+---------------
+
+The release run (release_1_1.rst) is ``make signoff`` in a clean clone of 3bed069. Sign-off read 48.34 mW on the
+workload, 26% below 1.0 and 10.5 mW under the 58.8 mW goal, and ended with SIGNOFF PASS.
+
+.. list-table:: Power by group on the workload (mW)
+   :header-rows: 1
+
+   * - group
+     - 1.0
+     - 1.1
+     - change
+   * - clock network
+     - 20.44
+     - 8.52
+     - -11.92
+   * - sequential
+     - 21.22
+     - 16.36
+     - -4.85
+   * - combinational
+     - 5.57
+     - 5.32
+     - -0.25
+   * - macro
+     - 18.15
+     - 18.15
+     - 0.00
+   * - leakage
+     - 0.01
+     - 0.01
+     - 0.00
+   * - internal
+     - 53.50
+     - 39.05
+     - -14.45
+   * - switching
+     - 11.86
+     - 9.29
+     - -2.58
+   * - total
+     - 65.37
+     - 48.34
+     - -17.03
+
+.. list-table:: Power by unit on the workload (mW), sign-off's per-instance table summed by scripts/power_by_unit.py
+   :header-rows: 1
+
+   * - unit
+     - active in the workload (cycles)
+     - 1.0
+     - 1.1
+     - change
+     - flops
+   * - clock tree buffers
+     - all
+     - 20.39
+     - 8.45
+     - -11.94
+     - 
+   * - table0 SRAM
+     - transmit, every cycle
+     - 4.22
+     - 4.22
+     - +0.00
+     - 
+   * - table1 SRAM
+     - transmit, every cycle
+     - 4.22
+     - 4.21
+     - -0.00
+     - 
+   * - table2 SRAM
+     - transmit, every cycle
+     - 4.21
+     - 4.21
+     - +0.00
+     - 
+   * - predistorter (tap reads, interpolation, sum)
+     - transmit, every cycle
+     - 3.69
+     - 3.60
+     - -0.09
+     - 499
+   * - basis generator
+     - align, accumulate (56,698)
+     - 3.60
+     - 3.59
+     - -0.01
+     - 445
+   * - lane 1
+     - align to tabulate (58,934)
+     - 3.07
+     - 3.04
+     - -0.03
+     - 417
+   * - lane 0
+     - align to tabulate (58,934)
+     - 3.05
+     - 3.11
+     - +0.06
+     - 417
+   * - capture_x SRAM
+     - capture, align, accumulate (57,726)
+     - 2.73
+     - 2.73
+     - -0.00
+     - 
+   * - capture_y SRAM
+     - capture, align, accumulate (57,726)
+     - 2.73
+     - 2.73
+     - +0.00
+     - 
+   * - sequencer and table writer
+     - whole update (59,962)
+     - 2.71
+     - 1.45
+     - -1.26
+     - 684
+   * - register file
+     - solve, tabulate (2,122)
+     - 2.31
+     - 0.17
+     - -2.13
+     - 596
+   * - transmit front end
+     - transmit, every cycle
+     - 1.57
+     - 1.50
+     - -0.07
+     - 158
+   * - core control
+     - every cycle
+     - 1.21
+     - 1.20
+     - -0.02
+     - 329
+   * - repair, hold and port buffers
+     - with their nets
+     - 1.16
+     - 1.06
+     - -0.09
+     - 
+   * - access crossing
+     - AHB accesses
+     - 1.06
+     - 1.04
+     - -0.01
+     - 232
+   * - ADC front end
+     - every cycle
+     - 0.79
+     - 0.70
+     - -0.08
+     - 60
+   * - AHB slave
+     - AHB accesses
+     - 0.74
+     - 0.72
+     - -0.01
+     - 170
+   * - capture
+     - capture (1,028)
+     - 0.71
+     - 0.09
+     - -0.62
+     - 135
+   * - normalizer
+     - accumulate loads, normalize, solve (673)
+     - 0.55
+     - 0.16
+     - -0.39
+     - 149
+   * - divider
+     - solve (559)
+     - 0.34
+     - 0.01
+     - -0.32
+     - 84
+   * - engine (gate and gram register)
+     - whole update
+     - 0.20
+     - 0.20
+     - +0.00
+     - 48
+   * - event crossing
+     - events
+     - 0.07
+     - 0.07
+     - +0.00
+     - 14
+   * - gram SRAM
+     - accumulate, normalize, solve
+     - 0.05
+     - 0.05
+     - +0.00
+     - 
+   * - unattributed logic
+     - 
+     - 0.01
+     - 0.00
+     - -0.01
+     - 
+   * - fill, taps and diodes
+     - 
+     - 0.01
+     - 0.02
+     - +0.01
+     - 
+   * - scan lockup latch
+     - 
+     - 0.00
+     - 0.00
+     - +0.00
+     - 
+   * - total
+     -
+     - 65.37
+     - 48.35
+     - -17.03
+     - 4,437
+
+The clock tree gave 11.9 mW and the gated units 4.7 mW: the register file 2.13 mW, the sequencer's solve and Horner
+groups and the table writer 1.26 mW, the capture unit 0.62 mW, the normalizer 0.39 mW and the divider 0.32 mW.
+Each unit gate costs a few microwatts, and every gate we added paid for itself many times over. The basis
+generator, the lanes and the transmit path are unchanged, because they work in almost every cycle of the run.
+A clock gate's own power counts in its unit above, and the tree below a gate counts in the clock tree.
+
+.. list-table:: Clock network in the final layout
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - tree buffers
+     - 929 buf_16, 25 buf_4
+     - 614 buf_8, 456 buf_4
+   * - clock gates
+     - 2
+     - 40
+   * - deepest path from core_clk to a register
+     - 17 buffers
+     - 20 buffers, on an ungated branch
+   * - core_clk insertion at slow, min / mean / max over the registers
+     - 1.950 / 2.113 / 2.299 ns
+     - 2.028 / 2.433 / 3.016 ns
+   * - clock power on the workload
+     - 20.44 mW
+     - 8.52 mW
+
+The tree is deeper and its skew is wider than at 1.0. The tree builder balances each gated net on its own, and
+then delays the ungated branches towards the latency of the branches behind two gates, so the trunk of the
+engine clock has more buf_8 stages than the tree stage on the 1.0 netlist gave (233 buf_8). The spread over the
+core_clk registers grew from 0.35 to 0.99 ns at slow. Setup and hold still close with it (release_1_1.rst), the
+tree stage added 394 hold buffers against 344, and sign-off's port-register check passes at 0.409 ns against
+its 0.5 ns limit. This spread is the first thing to look at if the clock has to be balanced better.
+
+Downsizing at global route resized 1,221 cells. The flow's own estimate at global route, with default activity,
+fell from 82.8 to 82.4 mW, so downsizing gives little on this design beside the clock tree and the gates.
+
+.. list-table:: ECO rounds of the release run (the flow's extraction, scan_en and scan_mode low for setup)
+   :header-rows: 1
+
+   * - round
+     - nets routed again
+     - setup slow (ns)
+     - hold slow / typ / fast (ns)
+     - pins over the flow's slew or capacitance limit
+   * - 0, detailed route
+     -
+     - -0.448
+     - +0.076 / +0.033 / -0.007
+     - 134
+   * - 1
+     - 296
+     - +0.063
+     - +0.084 / +0.063 / +0.022
+     - 1
+   * - 2
+     - 34
+     - +0.061
+     - +0.198 / +0.105 / +0.034
+     - 0
+
+Sign-off's own extraction of the final database reads setup +0.061 ns and hold +0.034 ns, the same figures as
+the last round. At 1.0 the rounds rerouted 714 nets in round 1.
+
+Not done
+--------
+
+- The correlation of long coupled nets above stays open, and detailed routing still moves setup by about
+  0.5 ns from the global route's estimate.
+- The basis generator (3.6 mW) is idle only in capture, normalize, solve and tabulate, about 5% of the update,
+  and was left ungated.
+- The clock skew of the gated tree has not been reduced.
