@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "hclk",

@@ -60,7 +60,7 @@ set_output_delay {*}$fabric_outside -min 0.0 $fabric_outputs
 # CROSSINGS
 # The trees of the two clocks are not balanced against each other, so the functional crossings keep their bound of
 # one core period and have no hold check in this mode too.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks core_clk] -to [get_clocks hclk]
 # No hold check on the synchronized or handshake-held paths from core_clk to hclk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
@@ -69,6 +69,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # flops and leaves the latch out.
 set fabric_flops [all_registers -clock hclk -edge_triggered]
 # Crossing from the hclk flops to core_clk, bounded as above
-set_max_delay -ignore_clock_latency 8.695 -from $fabric_flops -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 8.0 -from $fabric_flops -to [get_clocks core_clk]
 # No hold check on the synchronized or handshake-held paths from the hclk flops to core_clk
 set_false_path -hold -from $fabric_flops -to [get_clocks core_clk]

@@ -4,7 +4,7 @@ module engine_tb;
 
     parameter int LANES = 4;
 
-    localparam real PERIOD_NS    = 8.695;
+    localparam real PERIOD_NS    = 8.0;
     localparam int  STREAM_DEPTH = 4096;
     localparam int  WATCHDOG     = 200000;
 
