@@ -22,7 +22,7 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(STDCELL_PVT.$(1)).lib \
     $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(SRAM_PVT.$(1)).lib)
 
 PHYSICAL_VIEWS := $(addprefix $(VIEWS_DIR)/,dpd_top.lef dpd_top.v dpd_top_pg.v dpd_top_pins.txt)
-TIMING_VIEWS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dpd_top_$(corner).lib)
+TIMING_VIEWS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dpd_top_$(corner)_max.lib $(VIEWS_DIR)/dpd_top_$(corner)_min.lib)
 SPEF_VIEWS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dpd_top_$(corner).spef)
 CLOCK_REPORTS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dpd_top_$(corner)_clocks.txt)
 
@@ -78,15 +78,25 @@ $(VIEWS_DIR)/dpd_top_chip.sdc: $(CHIP_TEMPLATE) $(CLOCK_REPORTS) scripts/views/c
 
 # TIMING MODELS
 # Each corner is modelled in a session of its own. With several corners loaded, the fast model would get the
-# slow clock-to-output and hide hold misses at the chip.
-$(VIEWS_DIR)/dpd_top_%.lib: $(VIEWS_DIR)/dpd_top.v $(VIEWS_DIR)/dpd_top_%.spef $(CHIP_SDC) scripts/views/timing_model.tcl \
-    scripts/views/clock_sinks.tcl
-	@mkdir -p $(VIEWS_DIR)/logs
+# slow clock-to-output and hide hold misses at the chip. write_timing_model ignores the derates and writes only the
+# latest clock-to-output, so the session also times the flat block with and without the derates, and
+# model_ocv.py turns the written model into a max and a min library with derated arcs. One Liberty file cannot
+# hold both clock-to-output arcs, because OpenSTA keeps only the first of two arcs between the same pins.
+MODEL_WORK = $(VIEWS_DIR)/timing_model
+
+$(VIEWS_DIR)/dpd_top_%_max.lib $(VIEWS_DIR)/dpd_top_%_min.lib: $(VIEWS_DIR)/dpd_top.v $(VIEWS_DIR)/dpd_top_%.spef $(CHIP_SDC) \
+    scripts/views/timing_model.tcl scripts/views/clock_sinks.tcl scripts/views/model_ocv.py
+	@mkdir -p $(VIEWS_DIR)/logs $(MODEL_WORK)
 	env CORNER=$* LIBERTY="$(call corner_libs,$*)" CHIP_SDC=$(CHIP_SDC) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) \
+	    NOMINAL_MODEL=$(MODEL_WORK)/dpd_top_$*_nominal.lib ARC_FIGURES=$(MODEL_WORK)/dpd_top_$*_arcs.txt \
 	    /usr/bin/time -f "timing model $*: %e s, %M kB" -o $(VIEWS_DIR)/logs/timing_model_$*.time \
 	    $(STA) -no_init -no_splash -exit scripts/views/timing_model.tcl > $(VIEWS_DIR)/logs/timing_model_$*.log 2>&1 \
-	    || (rm -f $@; tail -20 $(VIEWS_DIR)/logs/timing_model_$*.log; exit 1)
+	    || (rm -f $(VIEWS_DIR)/dpd_top_$*_max.lib $(VIEWS_DIR)/dpd_top_$*_min.lib; \
+	        tail -20 $(VIEWS_DIR)/logs/timing_model_$*.log; exit 1)
 	@grep "^VIEWS PASS" $(VIEWS_DIR)/logs/timing_model_$*.log
+	python3 scripts/views/model_ocv.py $* $(MODEL_WORK)/dpd_top_$*_nominal.lib $(MODEL_WORK)/dpd_top_$*_arcs.txt \
+	    $(VIEWS_DIR)/dpd_top_$*_max.lib $(VIEWS_DIR)/dpd_top_$*_min.lib \
+	    || (rm -f $(VIEWS_DIR)/dpd_top_$*_max.lib $(VIEWS_DIR)/dpd_top_$*_min.lib; exit 1)
 	@cat $(VIEWS_DIR)/logs/timing_model_$*.time
 
 # CHECKS ON THE VIEWS
@@ -105,7 +115,8 @@ define port_timing
 	    || (tail -20 $(VIEWS_CHECK_DIR)/$(2)_$(1).log; exit 1)
 endef
 
-check-views-timing: $(foreach corner,slow fast,$(VIEWS_DIR)/dpd_top_$(corner).lib $(VIEWS_DIR)/dpd_top_$(corner).spef)
+check-views-timing: $(foreach corner,slow fast,$(VIEWS_DIR)/dpd_top_$(corner)_max.lib $(VIEWS_DIR)/dpd_top_$(corner)_min.lib \
+    $(VIEWS_DIR)/dpd_top_$(corner).spef)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	rm -f $(VIEWS_CHECK_DIR)/*.txt
 	$(call port_timing,slow,flat)

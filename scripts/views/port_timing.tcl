@@ -5,7 +5,8 @@ set views_dir $::env(VIEWS_DIR)
 set out_dir $::env(OUT)
 
 # DESIGN
-# The flat block with its extracted parasitics, or its timing model alone in a wrapper with the same ports.
+# The flat block with its extracted parasitics, or its max and min timing models alone in a wrapper with the same
+# ports.
 foreach library $::env(LIBERTY) {
     read_liberty $library
 }
@@ -14,7 +15,8 @@ if {$mode eq "flat"} {
     link_design dpd_top
     read_spef $views_dir/dpd_top_$corner.spef
 } else {
-    read_liberty $views_dir/dpd_top_$corner.lib
+    read_liberty -max $views_dir/dpd_top_${corner}_max.lib
+    read_liberty -min $views_dir/dpd_top_${corner}_min.lib
     read_verilog $out_dir/dpd_top_wrapper.v
     link_design dpd_top_wrapper
 }
@@ -27,6 +29,12 @@ set log [sta::redirect_string_end]
 set warnings [regexp -all -inline -line {^Warning.*$} $log]
 if {[llength $warnings] > 0} {
     error "[llength $warnings] warnings while reading $::env(CHIP_SDC):\n[join $warnings \n]"
+}
+
+# The model's arcs carry the block's OCV, so its instance is kept out of the SDC's derates, as at the chip
+if {$mode eq "model"} {
+    set_timing_derate -early -cell_delay 1.0 [get_cells block]
+    set_timing_derate -late -cell_delay 1.0 [get_cells block]
 }
 
 # WRAPPER
@@ -55,21 +63,22 @@ if {$mode eq "flat"} {
 }
 
 # PORT TIMING
-# The worst slack of each port for every pair of launching and capturing clocks, with the SDC's derates and
-# without them. An unclocked input is launched by "-".
+# The worst slack of each edge at each port for every pair of launching and capturing clocks, under the SDC's
+# derates. An unclocked input is launched by "-".
 proc clock_name {clock} {
     return [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]
 }
 
-proc write_port_timing {file_name} {
-    set file [open $file_name w]
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        set direction [get_property $port direction]
-        set option [expr {$direction eq "input" ? "-from" : "-to"}]
-        foreach side {max min} {
+set file [open $out_dir/${mode}_${corner}.txt w]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    set option [expr {$direction eq "input" ? "from" : "to"}]
+    foreach side {max min} {
+        foreach edge {rise fall} {
             set worst [dict create]
-            foreach path [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            foreach path [find_timing_paths -${edge}_$option $port -path_delay $side -group_path_count 1 \
+                              -endpoint_path_count 1] {
                 set key "[clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]"
                 set slack [get_property $path slack]
                 set arrival [get_property [lindex [get_property $path points] end] arrival]
@@ -78,19 +87,10 @@ proc write_port_timing {file_name} {
                 }
             }
             dict for {key values} $worst {
-                puts $file [format "%-16s %-6s %s %s %.4f %.4f" $name $direction $side $key {*}$values]
+                puts $file [format "%-16s %-6s %s %s %s %.4f %.4f" $name $direction $side $edge $key {*}$values]
             }
         }
     }
-    close $file
 }
-
-write_port_timing $out_dir/${mode}_${corner}_ocv.txt
-
-foreach side {early late} {
-    foreach kind {cell_delay net_delay} {
-        set_timing_derate -$side -$kind 1.0
-    }
-}
-write_port_timing $out_dir/${mode}_${corner}_nominal.txt
+close $file
 puts "port timing written for $mode at $corner"
