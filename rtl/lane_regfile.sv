@@ -18,22 +18,39 @@ module lane_regfile #(
 );
 
     logic [31:0][17:0]      entry;
-    logic [LANES-1:0][4:0]  addr0_q;
-    logic [LANES-1:0][4:0]  addr1_q;
+    logic [LANES-1:0][31:0] addr0_q;  // one-hot
+    logic [LANES-1:0][31:0] addr1_q;  // one-hot
+
+    // Bits 4:3 and 2:0 are compared apart, so synthesis shares their predecodes rather than building a 5-bit
+    // compare for every entry.
+    function automatic logic [31:0] decode(input logic [4:0] address);
+        for (int index = 0; index < 32; index++)
+            decode[index] = address[4:3] == 2'(index / 8) && address[2:0] == 3'(index % 8);
+    endfunction
+
+    function automatic logic [17:0] select(input logic [31:0] one_hot, input logic [31:0][17:0] words);
+        select = '0;
+        for (int index = 0; index < 32; index++)
+            select = select | (words[index] & {18{one_hot[index]}});
+    endfunction
 
     // READ ADDRESS REGISTERS
+    // The address is decoded ahead of its register, so each stored bit selects one entry and drives only 18
+    // AND-OR inputs after the clock edge.
     always_ff @(posedge clk) begin
-        addr0_q <= read_addr0;
-        addr1_q <= read_addr1;
+        for (int lane = 0; lane < LANES; lane++) begin
+            addr0_q[lane] <= decode(read_addr0[lane]);
+            addr1_q[lane] <= decode(read_addr1[lane]);
+        end
     end
 
-    // READ MUXES
-    // The read is a plain mux from the address register to the lane's operand register, with no bypass,
-    // so a word written at the end of a cycle is seen by a read in the next cycle.
+    // READ SELECTION
+    // Entries are selected only after the address register and with no bypass, so a word written at the end
+    // of a cycle is seen by a read in the next cycle.
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            read_data0[lane] = entry[addr0_q[lane]];
-            read_data1[lane] = entry[addr1_q[lane]];
+            read_data0[lane] = select(addr0_q[lane], entry);
+            read_data1[lane] = select(addr1_q[lane], entry);
         end
     end
 

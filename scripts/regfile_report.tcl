@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
 set output_dir [file normalize [file join $build_dir .. checks regfile_report]]
-# Entry flops, and the read-address registers that start the read through the 32-way selection
+# Entry flops, and the one-hot read-address registers that start the read through the 32-way AND-OR selection
 set regfile_patterns {u_engine?u_regfile?entry* u_engine?u_regfile?addr?_q*}
 set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay set_disable_timing}
 
@@ -139,7 +139,22 @@ if {[llength $ends] > 0} {
     set worst_path [lindex $ends 0]
     puts [format "regfile worst path: %s -> %s, %.3f ns" [get_full_name [sta::get_property $worst_path startpoint]] \
         [get_full_name [$worst_path pin]] [expr {[$worst_path slack] * 1e9}]]
-    dict set clock_paths "regfile worst path" [clock_path_pins $worst_path]
+}
+# The group also holds the paths from the last entry flop of a scan chain to its scan_out port, which have no
+# capture clock, so the clock paths are those of the worst path that ends at a register
+foreach end $ends {
+    set paths [clock_path_pins $end]
+    if {[llength [dict get $paths capture]] > 0} {
+        if {$end ne $worst_path} {
+            puts [format "regfile worst register path: %s -> %s, %.3f ns" \
+                [get_full_name [sta::get_property $end startpoint]] [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
+        }
+        dict set clock_paths "regfile worst register path" $paths
+        break
+    }
+}
+if {[llength $ends] > 0 && ![dict exists $clock_paths "regfile worst register path"]} {
+    failed "no path of the group regfile ends at a register"
 }
 
 # The read arc from the read-address registers must be in the group
