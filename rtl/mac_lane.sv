@@ -237,9 +237,22 @@ module mac_lane (
 
     assign addend = product_first ? 48'($signed(product_base)) : accumulator;
 
+    // The sum is split at bit 24. The upper half is formed for both carries and chosen by the carry out of the
+    // lower half, so no carry runs through all 48 bits. Each operand of the upper sum with a carry in gets a
+    // low 1, which keeps it one adder of its own.
+    logic [47:0] term;
+    logic [24:0] sum_low;
+    logic [23:0] sum_high;
+    logic [24:0] sum_high_carry;
+
+    assign term           = 48'($signed(product_term));
+    assign sum_low        = {1'b0, addend[23:0]} + {1'b0, term[23:0]} + 25'(product_carry);
+    assign sum_high       = addend[47:24] + term[47:24];
+    assign sum_high_carry = {addend[47:24], 1'b1} + {term[47:24], 1'b1};
+
     always_ff @(posedge clk) begin
         if (product_valid)
-            accumulator <= addend + 48'($signed(product_term)) + 48'(product_carry);
+            accumulator <= {sum_low[24] ? sum_high_carry[24:1] : sum_high, sum_low[23:0]};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
