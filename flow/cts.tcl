@@ -22,6 +22,30 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [llength $sram_clock_pins] SRAM clock pins"
 
+# CLOCK GATE OUTPUTS
+# A clock gate drives its whole branch's first wire with a drive-1 output,
+# which cost about 0.5 ns at the slow corner, and the tree builder then
+# delayed the ungated registers to match. Each gate gets a trunk buffer beside
+# it, so that its branch starts as early as an ungated one.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    lassign [$inst getLocation] x y
+    buffer_loads $gated $loads $cts_tree_buffer clkbuf_gate_[incr gate_buffers] \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]
+}
+puts "Gave $gate_buffers clock gates a trunk buffer"
+detailed_placement
+
 # CLOCK TREE
 # The tree builder finds no layout for its dummy load cells on this kit
 # (CTS-0118), so the tree is balanced without them.
@@ -42,7 +66,25 @@ clock_tree_synthesis \
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin joins the nearest leaf net of its own clock net that
 # still has room under the fanout limit, so it sees the same number of
-# buffers as the registers beside it.
+# buffers as the registers beside it. A leaf drives registers and no buffer
+# or clock gate.
+proc clock_nets {root} {
+    set nets {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
+                lappend pending [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 proc clock_leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -50,6 +92,7 @@ proc clock_leaf_nets {root} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         set registers 0
+        set buffers 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -58,11 +101,14 @@ proc clock_leaf_nets {root} {
             set master [[$inst getMaster] getName]
             if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
                 lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                incr buffers
+            } elseif {$master in $::clock_gate_cells} {
+                incr buffers
             } else {
                 incr registers
             }
         }
-        if {$registers > 0} {
+        if {$registers > 0 && $buffers == 0} {
             lappend leaves $net
         }
     }
@@ -81,12 +127,32 @@ proc sink_count {net} {
     return $count
 }
 
+# A table's ports take the net above the leaf instead, so that their clocks
+# arrive a leaf stage ahead of the tap and read-back registers that capture
+# their data. A read has about 0.5 ns for wire and skew at the slow corner,
+# while the address and data into a port have more.
+proc leaf_parents {leaves} {
+    set parents {}
+    foreach net $leaves {
+        set driver [[$net getFirstOutput] getInst]
+        set input [[$driver findITerm A] getNet]
+        if {[lsearch -exact $parents $input] < 0} {
+            lappend parents $input
+        }
+    }
+    return $parents
+}
+
 foreach entry $sram_clock_pins {
     lassign $entry iterm root
     lassign [center [$iterm getBBox]] pin_x pin_y
+    set candidates [clock_leaf_nets $root]
+    if {[string match $early_clock_macros [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] in $early_clock_mterms} {
+        set candidates [leaf_parents $candidates]
+    }
     set best ""
     set best_distance 1e12
-    foreach net [clock_leaf_nets $root] {
+    foreach net $candidates {
         if {[sink_count $net] >= $clock_max_fanout} {
             continue
         }
@@ -141,7 +207,7 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 set trunk_registers 0
 foreach root $clock_roots {
-    foreach net [clock_leaf_nets $root] {
+    foreach net [clock_nets $root] {
         if {![drives_buffers $net]} {
             continue
         }
@@ -164,23 +230,6 @@ puts "Gave $trunk_registers registers on trunk nets a leaf buffer"
 # times the kit's fanout limit. The loads of each clock net over the limit are
 # halved by position until each group is within it, and every group gets a
 # buffer at its centre.
-proc clock_nets {root} {
-    set nets {}
-    set pending [list $root]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
-                lappend pending [[[$iterm getInst] findITerm X] getNet]
-            }
-        }
-    }
-    return $nets
-}
-
 proc split_by_position {loads limit} {
     if {[llength $loads] <= $limit} {
         return [list $loads]
@@ -252,8 +301,8 @@ report_tns -max
 report_tns -min
 
 # TIMING REPAIR
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_setup -repair_tns 100 -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect
@@ -272,18 +321,24 @@ proc heading {text} {
 heading "Worst and total negative slack over every corner"
 report_worst_slack -max >> $report_file
 report_tns -max >> $report_file
+test_controls_free
 report_worst_slack -min >> $report_file
 report_tns -min >> $report_file
-heading "Setup by path group at slow"
+test_controls_low
+heading "Setup by path group at slow, scan_en and scan_mode low"
 report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_file
+test_controls_free
 foreach corner $corners {
     heading "Hold by path group at $corner"
     report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report_file
 }
+test_controls_low
 heading "Worst setup path"
 report_checks -path_delay max -scenes slow -fields {fanout slew} >> $report_file
 heading "Worst hold path"
+test_controls_free
 report_checks -path_delay min -fields {fanout slew} >> $report_file
+test_controls_low
 report_design_area >> $report_file
 save_stage cts
 report_clock_tree $report_file

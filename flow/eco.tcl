@@ -33,6 +33,7 @@ proc extract_apart {round} {
 # Worst setup and hold slack in ns over every corner, and the count of slew and
 # capacitance violators
 proc eco_figures {} {
+    test_controls_free
     set violators 0
     foreach type {max_slew max_capacitance} {
         utl::teeStringBegin
@@ -43,9 +44,8 @@ proc eco_figures {} {
     set ::near_limit [lmap inst [near_limit_drivers] {$inst getName}]
     incr violators [llength $::near_limit]
     set hold [sta::worst_slack_cmd min]
-    tie_test_controls
+    test_controls_low
     set setup [sta::worst_slack_cmd max]
-    release_test_controls
     return [list [expr {$setup * 1e9}] [expr {$hold * 1e9}] $violators]
 }
 
@@ -102,41 +102,34 @@ proc upsize_drivers {names} {
     return $upsized
 }
 
-# The flow leaves scan_en and scan_mode free so that shift paths get hold
-# repair, but sign-off times setup with both held low. Their own setup paths
-# (scan enables, the reset bypass) would otherwise set the round's figure.
-proc tie_test_controls {} {
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-}
-
-proc release_test_controls {} {
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-}
-
+# Setup with scan_en and scan_mode low, as sign-off times it, and hold with
+# both free, so that the shift paths are seen too
 proc report_round {title} {
     global report_file
     heading $title
     report_worst_slack -max >> $report_file
     report_tns -max >> $report_file
+    test_controls_free
     report_worst_slack -min >> $report_file
     report_tns -min >> $report_file
+    test_controls_low
     foreach corner $::corners {
         set scene [sta::find_scene $corner]
+        test_controls_free
         set hold [sta::worst_slack_scene $scene min]
-        tie_test_controls
+        test_controls_low
         set setup [sta::worst_slack_scene $scene max]
-        release_test_controls
         set report [open $report_file a]
-        puts $report [format "corner %s: setup %.3f ns with scan_en and scan_mode low, hold %.3f ns" $corner \
-            [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+        puts $report [format "corner %s: setup %.3f ns with scan_en and scan_mode low, hold %.3f ns with both free" \
+            $corner [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
         close $report
     }
     heading "Worst setup path with scan_en and scan_mode low"
-    tie_test_controls
     report_checks -path_delay max -scenes slow -format end >> $report_file
     report_checks -path_delay max -scenes slow -fields {fanout cap slew} >> $report_file
-    release_test_controls
+    test_controls_free
     report_check_types -max_slew -max_capacitance -violators >> $report_file
+    test_controls_low
 }
 
 # NET SIGNATURES
@@ -187,9 +180,9 @@ while {$round < $eco_rounds
 
     # Repair
     global_route -start_incremental
-    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-    repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+    repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $eco_setup_margin
+    repair_hold -hold_margin $eco_hold_margin -max_buffer_percent 5
     puts "ECO round $round: [upsize_drivers $::near_limit] drivers near their capacitance limit upsized"
 
     # Only new and resized cells may move, so the routed neighbours keep their

@@ -9,8 +9,10 @@ proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] 
 proc snap_near {value step} { return [expr {round($value / $step) * $step}] }
 
 # CORE SIZE
-# The core holds the netlist as it stands at the start of placement (scan
-# flops in, no repair buffers) at the planned utilization, macros counted.
+# The core width follows the table row. Its height is the 1.1 outline's rows,
+# so that the die stays within its goal, and the utilization of the netlist as
+# it stands at the start of placement (scan flops in, no repair buffers,
+# macros counted) must stay within a point of the plan.
 set macros [find_macros]
 set cell_area 0.0
 set macro_area 0.0
@@ -35,7 +37,12 @@ set row_height [um [$site getHeight]]
 set table_width [um [[[dict get $macros table0] getMaster] getWidth]]
 set table_height [um [[[dict get $macros table0] getMaster] getHeight]]
 set core_width [snap_up [expr {3 * $table_width + $table_gap + $channel_width}] $site_width]
-set core_height [snap_near [expr {($cell_area + $macro_area) / $core_utilization / $core_width}] $row_height]
+set core_height [expr {$core_rows * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+    utl::error FLW 12 [format "starting utilization %.2f%% in %d rows, planned %.0f%% +-%.0f" [expr {100 * $utilization}] \
+        $core_rows [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 

@@ -96,14 +96,28 @@ close $report
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Nets that cross the table strip detour through the channel, so some wires
 # are far longer than placement estimated.
-estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$incremental_args
+# Each block of repair runs inside an incremental route, so that the nets it
+# changes are routed again before they are timed. An incremental route that
+# ends in overflow is replaced by a whole route, which removes it in a minute
+# with its extra iterations.
+proc end_incremental_route {} {
+    global route_args incremental_args
+    if {[catch {global_route -end_incremental {*}$incremental_args} message]} {
+        puts "Incremental route failed ($message), routing the whole design again"
+        global_route {*}$route_args
+    }
+}
 
+global_route -start_incremental
+strengthen_long_net_drivers
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+detailed_placement
+end_incremental_route
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $setup_margin
 
 # POWER RECOVERY
 # Cells on paths with slack above the setup margin are downsized here, on
@@ -111,15 +125,19 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # Recovery can take a path under the margin, so setup is repaired once more.
 report_design_area
 report_power -corner typ
+# The SRAM output buffers stay as placed, because the reads into the tap and
+# read-back registers have about 0.5 ns for wire and skew.
+set sram_output_buffers [get_cells sram_output_*]
+set_dont_touch $sram_output_buffers
 repair_timing -recover_power $power_recovery_percent -setup_margin $setup_margin -hold_margin $hold_margin
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+unset_dont_touch $sram_output_buffers
+repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $setup_margin
 report_design_area
 report_power -corner typ
 
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-global_route -start_incremental
+repair_hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
-global_route -end_incremental {*}$incremental_args
+end_incremental_route
 check_placement -verbose
 global_connect
 
@@ -143,14 +161,18 @@ proc heading {text} {
 heading "Worst and total negative slack over every corner, global-route parasitics"
 report_worst_slack -max >> $report_file
 report_tns -max >> $report_file
+test_controls_free
 report_worst_slack -min >> $report_file
 report_tns -min >> $report_file
-heading "Setup by path group at slow"
+test_controls_low
+heading "Setup by path group at slow, scan_en and scan_mode low"
 report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report_file
+test_controls_free
 foreach corner $corners {
     heading "Hold by path group at $corner"
     report_checks -path_delay min -scenes $corner -group_path_count 1 -format end >> $report_file
 }
+test_controls_low
 heading "Worst setup path"
 report_checks -path_delay max -scenes slow -fields {fanout slew} >> $report_file
 report_design_area >> $report_file

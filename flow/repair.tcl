@@ -14,6 +14,8 @@ buffer_ports -inputs -outputs
 # the row, so each output drives only a buffer below its pin.
 set block [ord::get_db_block]
 set sram_buffers 0
+set moved_registers 0
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -33,20 +35,30 @@ foreach inst [$block getInsts] {
                 lappend loads $load
             }
         }
-        buffer_loads $net $loads $sram_output_buffer sram_output_[incr sram_buffers] $x $y
+        set buffer [buffer_loads $net $loads $sram_output_buffer sram_output_[incr sram_buffers] $x $y]
+
+        # A read-back register sits beside its buffer, because the read has
+        # only about 0.5 ns for wire and skew after the SRAM's clock-to-output.
+        if {[llength $loads] == 1 && [string match $sram_readback_registers [[[lindex $loads 0] getInst] getName]]} {
+            set register [[lindex $loads 0] getInst]
+            $register setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] \
+                [expr {round(($y - 2 * $row_height) * [$block getDbUnitsPerMicron])}]
+            incr moved_registers
+        }
     }
 }
-puts "Inserted $sram_buffers buffers at SRAM outputs"
+puts "Inserted $sram_buffers buffers at SRAM outputs and placed $moved_registers read-back registers beside them"
 
 # ELECTRICAL RULES
+strengthen_long_net_drivers
 set_repair_limits
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 
 # SETUP
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -37,6 +37,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
 set core_utilization 0.52
+set utilization_tolerance 0.01
+set core_rows 286
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 10.0
@@ -104,15 +106,75 @@ set sram_strap_pitch 10.00
 set place_density 0.60
 
 # REPAIR
-# Sign-off holds the library's slew limit of 2.5 ns. Repair works to 2.0 ns,
-# because the placement estimate has no detours. Every stage that repairs
-# sets it.
-set max_slew 2.0
+# Sign-off holds the library's slew limit of 2.5 ns. Repair works to 1.0 ns,
+# an eighth of the core period, because a slow edge on a long coupled net
+# turns the capacitance that the estimate misses into delay. Every stage that
+# repairs sets it.
+set max_slew 1.0
 set sram_output_buffer sg13g2_buf_4
+set sram_readback_registers {u_core_ctrl.read_data*}
 # Percentage of the paths with slack that power recovery may downsize
 set power_recovery_percent 100
 proc set_repair_limits {} {
     set_max_transition $::max_slew [current_design]
+}
+
+# A drive-1 cell on a net longer than this gets the drive-2 cell of its
+# function before repair, so that repair buffers the net from a driver that
+# can take its wire.
+set long_net_length 250.0
+
+proc strengthen_long_net_drivers {} {
+    global long_net_length clock_gate_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set db [ord::get_db]
+    set swapped 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set driver ""
+        set box ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            if {$box eq ""} {
+                set box [list $x $y $x $y]
+            } else {
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found && $box ne ""} {
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+            }
+        }
+        if {$driver eq "" || $box eq ""} {
+            continue
+        }
+        lassign $box x0 y0 x1 y1
+        if {($x1 - $x0 + $y1 - $y0) / double($dbu) < $long_net_length} {
+            continue
+        }
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(sg13g2_.*)_1$} $name -> base] || $name in $clock_gate_cells
+            || [string match clkbuf* [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set stronger [$db findMaster ${base}_2]
+        if {$stronger ne "NULL"} {
+            $inst swapMaster $stronger
+            incr swapped
+        }
+    }
+    puts "Gave $swapped drive-1 drivers of nets over $long_net_length um their drive-2 cell"
 }
 
 # SCAN
@@ -184,9 +246,13 @@ proc read_lefs {} {
 # route: 0.44 ohm/um on Metal2 to Metal5 as in IHP_rcx_patterns.rules, the
 # vias of the technology LEF, and capacitance per um of routed wire fitted at
 # nominal. Each corner takes sign-off's scale. Metal1 carries no routes and
-# keeps the platform's values.
+# keeps the platform's values. The global-route estimate draws a Metal2 stub
+# from each pin to its gcell's centre, twice the routed Metal2 on nets under
+# 100 um, so Metal2 takes the capacitance fitted to the estimate's own lengths
+# in the 1.1 route (0.131 fF/um), and short nets are no longer half again too
+# heavy.
 set layer_rc {
-    Metal2 4.40e-4 1.63e-4
+    Metal2 4.40e-4 1.31e-4
     Metal3 4.40e-4 1.68e-4
     Metal4 4.40e-4 1.96e-4
     Metal5 4.40e-4 1.76e-4
@@ -231,8 +297,6 @@ proc set_layers {} {
 # matching nothing stops the flow rather than silently timing less.
 proc read_constraints {} {
     global constraint_file
-    # The constraints leave scan_en and scan_mode free when asked, so that the
-    # shift paths are timed and repaired beside the functional ones.
     set ::scan_controls_free 1
     utl::teeStringBegin
     read_sdc $constraint_file
@@ -241,6 +305,90 @@ proc read_constraints {} {
     if {[llength $warnings] > 0} {
         utl::error FLW 1 "[llength $warnings] warnings while reading $constraint_file:\n[join $warnings \n]"
     }
+    test_controls_low
+}
+
+# TEST CONTROLS
+# Setup is repaired and reported as sign-off times the func mode, with scan_en
+# and scan_mode low, because their 3.2 ns input delay to every scan enable
+# would otherwise lead each stage's worst paths. They are freed only around
+# hold repair, so that the shift paths get their hold buffers.
+proc test_controls_low {} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+proc test_controls_free {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+# Electrical repair sees every net with both free. Held low, scan_en is a
+# constant that repair leaves alone, and its 4,400 loads stayed on one net.
+proc repair_electrical {args} {
+    test_controls_free
+    repair_design {*}$args
+    test_controls_low
+}
+
+# Setup repair can string dozens of rebuffer cells along a side path and then
+# fail on that path (40 in a row at the placement stage, -1.85 ns after the
+# tree). After each repair every run of four or more is removed, and setup is
+# repaired again without buffering. Once the design is routed globally, setup
+# repair does no buffering, because a buffer removed inside an incremental
+# route corrupts the router's edge usage (GRT-0229).
+proc buffer_chains {min_length} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]
+            && [llength [$input getITerms]] == 2} {
+            continue
+        }
+        set chain [list $inst]
+        set current $inst
+        while {1} {
+            set loads {}
+            foreach iterm [[[$current findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [$iterm getInst]
+                }
+            }
+            if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
+                break
+            }
+            set current [lindex $loads 0]
+            lappend chain $current
+        }
+        if {[llength $chain] >= $min_length} {
+            lappend chained {*}[lmap link $chain {$link getName}]
+        }
+    }
+    return $chained
+}
+
+proc repair_setup {args} {
+    repair_timing -setup {*}$args
+    set chained [buffer_chains 4]
+    if {[llength $chained] > 0} {
+        puts "Removing [llength $chained] buffers in chains of rebuffer cells"
+        remove_buffers {*}$chained
+        repair_timing -setup -skip_buffering {*}$args
+    }
+}
+
+# Delay cells serve hold repair only. Power recovery had turned slew buffers
+# on long nets into delay cells, which cost up to 1.3 ns after routing.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc repair_hold {args} {
+    test_controls_free
+    unset_dont_use $::delay_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::delay_cells
+    test_controls_low
 }
 
 proc check_constraints {} {
@@ -258,7 +406,7 @@ proc load_stage {stage} {
     read_libraries
     read_constraints
     set_parasitics
-    set_dont_use $dont_use_cells
+    set_dont_use [concat $dont_use_cells $::delay_cells]
 }
 
 proc save_stage {stage} {
@@ -376,6 +524,8 @@ proc check_supplies {} {
 
 # CLOCK TREE
 set sram_clock_mterms {A_CLK B_CLK}
+set early_clock_macros *table*
+set early_clock_mterms {A_CLK B_CLK}
 set clock_max_fanout 8
 set cts_cluster_size 8
 set cts_cluster_diameter 60

@@ -283,4 +283,41 @@ foreach row $rows {
     puts $row
 }
 puts "Slew at every clock pin: $output_dir/clock_pins.txt"
+
+# SRAM CLOCKS AGAINST THEIR REGISTERS
+# Each table's read port is clocked a leaf stage ahead of the tap registers that capture its data, and its write
+# port close to the table writer's registers, which launch its controls. Offsets are the SRAM pin's late arrival
+# less the mean of its registers', in ns.
+set sram_register_groups {
+    u_table0.macro/A_CLK u_tx_dpd/u_tap0/read_data*/CLK
+    u_table1.macro/A_CLK u_tx_dpd/u_tap1/read_data*/CLK
+    u_table2.macro/A_CLK u_tx_dpd/u_tap2/read_data*/CLK
+    u_table0.macro/B_CLK u_engine.u_seq.u_table_writer.*/CLK
+    u_table1.macro/B_CLK u_engine.u_seq.u_table_writer.*/CLK
+    u_table2.macro/B_CLK u_engine.u_seq.u_table_writer.*/CLK
+}
+puts "\nSRAM clock pins against the registers on their data paths, late arrival in ns"
+puts [format "%-24s %-5s %7s %7s %5s %8s" pin corner sram "mean" regs offset]
+foreach {name pattern} $sram_register_groups {
+    set pin [get_pins -quiet $name]
+    set registers {}
+    foreach register [all_registers -clock core_clk -clock_pins] {
+        if {[string match $pattern [get_full_name $register]]} {
+            lappend registers $register
+        }
+    }
+    if {$pin eq "" || [llength $registers] == 0} {
+        failed "$name or its registers $pattern match nothing"
+        continue
+    }
+    foreach corner $corners {
+        set sram [dict get [late_arrivals $pin core_clk] $corner]
+        set arrivals {}
+        foreach register $registers {
+            lappend arrivals [dict get [late_arrivals $register core_clk] $corner]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts [format "%-24s %-5s %7.3f %7.3f %5d %+8.3f" $name $corner $sram $mean [llength $arrivals] [expr {$sram - $mean}]]
+    }
+}
 finish
