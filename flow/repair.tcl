@@ -7,7 +7,11 @@ check_macros
 check_constraints
 
 # PORT BUFFERS
+# buffer_ports skips an input under case analysis, and scan_en and scan_mode
+# switch in shift mode.
+test_controls_free
 buffer_ports -inputs -outputs
+test_controls_low
 
 # SRAM OUTPUT BUFFERS
 # An SRAM data output may drive 64 fF, and its logic sits across the channel or
