@@ -2,7 +2,15 @@
 # router started in a new session does not take over the wires of a routed
 # database (it routes every guide again on top of them), so the repairs and
 # their incremental routes run in the router's own session.
-set_repair_limits
+
+# SLEW LIMIT
+# The 1.0 ns limit of the earlier stages keeps estimated wires robust. On
+# extracted wires the rounds repair to 80% of the library's 2.5 ns, as 1.1
+# did, so that a round changes the nets that timing or sign-off's limits need.
+# With 1.0 ns the first round changed 1,708 nets, and the router was still at
+# 88 violations after seven iterations.
+set eco_max_slew 2.0
+set_max_transition $eco_max_slew [current_design]
 set block [ord::get_db_block]
 set report_file $build_dir/reports/eco.txt
 close [open $report_file w]
