@@ -276,3 +276,69 @@ constraints, flow and run records. Nothing was run for that reading. Its finding
        followed by a second setup repair. The ECO rounds downsize nothing, and sign-off reads the database that
        the last round judged.
      - the stage reports and ECO rounds of the release 1.1 run, sign-off's slack and routing checks
+
+The release 1.2 plan, which runs core_clk at 8.0 ns, was read against the requirements, the whole plan, the locked
+limits, and the 1.1 specification, interface and integration notes, RTL, constraints, flow and run records.
+Nothing was run for that reading. Its findings Q1 to Q5 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 36 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The floorplan took the core height from the netlist at 52% and rounded it to rows. 1.1 has 286 rows and a
+       die of 2,491,142 um2, and a 288th row (2,508,200 um2) exceeds die_area_um2 once about 7,800 um2 of cells
+       are added. A one-hot read select (108 more scanned flops, about 6,900 um2) and registered port B controls
+       (about 2,800 um2) would add that much.
+     - serious
+     - The floorplan keeps the 286 rows of 1.1, and the stage stops when the starting utilization leaves
+       52% +-1.
+     - the floorplan check (FLW-12 in the floorplan stage, ``make check-floorplan``), sign-off's die_area_um2
+       goal on the 1.2 candidate run (06cd1bf)
+   * - Q2
+     - A table read on port A has 8.0 - 0.24 - 6.93 - 0.33 = 0.50 ns for wire and skew at slow, after the
+       derated clock-to-output of the two-port SRAM and the setup of the tap register. At 1.1 the SRAM clock pins
+       arrive up to 2.77 ns against a register mean of 2.43 ns, and the latency of exactly 12 cycles leaves no
+       room for another stage. The plan put the SRAM clock pins on the same level as their registers.
+     - serious
+     - Each table's A_CLK and B_CLK take the net above the nearest leaf, a leaf stage ahead of their tap and
+       read-back registers. Power recovery leaves the SRAM output buffers alone, and the read-back registers are
+       placed beside them.
+     - sign-off's slack check into the tap registers, ``make check-clocks`` (each table clock pin against its
+       registers), 1.2 candidate run (06cd1bf)
+   * - Q3
+     - Every repair stage left scan_en and scan_mode free, so their 3.2 ns input delay to 4,432 scan enables was
+       repaired as a functional path. At 1.0 the flow's worst path already ran from scan_en to a scan enable at
+       +0.050 ns, about -0.35 ns at 8.0 ns, and sign-off never times such paths in func mode.
+     - serious
+     - Setup repair, path classes and the stage reports hold both low at every stage. Both are freed only around
+       hold repair and electrical repair.
+     - the stage reports (no test control among the startpoints of the worst setup paths), the buffers on
+       scan_en against 1.1, 1.2 candidate run (06cd1bf)
+   * - Q4
+     - The read arc's launch and capture have 1.163 and 1.042 ns of insertion below their common buffer, which
+       costs 0.23 ns at 5% OCV. Balancing the tree returns only the 0.12 ns of skew and leaves about -0.04 ns.
+       Selecting the entries before the address register would sample an entry at the edge that writes it, and
+       the read in the next cycle would miss the write.
+     - serious
+     - The read address is decoded to one-hot before its register, and the AND-OR selection after the register
+       uses the decoded form. No entry is selected before the register.
+     - the locked bench's solve and table checks on the RTL and both netlists (sign-off's bench and gatesim
+       checks), ``make check-regfile`` at placement and on the 1.2 candidate run (06cd1bf)
+   * - Q5
+     - The clock targets took the port budgets as if they counted from an ideal edge. They count from the mean
+       register arrival, so the insertion reaches a port only through OCV and the port register's offset from
+       the mean (0.409 ns at 1.1, 0.5 ns allowed). A spread of 0.35 ns was reached only by the buf_16 tree
+       of 1.0 at 20.4 mW, which would take the workload to about 65 mW at 8.0 ns, and
+       clock power had no cap.
+     - serious
+     - The port needs are derived from the mean arrival. The targets are a core_clk spread of at most 0.5 ns at
+       slow and clock network power of at most 12 mW at 8.0 ns, reached by trunk buffers at the gates and the
+       tree's levels rather than delay buffers.
+     - sign-off's power check by group and its port-register check on the 1.2 candidate run (06cd1bf),
+       ``make check-clocks``

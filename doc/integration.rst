@@ -5,10 +5,15 @@ dpd_top is handed to the chip as one hard block. Its 161 signal pins sit on the 
 supply pins are vertical TopMetal1 straps over the full height, and it draws nothing on TopMetal2. The block is
 routed flat with its six SRAMs inside, so the chip sees a single macro.
 
-Every measured figure in these notes is taken from the release run of release 1.1 and stands in the tables of
-the last section. That run's verdict is in the release 1.1 run record. Release 1.1 changes nothing at the ports
-and keeps the pin positions of 1.0. Its outline is 3.78 um lower, because the smaller netlist at 52% starting
-utilization gives a lower core, and the clock insertion, IR drop and power below are its own.
+These notes describe the 125 MHz design on the main branch. Its candidate run for release 1.2 (commit 06cd1bf)
+is not signed off: gatesim failed there, and the release 1.2 candidate run record gives the verdict. Until
+release 1.2 is made, the hand-off is release 1.1 (commit 3bed069), whose integration notes are in that commit.
+Every measured figure below is taken from the 1.2 candidate run and stands in the tables of the last section.
+The 125 MHz design runs core_clk at 8.0 ns against 8.695 ns and changes nothing else at the ports. The outline
+(2,256.96 x 1,103.76 um), the pins, their order and their positions are those of 1.1, and the clock insertion, IR
+drop, power and timing models below are the candidate's own. Each corner now has a max and a min Liberty model
+that carry the block's OCV and the earliest clock-to-output (see Timing models), where 1.0 and 1.1 had one
+model without either.
 
 Views
 -----
@@ -29,8 +34,8 @@ It never starts the flow, so ``make finish`` must have run first.
      - dpd_top.lef
      - outline, signal pins with their antenna gate and diffusion areas, VDD and VSS on TopMetal1, obstructions
    * - Liberty
-     - dpd_top_slow.lib, dpd_top_typ.lib, dpd_top_fast.lib
-     - timing models of the functional mode, one for each corner
+     - dpd_top_slow_max.lib, dpd_top_slow_min.lib, and the same pair for typ and fast
+     - max and min timing models of the functional mode for each corner, with the block's OCV in every arc
    * - netlist
      - dpd_top.v, dpd_top_pg.v
      - the final netlist without and with supply pins, fill cells left out
@@ -61,8 +66,8 @@ chip's antenna check and repair see them. The block's own wire from the pin to i
 partial metal area.
 
 Two checks of the views run with the project's own checks. ``make check-views-lef`` compares the LEF with the
-final database and the pin table below. ``make check-views-timing`` compares the slow and fast models with flat
-timing of the block (see Timing models).
+final database and the pin table below. ``make check-views-timing`` compares the slow and fast model pairs with
+flat timing of the block (see Timing models).
 
 Pins
 ----
@@ -146,7 +151,7 @@ Clocks and resets
      - shift
      - relation
    * - core_clk
-     - 115 MHz (8.695 ns)
+     - 125 MHz (8.0 ns)
      - 25 MHz shift clock
      - asynchronous to hclk
    * - hclk
@@ -176,7 +181,7 @@ dpd_top interface, section Resets, gives what each one clears. In test, scan_mod
 synchronizers, so the tester drives both resets directly.
 
 The block bounds every path between core_clk and hclk to one core period with set_max_delay
--ignore_clock_latency 8.695 ns, and core_rst_n likewise. The chip may treat the two clocks as asynchronous, but
+-ignore_clock_latency 8.0 ns, and core_rst_n likewise. The chip may treat the two clocks as asynchronous, but
 must not put them in clock groups around the block, because a group removes those bounds.
 
 The chip's clock tree drives each clock pin and balances the registers that face the block against the block's
@@ -269,11 +274,11 @@ endpoint, or where the layout's mean arrival differs from the file's figure by m
 Scan
 ----
 
-There are eight scan chains of 553 or 554 flops. Chains 0 to 6 run on core_clk. Chain 7 starts with the 370 hclk
-flops and runs on through a lockup latch (scan_lockup_7, an sg13g2_dllrq_1) into 184 core_clk flops, so the chip
-drives both clock ports from the tester's shift clock. The latch is open while hclk is low and tolerates almost
-half a shift period of skew between the two ports either way. scan_out[7] is launched on core_clk. A full shift
-takes 554 cycles.
+There are eight scan chains of 568 or 569 flops. Chains 0 to 6 run on core_clk. Chain 7 starts
+with the 370 hclk flops and runs on through a lockup latch (scan_lockup_7, an sg13g2_dllrq_1) into
+198 core_clk flops, so the chip drives both clock ports from the tester's shift clock.
+The latch is open while hclk is low and tolerates almost half a shift period of skew between the two ports either
+way. scan_out[7] is launched on core_clk. A full shift takes 569 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +314,8 @@ strap at least at those heights, with a via array at each crossing, or the block
 measured.
 
 The limit of 3% per rail (36 mV at 1.20 V) covers the drop from the pads to the cells, so the chip's grid and the
-block share it. The block keeps 0.5% (6 mV), about seven times the drop measured in the release run, and the chip's
-grid from the pads to the feed points gets the other 2.5% (30 mV).
+block share it. The block keeps 0.5% (6 mV), and the chip's grid from the pads to the feed points gets the other
+2.5% (30 mV). The drop measured in the release run is given in the table below.
 
 The chip's TopMetal2 lines over the block must keep 5 um apart where one of them is wider than 5 um and the two
 run side by side for over 50 um. This is the kit's TM2.bR (5.0 um, for lines over 5.0 um wide and a parallel run
@@ -321,27 +326,34 @@ row are the usual case for TM2.bR.
 Timing models
 -------------
 
-Each Liberty model is written by write_timing_model in an OpenSTA session with only its own corner loaded,
-because with several corners loaded the fast model picks up the slow clock-to-output. The session reads the final
-netlist, that corner's SPEF and the chip SDC. A model holds:
+Each corner has a pair of Liberty models, dpd_top_CORNER_max.lib and dpd_top_CORNER_min.lib, which the chip reads
+as the max and the min library of dpd_top (read_liberty -max and -min in OpenSTA, the late and early library sets
+in other timers). Both carry the block's OCV in every arc, which is the 5% derating of the chip SDC (0.95 early
+and 1.05 late on cell and net delays). The setup and hold values at the inputs include the derated data path and
+clock insertion, and the clock tree paths give the least insertion early and the greatest late. The max library's
+clock-to-output is the latest arrival at each output, and the min library's is the earliest, which the chip uses
+for hold on its paths out of the block. The chip must not derate the dpd_top instance again (set_timing_derate
+-early and -late -cell_delay 1.0 on it), while its own wires to the pins are derated as usual.
+
+write_timing_model ignores every derate and writes one clock-to-output arc, from the longest path. Each model is
+therefore written in an OpenSTA session that also times the block flat, with the chip SDC's derates and without
+them, and scripts/views/model_ocv.py derates every arc of the written model by what flat timing shows. The two
+clock-to-output arcs need two files, because OpenSTA keeps only the first of two arcs between the same pins. The
+session has only its own corner loaded, because with several corners loaded the fast model picks up the slow
+clock-to-output. It reads the final netlist, that corner's SPEF and the chip SDC, and writes the model before
+anything else is timed. A model holds:
 
 - setup and hold at every input against its clock (recovery and removal of hresetn appear as setup and hold), one
   value per edge, taken at the slew of an sg13g2_buf_4 driver
-- clock-to-output of every output as a table over its load, from 1 to 300 fF
+- clock-to-output of every output as a table over its load, from 1 to 300 fF, the latest in the max library and
+  the earliest in the min library
 - the insertion delay at each clock pin (min_clock_tree_path and max_clock_tree_path) and the pin capacitances
 
 The models cover the functional mode only. scan_en and scan_mode have no arcs and must be held low, and the shift
-mode is timed on the netlist with the SPEF and the block's own shift constraints. The chip reads the model of a
-corner as that corner's library of dpd_top and applies its own 5% derates to the instance as to any other cell.
+mode is timed on the netlist with the SPEF and the block's own shift constraints.
 
 The models leave out the following, and the chip must allow for it:
 
-- OCV inside the block. write_timing_model ignores set_timing_derate. With the chip's derates on the instance,
-  the outputs match the flat block to within 1 ps, but the inputs read more setup and hold slack than the flat
-  block has, by up to the figures in the table below. The chip keeps that margin on paths into the block or
-  times them flat.
-- The shortest clock-to-output. A model has one arc for each output, from the longest path, so hold at the chip
-  on paths out of the block must be judged with the shortest flat clock-to-output in the table below.
 - The bounds of the crossings and of core_rst_n, which are set_max_delay -ignore_clock_latency inside the block.
   The model's arcs for core_rst_n and for hresetn into the core hold the insertion delay, so they read more
   slack than those bounds (table below). The block meets the bounds itself, and the chip's reset paths are
@@ -349,13 +361,15 @@ The models leave out the following, and the chip must allow for it:
 - Paths from register to register inside the block, power and noise. The model's area is the cell area, not the
   outline, which the LEF gives.
 
-``make check-views-timing`` times the block flat, with its netlist and SPEF, and the model alone in a wrapper with
-the same ports, both under the chip SDC at the slow and fast corners. It compares the worst slack of every port
-for each launching and capturing clock. Without the derates, which the model cannot carry, they must agree to
-within 10 ps. The model interpolates between load points and takes its input checks at one slew, which costs a
-few ps. The typical model put in place of the slow one was off by 2.4 ns, and a model written after a timing
-update in its session by 0.1 ns, so both fail. The check then prints the OCV gap and the shortest
-clock-to-output that the table below records.
+``make check-views-timing`` times the block flat, with its netlist and SPEF under the chip SDC and its derates,
+and the model pair alone in a wrapper with the same ports, with the instance not derated, as at the chip. It
+compares setup, hold and the late and early clock-to-output at every port and edge with flat timing at the slow
+and fast corners, and fails on any difference beyond 10 ps. The model interpolates between load points and takes
+its input checks at one slew, which costs a few ps. On the 1.1 layout at 8.0 ns, models without the derates were
+off by up to 0.25 ns at slow and the max library read in place of the min one by 0.49 ns of output hold, so both
+fail, as does a typical model put in place of the slow one (2.4 ns) or a model written after a timing update in
+its session (0.1 ns). The crossings and core_rst_n are not compared, and the check prints how much more slack the
+model reads on their bounds.
 
 Figures of the release run
 --------------------------
@@ -368,17 +382,20 @@ Figures of the release run
    * - outline
      - 2,256.96 x 1,103.76 um (core 2,236.8 x 1,081.08 um from 10.08, 11.34 um)
    * - static IR drop at typical, VDD
-     - 0.073% (0.87 mV)
+     - 0.06% (0.72 mV)
    * - static IR drop at typical, VSS
-     - 0.068% (0.81 mV)
-   * - power on the workload at typical
-     - 48.3 mW, 18.1 mW of it in the SRAMs and 8.5 mW in the clock network (1.0: 65.4 mW)
-   * - worst setup and hold inside the block (sign-off, all 36 slack checks met)
-     - setup +0.061 ns at slow (table writer to table0 port B), hold +0.034 ns at fast and +0.105 ns at typical
+     - 0.055% (0.66 mV)
+   * - power on the workload at typical, at 8.0 ns
+     - 52.2 mW, 19.6 mW of it in the SRAMs and
+       8.91 mW in the clock network (1.1: 48.3 mW at 8.695 ns)
+   * - worst setup and hold inside the block (sign-off)
+     - setup +0.112 ns at slow (u_core_ctrl.access_word[10] to u_access_cdc/response_hold[12], the core side of the access handshake), hold +0.032 ns (fast) at fast and
+       +0.069 ns at typical
    * - area in the Liberty models (cell area)
-     - 1.33 mm2
+     - 666,456 um2
 
-DRC and LVS of the release run passed, with the SRAMs as the kit's black boxes and without the density rules.
+DRC and LVS of the release run: DRC and LVS passed (SRAMs as the kit's black boxes, no density rules), with the SRAMs as the kit's black
+boxes and without the density rules.
 
 .. list-table:: Clock insertion from an ideal edge at the clock pin (ns)
    :header-rows: 1
@@ -387,34 +404,34 @@ DRC and LVS of the release run passed, with the SRAMs as the kit's black boxes a
      - slow
      - typ
      - fast
-   * - core_clk, 4,067 registers, min / mean / max
-     - 2.028 / 2.433 / 3.016
-     - 1.266 / 1.517 / 1.918
-     - 0.829 / 1.006 / 1.315
+   * - core_clk, 4,175 registers, min / mean / max
+     - 2.165 / 2.322 / 2.792
+     - 1.393 / 1.494 / 1.856
+     - 0.953 / 1.022 / 1.323
    * - core_clk, skew over the registers (max less min)
-     - 0.988
-     - 0.652
-     - 0.487
+     - 0.626 ns
+     - 0.464 ns
+     - 0.370 ns
    * - core_clk, 9 SRAM clock pins, min to max
-     - 2.199 to 2.773
-     - 1.366 to 1.742
-     - 0.899 to 1.183
+     - 2.167 to 2.330
+     - 1.394 to 1.507
+     - 0.955 to 1.041
    * - hclk, 371 registers, min / mean / max
-     - 0.896 / 1.009 / 1.267
-     - 0.586 / 0.664 / 0.853
-     - 0.406 / 0.463 / 0.607
+     - 1.079 / 1.169 / 1.470
+     - 0.726 / 0.787 / 1.012
+     - 0.526 / 0.568 / 0.750
    * - hclk, skew over the registers (max less min)
-     - 0.370
-     - 0.266
-     - 0.202
+     - 0.391
+     - 0.286
+     - 0.224
    * - added by an sg13g2_buf_8 driving the pin (sign-off's mean arrival less the one above), core_clk / hclk
-     - 0.162 / 0.147
-     - 0.084 / 0.073
-     - 0.044 / 0.041
+     - not derived
+     - not derived
+     - not derived
    * - pin capacitance, core_clk / hclk (pF)
-     - 0.198 / 0.232
-     - 0.179 / 0.208
-     - 0.161 / 0.185
+     - 0.208 / 0.286
+     - typical model not written
+     - 0.169 / 0.228
 
 .. list-table:: Timing models against flat timing
    :header-rows: 1
@@ -422,27 +439,22 @@ DRC and LVS of the release run passed, with the SRAMs as the kit's black boxes a
    * - figure
      - slow
      - fast
-   * - largest difference without OCV (240 port checks)
-     - 5.8 ps
-     - 2.3 ps
-   * - more setup slack at the inputs with the chip's derates
-     - 0.241 ns
-     - 0.092 ns
-   * - more hold slack at the inputs with the chip's derates
-     - 0.242 ns
-     - 0.093 ns
-   * - more setup slack at the outputs with the chip's derates
-     - 0
-     - 0
-   * - shortest flat clock-to-output (ahb_hrdata[1] at slow, ahb_hresp at fast)
-     - 2.131 ns
-     - 0.893 ns
+   * - largest difference over setup, hold and late and early clock-to-output (590 at each corner port
+       checks)
+     - 8.1 ps
+     - 3.4 ps
+   * - latest clock-to-output, flat
+     - 4.985 ns (dac_code[4])
+     - 1.979 ns (dac_code[4])
+   * - earliest clock-to-output, flat
+     - 2.199 ns (ahb_hrdata[23])
+     - 0.903 ns (ahb_hrdata[23])
    * - more slack on the core_rst_n bound in the model
-     - 2.547 ns
-     - 1.059 ns
+     - +1.963 ns
+     - +0.817 ns
    * - more slack on the bound from hresetn into the core in the model
-     - 2.505 ns
-     - 1.047 ns
+     - +2.022 ns
+     - +0.842 ns
 
 Figures that rest on the kit's SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

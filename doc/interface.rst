@@ -7,6 +7,12 @@ from. The arithmetic behind the transmit path and the update is in the dpd_top s
 Release 1.1 adds clock gates inside the adaptation engine and changes nothing that is visible at the ports or in
 the registers, the update's cycle count included.
 
+Release 1.2 runs core_clk at 125 MHz (8.0 ns) instead of 115 MHz, and only the clock period changes. The ports,
+the registers, the wait states, the transmit latency of 12 cycles, the update's duration in core cycles and every
+other cycle behaviour below are those of 1.1. What is counted in core cycles therefore takes less time. The
+register file now decodes its read address before the address register, and its read and write timing in cycles
+stays as stated under Register file.
+
 Ports
 -----
 
@@ -22,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 115 MHz (25 MHz shift clock in shift mode)
+     - core clock, 125 MHz (25 MHz shift clock in shift mode)
    * - core_rst_n
      - in
      - 1

@@ -1,6 +1,161 @@
 dpd_top release notes
 =====================
 
+Release 1.2 (not made)
+----------------------
+
+Release 1.2 is to be release 1.1 at a core clock of 125 MHz (8.0 ns) against 115 MHz. It keeps the function,
+every cycle count (latency 12, update 59,971 cycles), the ports, the registers, hclk at 100 MHz, the scan shift
+at 25 MHz, the port budgets in ns, the pins and the outline of 1.1, and the power goal of 58.8 mW, now on the
+workload run at 8.0 ns. It is not made yet, and release 1.1 (3bed069) stays the hand-off.
+
+The candidate run was ``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of
+06cd1bf with an empty build folder. It ended with SIGNOFF FAIL at dpd_top: 27 checks passed and gatesim failed,
+while every own check and view check passed. ``make views`` and ``signoff run signoff/dpd_top.toml --release``
+were not run after it. The failing run is the locked testbench's both_resets on the synthesized and final
+netlists with random initial values, seeds 1 to 3. Three DAC codes after the core-then-fabric and
+fabric-then-core reset sequences match no configuration. The RTL fails the same way under Verilator's random
+initialization at 8.0 ns and passes at 8.695 ns and with zero initial values, and the 1.1 netlists fail it at
+8.0 ns as well, so none of the 1.2 changes causes it. A register without reset on the transmit or table path,
+exposed by the new phase of core_clk against hclk, is the likely cause. It stands in signoff/pending. The
+run record (release 1.2 candidate run) gives the verdicts and figures.
+
+Before anything changed, the 1.1 databases were timed at 8.0 ns and their failing paths put into classes by
+cause (runs, 125 MHz speed grade: path classes). Routed, the 1.1 layout read -0.613 ns at slow (table writer to
+table0 B_WEN), -0.380 ns on the port B reads, -0.296 ns on the port A reads and -0.162 ns on the register-file
+read arc. Most changes below answer one of those classes or a finding of the design review (Q1 to Q5).
+
+What changed
+~~~~~~~~~~~~
+
+- Core clock at 8.0 ns with 0.24 ns of setup uncertainty. Crossings and core_rst_n are bounded to 8.0 ns, and the
+  scan ports and test controls keep 40% of the period in func (3.2 ns). The locked limits change only in the
+  core clock's period and uncertainty and in max_delay_ns.
+- RTL, register file. The read address is decoded to one-hot, 32 bits for each read port of each lane, before
+  its register, and the entries are selected by an AND-OR after it. Nothing is selected before the register, and
+  the read still returns in the next cycle, with no timing exception. The path-class record called for it. Its
+  register-file read class read -0.162 ns routed and -0.714 ns at placement, from a skew that balancing cannot
+  remove (1.163 and 1.042 ns of insertion below the common buffer in the 1.1 regfile report) and a nand3_1
+  driving 451 um of select wire. The change adds 108 flops.
+- RTL, MAC lanes. The 48-bit accumulate is a carry-select sum split at bit 24. The upper half is formed for both
+  carries and chosen by the carry out of the lower half. The path classes of the first partial 1.2 run called
+  for it. With every other change in place, lanes' product_first to accumulator[46] read -0.29 ns at the tree
+  stage and -0.91 ns at global route through 57 cells of carry chain. With the change the lanes read +0.17 ns at
+  the tree stage and +0.15 ns at global route. Nothing else in the lane changes, and the bench's cycle counts
+  are those of 1.1.
+- Floorplan. The core keeps the 286 rows of 1.1, and the floorplan stage stops when the starting utilization
+  leaves 52% +-1, so the die stays at 2,491,142 um2.
+- Test controls. Setup is repaired and reported with scan_en and scan_mode low at every stage. Both are freed only
+  around hold repair and around electrical repair, which now buffers scan_en's loads.
+- Repair. The slew limit is 1.0 ns (2.0 ns at 1.1). Drive-1 drivers of nets over 250 um get their drive-2 cell
+  before repair, delay cells serve hold repair only, and power recovery leaves the SRAM output buffers alone. The
+  read-back registers of port B are placed beside their SRAM output buffers. Runs of four or more rebuffer cells
+  are removed after setup repair, and setup repair buffers nothing after global route. The global-route estimate
+  takes 0.131 fF/um on Metal2, fitted to its own lengths. The ECO rounds on the extracted wires repair slew to
+  2.0 ns, as at 1.1, so that a round changes only what timing and sign-off's limits need.
+- Clock tree. Each clock gate gets a buf_8 trunk buffer beside it before the tree is built, so the tree builder
+  inserts far fewer delay buffers to balance gated and ungated branches. Each table's A_CLK and B_CLK take the net
+  above the nearest leaf, a leaf stage ahead of their tap and read-back registers, and the other SRAM clock pins
+  join only leaves that drive registers alone. The clock report prints each table clock pin against the
+  registers on its data paths.
+- Views. Each corner has a max and a min Liberty model with the block's 5% OCV in every arc and the earliest
+  clock-to-output in the min model (dpd_top_CORNER_max.lib and dpd_top_CORNER_min.lib).
+  ``make check-views-timing`` compares setup, hold and the late and early clock-to-output at every port and edge
+  with flat timing within 10 ps. The integration notes give the chip's side.
+- scripts/path_classes.tcl classes setup at slow by cause on any stage's database or netlist, with the test
+  controls low.
+
+Figures against 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 1.1
+     - 1.2
+   * - core clock
+     -
+     - 8.695 ns (115 MHz)
+     - 8.0 ns (125 MHz)
+   * - power on the workload at typical
+     - 58.8 mW
+     - 48.3 mW at 8.695 ns
+     - 52.2 mW
+   * - clock network power
+     - 12 mW (target)
+     - 8.5 mW
+     - 8.91 mW
+   * - setup at slow, 5% OCV
+     - no violation
+     - +0.061 ns at 8.695 ns, -0.613 ns at 8.0 ns
+     - +0.112 ns
+   * - hold at slow, typical and fast
+     - no violation
+     - +0.034 ns (fast)
+     - +0.032 ns (fast)
+   * - regfile path group
+     - no violation
+     - +0.512 ns at 8.695 ns, -0.162 ns at 8.0 ns
+     - +0.546 ns (read arc +1.526 ns)
+   * - core_clk spread over the registers at slow
+     - 0.5 ns (target)
+     - 0.988 ns
+     - 0.626 ns
+   * - hold buffers of the clock tree stage
+     -
+     - 394
+     - 277
+   * - update cycles at two lanes
+     - 62,670
+     - 59,971
+     - 59,971
+   * - input-to-DAC latency
+     - 13 cycles
+     - 12 cycles
+     - 12 cycles
+   * - flops after scan replacement
+     -
+     - 4,437
+     - 4,545
+   * - cells as placed
+     - 68,000
+     - 47,438
+     - 46,130
+   * - starting utilization
+     - 52% +-1
+     - 51.95%
+     - 51.81%
+   * - die area
+     - 2,500,000 um2
+     - 2,491,142 um2
+     - 2,491,142 um2
+   * - static IR drop
+     - 3% per rail
+     - 0.073% (0.87 mV)
+     - 0.06% (0.72 mV)
+   * - mutants caught
+     - 26 of 30, 14 of 20
+     - 27 of 30, 16 of 20
+     - 28 of 30 and 16 of 20
+
+The outline, the pins, their order and their x positions are those of 1.1. The 1.1 figures at 8.0 ns are from
+the path-class record, not from a sign-off run.
+
+Known limits
+~~~~~~~~~~~~
+
+- Gate-level simulation of the both_resets run fails at 8.0 ns, as above, so the candidate is not signed off.
+- The core_clk spread at slow is 0.626 ns against the 0.5 ns target.
+- The limits of 1.0 below still hold, except that the Liberty models now carry the block's OCV and the earliest
+  clock-to-output. The clock spread and the route move that 1.1 lists are given for 1.2 in the table above and
+  the line below.
+- Detailed routing moves setup at slow from +0.15 ns at global route to
+  -0.994 ns in the first ECO round, before the ECO rounds repair on the extracted wires.
+- Six mutants survive sign-off's draw, and the verification plan gives the
+  reason for each.
+
 Release 1.1
 -----------
 

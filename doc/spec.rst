@@ -1,9 +1,10 @@
 dpd_top specification
 =====================
 
-dpd_top is the transmit linearizer of a Li-Fi modem's LED driver, built on IHP SG13G2 for a core clock of 115 MHz.
-It takes one 16-bit DCO-OFDM sample per core clock, scales, biases and clips it, and passes it through a three-tap
-parallel-Hammerstein predistorter whose tables sit in three two-port SRAMs. The result is a 12-bit unsigned DAC code.
+dpd_top is the transmit linearizer of a Li-Fi modem's LED driver, built on IHP SG13G2 for a core clock of 125 MHz
+(8.0 ns). It takes one 16-bit DCO-OFDM sample per core clock (125 MS/s), scales, biases and clips it, and passes it
+through a three-tap parallel-Hammerstein predistorter whose tables sit in three two-port SRAMs. The result is a
+12-bit unsigned DAC code.
 An adaptation engine captures what was sent and what the photodiode saw, fits the inverse of the LED by indirect
 learning, and rewrites the idle page of each table. An AHB-Lite slave on the fabric clock controls the block.
 
@@ -21,6 +22,14 @@ miss). The core registers the start, trigger and abort pulses before they reach 
 the access word and the engine's flush fell in one cycle across the table row. STATUS busy covers the cycle of done
 when auto_swap is set, because a start taken there was lost. Every AHB output leaves from a flop, so a register read
 has one wait state.
+
+Release 1.1 added the clock gates of section Clock gating for its power goal. Release 1.2 raises the core clock
+from 115 MHz (8.695 ns) to 125 MHz and changes two things in the RTL. The register file decodes its read address
+before the address register (section Timing budgets, Register file), because the read arc of the 1.1 layout missed
+setup by 0.162 ns when timed at 8.0 ns (runs, 125 MHz speed grade: path classes). The MAC lanes form their 48-bit
+accumulate as a carry-select sum split at bit 24, because with every other 1.2 change in place the carry chain
+of 57 cells from product_first to the accumulator read -0.29 ns at the tree stage and -0.91 ns at global route
+(the same record). The function and every cycle count stay as they were.
 
 Notation
 --------
@@ -305,10 +314,10 @@ period and hold uncertainty is 50 ps on both.
      - setup uncertainty (func, shift)
      - sinks, estimated
    * - core_clk
-     - 8.695 ns (115 MHz)
+     - 8.0 ns (125 MHz)
      - 40 ns (25 MHz)
-     - 0.261 ns, 1.2 ns
-     - 4,067 flops and the nine SRAM clock pins
+     - 0.24 ns, 1.2 ns
+     - about 4,175 flops (1.1's 4,067 and 108 read-address flops) and the nine SRAM clock pins
    * - hclk
      - 10.0 ns (100 MHz)
      - 40 ns (25 MHz)
@@ -319,12 +328,74 @@ There are two modes. In func, scan_en and scan_mode are held low. In shift, both
 ports carry the tester's 25 MHz shift clock. Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV
 derates, and hold at the slow, typical and fast corners.
 
+Clock tree
+~~~~~~~~~~
+
 core_clk enters at the mouth of the channel between table1 and table2, and its trunk runs north through that
 channel, so the south band and the solver band are reached from the middle of the core. The kit's fanout limit
 of 8 applies to clock nets as well, so every leaf cluster holds at most eight sinks, and a gated net whose tree
 would drive more from one buffer is split by position. Leaves are sg13g2_buf_4 and the trunk sg13g2_buf_8, which
 meet the 150 ps clock-pin slew limit with a third of the clock power that buf_16 throughout took at 1.0. hclk drives a small tree in
 the south-west corner, under table0.
+
+Each clock gate gets an sg13g2_buf_8 trunk buffer beside it (clkbuf_gate_N) before the tree builder runs. At 1.1 the
+gate's drive-1 output drove the first wire of its whole branch, which cost about 0.5 ns at the slow corner, and the
+tree builder then delayed the ungated registers to match. With the trunk buffer a gated branch starts about as early
+as an ungated one, so the builder's latency balancing inserts far fewer delay buffers. Gated and ungated branches
+are balanced by where the gates sit and by the levels of the tree, not by delay buffers, because a gated launch
+into an ungated capture loses the spread in setup and the reverse costs hold buffers.
+
+The SRAM clock pins are connected after the tree is built. Each joins the nearest leaf net of its own clock that
+has room under the fanout limit, and a leaf here is a net that drives registers and no buffer or clock gate. The
+tables are the exception. Their A_CLK and B_CLK pins take the net above the nearest leaf, so they arrive one leaf
+stage (a buf_4 and its wire) ahead of the registers that capture their data, the tap registers on port A and the
+read-back registers of core_ctrl on port B. A table read has only about 0.5 ns for wire and skew at the slow corner
+(section Timing budgets, SRAM read), while the address and write data into either port have several ns to spare,
+so the inputs give up that stage to the reads.
+
+Port B keeps an ungated clock, because the AHB table window uses it outside tabulate. Its controls and write data
+come from the table writer's registers, which sit behind the engine gate and the writer's own gate. The tree
+balances them with the ungated registers, so B_CLK arrives about one leaf stage before the table writer's
+registers, and the writer's paths into port B (tw_valid to B_WEN was the worst path of 1.1) pay that stage in
+setup and gain it in hold. The clock report (``make check-clocks``) prints every table clock pin against the
+registers on its data paths, as the pin's late arrival less the mean late arrival of those registers at each
+corner: A_CLK against its tap's 32 read registers, and B_CLK against the table writer's registers.
+
+.. list-table:: Clock tree at 8.0 ns
+   :header-rows: 1
+
+   * - figure
+     - target
+     - 1.1
+     - 1.2
+   * - core_clk spread over the registers at slow
+     - 0.5 ns at most
+     - 0.988 ns
+     - 0.626 ns
+   * - clock network power on the workload
+     - 12 mW at most at 8.0 ns
+     - 8.52 mW at 8.695 ns
+     - 8.91 mW
+   * - core_clk port register from the mean arrival at slow
+     - 0.5 ns at most (sign-off)
+     - 0.409 ns
+     - 0.446 ns
+   * - table A_CLK against its tap registers at slow
+     - ahead by about a leaf stage
+     -
+     - -0.185, -0.198 and -0.197 ns
+   * - table B_CLK against the table writer's registers at slow
+     - ahead by about a leaf stage
+     -
+     - -0.130, -0.224 and -0.184 ns
+   * - delay buffers from the tree builder's latency balancing
+     -
+     - 47
+     - 13
+   * - hold buffers of the clock tree stage
+     -
+     - 394
+     - 277
 
 Clock gating
 ~~~~~~~~~~~~
@@ -409,7 +480,8 @@ Each of the 32 entries has its own gate, enabled by the write decode of the lane
 address. Both come straight from flops in the lanes (register_write and result_addr), so the gate enable is a
 decode of flops. An entry takes a clock edge only when it is written, and its flops load the selected write data
 with no hold path. When two lanes write one entry, the highest lane wins. The read-address registers addr0_q and
-addr1_q stay on engine_clk beside the lanes' operand registers, so the read arc keeps its common clock path.
+addr1_q, one-hot from release 1.2, stay on engine_clk beside the lanes' operand registers, so the read arc keeps its
+common clock path.
 The timing rules of the file are unchanged. A read address registered at the end of cycle t delivers the word at
 the end of cycle t+1, and a write at the end of cycle t is seen by a read in cycle t+1. The gate instances match
 the pattern of the regfile path group, so the paths from the write decode to the gates are in that group, with no
@@ -453,8 +525,10 @@ Scan
 ~~~~
 
 Every flop becomes an sg13g2_sdfrbpq_1 and the block has eight chains, balanced to within 10% of each other. At
-two lanes the netlist has 4,437 flops, 370 of them on hclk. That is too few for a chain of their own, so
-chain 7 goes on from its hclk flops through a lockup latch into core_clk flops. A full shift takes 555 cycles.
+two lanes the 1.2 netlist has 4,545 flops (4,437 at 1.1, before the 108 more flops of the
+one-hot read addresses), 370 of them on hclk. That is too few for a chain of their own, so chain 7 goes
+on from its hclk flops through a lockup latch into core_clk flops. A full shift takes
+569 cycles.
 
 .. list-table:: Scan chains at two lanes
    :header-rows: 1
@@ -464,10 +538,10 @@ chain 7 goes on from its hclk flops through a lockup latch into core_clk flops. 
      - flops
    * - 0 to 6
      - core_clk
-     - 554 or 555
+     - 568 or 569
    * - 7
      - hclk, then core_clk behind the lockup latch
-     - 370 + 185 = 555
+     - 370 and 198
 
 The chains are stitched after placement in order of location. The core_clk part of chain 7 is taken from
 whichever end of the core_clk order lies nearer the last hclk flop.
@@ -529,10 +603,10 @@ the request falls.
      - four-phase handshake started by the core
      - the two event bits
 
-Each crossing, held data included, is bounded by set_max_delay -ignore_clock_latency 8.695 ns and has
-set_false_path -hold. The receiver loads held data only once the synchronized request or acknowledge is high,
-which is at least two of its own periods (17.4 ns or more) after that signal reaches the synchronizer, so data that
-arrives within 8.695 ns of its launch has settled.
+Each crossing, held data included, is bounded by set_max_delay -ignore_clock_latency 8.0 ns, one core period, and
+has set_false_path -hold. The receiver loads held data only once the synchronized request or acknowledge is high,
+which is at least two of its own periods (16.0 ns or more) after that signal reaches the synchronizer, so data that
+arrives within 8.0 ns of its launch has settled.
 The input core_rst_n gets the same bound. The SDC declares no clock groups, because a clock group would remove
 these bounds.
 
@@ -689,6 +763,18 @@ vertical tracks, so 280 nets fill 37% of them. At the same utilization the core 
 2,236.5 x 1,082 um (2.07:1). A trial with these widths routed globally with no overflow and in detail with no
 violation (runs, wide channel). The drawing and the first-cut table above keep the earlier widths.
 
+Outline kept from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the core keeps the 286 rows of 1.1 instead of taking its height from the netlist. The core is then
+2,236.8 x 1,081.08 um and the die 2,256.96 x 1,103.76 um (2,491,142 um2), with the pins where 1.1 put them. Deriving
+the height would round to rows, and a 288th row (2,508,200 um2) breaks the die-area goal of 2,500,000 um2 once about
+7,800 um2 of cells are added at 52%. The one-hot read addresses alone add 108 scanned flops (about 6,900 um2).
+
+The floorplan stage stops with FLW-12 when the starting utilization of the netlist in those rows leaves 52% +-1,
+so every cell that a later change adds is counted against it. The 1.2 netlist starts at
+51.81%, against 51.95% at 1.1.
+
 Timing budgets
 --------------
 
@@ -696,7 +782,7 @@ SRAM read
 ~~~~~~~~~
 
 An SRAM's read data goes straight into a register placed at its pins. The budget at the slow corner is the period
-less the setup uncertainty (8.695 - 0.261 = 8.434 ns), less the clock-to-output with a 5% late derate, less the
+less the setup uncertainty (8.0 - 0.24 = 7.76 ns), less the clock-to-output with a 5% late derate, less the
 setup of the read register. Clock-to-output is read from the kit's slow Liberty views at 0.107 ns of clock slew and
 5.1 fF of load (the register's D pin and a short wire). The setup is that of the D pin of sg13g2_sdfrbpq_1 in the
 slow standard-cell Liberty, about 0.33 ns at 0.07 ns of data slew and 0.107 ns of clock slew.
@@ -713,22 +799,26 @@ slow standard-cell Liberty, about 0.33 ns at 0.07 ns of data slew and 0.107 ns o
      - 6.60
      - 6.93
      - 0.33
-     - 1.17
+     - 0.50
    * - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 6.43
      - 6.75
      - 0.33
-     - 1.36
+     - 0.68
    * - RM_IHPSG13_1P_64x64_c2_bm_bist
      - 5.21
      - 5.47
      - 0.33
-     - 2.64
+     - 1.96
 
-The 1.17 ns left on the tables pays for the wire from the pins to the register and for the derate on the clock
-branches that the macro and the register do not share. The address and write-data setups of the macros are
-negative in the slow view, so their inputs have several ns to spare. If the read paths need it, the SRAM clock
-pins take an earlier tap of the tree.
+The 0.50 ns left on the tables (1.17 ns at 8.695 ns) pays for the SRAM output buffer, the wire from it to the
+register and the derate on the clock branches that the macro and the register do not share. The address and
+write-data setups of the macros are negative in the slow view, so their inputs have several ns to spare, and the
+table clock pins take the tree a leaf stage above their registers (section Clock tree). Each SRAM output drives
+only an sg13g2_buf_4 below its pin. Power recovery leaves these buffers as placed, because at 1.1 it had made
+buf_1 or delay cells of most of them, and each read-back register of port B (u_core_ctrl.read_data) is placed
+beside its buffer. The read-back registers take about 0.50 ns of setup, so a port B read keeps
+8.0 - 0.24 - 6.93 - 0.50 = 0.33 ns for the buffer and the wire, to which the early B_CLK adds its leaf stage.
 
 Latency
 ~~~~~~~
@@ -741,28 +831,69 @@ south band.
 Register file
 ~~~~~~~~~~~~~
 
-A read has one full cycle from the address register to the lane's operand register, through the 32-to-1 selection
-of 18 bits and the wire to the lane. The write-back has one cycle from the lane's result register into the flops.
-Every path from or to a register-file flop is in the path group regfile and has no timing exception.
+The read address is decoded before its register. For each lane and read port the register file stores a one-hot
+word of 32 bits (addr0_q, addr1_q) in place of the 5-bit address, and the read is an AND-OR selection of the 18-bit
+entries by those bits. A read has one full cycle from that register through the selection and the wire to the
+lane's operand register, and after the clock edge each stored bit drives only the 18 AND inputs of its own entry.
+At 1.1 each address bit went through fanout buffers to the decode of all 32 entries, and on the worst read path a
+nand3_1 drove 451 um of select wire. No entry is selected before the register, because a word written at the end
+of one cycle must be seen by the read in the next. The read still returns its word in the cycle after the address
+is registered.
+
+Balancing the clock could not close the read arc. On the 1.1 layout its launch and capture have 1.163 and
+1.042 ns of insertion below their common buffer, which costs about 0.23 ns at 5% OCV, and timed at 8.0 ns the arc
+read -0.714 ns at placement and -0.162 ns routed (runs, 125 MHz speed grade: path classes). The decode costs
+108 flops at two lanes (128 address flops against 20).
+
+The write-back has one cycle from the lane's result register into the flops. Every path from or to a register-file
+flop or from a read-address register is in the path group regfile and has no timing exception.
 
 Repair margins
 ~~~~~~~~~~~~~~
 
-The flow repairs setup with 0.15 ns of margin after the clock tree and at global route. Detailed routing still
-moves setup by much more than that (from +0.13 ns at global route to -0.45 ns on the extracted wires in the
-release 1.1 run), so the stage after detailed routing repairs on the extracted parasitics in rounds. Each round
-repairs to 0.05 ns of setup and 0.03 ns of hold and routes the changed nets again. The rounds end once setup and
-hold on the extracted wires are at least 0.01 ns at every corner, or after three. That acceptance margin is
-small because the flow's extraction uses sign-off's rules and scaling: on the same layout it agreed with
-sign-off's setup to 5 ps in the closure run. In the 1.0 release run the rounds read +0.050 ns against
-sign-off's +0.080 ns, because they judged setup with scan_en and scan_mode free. They now hold both low, as
-sign-off does.
+The flow repairs setup with 0.15 ns of margin after the clock tree and at global route. Every stage repairs and
+reports setup with scan_en and scan_mode held low, as sign-off times the func mode, because their 3.2 ns input
+delay to every scan enable would otherwise lead each stage's worst paths. Both are freed only around hold repair,
+so that the shift paths get their hold buffers, and around electrical repair, so that scan_en and its about
+4,500 loads are buffered.
+
+Repair works to a slew limit of 1.0 ns on signal nets, an eighth of the period (2.0 ns at 1.1), against the
+library's 2.5 ns that sign-off holds. A slow edge on a long coupled net turns the capacitance that the estimate
+misses into delay, and at 1.1 a drive-1 port buffer drove 1.8 mm at 3.05 ns of slew after routing. Before
+electrical repair at placement and at global route, every drive-1 cell that drives a net over 250 um is swapped
+for the drive-2 cell of its function. Delay cells are used by hold repair only, because power recovery at 1.1 had
+made delay cells of slew buffers on long nets, which cost up to 1.3 ns after routing. Setup repair can string long
+runs of rebuffer cells along a side path, so after each setup repair every run of four or more is removed and setup
+is repaired again without buffering. Once the design is routed globally, setup repair buffers nothing, because a
+buffer removed inside an incremental route corrupts the router's edge usage (GRT-0229).
+
+The global-route estimate takes 0.131 fF/um on Metal2 (0.163 fF/um at 1.1), fitted to the estimate's own lengths
+in the 1.1 route. The estimate draws a Metal2 stub from each pin to the centre of its gcell, twice the routed
+Metal2 on nets under 100 um, so short nets were half again too heavy and dense logic failed at global route by up
+to 0.52 ns on paths that passed routed. The aim is that the first ECO round reads within about 0.15 ns of the
+global route on the ten worst paths. The 1.2 candidate run (06cd1bf) reads +0.15 ns at
+global route and -0.994 ns in round 0.
+
+On the extracted wires the ECO rounds repair slew to 2.0 ns, 80% of the library's limit, as at 1.1. With the
+1.0 ns limit there, the first round of the first 1.2 run changed 1,708 nets, and its incremental route stalled.
+
+Detailed routing still moved setup by much more than the margin at 1.1 (from +0.13 ns at global route to
+-0.45 ns on the extracted wires), so the stage after detailed routing repairs on the extracted parasitics in
+rounds. Each round repairs to 0.05 ns of setup and 0.03 ns of hold and routes the changed nets again. The rounds
+end once setup and hold on the extracted wires are at least 0.01 ns at every corner, or after three. That
+acceptance margin is small because the flow's extraction uses sign-off's rules and scaling: on the same layout it
+agreed with sign-off's setup to 5 ps in the closure run. In the 1.0 release run the rounds read +0.050 ns against
+sign-off's +0.080 ns, because they judged setup with scan_en and scan_mode free. They now hold both low for setup,
+as sign-off does.
 
 Ports
 ~~~~~
 
 Port budgets count from the mean clock arrival at the registers. What is left inside the block is the period less
-the outside delay and the setup uncertainty. The transmit and ADC ports have a register at the pins, so their share
+the outside delay and the setup uncertainty. The budgets in ns are those of 1.1, so the core_clk ports lose the
+0.674 ns that the period and its uncertainty give up. Because the reference is the mean arrival, the insertion
+delay enters a port path only through the 5% derates and the port register's offset from the mean, which sign-off
+holds within 0.5 ns (0.409 ns at 1.1). The transmit and ADC ports have a register at the pins, so their share
 covers only the port buffer, the wire and the register's own setup or clock-to-output. The AHB share also holds the
 slave's decoding and read selection.
 
@@ -776,15 +907,15 @@ slave's decoding and read selection.
    * - sample_valid, sample_data
      - core_clk
      - 3.9 input
-     - 8.695 - 3.9 - 0.261 = 4.53
+     - 8.0 - 3.9 - 0.24 = 3.86
    * - dac_valid, dac_code
      - core_clk
      - 4.3 output
-     - 8.695 - 4.3 - 0.261 = 4.13
+     - 8.0 - 4.3 - 0.24 = 3.46
    * - adc_valid, adc_data
      - core_clk
      - 4.3 input
-     - 4.13
+     - 3.46
    * - ahb inputs, hresetn
      - hclk
      - 4.0 input
@@ -793,6 +924,10 @@ slave's decoding and read selection.
      - hclk
      - 4.5 output
      - 10.0 - 4.5 - 0.3 = 5.2
+   * - scan_in[0] to scan_in[6], scan_out, scan_en, scan_mode (func)
+     - core_clk
+     - 3.2 (40%)
+     - 8.0 - 3.2 - 0.24 = 4.56
    * - scan_in, scan_out (shift)
      - shift clock
      - 16.0 (40%)

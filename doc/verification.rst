@@ -265,6 +265,12 @@ while page 0 is still active, so the finished update never reaches the DAC and i
 offset 0 a STATUS read shows busy clear with page 0 active, and the window write to page 1 gets OKAY. Its local
 register reads also take no wait state, which the wait-state check reports.
 
+Sign-off's mutant draw on the 1.2 RTL catches 28 of 30 and 16 of 20 and leaves six survivors, all
+of them also among 1.1's below: bit 16 of the clip counter's compare, lane 1's result-valid flag without reset,
+the first stage of the acknowledge synchronizer without reset, the constant bit of the Horner point lane counter,
+lane 0's address compare for register-file entry 12, and the gram enable held high. The one mutant drawn on the
+new read decode of the register file was caught. Lane 0's term for entry 24 was not drawn again.
+
 Sign-off's mutant draw on the 1.1 RTL leaves seven survivors. It catches 27 of 30 mutants over all modules and 16
 of 20 in control logic, and four more were proved to change no output. No run catches the survivors, and we found
 no way for them to reach the ports within a simulation's length:

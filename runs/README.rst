@@ -137,4 +137,45 @@ Runs
      - 2.418
      - 47,438
 
+   * - 1.1 databases timed at 8.0 ns (speed_grade.rst)
+     - 9d62499
+     - path classes on the 1.1 release build
+     - -0.613 (slow, extracted)
+     -
+     - +0.034 (fast)
+     -
+     -
+     - 2.418
+     - 47,438
+   * - first 1.2 run, clean clone (speed_grade.rst)
+     - 2d004b5
+     - ECO round 1, stopped with the router at 88 violations
+     - +0.13 (global route), -0.647 (round 0, extracted)
+     - -2.74 (round 0)
+     - +0.003 (fast, round 0)
+     - 0
+     - 88 router violations in round 1
+     - 2.418
+     -
+   * - second 1.2 run, clean clone (speed_grade.rst)
+     - 92a35ce
+     - ECO round 1, stopped for the slew change of the rounds
+     - +0.15 (global route)
+     - 0.00
+     - +0.05 (global route)
+     - 0
+     -
+     - 2.418
+     -
+   * - 1.2 candidate, make signoff from a clean clone (release_1_2.rst)
+     - 06cd1bf
+     - GDS, whole sign-off run; gatesim failed, so not released
+     - +0.112 (slow, extracted)
+     - 0.00
+     - +0.032 (fast)
+     - 0
+     - 0 router; DRC and LVS passed
+     - 2.418
+     - 46,130
+
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

@@ -263,4 +263,201 @@ Not checked
 1.2 runs
 --------
 
-Each 1.2 run adds a column to the table by stage, from the same script on that run's databases.
+Each 1.2 run below was ``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone with
+an empty build folder, and the class tables come from the same script on that run's databases (placement and the
+tree stage with the placement estimate, global route with its estimate, the detailed route with the flow's own
+extraction scaled to the slow corner).
+
+First run (2d004b5)
+~~~~~~~~~~~~~~~~~~~
+
+This run held every change of the release: the decoded read address, the carry-select accumulate, the kept
+outline, setup repair with the test controls low, the 1.0 ns slew limit, the trunk buffers at the clock gates and
+the early table clock taps. Before it, two partial runs to the tree stage had shown 40 to 50 buf_1 rebuffer cells
+in a row on side paths of the lanes after setup repair (-1.85 ns after the tree), which the flow now removes, and
+a 48-bit accumulate whose carry chain took 57 cells (-0.29 ns at the tree stage, -0.91 ns at global route),
+which the carry-select sum removed.
+
+.. list-table:: Worst setup slack in ns and endpoints below zero at 8.0 ns, first 1.2 run
+   :header-rows: 1
+
+   * - class
+     - placement
+     - tree stage
+     - global route
+   * - register-file read
+     - none below 0.3
+     - none below 0.3
+     - none below 1.5
+   * - table port A into the tap registers
+     - +0.132 (0)
+     - +0.158 (0)
+     - +0.211 (0)
+   * - table writer to port B
+     - none below 0.3
+     - none below 0.3
+     - +0.482 (0)
+   * - table port B reads
+     - none below 0.3
+     - +0.244 (0)
+     - +0.290 (0)
+   * - transmit arithmetic
+     - +0.116 (0)
+     - +0.187 (0)
+     - +0.133 (0)
+   * - lanes
+     - +0.017 (0)
+     - +0.169 (0)
+     - +0.150 (0)
+   * - sequencer
+     - -0.002 (1)
+     - +0.188 (0)
+     - +0.141 (0)
+   * - normalizer and divider
+     - +0.217 (0)
+     - +0.141 (0)
+     - +0.176 (0)
+   * - port paths
+     - none below 0.3
+     - none below 0.3
+     - +0.170 (0)
+   * - other
+     - +0.145 (0)
+     - +0.219 (0)
+     - +0.135 (0)
+
+Global route read +0.13 ns of setup and +0.05 ns of hold with no overflow. The detailed route then moved the ten
+worst endpoints by -0.38 to -1.18 ns (round 0 of the ECO, extracted):
+
+.. code-block:: text
+
+   endpoint                                  class                   routed   global route   move
+   u_table1.macro/B_WEN                      table writer to port B  -0.647   +0.482         -1.129
+   u_table0.macro/B_WEN                      table writer to port B  -0.631   +0.553         -1.184
+   u_access_cdc/response_hold[7]             other                   -0.495   +0.161         -0.656
+   u_access_cdc/response_hold[5]             other                   -0.296   +0.280         -0.576
+   u_access_cdc/response_hold[11]            other                   -0.286   +0.299         -0.585
+   u_access_cdc/response_hold[0]             other                   -0.152   +0.229         -0.381
+   u_access_cdc/response_hold[24]            other                   -0.108   +0.480         -0.588
+   u_access_cdc/response_hold[2]             other                   -0.066   +0.500         -0.566
+   u_access_cdc/response_hold[6]             other                   -0.055   +0.620         -0.675
+   u_access_cdc/response_hold[3]             other                   +0.027   +0.455         -0.428
+
+The cause is the same as at 1.1. Long nets extract well above their estimate, and the stages that drive them
+are drive-1 cells that repair added or kept on the estimate. The B_WEN path (access_write through a nor2_1,
+two buf_1 wire buffers and an inv_1 to a buf_1 that drives 0.24 pF to the three tables) reaches the SRAM pins
+at 2.0 ns of slew against their 0.6 ns limit, and u_access_cdc/wire4854, a buf_1, drives 0.197 pF at 1.25 ns.
+Round 0 counted 1,996 slew and capacitance violators against the flow's 1.0 ns limit. Round 1 repaired them and
+changed 1,708 nets, and its incremental route still had 88 violations after seven iterations, each slower than
+the last. We stopped the run there. The ECO rounds now repair slew to 2.0 ns, 80% of the library's limit, as at
+1.1, because on extracted wires only timing and sign-off's limits need a change.
+
+The correlation goal of this release (round 0 within about 0.15 ns of global route on the ten worst paths) is
+missed by this run. None of the ten is within 0.15 ns.
+
+Second run (92a35ce)
+~~~~~~~~~~~~~~~~~~~~
+
+The first run left scan_mode driving a mux without a port buffer, because buffer_ports skips an input under
+case analysis. Port buffers are now inserted with both test controls free. This run was stopped in its detailed
+route, when the first run had shown that the ECO rounds needed a looser slew limit.
+
+Candidate run (06cd1bf)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO rounds repair slew to 2.0 ns, and nothing else changed. The stages before the detailed route read as in
+the second run. The table gives the worst setup slack by class, with the endpoints below zero in brackets. A dash
+means no endpoint below 0.3 ns (below 1.5 ns at global route, where the script ran with a wider margin).
+
+.. list-table:: Worst setup slack in ns at 8.0 ns, 1.2 candidate run
+   :header-rows: 1
+
+   * - class
+     - placement
+     - tree stage
+     - global route
+     - routed, after the ECO rounds
+   * - register-file read
+     - \-
+     - \-
+     - \-
+     - \-
+   * - table port A into the tap registers
+     - +0.132
+     - +0.158
+     - +0.195
+     - +0.241
+   * - table writer to port B
+     - \-
+     - \-
+     - +0.451
+     - \-
+   * - table port B reads
+     - \-
+     - +0.244
+     - +0.298
+     - \-
+   * - transmit arithmetic
+     - +0.116
+     - +0.187
+     - +0.163
+     - \-
+   * - lanes
+     - +0.017
+     - +0.169
+     - +0.150
+     - +0.259
+   * - sequencer
+     - -0.002 (1)
+     - +0.188
+     - +0.176
+     - +0.128
+   * - normalizer and divider
+     - +0.217
+     - +0.141
+     - +0.172
+     - +0.269
+   * - port paths
+     - \-
+     - \-
+     - +0.189
+     - \-
+   * - crossings
+     - \-
+     - +0.287
+     - +0.309
+     - \-
+   * - other
+     - +0.145
+     - +0.219
+     - +0.174
+     - +0.112
+
+Global route read +0.15 ns of setup and +0.05 ns of hold with no overflow. Round 0 of the ECO read -0.994 ns of
+setup at slow and -0.053 ns of hold at fast, with 120 slew and capacitance violators against the 2.0 ns limit.
+Round 1 repaired and routed 246 changed nets again and read +0.112 ns and +0.032 ns with no violator, so the
+rounds ended there. The ten worst endpoints of round 0 against global route (the flow's extraction of route.odb
+scaled to slow, and the global-route estimate of groute.odb):
+
+.. code-block:: text
+
+   endpoint                                  class                   routed   global route   move
+   u_table1.macro/B_WEN                      table writer to port B  -0.994   +0.451         -1.445
+   u_table0.macro/B_WEN                      table writer to port B  -0.967   +0.507         -1.474
+   u_access_cdc/response_hold[12]            other                   -0.175   +0.397         -0.572
+   u_access_cdc/response_hold[3]             other                   -0.124   +0.274         -0.398
+   u_access_cdc/response_hold[0]             other                   -0.122   +0.305         -0.427
+   u_access_cdc/response_hold[7]             other                   -0.115   +0.282         -0.397
+   u_access_cdc/response_hold[2]             other                   -0.100   +0.330         -0.430
+   u_access_cdc/response_hold[11]            other                   -0.079   +0.313         -0.392
+   u_access_cdc/response_hold[1]             other                   -0.062   +0.359         -0.421
+   u_access_cdc/response_hold[4]             other                   -0.053   +0.339         -0.392
+
+The correlation goal is missed in this run too. The two B_WEN endpoints move by 1.4 to 1.5 ns. Their net runs from
+the port B mux in core_ctrl to all three tables, and the estimate gave it far less capacitance than the
+extraction. Its buf_1 driver reaches the SRAM pins at 2.0 ns of slew, and the SRAM's setup time on B_WEN grows to
+2.05 ns at that slew, against its 0.6 ns slew limit. The response_hold endpoints of the access handshake move by
+0.4 to 0.6 ns through the same kind of net (a buf_1 wire buffer into 0.2 pF). The per-layer capacitance cannot
+represent these nets (the fit of the layer values showed that long nets are right on average and that the
+outliers are coupled bus nets), so the estimate was not corrected for them. The ECO rounds close the gap, as at
+1.1, with 246 changed nets against 296 at 1.1.

@@ -1,72 +1,94 @@
 # dpd_top
 
 dpd_top is the transmit linearizer of a Li-Fi modem's LED driver on IHP SG13G2. It scales, biases and clips one
-16-bit DCO-OFDM sample per 115 MHz core clock, predistorts it with a three-tap memory polynomial whose tables sit
-in three two-port SRAMs, and drives a 12-bit DAC code. An adaptation engine captures what was sent and what the
-photodiode saw, solves for the inverse of the LED by least squares, and rewrites the idle page of each table. An
-AHB-Lite slave on the 100 MHz fabric clock controls the block.
+16-bit DCO-OFDM sample per core clock, predistorts it with a three-tap memory polynomial whose tables sit in three
+two-port SRAMs, and drives a 12-bit DAC code. An adaptation engine captures what was sent and what the photodiode
+saw, solves for the inverse of the LED by least squares, and rewrites the idle page of each table. An AHB-Lite
+slave on the 100 MHz fabric clock controls the block.
 
-![Placed units of the release 1.1 run: SRAMs labelled, standard cells coloured by unit, the table-row channel framed](runs/images/release_1_1_layout.png)
+![Placed units of the 1.2 candidate run: SRAMs labelled, standard cells coloured by unit, the table-row channel framed](runs/images/release_1_2_candidate_layout.png)
 
-Release 1.1 is signed off and is the hand-off. `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit
-3bed069 ended with SIGNOFF PASS at dpd_top (28 checks passed; lock, frozen, rebuilt, levels, faults and record had
-nothing to judge there), and every own check of the project passed, including the checks of the hand-off views.
-`make views` and `signoff run signoff/dpd_top.toml --release` in the same clone passed as well. That run is
-recorded in runs/release_1_1.rst, and the power work behind it in runs/power_recovery.rst. Release 1.1 draws
-48.3 mW on the workload against 65.4 mW at release 1.0 (commit 7b4980b, runs/release_1_0.rst), through clock
-gating by phase in the adaptation engine, a gate per register-file entry and a clock tree sized to its loads.
-Nothing that the ports or registers show has changed. The commits after 3bed069 add only records and documents.
+Release 1.1 (commit 3bed069) is signed off at 115 MHz (8.695 ns) and stays the hand-off. To build it, check out
+3bed069 and run `make signoff`; that commit's locked limits and constraints are at 8.695 ns. Its run is recorded
+in runs/release_1_1.rst, and the power work behind it in runs/power_recovery.rst.
+
+Release 1.2, the 125 MHz (8.0 ns) speed grade, is not made yet. The main branch is at 8.0 ns, and the candidate
+run, `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit 06cd1bf, ended with SIGNOFF FAIL at dpd_top:
+27 checks passed, and gatesim failed. Setup (+0.112 ns at slow), hold (+0.032 ns at fast), power (52.2 mW
+against at most 58.8 mW), IR drop, DRC, LVS, equivalence and every own check and view check passed. The failure
+is the locked testbench's both_resets run on the synthesized and final netlists with random initial values. The
+RTL fails it the same way under random initialization at 8.0 ns and passes at 8.695 ns, and the 1.1 netlists
+fail it at 8.0 ns too, so a register without reset that the new clock phase exposes is the likely cause. It is
+listed in signoff/pending, and its cause has not been found. That run is recorded in runs/release_1_2.rst, and
+the path classes and runs behind it in runs/speed_grade.rst. The 1.2 candidate keeps the function, every cycle
+count, the ports, the pins and the outline of 1.1. It changes the register-file read (the address is decoded
+before its register), the MAC lanes' accumulate (a carry-select sum), the clock tree and the repair plan of the
+flow.
 
 ## Targets and results
 
-Figures come from the release 1.1 run unless the row says otherwise.
+The 1.2 figures come from the 1.2 candidate run and the 1.1 figures from the release 1.1 run, unless the row says
+otherwise. Only the 1.1 column is signed off.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| power on the workload, typical corner | 58.8 mW at most (1.1) | 48.3 mW (1.0: 65.4 mW) | release 1.1 (1.0: release 1.0) |
-| input-to-DAC latency | 13 cycles at most | 12 cycles | bench workload, transmit |
-| sample rate | 1 sample a cycle | 1.000 | bench workload |
-| update cycles at two lanes | 62,670 at most | 59,971 | bench workload |
-| transmit path and tables bit-exact against the model | exact | exact on every case | bench, all twelve runs |
-| setup at 115 MHz, slow corner, 5% OCV, both modes | no violation | +0.061 ns (table writer to table0 port B) | release 1.1 |
-| output timing | no violation | passed | release 1.1 |
-| hold at slow, typical and fast | no violation | +0.034 ns (fast) | release 1.1 |
-| register-file path group with its read arc, no exception | own group | +0.512 ns, 1,318 endpoints | release 1.1, make checks |
-| cells as placed | about 34,000, at most 68,000 | 47,438 | release 1.1 |
-| die area | 2,500,000 um2 at most | 2,491,142 um2 | release 1.1 |
-| starting utilization | 52% | 51.95% | release 1.1, floorplan check |
-| aspect | about 2:1, long edge south | 2.07:1 | release 1.1, floorplan check |
-| pins | all on the south edge, planned order | passed | floorplan check, LEF check |
-| signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | routing, TopMetal2 check |
-| static IR drop | 3% per rail | 0.073% (0.87 mV) | release 1.1 |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | release 1.1 |
-| routing | no marker | 0 | release 1.1 |
-| DRC | clean | passed (the kit's deck without density rules; SRAMs as the kit's black boxes) | release 1.1 |
-| LVS | clean | passed (SRAMs as the kit's black boxes) | release 1.1 |
-| layout against RTL | equal | passed | release 1.1 |
-| coverage | 90% of lines and branches | 99.6% and 98.5% | release 1.1 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | release 1.1 |
-| scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed on all eight | release 1.1, make checks |
-| hand-off views | LEF pins and model timing agree with the layout | passed (model within 6 ps of flat timing) | release 1.1, make checks |
+| target | limit | 1.1 at 115 MHz | 1.2 candidate at 125 MHz | run |
+|---|---|---|---|---|
+| power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.2 mW | release 1.1, 1.2 candidate |
+| clock network power on the workload | 12 mW at most (1.2 plan) | 8.5 mW | 8.91 mW | release 1.1, 1.2 candidate |
+| input-to-DAC latency | 13 cycles at most | 12 cycles | 12 cycles | bench workload, transmit |
+| sample rate | 1 sample a cycle | 1.000 | 1.000 | bench workload |
+| update cycles at two lanes | 62,670 at most | 59,971 | 59,971 | bench workload |
+| transmit path and tables bit-exact against the model | exact | exact on every case | exact on every case | bench, all twelve runs |
+| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.112 ns | release 1.1, 1.2 candidate |
+| output timing | no violation | passed | passed | release 1.1, 1.2 candidate |
+| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.032 ns (fast) | release 1.1, 1.2 candidate |
+| register-file path group with its read arc, no exception | own group | +0.512 ns | +0.546 ns (read arc +1.526 ns) | release 1.1, 1.2 candidate, make checks |
+| core_clk spread over the registers at slow | 0.5 ns at most (1.2 plan) | 0.99 ns | 0.626 ns | release 1.1, 1.2 candidate, make checks |
+| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,130 | release 1.1, 1.2 candidate |
+| die area | 2,500,000 um2 at most | 2,491,142 um2 | 2,491,142 um2 | release 1.1, 1.2 candidate |
+| starting utilization | 52% +-1 | 51.95% | 51.81% | floorplan check |
+| aspect | about 2:1, long edge south | 2.07:1 | 2.07:1 | floorplan check |
+| pins | all on the south edge, planned order | passed | passed | floorplan check, LEF check |
+| signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | passed | routing, TopMetal2 check |
+| static IR drop | 3% per rail | 0.073% | 0.06% (0.72 mV) | release 1.1, 1.2 candidate |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | release 1.1, 1.2 candidate |
+| routing | no marker | 0 | 0 | release 1.1, 1.2 candidate |
+| DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | release 1.1, 1.2 candidate |
+| LVS | clean | passed (SRAMs as black boxes) | passed (as 1.1) | release 1.1, 1.2 candidate |
+| layout against RTL | equal | passed | passed | release 1.1, 1.2 candidate |
+| coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | release 1.1, 1.2 candidate |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | release 1.1, 1.2 candidate |
+| scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | release 1.1, 1.2 candidate, make checks |
+| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.1 ps), with OCV and output hold | release 1.1, 1.2 candidate, make checks |
 
 The lane count is 2, chosen from trial synthesis (runs/trial_synthesis.rst): 41,095 cells against 62,182 at four
 lanes. The update goal is stated at two lanes.
 
 ## Open items
 
-No target is missed, and signoff/pending is empty. What the runs leave unchecked or open:
+Release 1.1 misses no target. The 1.2 candidate misses these, and signoff/pending lists the first:
+
+- Gate-level simulation at 8.0 ns. The both_resets run of the locked testbench fails on both netlists with random
+  initial values (three DAC codes after the core-then-fabric and fabric-then-core reset sequences), and on the
+  RTL under Verilator's random initialization at 8.0 ns. It passes at 8.695 ns and with zero initial values, and
+  the 1.1 netlists fail it at 8.0 ns too. The cause is not yet found.
+- The core_clk spread at slow is 0.626 ns in the clock report, against the plan's 0.5 ns (1.1: 0.99 ns). The
+  trunk buffers at the clock gates brought the tree builder's delay buffers from 47 to 13 and the tree-stage
+  hold buffers from 394 to 277, and the clock network takes 8.91 mW at 8.0 ns (at most 12 mW). In the trials of the
+  tree stage the late end was core_ctrl registers at the west end, which the H-tree reaches last.
+- Detailed routing still moves setup by 0.4 to 1.5 ns on the ten worst paths from the global route's estimate,
+  against the plan's 0.15 ns. Global route read +0.15 ns and ECO round 0 -0.994 ns. The worst are the B_WEN net
+  to the three tables and the access handshake's response words, long nets that extract far above their
+  estimate and that the per-layer values cannot represent (runs/speed_grade.rst). One ECO round of 246 changed
+  nets repairs it.
+
+What the runs leave unchecked:
 
 - DRC density rules were not run, and the SRAMs are the kit's black boxes in DRC and LVS. Figures that depend on
   the SRAMs rest on the kit's Liberty and LEF views.
-- Seven mutants survive sign-off's draw, each with its reason in doc/verification.rst. Two of them are decode
-  terms of the register-file entry gates that no lane drives at two lanes.
-- The Liberty models leave out OCV inside the block and hold at the outputs (doc/integration.rst gives the
-  figures).
-- Detailed routing still moves setup by about 0.5 ns from the global route's estimate. The layer values now come
-  from the kit's extraction and hold on average, but long coupled nets driven by drive-1 cells extract 20 to 45%
-  above them (runs/power_recovery.rst). One ECO round repairs it.
-- The core_clk tree spreads over 0.99 ns at slow, against 0.35 ns at 1.0, because gated branches sit up to two
-  gates deeper. Timing closes with it, and the port-register check passes at 0.41 ns against 0.5 ns.
+- Six mutants survive sign-off's draw on the 1.2 RTL (seven on 1.1), each with its reason in
+  doc/verification.rst.
+- The 1.2 candidate's typical-corner Liberty model and chip SDC were not written, because `make views` was not
+  run after the failed sign-off. The slow and fast models were written and checked by `make checks`.
 
 Earlier runs are kept in runs/: the first pass with the narrower table row (first_full_pass.rst), the widened
 row (widened_row.rst), the closure run (closure.rst), the closure rounds (closure_rounds.rst) and release 1.0
@@ -97,8 +119,8 @@ the layout's clock arrivals), and `make signoff`, which
 rebuilds everything from a clean checkout, runs the whole sign-off and the project's own checks (`make checks`:
 scan shift, four-state reset, clock tree, regfile path group, TopMetal2, floorplan on the final layout, split
 wires, the LEF's pins and the Liberty models against flat timing). `make signoff SIGNOFF_ARGS=--record` also
-writes runs/signoff.csv. In the release 1.1 run it took 77 minutes with eight threads, 52 of them in the
-flow, and it runs outside CI. Each stage saves a database under build/flow and is rebuilt when the content of its inputs
+writes runs/signoff.csv. In the 1.2 candidate run it took about 86 minutes with eight threads, 56 of them in the flow,
+and it runs outside CI. Each stage saves a database under build/flow and is rebuilt when the content of its inputs
 changes.
 
 ## Layout of the repository
