@@ -16,8 +16,9 @@ were not run after it. The failing run is the locked testbench's both_resets on 
 netlists with random initial values, seeds 1 to 3. Three DAC codes after the core-then-fabric and
 fabric-then-core reset sequences match no configuration. The RTL fails the same way under Verilator's random
 initialization at 8.0 ns and passes at 8.695 ns and with zero initial values, and the 1.1 netlists fail it at
-8.0 ns as well, so none of the 1.2 changes causes it. A register without reset on the transmit or table path,
-exposed by the new phase of core_clk against hclk, is the likely cause. It stands in signoff/pending. The
+8.0 ns as well, so none of the 1.2 changes causes it. With the SRAM model's arrays starting at zero the RTL passes, so after
+those reset sequences the transmit path reads table words that no update wrote, at the new phase of core_clk
+against hclk. The page or valid state that leads there is not found yet. It stands in signoff/pending. The
 run record (release 1.2 candidate run) gives the verdicts and figures.
 
 Before anything changed, the 1.1 databases were timed at 8.0 ns and their failing paths put into classes by

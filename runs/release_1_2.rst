@@ -97,10 +97,13 @@ We ran the RTL testbench that sign-off built with Verilator's random initializat
 three checks with seeds 1 and 2. At 8.695 ns it passes with both seeds, and at 8.0 ns with zero initial values it
 passes. We also ran sign-off's gatesim on the release 1.1 build with the period set to 8.0 ns (a clone of
 3bed069 with design.json, the limits and the constraints at 8.0 ns), and both 1.1 netlists fail both_resets the
-same way. So the failure does not come from a 1.2 change. The bench issues its resets at fixed times in ns, and
-at 8.0 ns they fall at another phase of core_clk against hclk, where a register without reset on the transmit or
-table path is read before it is written. We did not find which register in this session. The item stands in
-signoff/pending.
+same way. So the failure does not come from a 1.2 change. We then gave the kit's SRAM model, as sign-off builds it for the
+bench, arrays that start at zero, and rebuilt the RTL testbench. With everything else randomly initialized it
+passes both_resets at 8.0 ns with seeds 1 and 2, where starting values in the flops alone (the held request word
+of the access crossing, the pending shadow registers of core_ctrl) changed nothing. So after these two reset
+sequences the transmit path reads table words that no update wrote. The bench issues its resets at fixed times
+in ns, and at 8.0 ns they fall at another phase of core_clk against hclk. The page or valid state that leads
+there was not found in this session. The item stands in signoff/pending.
 
 Own checks
 ----------

@@ -18,7 +18,8 @@ run, `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit 06cd1bf, en
 against at most 58.8 mW), IR drop, DRC, LVS, equivalence and every own check and view check passed. The failure
 is the locked testbench's both_resets run on the synthesized and final netlists with random initial values. The
 RTL fails it the same way under random initialization at 8.0 ns and passes at 8.695 ns, and the 1.1 netlists
-fail it at 8.0 ns too, so a register without reset that the new clock phase exposes is the likely cause. It is
+fail it at 8.0 ns too, and with the SRAM model's arrays starting at zero the RTL passes, so after those reset sequences the
+transmit path reads table words that no update wrote. It is
 listed in signoff/pending, and its cause has not been found. That run is recorded in runs/release_1_2.rst, and
 the path classes and runs behind it in runs/speed_grade.rst. The 1.2 candidate keeps the function, every cycle
 count, the ports, the pins and the outline of 1.1. It changes the register-file read (the address is decoded
@@ -70,7 +71,9 @@ Release 1.1 misses no target. The 1.2 candidate misses these, and signoff/pendin
 - Gate-level simulation at 8.0 ns. The both_resets run of the locked testbench fails on both netlists with random
   initial values (three DAC codes after the core-then-fabric and fabric-then-core reset sequences), and on the
   RTL under Verilator's random initialization at 8.0 ns. It passes at 8.695 ns and with zero initial values, and
-  the 1.1 netlists fail it at 8.0 ns too. The cause is not yet found.
+  the 1.1 netlists fail it at 8.0 ns too. With the SRAM model's arrays starting at zero the RTL passes, so the
+  transmit path reads table words that no update wrote after those reset sequences. The cause in the page or
+  valid state is not yet found.
 - The core_clk spread at slow is 0.626 ns in the clock report, against the plan's 0.5 ns (1.1: 0.99 ns). The
   trunk buffers at the clock gates brought the tree builder's delay buffers from 47 to 13 and the tree-stage
   hold buffers from 394 to 277, and the clock network takes 8.91 mW at 8.0 ns (at most 12 mW). In the trials of the
