@@ -18,9 +18,9 @@ run, `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit 06cd1bf, en
 against at most 58.8 mW), IR drop, DRC, LVS, equivalence and every own check and view check passed. The failure
 is the locked testbench's both_resets run on the synthesized and final netlists with random initial values. The
 RTL fails it the same way under random initialization at 8.0 ns and passes at 8.695 ns, and the 1.1 netlists
-fail it at 8.0 ns too, and with the SRAM model's arrays starting at zero the RTL passes, so after those reset sequences the
-transmit path reads table words that no update wrote. It is
-listed in signoff/pending, and its cause has not been found. That run is recorded in runs/release_1_2.rst, and
+fail it at 8.0 ns too. With the SRAM model's arrays starting at zero the RTL passes, so after those reset
+sequences the transmit path reads table words that no update wrote. The page or valid state that leads there has
+not been found, and the item is listed in signoff/pending. That run is recorded in runs/release_1_2.rst, and
 the path classes and runs behind it in runs/speed_grade.rst. The 1.2 candidate keeps the function, every cycle
 count, the ports, the pins and the outline of 1.1. It changes the register-file read (the address is decoded
 before its register), the MAC lanes' accumulate (a carry-select sum), the clock tree and the repair plan of the
