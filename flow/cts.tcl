@@ -44,6 +44,51 @@ foreach inst [$block getInsts] {
         [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]
 }
 puts "Gave $gate_buffers clock gates a trunk buffer"
+
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# UNGATED REGISTERS BY REGION
+# The table strip parts the ungated registers into the south band and the area
+# north of the tables. On one H-tree over both, the bottom level joined leaf
+# clusters to branch points across the strip, up to 1.1 mm away, and those
+# leaf wires reached 0.48 ns of slew once extracted, the late end of the
+# core_clk spread. Each side gets a buffer of its own, so that the tree
+# builder draws a tree over that side alone. hclk is left whole: only 13 of
+# its registers sit south of the tables, and a split added 0.5 ns to its
+# insertion delay.
+set table_bottom 1e12
+foreach role {table0 table1 table2} {
+    set table_bottom [expr {min($table_bottom, [[[dict get [find_macros] $role] getBBox] yMin])}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set core_root [[$block findBTerm core_clk] getNet]
+set region_loads [dict create south {} north {}]
+foreach iterm [$core_root getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [center [$inst getBBox]] x y
+    dict lappend region_loads [expr {$y < $table_bottom ? "south" : "north"}] $iterm
+}
+dict for {region loads} $region_loads {
+    set count [llength $loads]
+    if {$count == 0} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+        lassign [center [[$iterm getInst] getBBox]] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    buffer_loads $core_root $loads $cts_tree_buffer clkbuf_${region}_core_clk \
+        [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]
+    puts "Gave the $count ungated core_clk registers $region of the tables a buffer"
+}
 detailed_placement
 
 # CLOCK TREE
@@ -113,10 +158,6 @@ proc clock_leaf_nets {root} {
         }
     }
     return $leaves
-}
-
-proc center {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc sink_count {net} {
@@ -204,7 +245,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set trunk_registers 0
 foreach root $clock_roots {
     foreach net [clock_nets $root] {

@@ -29,7 +29,7 @@ module four_state_tb;
   // CLOCKS
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
-  always #4.3475 core_clk = ~core_clk;
+  always #4.0 core_clk = ~core_clk;
   initial begin
     #2.5;
     forever #5.0 hclk = ~hclk;
