@@ -90,10 +90,12 @@ Table lookup
 ~~~~~~~~~~~~
 
 Tap k (k = 0, 1, 2) uses ``c[n-k]``, the clipped sample k valid samples back. The delay line starts at zero after
-a core reset. The table index is the upper byte as offset binary, ``index = (c >> 8) + 128``, and the fraction is
-the lower byte, ``frac = c & 0xFF``. The SRAM address is ``page * 256 + index``. Each 32-bit word holds the value in
-bits 15:0 and the slope in bits 31:16, both signed. The page bit is taken once per sample at stage 5 and serves all
-three taps, so a page change always falls between two samples.
+a core reset. It holds each sample as it was clipped, so for the first two samples after an apply the older taps
+use samples clipped under the previous configuration. The table index is the upper byte as offset binary,
+``index = (c >> 8) + 128``, and the fraction is the lower byte, ``frac = c & 0xFF``. The SRAM address is
+``page * 256 + index``. Each 32-bit word holds the value in bits 15:0 and the slope in bits 31:16, both signed.
+The page bit is taken once per sample at stage 5 and serves all three taps, so a page change always falls between
+two samples.
 
 Bypass
 ~~~~~~

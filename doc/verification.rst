@@ -326,3 +326,17 @@ Limits
   gate-level runs of this bench in sign-off, which start it.
 - The RTL is run at two lanes. Builds at three to six lanes were run only to measure the update duration and to
   repeat the runs.
+- The bench's model passes the two earlier samples of each output through the configuration in effect for that
+  output, while the design's delay line keeps each sample as stage 4 clipped it (specification, table lookup).
+  The two differ only for the first two samples after an apply. The bench's ramp tables set taps 1 and 2 to zero
+  over the words they write, so the difference shows only where a sample clipped under the old configuration
+  addresses a word that no write reached. The design then reads that word's power-up content, which is zero in
+  the RTL runs of sign-off's bench check and random in its gate-level runs. In both_resets at 8.0 ns this happens
+  after three applies, each following a core reset whose configuration clips at the full range. After two of them
+  it changes three DAC codes, and the gate-level runs fail there. At 8.695 ns the bench's random draws give no
+  such read. This is the open gatesim item of release 1.2. The bench is locked, so it is not changed here.
+- scripts/table_trace.sh builds the locked bench on the RTL with every register and SRAM word at a random start,
+  binds trace modules into the transmit path, the tables and core_ctrl, and lists every read of a word of a valid
+  page that no write reached, with the time its sample entered stage 5 against the last apply. Run at 8.0 ns with
+  seed 1 it lists the three failed checks of both_resets and seven such reads, each for a sample that entered
+  stage 5 before an apply. At 8.695 ns it lists none.

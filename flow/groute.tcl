@@ -123,6 +123,10 @@ repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $setup_margin
 # Cells on paths with slack above the setup margin are downsized here, on
 # global-route parasitics, so that every later route and extraction sees them.
 # Recovery can take a path under the margin, so setup is repaired once more.
+# It also ignores the slew limit: in the first 1.2 candidate it resized 1,725
+# cells and left 1,364 pins over 1.0 ns, among them the drive-1 drivers of the
+# table writer's B_WEN net, which then moved 1.45 ns from this estimate to the
+# extracted route. Electrical repair therefore runs again after it.
 report_design_area
 report_power -corner typ
 # The SRAM output buffers stay as placed, because the reads into the tap and
@@ -131,6 +135,7 @@ set sram_output_buffers [get_cells sram_output_*]
 set_dont_touch $sram_output_buffers
 repair_timing -recover_power $power_recovery_percent -setup_margin $setup_margin -hold_margin $hold_margin
 unset_dont_touch $sram_output_buffers
+repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $setup_margin
 report_design_area
 report_power -corner typ
