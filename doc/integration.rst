@@ -5,10 +5,11 @@ dpd_top is handed to the chip as one hard block. Its 161 signal pins sit on the 
 supply pins are vertical TopMetal1 straps over the full height, and it draws nothing on TopMetal2. The block is
 routed flat with its six SRAMs inside, so the chip sees a single macro.
 
-These notes describe the 125 MHz design on the main branch. Its candidate run for release 1.2 (commit 06cd1bf)
-is not signed off: gatesim failed there, and the release 1.2 candidate run record gives the verdict. Until
-release 1.2 is made, the hand-off is release 1.1 (commit 3bed069), whose integration notes are in that commit.
-Every measured figure below is taken from the 1.2 candidate run and stands in the tables of the last section.
+These notes describe the 125 MHz design on the main branch. Its second candidate run for release 1.2 (commit
+b56b102) is not signed off. Sign-off ended there with gatesim open, a failure that the locked testbench's model
+causes (the release 1.2 candidate run record gives the verdict and the cause). Until release 1.2 is made, the
+hand-off is release 1.1 (commit 3bed069), whose integration notes are in that commit. Every measured figure
+below is taken from the second 1.2 candidate run and stands in the tables of the last section.
 The 125 MHz design runs core_clk at 8.0 ns against 8.695 ns and changes nothing else at the ports. The outline
 (2,256.96 x 1,103.76 um), the pins, their order and their positions are those of 1.1, and the clock insertion, IR
 drop, power and timing models below are the candidate's own. Each corner now has a max and a min Liberty model
@@ -382,20 +383,20 @@ Figures of the release run
    * - outline
      - 2,256.96 x 1,103.76 um (core 2,236.8 x 1,081.08 um from 10.08, 11.34 um)
    * - static IR drop at typical, VDD
-     - 0.06% (0.72 mV)
+     - 0.077% (0.93 mV)
    * - static IR drop at typical, VSS
-     - 0.055% (0.66 mV)
+     - 0.068% (0.81 mV)
    * - power on the workload at typical, at 8.0 ns
-     - 52.2 mW, 19.6 mW of it in the SRAMs and
-       8.91 mW in the clock network (1.1: 48.3 mW at 8.695 ns)
+     - 52.0 mW, 19.6 mW of it in the SRAMs and
+       8.60 mW in the clock network (1.1: 48.3 mW at 8.695 ns)
    * - worst setup and hold inside the block (sign-off)
-     - setup +0.112 ns at slow (u_core_ctrl.access_word[10] to u_access_cdc/response_hold[12], the core side of the access handshake), hold +0.032 ns (fast) at fast and
-       +0.069 ns at typical
+     - setup +0.088 ns at slow (u_engine.u_seq.u_table_writer.point_q[0] to tw_data[17], the table writer's
+       point arithmetic), hold +0.033 ns at fast and +0.076 ns at typical
    * - area in the Liberty models (cell area)
-     - 666,456 um2
+     - 672,097 um2
 
-DRC and LVS of the release run: DRC and LVS passed (SRAMs as the kit's black boxes, no density rules), with the SRAMs as the kit's black
-boxes and without the density rules.
+DRC and LVS passed in the second candidate run, with the SRAMs as the kit's black boxes and without the density
+rules.
 
 .. list-table:: Clock insertion from an ideal edge at the clock pin (ns)
    :header-rows: 1
@@ -405,33 +406,33 @@ boxes and without the density rules.
      - typ
      - fast
    * - core_clk, 4,175 registers, min / mean / max
-     - 2.165 / 2.322 / 2.792
-     - 1.393 / 1.494 / 1.856
-     - 0.953 / 1.022 / 1.323
+     - 2.135 / 2.273 / 2.581
+     - 1.357 / 1.456 / 1.672
+     - 0.922 / 0.988 / 1.157
    * - core_clk, skew over the registers (max less min)
-     - 0.626 ns
-     - 0.464 ns
-     - 0.370 ns
+     - 0.446 ns
+     - 0.315 ns
+     - 0.235 ns
    * - core_clk, 9 SRAM clock pins, min to max
-     - 2.167 to 2.330
-     - 1.394 to 1.507
-     - 0.955 to 1.041
+     - 2.123 to 2.225
+     - 1.356 to 1.422
+     - 0.920 to 0.960
    * - hclk, 371 registers, min / mean / max
-     - 1.079 / 1.169 / 1.470
-     - 0.726 / 0.787 / 1.012
-     - 0.526 / 0.568 / 0.750
+     - 1.048 / 1.139 / 1.454
+     - 0.708 / 0.769 / 1.002
+     - 0.514 / 0.557 / 0.744
    * - hclk, skew over the registers (max less min)
-     - 0.391
-     - 0.286
-     - 0.224
+     - 0.407
+     - 0.294
+     - 0.230
    * - added by an sg13g2_buf_8 driving the pin (sign-off's mean arrival less the one above), core_clk / hclk
      - not derived
      - not derived
      - not derived
    * - pin capacitance, core_clk / hclk (pF)
-     - 0.208 / 0.286
-     - typical model not written
-     - 0.169 / 0.228
+     - 0.131 / 0.254
+     - 0.119 / 0.228
+     - 0.106 / 0.202
 
 .. list-table:: Timing models against flat timing
    :header-rows: 1
@@ -441,20 +442,20 @@ boxes and without the density rules.
      - fast
    * - largest difference over setup, hold and late and early clock-to-output (590 at each corner port
        checks)
-     - 8.1 ps
-     - 3.4 ps
+     - 8.9 ps
+     - 3.7 ps
    * - latest clock-to-output, flat
-     - 4.985 ns (dac_code[4])
-     - 1.979 ns (dac_code[4])
+     - 3.951 ns (scan_out[0])
+     - 1.552 ns (scan_out[5])
    * - earliest clock-to-output, flat
-     - 2.199 ns (ahb_hrdata[23])
-     - 0.903 ns (ahb_hrdata[23])
+     - 1.875 ns (ahb_hreadyout)
+     - 0.835 ns (ahb_hrdata[24])
    * - more slack on the core_rst_n bound in the model
-     - +1.963 ns
-     - +0.817 ns
+     - +1.891 ns
+     - +0.787 ns
    * - more slack on the bound from hresetn into the core in the model
-     - +2.022 ns
-     - +0.842 ns
+     - +1.904 ns
+     - +0.791 ns
 
 Figures that rest on the kit's SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

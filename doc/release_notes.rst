@@ -9,17 +9,21 @@ every cycle count (latency 12, update 59,971 cycles), the ports, the registers, 
 at 25 MHz, the port budgets in ns, the pins and the outline of 1.1, and the power goal of 58.8 mW, now on the
 workload run at 8.0 ns. It is not made yet, and release 1.1 (3bed069) stays the hand-off.
 
-The candidate run was ``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of
-06cd1bf with an empty build folder. It ended with SIGNOFF FAIL at dpd_top: 27 checks passed and gatesim failed,
-while every own check and view check passed. ``make views`` and ``signoff run signoff/dpd_top.toml --release``
-were not run after it. The failing run is the locked testbench's both_resets on the synthesized and final
-netlists with random initial values, seeds 1 to 3. Three DAC codes after the core-then-fabric and
-fabric-then-core reset sequences match no configuration. The RTL fails the same way under Verilator's random
-initialization at 8.0 ns and passes at 8.695 ns and with zero initial values, and the 1.1 netlists fail it at
-8.0 ns as well, so none of the 1.2 changes causes it. With the SRAM model's arrays starting at zero the RTL passes, so after
-those reset sequences the transmit path reads table words that no update wrote, at the new phase of core_clk
-against hclk. The page or valid state that leads there is not found yet. It stands in signoff/pending. The
-run record (release 1.2 candidate run) gives the verdicts and figures.
+Two candidate runs were made, each ``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a
+clean clone with an empty build folder (runs, release 1.2 candidate runs). The first, at 06cd1bf, ended with
+SIGNOFF FAIL because gatesim failed. The second, at b56b102, ended with SIGNOFF OPEN at dpd_top: 27 checks
+passed, and gatesim is the open item in signoff/pending. Every own check passed, ``make views`` wrote and checked
+the views, and ``signoff run signoff/dpd_top.toml --release`` failed on the open item alone.
+
+The gatesim failure is the locked testbench's both_resets run on the synthesized and final netlists with random
+initial values. scripts/table_trace.sh traced it. After each apply in that run, the first two samples of the
+next stream use, in taps 1 and 2, earlier samples that were clipped under the reset configuration before the
+apply. The design keeps those samples as they were clipped, as the specification's delay line says, and one of
+them addresses a table word that the run never writes. The bench's model clips the earlier samples again with
+the new configuration, finds a word inside the written ramp and counts it as known. The word's power-up content
+is zero in the RTL bench run and random in the gate-level runs, so only gatesim fails, and only at 8.0 ns, where
+the bench's random draws lead to such a read. Passing it needs a change to the locked testbench, so release 1.2
+waits for one.
 
 Before anything changed, the 1.1 databases were timed at 8.0 ns and their failing paths put into classes by
 cause (runs, 125 MHz speed grade: path classes). Routed, the 1.1 layout read -0.613 ns at slow (table writer to
@@ -59,6 +63,15 @@ What changed
   above the nearest leaf, a leaf stage ahead of their tap and read-back registers, and the other SRAM clock pins
   join only leaves that drive registers alone. The clock report prints each table clock pin against the
   registers on its data paths.
+- Clock tree, second candidate. The ungated core_clk registers south and north of the table strip get a buffer
+  each before the tree is built, so each side gets a tree of its own. The first candidate's clock report and its
+  tree (one H-tree over both sides, leaf clusters joined to branch points up to 1.1 mm away across the strip)
+  called for it. The spread fell from 0.626 to 0.446 ns and the worst tree slew from 0.499 to 0.209 ns.
+- Repair, second candidate. Electrical repair runs again after power recovery at global route. The first
+  candidate's route-against-estimate comparison called for it: recovery had left 1,364 pins over the 1.0 ns slew
+  limit, among them the drivers of the B_WEN path, which moved 1.45 ns from global route to the extracted route.
+  Nine of the ten worst endpoints now move 0.07 to 0.16 ns, and the ECO's second round changes 12 nets (246 in
+  the first candidate).
 - Views. Each corner has a max and a min Liberty model with the block's 5% OCV in every arc and the earliest
   clock-to-output in the min model (dpd_top_CORNER_max.lib and dpd_top_CORNER_min.lib).
   ``make check-views-timing`` compares setup, hold and the late and early clock-to-output at every port and edge
@@ -75,7 +88,7 @@ Figures against 1.1
    * - figure
      - limit
      - 1.1
-     - 1.2
+     - 1.2 (second candidate)
    * - core clock
      -
      - 8.695 ns (115 MHz)
@@ -83,31 +96,31 @@ Figures against 1.1
    * - power on the workload at typical
      - 58.8 mW
      - 48.3 mW at 8.695 ns
-     - 52.2 mW
+     - 52.0 mW
    * - clock network power
      - 12 mW (target)
      - 8.5 mW
-     - 8.91 mW
+     - 8.60 mW
    * - setup at slow, 5% OCV
      - no violation
      - +0.061 ns at 8.695 ns, -0.613 ns at 8.0 ns
-     - +0.112 ns
+     - +0.088 ns
    * - hold at slow, typical and fast
      - no violation
      - +0.034 ns (fast)
-     - +0.032 ns (fast)
+     - +0.033 ns (fast)
    * - regfile path group
      - no violation
      - +0.512 ns at 8.695 ns, -0.162 ns at 8.0 ns
-     - +0.546 ns (read arc +1.526 ns)
+     - +0.801 ns (read arc +2.305 ns)
    * - core_clk spread over the registers at slow
      - 0.5 ns (target)
      - 0.988 ns
-     - 0.626 ns
+     - 0.446 ns
    * - hold buffers of the clock tree stage
      -
      - 394
-     - 277
+     - 267
    * - update cycles at two lanes
      - 62,670
      - 59,971
@@ -123,7 +136,7 @@ Figures against 1.1
    * - cells as placed
      - 68,000
      - 47,438
-     - 46,130
+     - 46,308
    * - starting utilization
      - 52% +-1
      - 51.95%
@@ -135,7 +148,7 @@ Figures against 1.1
    * - static IR drop
      - 3% per rail
      - 0.073% (0.87 mV)
-     - 0.06% (0.72 mV)
+     - 0.077% (0.93 mV)
    * - mutants caught
      - 26 of 30, 14 of 20
      - 27 of 30, 16 of 20
@@ -148,12 +161,13 @@ Known limits
 ~~~~~~~~~~~~
 
 - Gate-level simulation of the both_resets run fails at 8.0 ns, as above, so the candidate is not signed off.
-- The core_clk spread at slow is 0.626 ns against the 0.5 ns target.
 - The limits of 1.0 below still hold, except that the Liberty models now carry the block's OCV and the earliest
   clock-to-output. The clock spread and the route move that 1.1 lists are given for 1.2 in the table above and
   the line below.
-- Detailed routing moves setup at slow from +0.15 ns at global route to
-  -0.994 ns in the first ECO round, before the ECO rounds repair on the extracted wires.
+- Detailed routing moves table0's B_MEN path by 0.48 ns from global route, along 18 cells that each extract a
+  little above their estimate. The other nine of the ten worst endpoints move 0.07 to 0.16 ns.
+- The worst clock-pin slew at typical is 134 ps against sign-off's 150 ps, at the tap0 registers whose leaf
+  parent also drives table0's clock pins (83 ps in the first candidate).
 - Six mutants survive sign-off's draw, and the verification plan gives the
   reason for each.
 

@@ -347,6 +347,12 @@ as an ungated one, so the builder's latency balancing inserts far fewer delay bu
 are balanced by where the gates sit and by the levels of the tree, not by delay buffers, because a gated launch
 into an ungated capture loses the spread in setup and the reverse costs hold buffers.
 
+The ungated core_clk registers lie on both sides of the table strip, 534 in the south band and 462 north of the
+tables. Each side gets an sg13g2_buf_8 (clkbuf_south_core_clk, clkbuf_north_core_clk) at the centre of its
+registers before the tree builder runs, so each gets a tree over its own area. One H-tree over both joined leaf
+clusters to branch points across the strip, up to 1.1 mm away, and those leaves set the late end of the spread.
+hclk keeps one tree, because only 13 of its registers sit south of the tables.
+
 The SRAM clock pins are connected after the tree is built. Each joins the nearest leaf net of its own clock that
 has room under the fanout limit, and a leaf here is a net that drives registers and no buffer or clock gate. The
 tables are the exception. Their A_CLK and B_CLK pins take the net above the nearest leaf, so they arrive one leaf
@@ -369,27 +375,27 @@ corner: A_CLK against its tap's 32 read registers, and B_CLK against the table w
    * - figure
      - target
      - 1.1
-     - 1.2
+     - 1.2 (second candidate)
    * - core_clk spread over the registers at slow
      - 0.5 ns at most
      - 0.988 ns
-     - 0.626 ns
+     - 0.446 ns
    * - clock network power on the workload
      - 12 mW at most at 8.0 ns
      - 8.52 mW at 8.695 ns
-     - 8.91 mW
-   * - core_clk port register from the mean arrival at slow
+     - 8.60 mW
+   * - port register from the mean arrival at slow
      - 0.5 ns at most (sign-off)
      - 0.409 ns
-     - 0.446 ns
+     - 0.203 ns (core_clk), 0.329 ns (hclk)
    * - table A_CLK against its tap registers at slow
      - ahead by about a leaf stage
      -
-     - -0.185, -0.198 and -0.197 ns
+     - -0.243, -0.207 and -0.206 ns
    * - table B_CLK against the table writer's registers at slow
      - ahead by about a leaf stage
      -
-     - -0.130, -0.224 and -0.184 ns
+     - -0.276, -0.293 and -0.287 ns
    * - delay buffers from the tree builder's latency balancing
      -
      - 47
@@ -397,7 +403,7 @@ corner: A_CLK against its tap's 32 read registers, and B_CLK against the table w
    * - hold buffers of the clock tree stage
      -
      - 394
-     - 277
+     - 267
 
 Clock gating
 ~~~~~~~~~~~~
@@ -873,8 +879,10 @@ The global-route estimate takes 0.131 fF/um on Metal2 (0.163 fF/um at 1.1), fitt
 in the 1.1 route. The estimate draws a Metal2 stub from each pin to the centre of its gcell, twice the routed
 Metal2 on nets under 100 um, so short nets were half again too heavy and dense logic failed at global route by up
 to 0.52 ns on paths that passed routed. The aim is that the first ECO round reads within about 0.15 ns of the
-global route on the ten worst paths. The 1.2 candidate run (06cd1bf) reads +0.15 ns at
-global route and -0.994 ns in round 0.
+global route on the ten worst paths. Power recovery at global route ignores the slew limit, so electrical
+repair runs again after it. Without that, the first 1.2 candidate (06cd1bf) read +0.15 ns at global route and
+-0.994 ns in round 0. With it, the second (b56b102) reads +0.13 ns and +0.088 ns, and nine of the ten worst
+endpoints move by 0.07 to 0.16 ns.
 
 On the extracted wires the ECO rounds repair slew to 2.0 ns, 80% of the library's limit, as at 1.1. With the
 1.0 ns limit there, the first round of the first 1.2 run changed 1,708 nets, and its incremental route stalled.

@@ -167,7 +167,7 @@ Runs
      -
      - 2.418
      -
-   * - 1.2 candidate, make signoff from a clean clone (release_1_2.rst)
+   * - first 1.2 candidate, make signoff from a clean clone (release_1_2.rst)
      - 06cd1bf
      - GDS, whole sign-off run; gatesim failed, so not released
      - +0.112 (slow, extracted)
@@ -177,5 +177,15 @@ Runs
      - 0 router; DRC and LVS passed
      - 2.418
      - 46,130
+   * - second 1.2 candidate, make signoff from a clean clone (release_1_2.rst)
+     - b56b102
+     - GDS, whole sign-off run; SIGNOFF OPEN with gatesim open, so not released
+     - +0.088 (slow, extracted)
+     - 0.00
+     - +0.033 (fast)
+     - 0
+     - 0 router; DRC and LVS passed
+     - 2.418
+     - 46,308
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

@@ -1,112 +1,346 @@
-Release 1.2 candidate run
-=========================
+Release 1.2 candidate runs
+==========================
 
-``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of the repository at commit
-06cd1bf, with an empty build folder. The make target built the flow from synthesis to GDS, ran the whole
-sign-off, and then the project's own checks, which build the slow and fast timing models on the way. Sign-off
-failed on gatesim, so release 1.2 was not made, and ``make views`` and ``signoff run --release`` were not run.
-The layout picture runs/images/release_1_2_candidate_layout.png comes from this run (scripts/layout_picture.py
-on its final DEF). runs/signoff.csv stays that of release 1.1, and this run's figures are below. The path
-classes at each stage and the two runs before this one are in the path-class record (125 MHz speed grade: path
-classes).
+Two candidate runs were made for release 1.2, each ``make signoff THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_ARGS=--record`` in a fresh clone of the repository with an empty build folder. The make target builds the
+flow from synthesis to GDS, runs the whole sign-off, and then the project's own checks, which build the slow and
+fast timing models on the way.
+
+- The first candidate (06cd1bf) ended with SIGNOFF FAIL: 27 checks passed and gatesim failed.
+- The second candidate (b56b102) adds two flow changes, a clock tree for each side of the table strip and
+  electrical repair after power recovery, and lists the gatesim failure in signoff/pending, since its cause was
+  found in the locked testbench (below). It ended with SIGNOFF OPEN: 27 checks passed, and gatesim is the open
+  item. ``make views`` and every own check passed after it, and ``signoff run --release`` failed on the open item
+  alone.
+
+Release 1.2 was not made, because sign-off does not pass while gatesim fails, and the fix belongs in the locked
+testbench. runs/signoff.csv stays that of release 1.1, and the figures of both candidates are below. The layout
+picture runs/images/release_1_2_candidate_layout.png comes from the second run (scripts/layout_picture.py on its
+final DEF). The path classes at each stage are in the path-class record (125 MHz speed grade: path classes).
 
 .. image:: images/release_1_2_candidate_layout.png
-   :alt: Final layout of the 1.2 candidate run, SRAMs labelled, standard cells coloured by unit, the table-row channel framed
+   :alt: Final layout of the second 1.2 candidate run, SRAMs labelled, standard cells coloured by unit, the table-row channel framed
 
 Flow
 ----
 
-.. list-table::
+.. list-table:: Second candidate run (b56b102), 74.8 minutes in all
    :header-rows: 1
 
    * - stage
      - time (s)
      - result
    * - synthesis
-     - 44
+     - 35
      - 37,606 cells, 4,545 flops after scan replacement, 40 clock gates
    * - scan replacement, floorplan, power grid, placement, scan stitching
-     - 40
+     - 18
      - 286 rows, core 2,236.8 x 1,081.08 um at 51.81%; eight chains of 568 or 569 flops
    * - repair (ideal clocks)
-     - 67
+     - 63
      - 4,315 buffers in 970 nets, 1,220 drive-1 drivers of long nets given their drive-2 cell
    * - clock tree and repair
-     - 106
-     - 40 trunk buffers at the clock gates, 13 delay buffers, 277 hold buffers; setup +0.14 ns on the estimate
+     - 103
+     - 40 trunk buffers at the clock gates, 2 region buffers for the ungated core_clk registers, 13 delay
+       buffers, 267 hold buffers; setup +0.14 ns on the estimate
    * - global route and repair
-     - 228
-     - overflow 0; 1,725 cells downsized; setup +0.15 ns, hold +0.05 ns on the estimate
+     - 253
+     - overflow 0; 1,734 cells downsized by power recovery, then 485 resized and 269 buffers in 305 nets by
+       electrical repair; setup +0.13 ns, hold +0.05 ns on the estimate
    * - detailed route and ECO rounds 0 and 1
-     - 2,781
-     - 0 router markers; setup -0.994 ns at round 0, +0.112 ns after round 1 (246 changed nets)
+     - 2,237
+     - 0 router markers; setup +0.088 ns and hold +0.033 ns at round 0, 12 changed nets in round 1
    * - fill, outputs and extraction
      - 87
-     - setup +0.112 ns, hold +0.032 ns over three corners
+     - setup +0.09 ns, hold +0.03 ns over three corners
 
 Sign-off
 --------
 
-The verdict of ``make signoff``::
+The verdict of ``make signoff`` in the second run::
 
-   PASS  electrical   19 of 19 items passed, 86 s
-   PASS  slack        36 of 36 items passed, 87 s
-   PASS  clocks       16 of 16 items passed, 130 s
-   PASS  power        4 of 4 items passed, 250 s
-   PASS  routing      6 of 6 items passed, 258 s
-   PASS  ir           2 of 2 items passed, 363 s
-   FAIL  gatesim      22 of 24 items passed, 370 s
+   PASS  slack        36 of 36 items passed, 88 s
+   PASS  clocks       16 of 16 items passed, 129 s
+   PASS  power        4 of 4 items passed, 224 s
+   PASS  routing      6 of 6 items passed, 252 s
+   OPEN  gatesim      22 of 24 items passed, 294 s
            fail synth/test=both_resets: fails from seed1, seed2, seed3: BENCH FAIL: 3 checks failed
            fail final/test=both_resets: fails from seed1, seed2, seed3: BENCH FAIL: 3 checks failed
-   PASS  lvs          12 of 12 items passed, 452 s
-   PASS  rtl          7 of 7 items passed, 466 s
-   PASS  mutants      2 of 2 items passed, 645 s
-   PASS  drc          3 of 3 items passed, 1436 s
+   PASS  ir           2 of 2 items passed, 385 s
+   PASS  rtl          7 of 7 items passed, 432 s
+   PASS  lvs          12 of 12 items passed, 438 s
+   PASS  mutants      2 of 2 items passed, 608 s
+   PASS  drc          3 of 3 items passed, 1427 s
    PASS  goals        5 of 5 items passed, 0 s
    figures: bench_update_cycles=59971 bench_samples_per_cycle=1 bench_latency_cycles=12 synth_cells=37606
-   die_area_um2=2.4911e+06 core_area_um2=2.4182e+06 cell_area_um2=6.6646e+05 wire_length_um=2.5917e+06
-   power_mw=52.208 period_ns=8 setup_slack_ns=0.11203 hold_slack_ns=0.03235 timed_endpoints=20337
-   SIGNOFF FAIL dpd_top (not signed off): 27 passed; failed: gatesim; not applicable: lock, frozen, rebuilt,
+   die_area_um2=2.4911e+06 core_area_um2=2.4182e+06 cell_area_um2=6.721e+05 wire_length_um=2.5808e+06
+   power_mw=51.989 period_ns=8 setup_slack_ns=0.087556 hold_slack_ns=0.032724 timed_endpoints=20337
+   SIGNOFF OPEN dpd_top (not signed off): 27 passed; open: gatesim; not applicable: lock, frozen, rebuilt,
    levels, faults, record
 
 The other checks (design, size, structure, grid, placement, equiv, crossings, antenna, bench, parasitics,
-corners, constrained, exceptions, sdc, macros, coverage) passed as well. The lock check is not applicable in a
-clone outside the project's workspace, and in the workspace it passes (3 of 3 items).
+corners, constrained, exceptions, sdc, macros, coverage, electrical) passed as well. The lock check is not
+applicable in a clone outside the project's workspace, and in the workspace it passes (3 of 3 items).
 
-- Power is 52.21 mW on the whole workload run at 8.0 ns (at most 58.8 mW): sequential 18.04, macros 19.57,
-  clock network 8.91, combinational 5.68 mW. 1.1 drew 48.34 mW at 8.695 ns.
-- Setup is +0.112 ns at slow, from u_core_ctrl.access_word[10] to u_access_cdc/response_hold[12], the core side
-  of the access handshake. Hold is +0.032 ns at fast, +0.069 ns at typical and +0.135 ns at slow.
-- Static IR drop is 0.06% (0.72 mV) on VDD and 0.055% (0.66 mV) on VSS.
-- The clock check reads 82.7 ps of clock-pin slew at typical and 0.446 ns between a core_clk port register and
-  the mean arrival at slow (at most 0.5 ns with macros).
-- Coverage is 99.6% of lines and 98.7% of branches. Mutants: 28 of 30 caught over all modules and 16 of 20 in
-  control logic, with six survivors whose reasons are in the verification plan.
+.. list-table:: Sign-off figures
+   :header-rows: 1
 
-The gatesim failure
-~~~~~~~~~~~~~~~~~~~
+   * - figure
+     - 1.1 (release run, 8.695 ns)
+     - first candidate (06cd1bf)
+     - second candidate (b56b102)
+   * - setup at slow (ns)
+     - +0.061
+     - +0.112
+     - +0.088
+   * - hold at fast (ns)
+     - +0.034
+     - +0.032
+     - +0.033
+   * - power on the workload (mW)
+     - 48.34
+     - 52.21
+     - 51.99
+   * - static IR drop, VDD (%)
+     - 0.073
+     - 0.06
+     - 0.077
+   * - placed cells
+     - 47,438
+     - 46,130
+     - 46,308
+   * - worst clock-pin slew at typical (ps, at most 150)
+     - \-
+     - 82.7
+     - 134.1
+   * - port-register offset from the mean at slow (ns, at most 0.5)
+     - 0.409
+     - 0.446
+     - 0.329 (hclk), 0.203 (core_clk)
+
+- Setup is +0.088 ns at slow, from u_engine.u_seq.u_table_writer.point_q[0] to tw_data[17], the table writer's
+  point arithmetic. Hold is +0.033 ns at fast (u_tx_dpd/u_tap2/read_data[22] to the scan input of
+  u_core_ctrl.read_data[2][22]), +0.076 ns at typical and +0.146 ns at slow.
+- The worst clock-pin slew at typical is 134 ps at u_tx_dpd/u_tap0/read_data[5], under the 150 ps limit but
+  above the first candidate's 83 ps. That leaf's parent also drives table0's two clock pins, 374 and 403 um away.
+
+Power by group and by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power by group on the workload (mW), sign-off's power check at the typical corner
+   :header-rows: 1
+
+   * - group
+     - 1.1 at 8.695 ns
+     - first candidate at 8.0 ns
+     - second candidate at 8.0 ns
+   * - clock network
+     - 8.52
+     - 8.91
+     - 8.60
+   * - sequential
+     - 16.36
+     - 18.04
+     - 17.99
+   * - combinational
+     - 5.32
+     - 5.68
+     - 5.82
+   * - macro
+     - 18.15
+     - 19.57
+     - 19.57
+   * - leakage
+     - 0.01
+     - 0.01
+     - 0.01
+   * - total
+     - 48.34
+     - 52.21
+     - 51.99
+
+.. list-table:: Power by unit on the workload (mW), sign-off's per-instance table summed by scripts/power_by_unit.py
+   :header-rows: 1
+
+   * - unit
+     - 1.1 at 8.695 ns
+     - second candidate at 8.0 ns
+   * - clock tree buffers
+     - 8.45
+     - 8.54
+   * - table0, table1, table2 SRAMs (each)
+     - 4.21 to 4.22
+     - 4.58
+   * - predistorter (tap reads, interpolation, sum)
+     - 3.60
+     - 3.97
+   * - basis generator
+     - 3.59
+     - 3.86
+   * - lane 1, lane 0
+     - 3.04, 3.11
+     - 3.26, 3.26
+   * - capture_x, capture_y SRAMs (each)
+     - 2.73
+     - 2.89
+   * - transmit front end
+     - 1.50
+     - 1.72
+   * - sequencer and table writer
+     - 1.45
+     - 1.54
+   * - core control
+     - 1.20
+     - 1.31
+   * - repair, hold and port buffers
+     - 1.06
+     - 1.14
+   * - access crossing
+     - 1.04
+     - 1.06
+   * - ADC front end
+     - 0.70
+     - 0.81
+   * - AHB slave
+     - 0.72
+     - 0.72
+   * - register file
+     - 0.17
+     - 0.66
+   * - the rest (engine gate, normalizer, capture, event crossing, gram SRAM, divider, fill, lockup latch)
+     - 0.60
+     - 0.62
+   * - total
+     - 48.34
+     - 51.99
+
+Most units grow by about the frequency ratio (8.7%). The register file grows by 0.49 mW, since its read address
+is now decoded into 108 more flops before the register.
+
+The gatesim item
+----------------
 
 Every seed of both_resets fails on both netlists, and the run with all ones passes. Each failing run reports
-three DAC codes that no mix of the configurations seen and the reset values explains, one after the sequence
-"core, then fabric at its release" and two after "fabric, then core after its release"::
+three DAC codes that no mix of the configurations seen and the reset values explains::
 
    [261684000 ps] CHECK FAILED: DAC code of sample from the bench (x 0x869a, sent in core cycle 32698):
-                  got 0x411, expected | 0x241 from {gain 3b51 bias ff3c clip d3ca..19cb bypass 0, page 1, valid 10, tables}
+                  got 0xc7d, expected | 0x241 from {gain 3b51 bias ff3c clip d3ca..19cb bypass 0, page 1, valid 10, tables}
 
-We ran the RTL testbench that sign-off built with Verilator's random initialization. At 8.0 ns it fails the same
-three checks with seeds 1 and 2. At 8.695 ns it passes with both seeds, and at 8.0 ns with zero initial values it
-passes. We also ran sign-off's gatesim on the release 1.1 build with the period set to 8.0 ns (a clone of
-3bed069 with design.json, the limits and the constraints at 8.0 ns), and both 1.1 netlists fail both_resets the
-same way. So the failure does not come from a 1.2 change. We then gave the kit's SRAM model, as sign-off builds it for the
-bench, arrays that start at zero, and rebuilt the RTL testbench. With everything else randomly initialized it
-passes both_resets at 8.0 ns with seeds 1 and 2, where starting values in the flops alone (the held request word
-of the access crossing, the pending shadow registers of core_ctrl) changed nothing. So after these two reset
-sequences the transmit path reads table words that no update wrote. The bench issues its resets at fixed times
-in ns, and at 8.0 ns they fall at another phase of core_clk against hclk. The page or valid state that leads
-there was not found in this session. The item stands in signoff/pending.
+In the first candidate we found that the RTL fails the same way at 8.0 ns under Verilator's random
+initialization and passes at 8.695 ns, that the 1.1 netlists fail at 8.0 ns too, and that the RTL passes once the
+SRAM model's arrays start at zero. scripts/table_trace.sh now shows the cause. It builds the locked bench on the
+RTL with every register and SRAM word at a random start, binds trace modules into tx_dpd, the table wrappers and
+core_ctrl, and lists every read of a table word of a valid page that no write reached. At 8.0 ns with seed 1::
 
-Own checks
+   261628.0 ns: tap 2 reads unwritten word 27 of page 1 for the sample -11318 (history 2502 -25806); the tap's
+   sample entered stage 5 at 223076.0 ns, before the apply at 223324.0 ns
+   304700.0 ns: tap 1 reads unwritten word 47 of page 1 for the sample 4124 (history -20514 -15787); the tap's
+   sample entered stage 5 at 266124.0 ns, before the apply at 266356.0 ns
+   304700.0 ns: tap 2 reads unwritten word 66 of page 1 for the sample 4124 (history -20514 -15787); the tap's
+   sample entered stage 5 at 266116.0 ns, before the apply at 266356.0 ns
+   TABLE TRACE: 3 failed checks, 7 reads of unwritten words on a valid page
+
+Each order of both_resets begins with randomize_state, which applies a new configuration after the core reset of
+the order before, writes a ramp into words 76 to 180 of page 1 (zero in taps 1 and 2), sets page 1 valid and may
+swap to it. The first two samples of the next stream then use, in taps 1 and 2, samples that were clipped at the
+reset's full range before the apply. The design holds them as they were clipped, as the specification's stage 5
+delay line says. Sample -25806 addresses word 27, which no write reached. The bench's model instead clips those
+earlier samples again with the new configuration (clip_sample of x1 and x2 with the state of the current sample),
+so it expects word 83, inside the ramp, and counts the word as known. The word's power-up content is zero in the
+RTL run of sign-off's bench check and random in its gate-level runs, so only gatesim fails. At 8.695 ns the
+bench's random draws lead to no such read (the same script lists none). All seven reads listed at 8.0 ns are for
+samples that entered stage 5 before an apply, and two of the three applies change the DAC code.
+
+The design follows its specification here, and passing the run needs a change to the locked testbench: its
+model should take the earlier samples as they were clipped, or its ramp loads should write whole pages. The item
+stands in signoff/pending with this reason.
+
+Route against global route
+--------------------------
+
+The ten worst endpoints after the detailed route, from the flow's extraction of route.odb scaled to slow (round 0
+of the ECO), against the global-route estimate of groute.odb::
+
+   endpoint                                                routed    global route   move
+   u_engine.u_seq.u_table_writer.tw_data[17]               +0.088    +0.247         -0.159
+   u_engine.u_seq.u_table_writer.tw_data[29]               +0.101    +0.176         -0.075
+   u_engine.u_seq.u_table_writer.tw_data[18]               +0.101    +0.234         -0.133
+   u_table0.macro/B_MEN                                    +0.106    +0.582         -0.476
+   u_engine.u_seq.u_table_writer.tw_data[30]               +0.112    +0.216         -0.104
+   u_engine.u_seq.u_table_writer.tw_data[28]               +0.115    +0.228         -0.113
+   u_engine.u_seq.u_table_writer.tw_data[24]               +0.133    +0.212         -0.079
+   u_engine.u_seq.u_table_writer.tw_data[26]               +0.139    +0.232         -0.093
+   u_engine.u_seq.u_table_writer.tw_data[27]               +0.146    +0.211         -0.065
+   u_engine.u_seq.u_table_writer.tw_data[23]               +0.152    +0.231         -0.079
+
+Nine of the ten move by 0.07 to 0.16 ns, against 0.39 to 1.47 ns in the first candidate. The first candidate's
+power recovery at global route had downsized 1,725 cells without regard to the slew limit and left 1,364 pins
+over 1.0 ns, among them the drive-1 drivers of the B_WEN net (1.26 to 1.67 ns of slew on the estimate, 2.0 ns at
+the SRAM pins once extracted). Electrical repair now runs again after recovery. The B_WEN path then reads
++3.15 ns at global route and leaves the ten worst. The exception is table0's B_MEN, which moves 0.48 ns along a
+chain of 18 cells, nine of them wire buffers, from the table writer to the west table. Each stage extracts a
+little above its estimate, and no single net accounts for the move. Round 0 ended with setup +0.088 ns, so round 1 changed
+only 12 nets (246 in the first candidate).
+
+Clock tree
 ----------
+
+.. list-table:: core_clk at slow, clock report on the final layout
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (release run)
+     - first candidate
+     - second candidate
+   * - registers
+     - 4,067
+     - 4,175
+     - 4,175
+   * - insertion min / mean / max (ns)
+     - 2.208 / 2.632 / 3.227
+     - 2.165 / 2.322 / 2.792
+     - 2.135 / 2.273 / 2.581
+   * - spread over the registers (ns)
+     - 1.019
+     - 0.626
+     - 0.446
+   * - worst tree slew (ns)
+     - \-
+     - 0.499
+     - 0.209
+   * - delay buffers from the tree builder
+     - 47
+     - 13
+     - 13
+   * - hold buffers at the tree stage
+     - 394
+     - 277
+     - 267
+   * - clock network power on the workload (mW)
+     - 8.52 at 8.695 ns
+     - 8.91 at 8.0 ns
+     - 8.60 at 8.0 ns
+   * - table A_CLK against the tap registers (ns)
+     - -0.047, -0.020, -0.015
+     - -0.185, -0.198, -0.197
+     - -0.243, -0.207, -0.206
+   * - table B_CLK against the table writer's registers (ns)
+     - +0.373, +0.399, +0.235
+     - -0.130, -0.224, -0.184
+     - -0.276, -0.293, -0.287
+
+The 1.1 column comes from the same clock report run on the release 1.1 database. The spread now meets its
+0.5 ns target. In the first candidate the 996 ungated core_clk registers had one H-tree over both sides of the
+table strip: 534 of them in the south band (the transmit path and its taps) and 462 north of the tables (core
+control, the crossings, the ADC front end). Its bottom level joined leaf clusters to branch points across the
+strip, up to 1.1 mm away. clkbuf_5_10__f_core_clk_regs drove five leaves 440 to 880 um off, reaching them at
+0.48 ns of slew once extracted, and those registers were the latest at 2.79 ns. In the second candidate each side
+has a buffer and a tree of its own. Their leaves lie within 340 um of their parents, except two north leaves, one
+at the channel mouth (585 um) and one further north (404 um). hclk keeps one tree, because only 13 of its
+registers sit south of the tables, and a trial split of it added 0.5 ns to its insertion.
+
+Own checks and views
+--------------------
 
 ``make -k checks`` ran after the sign-off command in the same make target, and every check passed::
 
@@ -125,64 +359,41 @@ Own checks
    VIEWS PASS (fast): model and chip SDC checked against the layout
    VIEWS TIMING PASS
 
-The regfile report gives 1,424 endpoints with a worst slack of +0.546 ns (an entry flop to scan_out[2]). The read
-arc is +1.526 ns, from u_engine.u_regfile.addr1_q[36] to lane 1's operand_x[16], against +0.512 ns at 1.1 at
-8.695 ns and -0.162 ns for the 1.1 layout at 8.0 ns. The view check compared 590 port checks at each corner, and
-the models differ from flat timing by 8.1 ps at most at slow and 3.4 ps at fast, against the 10 ps tolerance.
+The regfile report gives 1,424 endpoints with a worst slack of +0.801 ns (a read-address flop to scan_out[1]).
+The read arc is +2.305 ns, from u_engine.u_regfile.addr1_q[60] to lane 1's operand_x[16], against +0.512 ns at
+1.1 at 8.695 ns and -0.162 ns for the 1.1 layout at 8.0 ns. The view check compared 590 port checks at each
+corner, and the models differ from flat timing by 8.9 ps at most at slow and 3.7 ps at fast, against the 10 ps
+tolerance.
 
-Clock tree
-----------
+``make views`` then wrote the typical model and the GDS (VIEWS PASS (typ)), so build/views holds dpd_top.gds,
+dpd_top.lef, the max and min Liberty models at slow, typical and fast, dpd_top.v, dpd_top_pg.v, the three SPEF
+files, dpd_top_pins.txt and dpd_top_chip.sdc. The chip SDC takes its register arrivals from clock reports on this
+layout: core_clk 2.123, 1.324 and 0.877 ns, hclk 0.990, 0.658 and 0.463 ns at slow, typical and fast. None of the
+views is committed.
 
-.. list-table:: core_clk at slow, clock report on the final layout
-   :header-rows: 1
+The release bars
+----------------
 
-   * - figure
-     - 1.1 (release run)
-     - 1.2 candidate
-   * - registers
-     - 4,067
-     - 4,175
-   * - insertion min / mean / max (ns)
-     - 2.208 / 2.632 / 3.227
-     - 2.165 / 2.322 / 2.792
-   * - spread over the registers (ns)
-     - 1.019
-     - 0.626
-   * - delay buffers from the tree builder
-     - 47
-     - 13
-   * - hold buffers at the tree stage
-     - 394
-     - 277
-   * - clock network power on the workload (mW)
-     - 8.52 at 8.695 ns
-     - 8.91 at 8.0 ns
-   * - table A_CLK against the tap registers (ns)
-     - -0.047, -0.020, -0.015
-     - -0.185, -0.198, -0.197
-   * - table B_CLK against the table writer's registers (ns)
-     - +0.373, +0.399, +0.235
-     - -0.130, -0.224, -0.184
+``signoff run signoff/dpd_top.toml --release -j 8``, with an output folder of its own, in the same clone after
+``make views``, ran every check again on the same build, with the figures just recorded in the clone's
+runs/signoff.csv. A release allows no open item, so gatesim counts as failed there::
 
-The 1.1 column comes from the same clock report run today on the release 1.1 database (the 1.1 record gives
-0.988 ns of spread from its own run of the report). The spread misses its 0.5 ns target. In the trials of the
-tree stage its late end was the core_ctrl registers at the west end of the die (diag_load, about 380 um from the
-west edge), which the H-tree of the ungated registers reaches last. The final layout was not broken down by
-register.
+   FAIL  gatesim      22 of 24 items passed, 377 s
+           fail synth/test=both_resets: fails from seed1, seed2, seed3: BENCH FAIL: 3 checks failed
+           fail final/test=both_resets: fails from seed1, seed2, seed3: BENCH FAIL: 3 checks failed
+   PASS  ir           2 of 2 items passed, 442 s
+   PASS  drc          3 of 3 items passed, 496 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL dpd_top (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, rebuilt,
+   levels, faults
 
-Power by unit
--------------
-
-scripts/power_by_unit.py on sign-off's per-instance table of this run, in mW: clock tree buffers 8.85, the three
-tables 4.58 each, predistorter 3.99, basis generator 3.86, lanes 3.26 each, capture SRAMs 2.89 each, transmit
-front end 1.66, sequencer and table writer 1.54, core control 1.31, repair, hold and port buffers 1.14, access
-crossing 1.06, ADC front end 0.77, AHB slave 0.72, register file 0.66, the rest under 0.25 each, 52.21 in all.
+Every other check passed, the record check included. That runs/signoff.csv is not committed, because the
+release was not made.
 
 Not run
 -------
 
-- ``make views`` (so the typical model and the chip SDC were not written) and ``signoff run --release``, because
-  the sign-off failed.
 - DRC density rules, as sign-off's drc note says, and the inside of the SRAMs, which are the kit's black boxes
   in DRC and LVS.
 - Faults, levels, frozen and rebuilt have nothing to judge in this project's configuration.
+- The first candidate's ``make views`` was run later on its build, and its typical model passed its check too.

@@ -461,3 +461,101 @@ extraction. Its buf_1 driver reaches the SRAM pins at 2.0 ns of slew, and the SR
 represent these nets (the fit of the layer values showed that long nets are right on average and that the
 outliers are coupled bus nets), so the estimate was not corrected for them. The ECO rounds close the gap, as at
 1.1, with 246 changed nets against 296 at 1.1.
+
+Second candidate run (b56b102)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two flow changes were added, each for a cause read in the first candidate. The ungated core_clk registers south
+and north of the table strip get a tree each, because the single H-tree over both joined leaf clusters to branch
+points across the strip and left the spread at 0.626 ns. Electrical repair runs again after power recovery at
+global route, because recovery had left 1,364 pins over the 1.0 ns slew limit, among them the B_WEN drivers. The
+placement stage is unchanged, so its column is the first candidate's.
+
+.. list-table:: Worst setup slack in ns at 8.0 ns, second 1.2 candidate run
+   :header-rows: 1
+
+   * - class
+     - placement
+     - tree stage
+     - global route
+     - routed, after the ECO rounds
+   * - register-file read
+     - \-
+     - \-
+     - \-
+     - \-
+   * - table port A into the tap registers
+     - +0.132
+     - \-
+     - +0.289
+     - +0.293
+   * - table writer to port B
+     - \-
+     - \-
+     - +0.582
+     - +0.144
+   * - table port B reads
+     - \-
+     - \-
+     - +0.569
+     - \-
+   * - transmit arithmetic
+     - +0.116
+     - +0.142
+     - +0.134
+     - \-
+   * - lanes
+     - +0.017
+     - +0.169
+     - +0.150
+     - \-
+   * - sequencer
+     - -0.002 (1)
+     - +0.188
+     - +0.176
+     - +0.088
+   * - normalizer and divider
+     - +0.217
+     - +0.141
+     - +0.188
+     - \-
+   * - port paths
+     - \-
+     - \-
+     - \-
+     - \-
+   * - crossings
+     - \-
+     - +0.284
+     - +0.199
+     - \-
+   * - other
+     - +0.145
+     - +0.256
+     - +0.171
+     - +0.167
+
+Global route read +0.13 ns of setup and +0.05 ns of hold with no overflow, and no pin over 1.0 ns of slew. Round
+0 of the ECO read +0.088 ns and +0.033 ns, with one slew or capacitance violator against the 2.0 ns limit, and
+round 1 routed 12 changed nets and ended there. The ten worst endpoints of round 0 against global route:
+
+.. code-block:: text
+
+   endpoint                                  class                   routed   global route   move
+   u_table_writer.tw_data[17]                sequencer               +0.088   +0.247         -0.159
+   u_table_writer.tw_data[29]                sequencer               +0.101   +0.176         -0.075
+   u_table_writer.tw_data[18]                sequencer               +0.101   +0.234         -0.133
+   u_table0.macro/B_MEN                      table writer to port B  +0.106   +0.582         -0.476
+   u_table_writer.tw_data[30]                sequencer               +0.112   +0.216         -0.104
+   u_table_writer.tw_data[28]                sequencer               +0.115   +0.228         -0.113
+   u_table_writer.tw_data[24]                sequencer               +0.133   +0.212         -0.079
+   u_table_writer.tw_data[26]                sequencer               +0.139   +0.232         -0.093
+   u_table_writer.tw_data[27]                sequencer               +0.146   +0.211         -0.065
+   u_table_writer.tw_data[23]                sequencer               +0.152   +0.231         -0.079
+
+Nine of the ten are within 0.16 ns of global route, which is about the goal of this release. The B_WEN path reads
++3.15 ns at global route now, with sg13g2_buf_8 drivers where the first candidate had buf_1 and inv_1, and 0.12 ns
+of slew at the SRAM pins against 1.67 ns. table0's B_MEN still moves 0.48 ns. It runs from the table writer to the
+west table through nine wire buffers, and each of its 18 cells reads a little later extracted, so the estimate
+misses no single net there. The response_hold paths of the access handshake, which moved 0.4 to
+0.6 ns in the first candidate, are at +0.167 ns routed and no longer among the ten worst.
