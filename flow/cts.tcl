@@ -49,6 +49,20 @@ proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A buffer of the tree's cell at the centre of the loads it takes over
+proc buffer_at_centre {net loads name} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+        lassign [center [[$iterm getInst] getBBox]] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    set count [llength $loads]
+    buffer_loads $net $loads $::cts_tree_buffer $name [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]
+}
+
 # UNGATED REGISTERS BY REGION
 # The table strip parts the ungated registers into the south band and the area
 # north of the tables. On one H-tree over both, the bottom level joined leaf
@@ -62,7 +76,6 @@ set table_bottom 1e12
 foreach role {table0 table1 table2} {
     set table_bottom [expr {min($table_bottom, [[[dict get [find_macros] $role] getBBox] yMin])}]
 }
-set dbu [$block getDbUnitsPerMicron]
 set core_root [[$block findBTerm core_clk] getNet]
 set region_loads [dict create south {} north {}]
 foreach iterm [$core_root getITerms] {
@@ -74,20 +87,11 @@ foreach iterm [$core_root getITerms] {
     dict lappend region_loads [expr {$y < $table_bottom ? "south" : "north"}] $iterm
 }
 dict for {region loads} $region_loads {
-    set count [llength $loads]
-    if {$count == 0} {
+    if {[llength $loads] == 0} {
         continue
     }
-    set x 0.0
-    set y 0.0
-    foreach iterm $loads {
-        lassign [center [[$iterm getInst] getBBox]] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-    }
-    buffer_loads $core_root $loads $cts_tree_buffer clkbuf_${region}_core_clk \
-        [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]
-    puts "Gave the $count ungated core_clk registers $region of the tables a buffer"
+    buffer_at_centre $core_root $loads clkbuf_${region}_core_clk
+    puts "Gave the [llength $loads] ungated core_clk registers $region of the tables a buffer"
 }
 detailed_placement
 
@@ -245,6 +249,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set trunk_registers 0
 foreach root $clock_roots {
     foreach net [clock_nets $root] {
@@ -306,16 +311,7 @@ while {$crowded} {
             }
             set crowded 1
             foreach group [split_by_position $loads $clock_max_fanout] {
-                set x 0.0
-                set y 0.0
-                foreach iterm $group {
-                    lassign [center [[$iterm getInst] getBBox]] load_x load_y
-                    set x [expr {$x + $load_x}]
-                    set y [expr {$y + $load_y}]
-                }
-                set count [llength $group]
-                buffer_loads $net $group $cts_tree_buffer clkbuf_split_[incr split_buffers] \
-                    [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]
+                buffer_at_centre $net $group clkbuf_split_[incr split_buffers]
             }
             puts "Split the [llength $loads] loads of [$net getName] over the fanout limit"
         }
