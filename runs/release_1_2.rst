@@ -17,6 +17,8 @@ Release 1.2 was not made, because sign-off does not pass while gatesim fails, an
 testbench. runs/signoff.csv stays that of release 1.1, and the figures of both candidates are below. The layout
 picture runs/images/release_1_2_candidate_layout.png comes from the second run (scripts/layout_picture.py on its
 final DEF). The path classes at each stage are in the path-class record (125 MHz speed grade: path classes).
+After b56b102 the tree stage's script was rewritten in form only, and rerun on this run's build its log and
+report were unchanged.
 
 .. image:: images/release_1_2_candidate_layout.png
    :alt: Final layout of the second 1.2 candidate run, SRAMs labelled, standard cells coloured by unit, the table-row channel framed
