@@ -123,6 +123,8 @@ applicable in a clone outside the project's workspace, and in the workspace it p
 - Setup is +0.088 ns at slow, from u_engine.u_seq.u_table_writer.point_q[0] to tw_data[17], the table writer's
   point arithmetic. Hold is +0.033 ns at fast (u_tx_dpd/u_tap2/read_data[22] to the scan input of
   u_core_ctrl.read_data[2][22]), +0.076 ns at typical and +0.146 ns at slow.
+- scan_en reaches 4,586 loads through 821 buffers on the final layout (1.1: 810 buffers and 4,478 loads), since
+  setup repair holds it low and only hold and electrical repair see it.
 - The worst clock-pin slew at typical is 134 ps at u_tx_dpd/u_tap0/read_data[5], under the 150 ps limit but
   above the first candidate's 83 ps. That leaf's parent also drives table0's two clock pins, 374 and 403 um away.
 
