@@ -24,9 +24,10 @@ new configuration and expects a word it wrote. The unwritten word reads zero in 
 the gate-level runs, so only gatesim fails. `scripts/table_trace.sh` shows each such read. Passing needs a change
 to the locked testbench, so release 1.2 waits for one. The runs are recorded in runs/release_1_2.rst, and the
 path classes behind them in runs/speed_grade.rst. The commits after b56b102 change the documents, and the tree
-stage's script only in form (rerun on that build, its log and report are unchanged). The 1.2 candidate keeps the function, every cycle count, the
-ports, the pins and the outline of 1.1. It changes the register-file read (the address is decoded before its
-register), the MAC lanes' accumulate (a carry-select sum), the clock tree and the repair plan of the flow.
+stage's script only in form (rerun on that build, its log and report are unchanged). The 1.2 candidate keeps the
+function, every cycle count, the ports, the pins and the outline of 1.1. It changes the register-file read (the
+address is decoded before its register), the MAC lanes' accumulate (a carry-select sum), the clock tree and the
+repair plan of the flow.
 
 ## Targets and results
 
