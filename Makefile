@@ -172,15 +172,25 @@ signoff: $(BUILD)/final.gds
 # OWN CHECKS
 # What the sign-off command does not measure: scan shift through every chain,
 # four-state reset, the whole clock tree, the regfile path group, TopMetal2,
-# and the floorplan targets on the final layout.
+# the floorplan targets on the final layout, and the bench's reach into the
+# tap delay line (changed copies of the RTL, random start).
 CHECK_DB   ?= $(BUILD)/final.odb
 CHECK_GDS  ?= $(BUILD)/final.gds
 CHECK_SPEF ?= $(BUILD)/final.spef
 CHECK_SPEF_SLOW ?= $(BUILD)/final_slow.spef
-.PHONY: checks check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
+.PHONY: checks check-bench-variants check-table-trace check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
 
 checks: check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires \
-    check-views-lef check-views-timing
+    check-views-lef check-views-timing check-bench-variants check-table-trace
+
+# both_resets on the RTL from random register and SRAM contents, three seeds
+check-table-trace:
+	rm -rf build/checks/table_trace/obj
+	for seed in 1 2 3; do scripts/table_trace.sh 8.0 $$seed both_resets || exit 1; done
+
+# The bench on the RTL and on two changed copies of its transmit path, at the core period and at 115 MHz
+check-bench-variants:
+	BENCH_VARIANTS_THREADS=$(THREADS) scripts/bench_variants.sh 8.0 8.695
 
 check-scan:
 	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(CHECK_DB)

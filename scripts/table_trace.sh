@@ -34,7 +34,8 @@ grep -q "^BENCH " "$log" || { tail -20 "$log"; echo "TABLE TRACE: the run did no
 
 # TABLE WORDS READ BEFORE ANY WRITE
 # A tap that reads a word of a valid page that no write has reached takes the SRAM's power-up content. Reads
-# before the first apply are not listed, because the page flags hold their power-up values until then.
+# before the first apply are not listed, because the page flags hold their power-up values until then, and
+# neither are reads in bypass, where the DAC takes the clipped sample.
 python3 - "$log" <<'PYTHON'
 import re
 import sys
@@ -46,6 +47,7 @@ applied = None
 samples = [0.0, 0.0, 0.0]
 unwritten = []
 failures = []
+traced = 0
 for line in open(sys.argv[1]):
     if m := re.match(r"TRACE ([\d.]+) ns: \S*u_(table\d)\S* writes word (\d+)", line):
         written.add((m[2], int(m[3])))
@@ -53,11 +55,13 @@ for line in open(sys.argv[1]):
         page, valid = int(m[2]), int(m[3], 2)
     elif m := re.match(r"TRACE ([\d.]+) ns: configuration applied", line):
         applied = float(m[1])
-    elif m := re.match(r"TRACE ([\d.]+) ns: sample (-?\d+), history (-?\d+) (-?\d+), words (\d+) (\d+) (\d+)", line):
+    elif m := re.match(r"TRACE ([\d.]+) ns: sample (-?\d+), history (-?\d+) (-?\d+), words (\d+) (\d+) (\d+), "
+                       r"bypass (\d)", line):
+        traced += 1
         time = float(m[1])
         words = [int(w) for w in m.group(5, 6, 7)]
         samples = [time] + samples[:2]
-        if applied is not None and valid >> (words[0] >> 8) & 1:
+        if applied is not None and m[8] == "0" and valid >> (words[0] >> 8) & 1:
             for tap, word in enumerate(words):
                 if (f"table{tap}", word) not in written:
                     when = "after" if samples[tap] > applied else "before"
@@ -71,5 +75,9 @@ for line in failures:
     print(line)
 for line in unwritten:
     print(line)
-print(f"TABLE TRACE: {len(failures)} failed checks, {len(unwritten)} reads of unwritten words on a valid page")
+if traced == 0:
+    sys.exit("TABLE TRACE FAIL: the log holds no traced sample")
+summary = f"{len(failures)} failed checks, {len(unwritten)} reads of unwritten words on a valid page"
+print(f"TABLE TRACE {'FAIL' if failures or unwritten else 'PASS'}: {summary}")
+sys.exit(1 if failures or unwritten else 0)
 PYTHON

@@ -2,6 +2,7 @@
 module table_trace_taps (
     input logic               clk,
     input logic               valid_5,
+    input logic               bypass_5,
     input logic signed [15:0] sample_5,
     input logic signed [15:0] history_1,
     input logic signed [15:0] history_2,
@@ -19,8 +20,8 @@ module table_trace_taps (
 
     always @(posedge clk) begin
         if (valid_5) begin
-            $display("TRACE %0.1f ns: sample %0d, history %0d %0d, words %0d %0d %0d", $realtime, sample_5,
-                     history_2, history_3, table_address[0], table_address[1], table_address[2]);
+            $display("TRACE %0.1f ns: sample %0d, history %0d %0d, words %0d %0d %0d, bypass %0d", $realtime,
+                     sample_5, history_2, history_3, table_address[0], table_address[1], table_address[2], bypass_5);
         end
     end
 
@@ -63,6 +64,7 @@ endmodule
 bind tx_dpd table_trace_taps u_table_trace_taps (
     .clk           (clk),
     .valid_5       (valid[5]),
+    .bypass_5      (bypass[5]),
     .sample_5      (direct[5]),
     .history_1     (history_1),
     .history_2     (history_2),
