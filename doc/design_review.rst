@@ -299,7 +299,7 @@ Nothing was run for that reading. Its findings Q1 to Q5 follow.
      - The floorplan keeps the 286 rows of 1.1, and the stage stops when the starting utilization leaves
        52% +-1.
      - the floorplan check (FLW-12 in the floorplan stage, ``make check-floorplan``), sign-off's die_area_um2
-       goal on both 1.2 candidate runs (06cd1bf, b56b102)
+       goal on both 1.2 candidate runs (06cd1bf, b56b102) and the release 1.2 run (c9092c3)
    * - Q2
      - A table read on port A has 8.0 - 0.24 - 6.93 - 0.33 = 0.50 ns for wire and skew at slow, after the
        derated clock-to-output of the two-port SRAM and the setup of the tap register. At 1.1 the SRAM clock pins
@@ -310,8 +310,8 @@ Nothing was run for that reading. Its findings Q1 to Q5 follow.
        read-back registers. Power recovery leaves the SRAM output buffers alone, and the read-back registers are
        placed beside them.
      - sign-off's slack check into the tap registers, ``make check-clocks`` (each table clock pin against its
-       registers), both 1.2 candidate runs (06cd1bf, b56b102): A_CLK -0.21 to -0.24 ns against the tap
-       registers in the second
+       registers), both 1.2 candidate runs (06cd1bf, b56b102) and the release 1.2 run (c9092c3): A_CLK -0.21
+       to -0.24 ns against the tap registers in the second candidate and the release run
    * - Q3
      - Every repair stage left scan_en and scan_mode free, so their 3.2 ns input delay to 4,432 scan enables was
        repaired as a functional path. At 1.0 the flow's worst path already ran from scan_en to a scan enable at
@@ -320,7 +320,7 @@ Nothing was run for that reading. Its findings Q1 to Q5 follow.
      - Setup repair, path classes and the stage reports hold both low at every stage. Both are freed only around
        hold repair and electrical repair.
      - the stage reports (no test control among the startpoints of the worst setup paths), the buffers on
-       scan_en against 1.1, both 1.2 candidate runs (06cd1bf, b56b102)
+       scan_en against 1.1, both 1.2 candidate runs (06cd1bf, b56b102) and the release 1.2 run (c9092c3)
    * - Q4
      - The read arc's launch and capture have 1.163 and 1.042 ns of insertion below their common buffer, which
        costs 0.23 ns at 5% OCV. Balancing the tree returns only the 0.12 ns of skew and leaves about -0.04 ns.
@@ -329,9 +329,9 @@ Nothing was run for that reading. Its findings Q1 to Q5 follow.
      - serious
      - The read address is decoded to one-hot before its register, and the AND-OR selection after the register
        uses the decoded form. No entry is selected before the register.
-     - the locked bench's solve and table checks on the RTL and both netlists (sign-off's bench and gatesim
-       checks), ``make check-regfile`` at placement and on both 1.2 candidate runs (06cd1bf, b56b102; read arc
-       +2.305 ns in the second)
+     - the bench's solve and table checks on the RTL and both netlists (sign-off's bench and gatesim checks,
+       passed in the release 1.2 run), ``make check-regfile`` at placement, on both 1.2 candidate runs
+       (06cd1bf, b56b102) and on the release 1.2 run (c9092c3; read arc +2.305 ns in the last two)
    * - Q5
      - The clock targets took the port budgets as if they counted from an ideal edge. They count from the mean
        register arrival, so the insertion reaches a port only through OCV and the port register's offset from
@@ -344,5 +344,5 @@ Nothing was run for that reading. Its findings Q1 to Q5 follow.
        tree's levels rather than delay buffers. The ungated core_clk registers on each side of the table strip
        get a tree of their own.
      - sign-off's power check by group and its port-register check on both 1.2 candidate runs (06cd1bf,
-       b56b102), ``make check-clocks`` (spread 0.626 ns in the first, 0.446 ns in the second; clock network
-       8.60 mW)
+       b56b102) and the release 1.2 run (c9092c3), ``make check-clocks`` (spread 0.626 ns in the first
+       candidate, 0.446 ns in the second and in the release run; clock network 8.60 mW)

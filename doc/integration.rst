@@ -5,14 +5,13 @@ dpd_top is handed to the chip as one hard block. Its 161 signal pins sit on the 
 supply pins are vertical TopMetal1 straps over the full height, and it draws nothing on TopMetal2. The block is
 routed flat with its six SRAMs inside, so the chip sees a single macro.
 
-These notes describe the 125 MHz design on the main branch. Its second candidate run for release 1.2 (commit
-b56b102) is not signed off. Sign-off ended there with gatesim open, a failure that the locked testbench's model
-causes (the release 1.2 candidate run record gives the verdict and the cause). Until release 1.2 is made, the
-hand-off is release 1.1 (commit 3bed069), whose integration notes are in that commit. Every measured figure
-below is taken from the second 1.2 candidate run and stands in the tables of the last section.
+These notes describe release 1.2, the 125 MHz part, signed off at commit c9092c3 (runs, release 1.2). Every
+measured figure below is taken from its release run and stands in the tables of the last section. That run
+rebuilt the layout of the second 1.2 candidate (b56b102) exactly. Release 1.1 (commit 3bed069) stays available
+as the 115 MHz part, and its integration notes are in that commit.
 The 125 MHz design runs core_clk at 8.0 ns against 8.695 ns and changes nothing else at the ports. The outline
 (2,256.96 x 1,103.76 um), the pins, their order and their positions are those of 1.1, and the clock insertion, IR
-drop, power and timing models below are the candidate's own. Each corner now has a max and a min Liberty model
+drop, power and timing models below are 1.2's own. Each corner now has a max and a min Liberty model
 that carry the block's OCV and the earliest clock-to-output (see Timing models), where 1.0 and 1.1 had one
 model without either.
 
@@ -395,7 +394,7 @@ Figures of the release run
    * - area in the Liberty models (cell area)
      - 672,097 um2
 
-DRC and LVS passed in the second candidate run, with the SRAMs as the kit's black boxes and without the density
+DRC and LVS passed in the release 1.2 run, with the SRAMs as the kit's black boxes and without the density
 rules.
 
 .. list-table:: Clock insertion from an ideal edge at the clock pin (ns)

@@ -1,29 +1,25 @@
 dpd_top release notes
 =====================
 
-Release 1.2 (not made)
-----------------------
+Release 1.2
+-----------
 
-Release 1.2 is to be release 1.1 at a core clock of 125 MHz (8.0 ns) against 115 MHz. It keeps the function,
-every cycle count (latency 12, update 59,971 cycles), the ports, the registers, hclk at 100 MHz, the scan shift
-at 25 MHz, the port budgets in ns, the pins and the outline of 1.1, and the power goal of 58.8 mW, now on the
-workload run at 8.0 ns. It is not made yet, and release 1.1 (3bed069) stays the hand-off.
+Release 1.2 is release 1.1 at a core clock of 125 MHz (8.0 ns) against 115 MHz, signed off at commit c9092c3. It
+keeps the function, every cycle count (latency 12, update 59,971 cycles), the ports, the registers, hclk at
+100 MHz, the scan shift at 25 MHz, the port budgets in ns, the pins and the outline of 1.1, and the power goal of
+58.8 mW, now on the workload run at 8.0 ns. Cycle behaviour at the ports is unchanged, so the dpd_top interface
+holds as it stands.
 
-Two candidate runs were made, each ``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a
-clean clone with an empty build folder (runs, release 1.2 candidate runs). The first, at 06cd1bf, ended with
-SIGNOFF FAIL because gatesim failed. The second, at b56b102, ended with SIGNOFF OPEN at dpd_top: 27 checks
-passed, and gatesim is the open item in signoff/pending. Every own check passed, ``make views`` wrote and checked
-the views, and ``signoff run signoff/dpd_top.toml --release`` failed on the open item alone.
+``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of c9092c3 with an empty build
+folder ended with SIGNOFF PASS at dpd_top (29 checks passed). Every own check passed, ``make views`` wrote and
+checked the views, and ``signoff run signoff/dpd_top.toml --release`` passed (runs, release 1.2). The figures
+against 1.1 are below.
 
-The gatesim failure is the locked testbench's both_resets run on the synthesized and final netlists with random
-initial values. scripts/table_trace.sh traced it. After each apply in that run, the first two samples of the
-next stream use, in taps 1 and 2, earlier samples that were clipped under the reset configuration before the
-apply. The design keeps those samples as they were clipped, as the specification's delay line says, and one of
-them addresses a table word that the run never writes. The bench's model clips the earlier samples again with
-the new configuration, finds a word inside the written ramp and counts it as known. The word's power-up content
-is zero in the RTL bench run and random in the gate-level runs, so only gatesim fails, and only at 8.0 ns, where
-the bench's random draws lead to such a read. Passing it needs a change to the locked testbench, so release 1.2
-waits for one.
+Two candidate runs came first. The first, at 06cd1bf, ended with SIGNOFF FAIL because gatesim failed. The
+second, at b56b102, ended with SIGNOFF OPEN with gatesim the one open item. Its cause was in the testbench, whose
+model clipped the two earlier samples of each output again after an apply (Testbench change, below). The release
+commit corrects the bench and adds two own checks. Its flow, RTL and constraints are those of b56b102, and it
+rebuilds the same layout.
 
 Before anything changed, the 1.1 databases were timed at 8.0 ns and their failing paths put into classes by
 cause (runs, 125 MHz speed grade: path classes). Routed, the 1.1 layout read -0.613 ns at slow (table writer to
@@ -78,6 +74,12 @@ What changed
   with flat timing within 10 ps. The integration notes give the chip's side.
 - scripts/path_classes.tcl classes setup at slow by cause on any stage's database or netlist, with the test
   controls low.
+- Testbench. The model takes the earlier samples as the delay line holds them, and the ramp loads write whole
+  pages of taps 1 and 2 (Testbench change, below). The second candidate's gatesim failure called for it.
+- Own checks. ``make check-bench-variants`` runs the bench on the RTL and on two copies whose delay line is
+  wrong in the two ways that the bench must see, at 8.0 and 8.695 ns. ``make check-table-trace`` runs
+  both_resets from random register and SRAM contents with seeds 1 to 3 and fails on any read of an unwritten
+  table word outside bypass.
 
 Figures against 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -88,7 +90,7 @@ Figures against 1.1
    * - figure
      - limit
      - 1.1
-     - 1.2 (second candidate)
+     - 1.2 (release run, c9092c3)
    * - core clock
      -
      - 8.695 ns (115 MHz)
@@ -153,14 +155,22 @@ Figures against 1.1
      - 26 of 30, 14 of 20
      - 27 of 30, 16 of 20
      - 28 of 30 and 16 of 20
+   * - coverage, lines and branches
+     - 90%
+     - 99.6% and 98.5%
+     - 99.6% and 98.7%
+   * - gate-level runs passed
+     - all
+     - 24 of 24
+     - 24 of 24
 
+The release run rebuilt the second candidate's layout exactly, so its layout figures are that candidate's.
 The outline, the pins, their order and their x positions are those of 1.1. The 1.1 figures at 8.0 ns are from
 the path-class record, not from a sign-off run.
 
 Known limits
 ~~~~~~~~~~~~
 
-- Gate-level simulation of the both_resets run fails at 8.0 ns, as above, so the candidate is not signed off.
 - The limits of 1.0 below still hold, except that the Liberty models now carry the block's OCV and the earliest
   clock-to-output. The clock spread and the route move that 1.1 lists are given for 1.2 in the table above and
   the line below.
@@ -170,6 +180,47 @@ Known limits
   parent also drives table0's clock pins (83 ps in the first candidate).
 - Six mutants survive sign-off's draw, and the verification plan gives the
   reason for each.
+
+Testbench change
+~~~~~~~~~~~~~~~~
+
+The bench's transmit model and its ramp tables were corrected in commit 99b0a2e. Before it, the model clipped the
+two earlier samples of each output again with the configuration of that output, while the specification's table
+lookup and the reference model keep each sample in the delay line as stage 4 clipped it. After an apply the two
+readings differ for the first two samples. The ramp tables left taps 1 and 2 at zero over the words they wrote
+and the rest of the page unwritten, so the difference showed only where a sample clipped under the old
+configuration read a word that nothing wrote. That word is zero in the RTL runs and random in the gate-level
+runs, and both_resets failed gatesim at 8.0 ns with three DAC codes (for example the bench sample 0x869a sent in
+core cycle 32698, expected 0x241 from page 1). Every run, seed, stream length, latency check, update window and
+other check is unchanged, and so is the bench's random stream. The hunks:
+
+- tb/dpd_tb_model.svh, state order and sample numbers. Each scoreboard state gets an order number that rises with
+  every state added, and each sample a serial number. A held value is paired with the state that clipped it by
+  this order. The state's ticket could not serve, because a cancelled command shifts the later tickets.
+- tb/dpd_tb_model.svh, lookup_code. The table sum is split from model_code, which keeps its old meaning (the whole
+  history clipped under one state) for the comparison of the vector files with the bench's reading at the start
+  of the workload and transmit runs. That comparison is unchanged.
+- tb/dpd_tb_model.svh, expected_code. It takes the earlier samples as held. A case's vector file stands in for the
+  model only where the held values equal what the case configuration makes of the case samples before it,
+  because the vector files assume a history clipped under that configuration. After an apply into the case
+  configuration the vector would otherwise be taken for the first two samples.
+- tb/dpd_tb_model.svh, held history. For each of the last two checked samples the bench holds the clipped value
+  under every state that fitted its code. A core reset clears them, as it clears the design's delay line. A
+  sample that failed its check, or never came out, is held under every state of its window, so that one
+  failure is not repeated in the next two checks.
+- tb/dpd_tb_model.svh, check_output and state_fits. This is the correction itself. A code is tried in each state
+  of the window with every pair of held values whose states come in order (sample n-2, then n-1, then n), and
+  the values of the sample before that no fitting pair used are dropped. The state picked is still the earliest
+  that fits, and the clip counts are marked uncertain, as before, when fitting states clip the sample
+  differently. A failure message lists the codes each state would give.
+- tb/dpd_tb_model.svh, scratch queues. The queues of held values for the sample being checked are kept at module
+  level, because local queues made autoswap_end about 10% slower.
+- tb/dpd_tb.sv, the 12-cycle watchdog. A sample that reaches no output is held like a failed one.
+- tb/dpd_tb.sv, load_ramp. Tap 0 keeps its ramp over the given words. Taps 1 and 2 get a fixed pattern over the
+  whole page (value 40 * ((5w + 11t + 7p) mod 23) - 460 and slope 16 * ((3w + t + p) mod 5) - 32 for word w, tap
+  t and page p), within -492 to 452 in the term, never zero, with neighbouring words at least 168 apart at every
+  fraction. Taps 1 and 2 still draw their ramp values and discard them, so that the random stream of every run
+  stays the same. No run reads a word it did not write, so no check is marked unknown.
 
 Release 1.1
 -----------

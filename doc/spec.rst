@@ -375,7 +375,7 @@ corner: A_CLK against its tap's 32 read registers, and B_CLK against the table w
    * - figure
      - target
      - 1.1
-     - 1.2 (second candidate)
+     - 1.2 (release run, c9092c3)
    * - core_clk spread over the registers at slow
      - 0.5 ns at most
      - 0.988 ns

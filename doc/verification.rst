@@ -9,9 +9,9 @@ and at the start of the workload and transmit runs the two agree on every code o
 Testbench
 ---------
 
-- core_clk runs at the period given by ``+period_ns`` (8.695 ns). hclk runs at 10.0 ns and starts at a phase that
-  depends on the seed and never puts an hclk edge on a core_clk edge. ``+seed=N`` also changes every random
-  choice. Without it the seed follows from the run's name.
+- core_clk runs at the period given by ``+period_ns`` (8.0 ns in sign-off's runs). hclk runs at 10.0 ns and
+  starts at a phase that depends on the seed and never puts an hclk edge on a core_clk edge. ``+seed=N`` also
+  changes every random choice. Without it the seed follows from the run's name.
 - Both resets are asserted at time zero. core_rst_n is released asynchronously, and hresetn in step with hclk. The
   runs that test resets hold them for the minimum length of 100 ns.
 - The AHB-Lite master issues pipelined sequences, so the address phase of one transfer waits in the data phase of
@@ -24,6 +24,16 @@ Testbench
   the state in effect (configuration, active page, valid flags). A command opens a window in which the old or the
   new state is accepted. The switch happens once, and every sample sent after the command has completed on AHB
   must use the new state. A dac_valid with no sample outstanding fails, as does a sample that never comes out.
+- Taps 1 and 2 take the two earlier samples as the delay line holds them, each clipped under the state that
+  applied to it. Where a code fits more than one state of a command's window and those states clip the sample
+  differently, the bench holds each clipped value with its state. The next code is tried with every pair of held
+  values whose states come in order, and the values that fit no code are dropped, so a later output settles the
+  earlier one. The true pair is always among those tried, so an ambiguous sample is still checked and never fails
+  falsely. A core reset clears the held values. A case's vector file stands in for the model only where the held
+  values equal what the case configuration makes of the case samples before it.
+- The bench's ramp tables give tap 0 a ramp over the indices that a run's clip levels reach, and taps 1 and 2 a
+  fixed pattern over the whole page, within -492 to 452 and never zero. Neighbouring words differ by at least 168
+  in the term at every fraction, so a wrong word moves the DAC code. No run reads a word that it did not write.
 - Each run has a watchdog, and every wait for the design has its own limit. An update, and every wait for an
   update phase, may take up to 80,000 core cycles. That covers the two-lane update of about 60,000 cycles with
   margin. The limits and reset windows hold for two to six lanes.
@@ -179,9 +189,11 @@ Figures
 Results
 -------
 
-We ran sign-off's design and bench checks on the RTL, which has two lanes. All twelve entries pass and take
-26.1 s together in Verilator, run four at a time on a shared machine. autoswap_end alone takes 16.0 s of that,
-because it runs 40 updates. Every entry also passes with seeds 1 to 11.
+We ran sign-off's design and bench checks on the RTL, which has two lanes, with the bench of commit 99b0a2e
+(``signoff run signoff/dpd_top.toml --only design,bench,coverage,mutants``). All twelve entries pass at 8.0 ns.
+Run one after another in ``make check-bench-variants``, they also pass at 8.695 ns and take 27.9 s together at
+8.0 ns on a shared machine. autoswap_end alone takes 18.3 s of that, because it runs 40 updates. The bench before
+that commit took 26.7 s on the same machine. With the earlier bench every entry also passed with seeds 1 to 11.
 
 .. list-table::
    :header-rows: 1
@@ -191,29 +203,29 @@ because it runs 40 updates. Every entry also passes with seeds 1 to 11.
      - run
      - s
    * - workload
-     - 0.95
+     - 0.68
      - both_resets
-     - 0.40
+     - 0.53
    * - transmit
-     - 0.30
+     - 0.25
      - delays
-     - 1.52
+     - 1.26
    * - apply
-     - 0.13
+     - 0.16
      - capture_gap
-     - 1.24
+     - 1.22
    * - commands
-     - 1.24
+     - 1.42
      - errors,ordering
-     - 0.09
+     - 0.16
    * - core_reset
-     - 2.63
+     - 2.58
      - pivot
-     - 1.53
+     - 1.21
    * - fabric_reset
-     - 0.14
+     - 0.16
      - autoswap_end
-     - 16.02
+     - 18.28
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +277,13 @@ while page 0 is still active, so the finished update never reaches the DAC and i
 offset 0 a STATUS read shows busy clear with page 0 active, and the window write to page 1 gets OKAY. Its local
 register reads also take no wait state, which the wait-state check reports.
 
-Sign-off's mutant draw on the 1.2 RTL catches 28 of 30 and 16 of 20 and leaves six survivors, all
-of them also among 1.1's below: bit 16 of the clip counter's compare, lane 1's result-valid flag without reset,
-the first stage of the acknowledge synchronizer without reset, the constant bit of the Horner point lane counter,
-lane 0's address compare for register-file entry 12, and the gram enable held high. The one mutant drawn on the
-new read decode of the register file was caught. Lane 0's term for entry 24 was not drawn again.
+Sign-off's mutant draw on the 1.2 RTL catches 28 of 30 and 16 of 20 and leaves six survivors, all of them also
+among 1.1's below. The bench of commit 99b0a2e gives the same scores and survivors, with coverage at 99.6% of
+lines and 98.7% of branches as before. The survivors are bit 16 of the clip counter's compare, lane 1's
+result-valid flag without reset, the first stage of the acknowledge synchronizer without reset, the constant bit
+of the Horner point lane counter, lane 0's address compare for register-file entry 12, and the gram enable held
+high. The one mutant drawn on the new read decode of the register file was caught. Lane 0's term for entry 24 was
+not drawn again.
 
 Sign-off's mutant draw on the 1.1 RTL leaves seven survivors. It catches 27 of 30 mutants over all modules and 16
 of 20 in control logic, and four more were proved to change no output. No run catches the survivors, and we found
@@ -290,7 +304,7 @@ no way for them to reach the ports within a simulation's length:
   entry 12 stuck at 0 (1.1's entry gates). At two lanes the sequencer gives each register-file word a fixed lane.
   A probe of the writes over all twelve runs shows that lane 0 never writes entries 4, 10, 12, 14, 22, 24 and 26,
   and lane 1 never writes entries 1, 7, 9, 15, 17, 19, 29 and 31, so these decode terms are dead at LANES = 2 and
-  no run of the locked testbench can reach them.
+  no run of the testbench can reach them.
 
 Of 1.0's nine survivors, four are not among 1.1's. The draw follows each expression's text, and the 1.1 RTL
 changed the divider and the engine's gate, so the divider's bad and rounding flags without reset and the engine's
@@ -326,17 +340,19 @@ Limits
   gate-level runs of this bench in sign-off, which start it.
 - The RTL is run at two lanes. Builds at three to six lanes were run only to measure the update duration and to
   repeat the runs.
-- The bench's model passes the two earlier samples of each output through the configuration in effect for that
-  output, while the design's delay line keeps each sample as stage 4 clipped it (specification, table lookup).
-  The two differ only for the first two samples after an apply. The bench's ramp tables set taps 1 and 2 to zero
-  over the words they write, so the difference shows only where a sample clipped under the old configuration
-  addresses a word that no write reached. The design then reads that word's power-up content, which is zero in
-  the RTL runs of sign-off's bench check and random in its gate-level runs. In both_resets at 8.0 ns this happens
-  after three applies, each following a core reset whose configuration clips at the full range. After two of them
-  it changes three DAC codes, and the gate-level runs fail there. At 8.695 ns the bench's random draws give no
-  such read. This is the open gatesim item of release 1.2. The bench is locked, so it is not changed here.
-- scripts/table_trace.sh builds the locked bench on the RTL with every register and SRAM word at a random start,
-  binds trace modules into the transmit path, the tables and core_ctrl, and lists every read of a word of a valid
-  page that no write reached, with the time its sample entered stage 5 against the last apply. Run at 8.0 ns with
-  seed 1 it lists the three failed checks of both_resets and seven such reads, each for a sample that entered
-  stage 5 before an apply. At 8.695 ns it lists none.
+- The delay line after an apply is covered by the held values of the earlier samples (Testbench, above) and by
+  the ramp pages, whose taps 1 and 2 are written in full. Three runs show that the check reaches it.
+  ``make check-bench-variants`` (scripts/bench_variants.sh) runs all twelve entries at 8.0 and 8.695 ns on the
+  RTL and on two copies that the script makes of it. In the first copy, taps 1 and 2 take the two earlier raw
+  samples clipped again by two more front ends with the configuration of the current sample. In the second, the
+  delay line is cleared when the clip levels of an apply load. ``make check-table-trace`` runs both_resets at
+  8.0 ns with seeds 1 to 3 from random register and SRAM contents and lists every table read of a word that no
+  write reached. The gate-level runs of sign-off cover the same case from random starts.
+- scripts/table_trace.sh starts every register and SRAM word at a random value in Verilator. There the RTL's
+  asynchronous resets act only on an edge. When the reset synchronizer's output starts low, it never falls, and
+  the registers behind the engine's clock gates, which see no clock edge during the power-up reset, keep their
+  start values. A table writer that starts with its finished flag set ends tabulate after one cycle, for
+  example. The workload, commands, delays, capture_gap and autoswap_end runs then fail in about a third of the
+  seeds, from the first update on. The kit's flip-flops clear on the level of RESET_B, so the netlists and the
+  silicon are not affected, and the gate-level runs of sign-off pass from random starts. Only both_resets, which
+  asserts the core reset again with the clocks running, is meaningful under the script.

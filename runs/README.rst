@@ -187,5 +187,15 @@ Runs
      - 0 router; DRC and LVS passed
      - 2.418
      - 46,308
+   * - release 1.2, make signoff from a clean clone (release_1_2.rst)
+     - c9092c3
+     - GDS, whole sign-off run; SIGNOFF PASS, make views and signoff --release passed
+     - +0.088 (slow, extracted)
+     - 0.00
+     - +0.033 (fast)
+     - 0
+     - 0 router; DRC and LVS passed
+     - 2.418
+     - 46,308
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

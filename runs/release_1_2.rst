@@ -1,27 +1,153 @@
-Release 1.2 candidate runs
-==========================
+Release 1.2
+===========
 
-Two candidate runs were made for release 1.2, each ``make signoff THREADS=8 SIGNOFF_THREADS=8
-SIGNOFF_ARGS=--record`` in a fresh clone of the repository with an empty build folder. The make target builds the
-flow from synthesis to GDS, runs the whole sign-off, and then the project's own checks, which build the slow and
-fast timing models on the way.
+Release 1.2 was signed off at commit c9092c3. ``make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record``
+in a fresh clone of that commit, with an empty build folder, ended with SIGNOFF PASS at dpd_top: 29 checks passed,
+the lock check among them, and frozen, rebuilt, levels, faults and record had nothing to judge. Every own check
+passed. ``make views`` and its checks passed, and ``signoff run signoff/dpd_top.toml --release -j 8`` passed on
+the same build. The run took 81.8 minutes. runs/signoff.csv is the one it recorded.
+
+The release commit differs from the second candidate (b56b102) in the testbench, two own checks and documents
+only. The flow, the RTL and the constraints are those of b56b102, and the run rebuilt the same layout: its final
+DEF, netlist and synthesized netlist are byte for byte those of the second candidate, and its GDS differs only in
+the time stamp of its header. Every layout figure below is therefore the second candidate's. The layout picture
+runs/images/release_1_2_layout.png is drawn by scripts/layout_picture.py from the release run's final DEF.
+
+.. image:: images/release_1_2_layout.png
+   :alt: Final layout of release 1.2, SRAMs labelled, standard cells coloured by unit, the table-row channel framed
+
+Release run
+-----------
+
+The verdict of ``make signoff`` at c9092c3::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 114 s
+   PASS  bench        16 of 16 items passed, 115 s
+   PASS  coverage     3 of 3 items passed, 152 s
+   PASS  clocks       16 of 16 items passed, 166 s
+   PASS  power        4 of 4 items passed, 288 s
+   PASS  routing      6 of 6 items passed, 328 s
+   PASS  gatesim      24 of 24 items passed, 437 s
+   PASS  ir           2 of 2 items passed, 476 s
+   PASS  lvs          12 of 12 items passed, 564 s
+   PASS  rtl          7 of 7 items passed, 585 s
+   PASS  mutants      2 of 2 items passed, 791 s
+   PASS  drc          3 of 3 items passed, 1592 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_update_cycles=59971 bench_samples_per_cycle=1 bench_latency_cycles=12 synth_cells=37606
+   die_area_um2=2.4911e+06 core_area_um2=2.4182e+06 cell_area_um2=6.721e+05 wire_length_um=2.5808e+06
+   power_mw=51.989 period_ns=8 setup_slack_ns=0.087556 hold_slack_ns=0.032724 timed_endpoints=20337
+   SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The other checks (design, size, structure, placement, crossings, antenna, equiv, grid, parasitics, electrical,
+corners, constrained, exceptions, sdc, macros) passed as well. The clone stood beside the project's workspace, so
+the lock check compared the locked files, which it could not do for the candidates.
+
+The own checks in the same make target all passed, with the figures of the second candidate (Candidate own checks
+and views, below), and two new ones::
+
+   BENCH VARIANTS PASS: at 8.0 8.695 ns the design passes every run and each changed copy fails at least one
+   TABLE TRACE PASS: 0 failed checks, 0 reads of unwritten words on a valid page     (seeds 1, 2 and 3)
+
+``make views`` wrote the typical model and the GDS (VIEWS PASS (typ)). The release run of sign-off, with an output
+folder of its own, then ran every check again on the same build, with the figures just recorded in the clone's
+runs/signoff.csv (13.2 minutes)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 121 s
+   PASS  gatesim      24 of 24 items passed, 494 s
+   PASS  ir           2 of 2 items passed, 539 s
+   PASS  drc          3 of 3 items passed, 630 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Release 1.2 against the second candidate and release 1.1
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (release run, 8.695 ns)
+     - second candidate (b56b102)
+     - release 1.2 (c9092c3)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, gatesim open
+     - SIGNOFF PASS
+   * - gatesim (runs passed)
+     - 24 of 24
+     - 22 of 24
+     - 24 of 24
+   * - setup at slow (ns)
+     - +0.061
+     - +0.088
+     - +0.088
+   * - hold at fast (ns)
+     - +0.034
+     - +0.033
+     - +0.033
+   * - power on the workload (mW)
+     - 48.34
+     - 51.99
+     - 51.99
+   * - static IR drop, VDD (%)
+     - 0.073
+     - 0.077
+     - 0.077
+   * - placed cells
+     - 47,438
+     - 46,308
+     - 46,308
+   * - core_clk spread at slow, clock report (ns)
+     - 0.99
+     - 0.446
+     - 0.446
+   * - coverage, lines and branches (%)
+     - 99.6, 98.5
+     - 99.6, 98.7
+     - 99.6, 98.7
+   * - mutants caught, all and control
+     - 27 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+
+The gatesim item
+----------------
+
+- Cause. In the second candidate, both_resets failed on both netlists from every random start at 8.0 ns with
+  three DAC codes. scripts/table_trace.sh showed that after an apply the first two samples used, in taps 1 and 2,
+  earlier samples clipped under the old configuration, as the design's delay line holds them, and that one of
+  them addressed a table word the run never wrote. The bench's model clipped those samples again with the new
+  configuration and counted the word as known (details under the candidate runs, below).
+- Fix. Commit 99b0a2e corrected the bench: taps 1 and 2 take the earlier samples as held, each clipped under the
+  state that applied to it, and the ramp loads write whole pages of taps 1 and 2 with a non-zero pattern. The
+  release notes give the change hunk by hunk. Runs, seeds, stream lengths and checks are unchanged, and so is the
+  bench's random stream.
+- Runs. On the RTL all twelve entries pass at 8.0 and 8.695 ns, and the update takes 59,971 cycles. The old bench
+  fails both_resets at 8.0 ns in scripts/table_trace.sh with seed 1 (3 failed checks, 4 reads of unwritten words
+  outside bypass), and the new bench passes it with seeds 1 to 3. scripts/bench_variants.sh builds two copies of the
+  RTL, one whose taps 1 and 2 clip the earlier raw samples again with the current configuration (the old model's
+  reading) and one that clears the delay line when an apply's clip levels load. The new bench fails the first in
+  apply, fabric_reset, both_resets and errors,ordering at 8.0 ns, and the second in transmit, apply, commands,
+  fabric_reset, both_resets and errors,ordering (make checks of the release run). The old bench passes every run of
+  the first copy. ``signoff run --only gatesim`` on the second candidate's netlists passed all 24 runs with the new
+  bench, and nothing failed under the pending row, so the row was removed. Coverage and mutants on the new bench
+  give the candidate's figures and the same six survivors.
+
+Candidate runs
+--------------
+
+Two candidate runs came before the release, each ``make signoff THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder.
 
 - The first candidate (06cd1bf) ended with SIGNOFF FAIL: 27 checks passed and gatesim failed.
 - The second candidate (b56b102) adds two flow changes, a clock tree for each side of the table strip and
-  electrical repair after power recovery, and lists the gatesim failure in signoff/pending, since its cause was
-  found in the locked testbench (below). It ended with SIGNOFF OPEN: 27 checks passed, and gatesim is the open
-  item. ``make views`` and every own check passed after it, and ``signoff run --release`` failed on the open item
-  alone.
+  electrical repair after power recovery, and listed the gatesim failure in signoff/pending. It ended with
+  SIGNOFF OPEN: 27 checks passed, and gatesim was the open item. ``make views`` and every own check passed after
+  it, and ``signoff run --release`` failed on the open item alone.
 
-Release 1.2 was not made, because sign-off does not pass while gatesim fails, and the fix belongs in the locked
-testbench. runs/signoff.csv stays that of release 1.1, and the figures of both candidates are below. The layout
-picture runs/images/release_1_2_candidate_layout.png comes from the second run (scripts/layout_picture.py on its
-final DEF). The path classes at each stage are in the path-class record (125 MHz speed grade: path classes).
-After b56b102 the tree stage's script was rewritten in form only, and rerun on this run's build its log and
-report were unchanged.
-
-.. image:: images/release_1_2_candidate_layout.png
-   :alt: Final layout of the second 1.2 candidate run, SRAMs labelled, standard cells coloured by unit, the table-row channel framed
+The path classes at each stage are in the path-class record (125 MHz speed grade: path classes). After b56b102
+the tree stage's script was rewritten in form only, and rerun on the candidate's build its log and report were
+unchanged.
 
 Flow
 ----
@@ -56,10 +182,10 @@ Flow
      - 87
      - setup +0.09 ns, hold +0.03 ns over three corners
 
-Sign-off
---------
+Candidate sign-off
+------------------
 
-The verdict of ``make signoff`` in the second run::
+The verdict of ``make signoff`` in the second candidate run::
 
    PASS  slack        36 of 36 items passed, 88 s
    PASS  clocks       16 of 16 items passed, 129 s
@@ -221,8 +347,8 @@ Power by group and by unit
 Most units grow by about the frequency ratio (8.7%). The register file grows by 0.49 mW, since its read address
 is now decoded into 108 more flops before the register.
 
-The gatesim item
-----------------
+The gatesim item in the candidates
+----------------------------------
 
 Every seed of both_resets fails on both netlists, and the run with all ones passes. Each failing run reports
 three DAC codes that no mix of the configurations seen and the reset values explains::
@@ -232,9 +358,9 @@ three DAC codes that no mix of the configurations seen and the reset values expl
 
 In the first candidate we found that the RTL fails the same way at 8.0 ns under Verilator's random
 initialization and passes at 8.695 ns, that the 1.1 netlists fail at 8.0 ns too, and that the RTL passes once the
-SRAM model's arrays start at zero. scripts/table_trace.sh now shows the cause. It builds the locked bench on the
+SRAM model's arrays start at zero. scripts/table_trace.sh showed the cause. It built the bench of the time on the
 RTL with every register and SRAM word at a random start, binds trace modules into tx_dpd, the table wrappers and
-core_ctrl, and lists every read of a table word of a valid page that no write reached. At 8.0 ns with seed 1::
+core_ctrl, and listed every read of a table word of a valid page that no write reached. At 8.0 ns with seed 1::
 
    261628.0 ns: tap 2 reads unwritten word 27 of page 1 for the sample -11318 (history 2502 -25806); the tap's
    sample entered stage 5 at 223076.0 ns, before the apply at 223324.0 ns
@@ -255,9 +381,11 @@ RTL run of sign-off's bench check and random in its gate-level runs, so only gat
 bench's random draws lead to no such read (the same script lists none). All seven reads listed at 8.0 ns are for
 samples that entered stage 5 before an apply, and two of the three applies change the DAC code.
 
-The design follows its specification here, and passing the run needs a change to the locked testbench: its
-model should take the earlier samples as they were clipped, or its ramp loads should write whole pages. The item
-stands in signoff/pending with this reason.
+The design follows its specification here, and passing the run needed a change to the testbench, which was then
+locked: its model had to take the earlier samples as they were clipped, or its ramp loads had to write whole
+pages. The item stood in signoff/pending with this reason until the release commit, which makes both changes
+(The gatesim item, above). The script has since learned to leave out reads in bypass, so the old bench now gives
+four such reads at 8.0 ns with seed 1, all outside bypass, with the same three failed checks.
 
 Route against global route
 --------------------------
@@ -283,8 +411,8 @@ over 1.0 ns, among them the drive-1 drivers of the B_WEN net (1.26 to 1.67 ns of
 the SRAM pins once extracted). Electrical repair now runs again after recovery. The B_WEN path then reads
 +3.15 ns at global route and leaves the ten worst. The exception is table0's B_MEN, which moves 0.48 ns along a
 chain of 18 cells, nine of them wire buffers, from the table writer to the west table. Each stage extracts a
-little above its estimate, and no single net accounts for the move. Round 0 ended with setup +0.088 ns, so round 1 changed
-only 12 nets (246 in the first candidate).
+little above its estimate, and no single net accounts for the move. Round 0 ended with setup +0.088 ns, so round 1
+changed only 12 nets (246 in the first candidate).
 
 Clock tree
 ----------
@@ -343,8 +471,8 @@ has a buffer and a tree of its own. Their leaves lie within 340 um of their pare
 at the channel mouth (585 um) and one further north (404 um). hclk keeps one tree, because only 13 of its
 registers sit south of the tables, and a trial split of it added 0.5 ns to its insertion.
 
-Own checks and views
---------------------
+Candidate own checks and views
+------------------------------
 
 ``make -k checks`` ran after the sign-off command in the same make target, and every check passed::
 
@@ -375,8 +503,8 @@ files, dpd_top_pins.txt and dpd_top_chip.sdc. The chip SDC takes its register ar
 layout: core_clk 2.123, 1.324 and 0.877 ns, hclk 0.990, 0.658 and 0.463 ns at slow, typical and fast. None of the
 views is committed.
 
-The release bars
-----------------
+Candidate release bars
+----------------------
 
 ``signoff run signoff/dpd_top.toml --release -j 8``, with an output folder of its own, in the same clone after
 ``make views``, ran every check again on the same build, with the figures just recorded in the clone's
@@ -391,8 +519,8 @@ runs/signoff.csv. A release allows no open item, so gatesim counts as failed the
    SIGNOFF FAIL dpd_top (not signed off): 28 passed; failed: gatesim; not applicable: lock, frozen, rebuilt,
    levels, faults
 
-Every other check passed, the record check included. That runs/signoff.csv is not committed, because the
-release was not made.
+Every other check passed, the record check included. That candidate's runs/signoff.csv was not committed, because
+the candidate was not released.
 
 Not run
 -------
@@ -401,3 +529,6 @@ Not run
   in DRC and LVS.
 - Faults, levels, frozen and rebuilt have nothing to judge in this project's configuration.
 - The first candidate's ``make views`` was run later on its build, and its typical model passed its check too.
+- scripts/table_trace.sh is judged on both_resets alone. From a random start in Verilator, the RTL's
+  asynchronous resets act only on an edge, so other runs can fail there for reasons the netlists and the silicon
+  do not share (verification plan, Limits).

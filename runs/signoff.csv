@@ -2,16 +2,16 @@ name,figure,value
 dpd_top,bench_latency_cycles,12
 dpd_top,bench_samples_per_cycle,1
 dpd_top,bench_update_cycles,59971
-dpd_top,cell_area_um2,669381
+dpd_top,cell_area_um2,672097
 dpd_top,core_area_um2,2.41816e+06
 dpd_top,die_area_um2,2.49114e+06
 dpd_top,excepted_endpoints,796
 dpd_top,exceptions,16
-dpd_top,hold_slack_ns,0.034431
-dpd_top,max_delays_ns,8.695
-dpd_top,period_ns,8.695
-dpd_top,power_mw,48.3444
-dpd_top,setup_slack_ns,0.060551
-dpd_top,synth_cells,42908
-dpd_top,timed_endpoints,19905
-dpd_top,wire_length_um,2.42437e+06
+dpd_top,hold_slack_ns,0.032724
+dpd_top,max_delays_ns,8
+dpd_top,period_ns,8
+dpd_top,power_mw,51.9891
+dpd_top,setup_slack_ns,0.087556
+dpd_top,synth_cells,37606
+dpd_top,timed_endpoints,20337
+dpd_top,wire_length_um,2.58083e+06

@@ -559,3 +559,11 @@ of slew at the SRAM pins against 1.67 ns. table0's B_MEN still moves 0.48 ns. It
 west table through nine wire buffers, and each of its 18 cells reads a little later extracted, so the estimate
 misses no single net there. The response_hold paths of the access handshake, which moved 0.4 to
 0.6 ns in the first candidate, are at +0.167 ns routed and no longer among the ten worst.
+
+Release run (c9092c3)
+~~~~~~~~~~~~~~~~~~~~~
+
+The release commit changes the testbench and two own checks, and no input of the flow. Its run rebuilt the second
+candidate's stages exactly. Every stage log from floorplan to finish equals that run's line for line, apart from
+run times, memory and folder names, and the final DEF and netlists are identical, so the table above is also the
+release's.

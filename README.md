@@ -6,76 +6,66 @@ two-port SRAMs, and drives a 12-bit DAC code. An adaptation engine captures what
 saw, solves for the inverse of the LED by least squares, and rewrites the idle page of each table. An AHB-Lite
 slave on the 100 MHz fabric clock controls the block.
 
-![Placed units of the second 1.2 candidate run: SRAMs labelled, standard cells coloured by unit, the table-row channel framed](runs/images/release_1_2_candidate_layout.png)
+![Placed units of release 1.2: SRAMs labelled, standard cells coloured by unit, the table-row channel framed](runs/images/release_1_2_layout.png)
 
-Release 1.1 (commit 3bed069) is signed off at 115 MHz (8.695 ns) and stays the hand-off. To build it, check out
-3bed069 and run `make signoff`; that commit's locked limits and constraints are at 8.695 ns. Its run is recorded
-in runs/release_1_1.rst, and the power work behind it in runs/power_recovery.rst.
+Release 1.2, the 125 MHz (8.0 ns) speed grade, is signed off at commit c9092c3 and is the hand-off. Its run,
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of that commit, ended with SIGNOFF PASS at dpd_top (29 checks
+passed). Every own check passed, `make views` and its checks passed, and `signoff run signoff/dpd_top.toml
+--release` passed. The run is recorded in runs/release_1_2.rst, with the two candidate runs before it, and the
+path classes behind the changes in runs/speed_grade.rst. Release 1.2 keeps the function, every cycle count, the
+ports, the pins and the outline of 1.1. It changes the register-file read (the address is decoded before its
+register), the MAC lanes' accumulate (a carry-select sum), the clock tree and the repair plan of the flow. The
+release commit corrects the testbench's model of the tap delay line after an apply and its table loads, which the
+second candidate's gate-level runs had shown wrong (release notes, Testbench change). The commits after c9092c3
+change documents and run records only.
 
-Release 1.2, the 125 MHz (8.0 ns) speed grade, is not made. The main branch is at 8.0 ns. Its second candidate
-run, `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit b56b102, ended with SIGNOFF OPEN at dpd_top:
-27 checks passed, and gatesim is the one open item, listed in signoff/pending. Setup (+0.088 ns at slow), hold
-(+0.033 ns at fast), power (52.0 mW against at most 58.8 mW), IR drop, DRC, LVS, equivalence, every own check
-and `make views` passed, and `signoff run --release` failed on the open item alone. The gatesim failure comes
-from the locked testbench. In its both_resets run, the first two samples after an apply use in taps 1 and 2 an
-earlier sample that was clipped under the old configuration, as the design's delay line holds it, and that
-sample addresses a table word the run never writes. The bench's model clips the earlier sample again with the
-new configuration and expects a word it wrote. The unwritten word reads zero in the RTL bench run and random in
-the gate-level runs, so only gatesim fails. `scripts/table_trace.sh` shows each such read. Passing needs a change
-to the locked testbench, so release 1.2 waits for one. The runs are recorded in runs/release_1_2.rst, and the
-path classes behind them in runs/speed_grade.rst. The commits after b56b102 change the documents, and the tree
-stage's script only in form (rerun on that build, its log and report are unchanged). The 1.2 candidate keeps the
-function, every cycle count, the ports, the pins and the outline of 1.1. It changes the register-file read (the
-address is decoded before its register), the MAC lanes' accumulate (a carry-select sum), the clock tree and the
-repair plan of the flow.
+Release 1.1 (commit 3bed069) is signed off at 115 MHz (8.695 ns) and stays available as the 115 MHz part. To
+build it, check out 3bed069 and run `make signoff`; that commit's locked limits and constraints are at 8.695 ns.
+Its run is recorded in runs/release_1_1.rst, and the power work behind it in runs/power_recovery.rst.
 
 ## Targets and results
 
-The 1.2 figures come from the second 1.2 candidate run (b56b102) and the 1.1 figures from the release 1.1 run
-(3bed069), unless the row says otherwise. Only the 1.1 column is signed off.
+The 1.2 figures come from the release 1.2 run (c9092c3) and the 1.1 figures from the release 1.1 run (3bed069),
+unless the row says otherwise. Both columns are signed off.
 
-| target | limit | 1.1 at 115 MHz | 1.2 at 125 MHz (second candidate) | run |
+| target | limit | 1.1 at 115 MHz | 1.2 at 125 MHz | run |
 |---|---|---|---|---|
-| power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | release 1.1, 1.2 second candidate |
-| clock network power on the workload | 12 mW at most (1.2 plan) | 8.5 mW | 8.60 mW | release 1.1, 1.2 second candidate |
+| power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | release 1.1, release 1.2 |
+| clock network power on the workload | 12 mW at most (1.2 plan) | 8.5 mW | 8.60 mW | release 1.1, release 1.2 |
 | input-to-DAC latency | 13 cycles at most | 12 cycles | 12 cycles | bench workload, transmit |
 | sample rate | 1 sample a cycle | 1.000 | 1.000 | bench workload |
 | update cycles at two lanes | 62,670 at most | 59,971 | 59,971 | bench workload |
 | transmit path and tables bit-exact against the model | exact | exact on every case | exact on every case | bench, all twelve runs |
-| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | release 1.1, 1.2 second candidate |
-| output timing | no violation | passed | passed | release 1.1, 1.2 second candidate |
-| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | release 1.1, 1.2 second candidate |
-| register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | release 1.1, 1.2 second candidate, make checks |
-| core_clk spread over the registers at slow | 0.5 ns at most (1.2 plan) | 0.99 ns | 0.446 ns | release 1.1, 1.2 second candidate, make checks |
-| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | release 1.1, 1.2 second candidate |
-| die area | 2,500,000 um2 at most | 2,491,142 um2 | 2,491,142 um2 | release 1.1, 1.2 second candidate |
+| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | release 1.1, release 1.2 |
+| output timing | no violation | passed | passed | release 1.1, release 1.2 |
+| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | release 1.1, release 1.2 |
+| register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | release 1.1, release 1.2, make checks |
+| core_clk spread over the registers at slow | 0.5 ns at most (1.2 plan) | 0.99 ns | 0.446 ns | release 1.1, release 1.2, make checks |
+| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | release 1.1, release 1.2 |
+| die area | 2,500,000 um2 at most | 2,491,142 um2 | 2,491,142 um2 | release 1.1, release 1.2 |
 | starting utilization | 52% +-1 | 51.95% | 51.81% | floorplan check |
 | aspect | about 2:1, long edge south | 2.07:1 | 2.07:1 | floorplan check |
 | pins | all on the south edge, planned order | passed | passed | floorplan check, LEF check |
 | signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | passed | routing, TopMetal2 check |
-| static IR drop | 3% per rail | 0.073% | 0.077% (0.93 mV) | release 1.1, 1.2 second candidate |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | release 1.1, 1.2 second candidate |
-| routing | no marker | 0 | 0 | release 1.1, 1.2 second candidate |
-| DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | release 1.1, 1.2 second candidate |
-| LVS | clean | passed (SRAMs as black boxes) | passed (as 1.1) | release 1.1, 1.2 second candidate |
-| layout against RTL | equal | passed | passed | release 1.1, 1.2 second candidate |
-| coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | release 1.1, 1.2 second candidate |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | release 1.1, 1.2 second candidate |
-| scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | release 1.1, 1.2 second candidate, make checks |
-| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed | release 1.1, 1.2 second candidate, make checks |
+| static IR drop | 3% per rail | 0.073% | 0.077% (0.93 mV) | release 1.1, release 1.2 |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | release 1.1, release 1.2 |
+| routing | no marker | 0 | 0 | release 1.1, release 1.2 |
+| DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | release 1.1, release 1.2 |
+| LVS | clean | passed (SRAMs as black boxes) | passed (as 1.1) | release 1.1, release 1.2 |
+| layout against RTL | equal | passed | passed | release 1.1, release 1.2 |
+| bench on both netlists, three random starts and all ones | every run passes | 24 of 24 | 24 of 24 | release 1.1, release 1.2 |
+| coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | release 1.1, release 1.2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | release 1.1, release 1.2 |
+| scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | release 1.1, release 1.2, make checks |
+| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed | release 1.1, release 1.2, make checks |
 
 The lane count is 2, chosen from trial synthesis (runs/trial_synthesis.rst): 41,095 cells against 62,182 at four
 lanes. The update goal is stated at two lanes.
 
 ## Open items
 
-Release 1.1 misses no target. The second 1.2 candidate misses the first two items below, and signoff/pending
-lists the first. The third passes, with less margin than before:
+Neither release misses a target, and signoff/pending is empty. What 1.2 passes with less margin:
 
-- Gate-level simulation at 8.0 ns. The locked testbench's both_resets run fails on both netlists with random
-  initial values (three DAC codes), because its model clips the two earlier samples of the first outputs after
-  an apply again with the new configuration while the design keeps them as clipped (above, and the verification
-  plan's limits). The design follows its specification. The fix needs a change to the locked testbench.
 - Detailed routing moves table0's B_MEN path 0.48 ns from the global route's estimate, along 18 cells that each
   extract a little above their estimate. The other nine of the ten worst endpoints move 0.07 to 0.16 ns, about
   the plan's 0.15 ns (first candidate: 0.39 to 1.47 ns). One ECO round of 12 changed nets closes the gap.
@@ -88,6 +78,10 @@ What the runs leave unchecked:
   the SRAMs rest on the kit's Liberty and LEF views.
 - Six mutants survive sign-off's draw on the 1.2 RTL (seven on 1.1), each with its reason in
   doc/verification.rst.
+- scripts/table_trace.sh starts the RTL from random register contents in Verilator, where asynchronous resets act
+  only on an edge. Runs other than both_resets can then fail for that reason alone, so only both_resets is judged
+  there (verification plan, Limits). The netlists clear on the reset's level, and sign-off's gate-level runs pass
+  from random starts.
 
 Earlier runs are kept in runs/: the first pass with the narrower table row (first_full_pass.rst), the widened
 row (widened_row.rst), the closure run (closure.rst), the closure rounds (closure_rounds.rst) and release 1.0
@@ -114,13 +108,13 @@ It runs the model's tests, regenerates the test cases and compares them with the
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
 (detailed route, then rounds of repair on extracted parasitics and incremental route in the router's session),
 `make finish`, `make all` (to GDS), `make views` (the hand-off views in build/views, with the chip SDC written from
-the layout's clock arrivals), and `make signoff`, which
-rebuilds everything from a clean checkout, runs the whole sign-off and the project's own checks (`make checks`:
-scan shift, four-state reset, clock tree, regfile path group, TopMetal2, floorplan on the final layout, split
-wires, the LEF's pins and the Liberty models against flat timing). `make signoff SIGNOFF_ARGS=--record` also
-writes runs/signoff.csv. In the second 1.2 candidate run it took about 75 minutes with eight threads, 47 of them in the flow,
-and it runs outside CI. Each stage saves a database under build/flow and is rebuilt when the content of its inputs
-changes.
+the layout's clock arrivals), and `make signoff`, which rebuilds everything from a clean checkout, runs the whole
+sign-off and the project's own checks (`make checks`: scan shift, four-state reset, clock tree, regfile path
+group, TopMetal2, floorplan on the final layout, split wires, the LEF's pins and the Liberty models against flat
+timing, the bench on two wrong copies of the tap delay line, and both_resets from random contents).
+`make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv. In the release 1.2 run it took 82 minutes with
+eight threads, 47 of them in the flow, and it runs outside CI. Each stage saves a database under build/flow and is
+rebuilt when the content of its inputs changes.
 
 ## Layout of the repository
 
