@@ -1,5 +1,35 @@
 DESIGN    := dpd_top
-BUILD     ?= build/flow
+
+# CONFIGURATIONS
+# One RTL, testbench and flow, built in two configurations, each in a build folder of its own:
+#   CONFIG=dpd_top        two lanes, core_clk at 8.0 ns (125 MHz), build/flow (the default)
+#   CONFIG=dpd_top_4lane  four lanes, core_clk at 8.695 ns (115 MHz), build/flow_4lane
+# The lane count reaches the RTL as the define DPD_LANES, and the core period reaches the constraints as
+# DPD_CORE_PERIOD. Each has a sign-off configuration signoff/CONFIG.toml.
+CONFIG ?= dpd_top
+ifeq ($(CONFIG),dpd_top)
+LANES          := 2
+CORE_PERIOD    := 8.0
+CORE_PERIOD_PS := 8000
+BUILD          ?= build/flow
+VIEWS_DIR      ?= build/views
+CHECKS_DIR     := build/checks
+CONFIG_TCL     :=
+else ifeq ($(CONFIG),dpd_top_4lane)
+LANES          := 4
+CORE_PERIOD    := 8.695
+CORE_PERIOD_PS := 8695
+BUILD          ?= build/flow_4lane
+VIEWS_DIR      ?= build/views_4lane
+CHECKS_DIR     := build/checks_4lane
+CONFIG_TCL     := flow/dpd_top_4lane.tcl
+else
+$(error CONFIG is $(CONFIG), where dpd_top or dpd_top_4lane is built)
+endif
+CONFIGS := dpd_top dpd_top_4lane
+export DPD_CONFIG := $(CONFIG)
+export DPD_CORE_PERIOD := $(CORE_PERIOD)
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 THREADS   ?= 8
 OPENROAD  ?= openroad
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -10,7 +40,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 HASH      := $(BUILD)/hash
 
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan pdn place check-floorplan cts groute route eco finish all signoff clean-flow ci model-test cases-check FORCE
+.PHONY: power-sources help synth floorplan pdn place check-floorplan cts groute route eco finish all signoff clean-flow ci model-test cases-check FORCE
 
 help:
 	@echo "make synth            ORFS synthesis of rtl/*.sv       -> $(BUILD)/synth.v"
@@ -30,6 +60,7 @@ help:
 	@echo "make ci               model tests, cases, bench, coverage and mutants, flow to placement, early sign-off"
 	@echo "make views            hand-off views of the final database -> build/views"
 	@echo "Each stage saves a database in $(BUILD) and rebuilds when the content of its inputs changes."
+	@echo "CONFIG=dpd_top_4lane builds the four-lane derivative in build/flow_4lane; make signoff signs off both."
 
 include views.mk
 
@@ -46,10 +77,15 @@ $(HASH)/rtl_files.list: FORCE
 	@echo $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(HASH)/config.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(CONFIG) LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha1)
 
 # SYNTHESIS
-$(BUILD)/synth.v: $(HASH)/rtl_files.list $(call hashes,$(RTL_FILES) flow/config.mk $(FUNC_SDC))
+$(BUILD)/synth.v: $(HASH)/rtl_files.list $(HASH)/config.txt $(call hashes,$(RTL_FILES) flow/config.mk $(FUNC_SDC))
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(ORFS_WORK)
 	env TMPDIR=/tmp /usr/bin/time -f "synth: %e s, %M kB" -o $(BUILD)/synth.time \
@@ -58,6 +94,8 @@ $(BUILD)/synth.v: $(HASH)/rtl_files.list $(call hashes,$(RTL_FILES) flow/config.
 	    WORK_HOME=$(abspath $(ORFS_WORK)) \
 	    VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	    SDC_FILE=$(abspath $(FUNC_SDC)) \
+	    VERILOG_DEFINES="-DDPD_LANES=$(LANES)" \
+	    ABC_CLOCK_PERIOD_IN_PS=$(CORE_PERIOD_PS) \
 	    synth > $(BUILD)/synth.log 2>&1 || (tail -30 $(BUILD)/synth.log; exit 1)
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/$(DESIGN)/base/synth_stat.txt $(BUILD)/synth_stat.txt
@@ -66,7 +104,7 @@ $(BUILD)/synth.v: $(HASH)/rtl_files.list $(call hashes,$(RTL_FILES) flow/config.
 synth: $(BUILD)/synth.v
 
 # OPENROAD STAGES
-stage_inputs = $(call hashes,flow/$(1).tcl flow/settings.tcl $(FUNC_SDC))
+stage_inputs = $(HASH)/config.txt $(call hashes,flow/$(1).tcl flow/settings.tcl $(CONFIG_TCL) $(FUNC_SDC))
 
 define run_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -161,11 +199,26 @@ all: finish
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 
-# The command's verdict and the project's own checks are both run, and either
-# failing fails the target.
-signoff: $(BUILD)/final.gds
+# make signoff builds and signs off both configurations, one after the other,
+# each in its own build folder; with CONFIG on the command line, only that one.
+# For each, the command's verdict and the project's own checks are both run,
+# and either failing fails the target.
+ifeq ($(origin CONFIG),command line)
+SIGNOFF_CONFIGS := $(CONFIG)
+else
+SIGNOFF_CONFIGS := $(CONFIGS)
+endif
+.PHONY: signoff-config
+signoff:
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
+	done; \
+	exit $$status
+
+signoff-config: $(BUILD)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
@@ -180,8 +233,15 @@ CHECK_SPEF ?= $(BUILD)/final.spef
 CHECK_SPEF_SLOW ?= $(BUILD)/final_slow.spef
 .PHONY: checks check-bench-variants check-table-trace check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
 
+# The layout checks run in each configuration. The RTL and bench checks (four-state reset, bench variants, table
+# trace) run at two lanes and the views' checks on dpd_top's views, so they belong to dpd_top's sign-off; the
+# derivative's views come with its release.
+ifeq ($(CONFIG),dpd_top)
 checks: check-scan check-four-state check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires \
     check-views-lef check-views-timing check-bench-variants check-table-trace
+else
+checks: check-scan check-clocks check-regfile check-topmetal2 check-floorplan-final check-split-wires
+endif
 
 # both_resets on the RTL from random register and SRAM contents, three seeds
 check-table-trace:
@@ -193,7 +253,7 @@ check-bench-variants:
 	BENCH_VARIANTS_THREADS=$(THREADS) scripts/bench_variants.sh 8.0 8.695
 
 check-scan:
-	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(CHECK_DB)
+	SCAN_WORK=$(CHECKS_DIR)/scan_shift THREADS=$(THREADS) scripts/scan_shift_sim.sh $(CHECK_DB)
 
 check-four-state:
 	scripts/four_state_sim.sh
@@ -233,6 +293,14 @@ check-floorplan: $(BUILD)/place.odb
 	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# POWER
+# The derivative's feed points for sign-off's IR drop: the chip's TopMetal2 rows, taken at y = 200, 600 and 1000 um,
+# across the TopMetal1 straps of its grid. dpd_top's stand in its configuration.
+power-sources: $(BUILD)/pdn.odb
+	@test "$(CONFIG)" = dpd_top_4lane || { echo "power-sources: only CONFIG=dpd_top_4lane has generated feed points"; exit 1; }
+	env DB=$(BUILD)/pdn.odb ROWS="200 600 1000" OUT=signoff/$(CONFIG)_power.toml \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -247,6 +315,7 @@ cases-check:
 	git diff --exit-code --stat -- tests/cases
 
 ci: model-test cases-check
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_function
-	$(MAKE) place check-floorplan
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/repair.odb -j $(CI_THREADS)
+	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_function
+	signoff run signoff/dpd_top_4lane.toml --only lock,design,bench -j $(CI_THREADS) --out build/signoff/ci_function_4lane
+	$(MAKE) CONFIG=dpd_top place check-floorplan
+	signoff run signoff/dpd_top.toml --early build/flow/repair.odb -j $(CI_THREADS)

@@ -12,9 +12,22 @@ if {![info exists register_arrival]} {
     error "dpd_top_chip.sdc: read the chip SDC that make views writes, which carries the register arrivals"
 }
 
+# CORE PERIOD
+# The part's core period: 8.0 ns for dpd_top, 8.695 ns for dpd_top_4lane. make views writes it into its copy with
+# the register arrivals; the template takes it from DPD_CORE_PERIOD. The setup uncertainty is 3% of it, and the scan
+# ports and test controls are at 40% of it.
+if {![info exists core_period]} {
+    if {![info exists ::env(DPD_CORE_PERIOD)]} {
+        error "dpd_top_chip.sdc: the core period is not set (DPD_CORE_PERIOD)"
+    }
+    set core_period $::env(DPD_CORE_PERIOD)
+}
+set core_uncertainty [format %.3f [expr {0.03 * $core_period}]]
+set core_port_budget [format %.3f [expr {0.40 * $core_period}]]
+
 # CLOCKS
-create_clock -name core_clk -period 8.0 [get_ports core_clk]
-set_clock_uncertainty -setup 0.24 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 create_clock -name hclk -period 10.0 [get_ports hclk]
@@ -83,9 +96,9 @@ set_input_delay -clock hclk -min $fabric_early [get_ports hresetn]
 # Functional mode holds scan_en low, but the scan ports keep their budgets of 40% of the period. Chains 0 to 6
 # run on core_clk and chain 7 starts on hclk.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock core_clk -max [expr {3.2 + $core_late}] $core_chains
+set_input_delay -clock core_clk -max [expr {$core_port_budget + $core_late}] $core_chains
 set_input_delay -clock core_clk -min $core_early $core_chains
-set_output_delay -clock core_clk -max [expr {3.2 - $core_late}] [get_ports {scan_out*}]
+set_output_delay -clock core_clk -max [expr {$core_port_budget - $core_late}] [get_ports {scan_out*}]
 set_output_delay -clock core_clk -min [expr {-$core_early}] [get_ports {scan_out*}]
 
 set_input_delay -clock hclk -max [expr {4.0 + $fabric_late}] [get_ports {scan_in[7]}]
@@ -93,7 +106,7 @@ set_input_delay -clock hclk -min $fabric_early [get_ports {scan_in[7]}]
 
 # scan_en and scan_mode reach registers of both clocks
 set test_controls [get_ports {scan_en scan_mode}]
-set_input_delay -clock core_clk -max [expr {3.2 + $core_late}] $test_controls
+set_input_delay -clock core_clk -max [expr {$core_port_budget + $core_late}] $test_controls
 set_input_delay -clock core_clk -min $core_early $test_controls
 set_input_delay -clock hclk -max [expr {4.0 + $fabric_late}] -add_delay $test_controls
 set_input_delay -clock hclk -min $fabric_early -add_delay $test_controls
@@ -102,15 +115,15 @@ set_input_delay -clock hclk -min $fabric_early -add_delay $test_controls
 # core_clk and hclk are asynchronous. Each crossing passes a synchronizer or holds its data for a whole four-phase
 # handshake, so it is bounded to one core period from launch to capture and has no hold check. The chip must not
 # put the two clocks in clock groups, which would remove these bounds.
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks hclk]
 # No hold check on the synchronized or handshake-held paths from core_clk to hclk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # Crossing from hclk to core_clk, bounded as above
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks core_clk]
 # No hold check on the synchronized or handshake-held paths from hclk to core_clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core_rst_n is asynchronous and reaches only the reset synchronizer on core_clk, so it is bounded like a crossing
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # The synchronizer retimes the release of core_rst_n, so the port has no hold check
 set_false_path -hold -from [get_ports core_rst_n]

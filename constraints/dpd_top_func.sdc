@@ -1,6 +1,17 @@
+# CORE PERIOD
+# The configuration gives the core period in DPD_CORE_PERIOD: 8.0 ns for dpd_top (125 MHz), 8.695 ns for the
+# derivative dpd_top_4lane (115 MHz). The setup uncertainty is 3% of it, and the scan ports and test controls
+# are at 40% of it.
+if {![info exists ::env(DPD_CORE_PERIOD)]} {
+    error "DPD_CORE_PERIOD is not set: the configuration gives the core period"
+}
+set core_period $::env(DPD_CORE_PERIOD)
+set core_uncertainty [format %.3f [expr {0.03 * $core_period}]]
+set core_port_budget [format %.3f [expr {0.40 * $core_period}]]
+
 # CLOCKS
-create_clock -name core_clk -period 8.0 [get_ports core_clk]
-set_clock_uncertainty -setup 0.24 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 create_clock -name hclk -period 10.0 [get_ports hclk]
@@ -65,10 +76,10 @@ set_input_delay {*}$fabric_outside -min 0.0 [get_ports hresetn]
 # Chains 0 to 6 run on core_clk. Chain 7 starts on hclk and ends on core_clk behind its lockup latch. Each port
 # is at 40% of its clock's period.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_outside -max 3.2 $core_chains
+set_input_delay {*}$core_outside -max $core_port_budget $core_chains
 set_input_delay {*}$core_outside -min 0.0 $core_chains
 set core_chain_ends [get_ports {scan_out*}]
-set_output_delay {*}$core_outside -max 3.2 $core_chain_ends
+set_output_delay {*}$core_outside -max $core_port_budget $core_chain_ends
 set_output_delay {*}$core_outside -min 0.0 $core_chain_ends
 
 set_input_delay {*}$fabric_outside -max 4.0 [get_ports {scan_in[7]}]
@@ -76,7 +87,7 @@ set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[7]}]
 
 # scan_en and scan_mode reach registers of both clocks
 set test_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_outside -max 3.2 $test_controls
+set_input_delay {*}$core_outside -max $core_port_budget $test_controls
 set_input_delay {*}$core_outside -min 0.0 $test_controls
 set_input_delay {*}$fabric_outside -max 4.0 -add_delay $test_controls
 set_input_delay {*}$fabric_outside -min 0.0 -add_delay $test_controls
@@ -84,16 +95,16 @@ set_input_delay {*}$fabric_outside -min 0.0 -add_delay $test_controls
 # CROSSINGS
 # core_clk and hclk are asynchronous. Each crossing passes a synchronizer or holds its data for a whole four-phase
 # handshake, so it is bounded to one core period from launch to capture and has no hold check.
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks hclk]
 # No hold check on the synchronized or handshake-held paths from core_clk to hclk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # Crossing from hclk to core_clk, bounded as above
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks core_clk]
 # No hold check on the synchronized or handshake-held paths from hclk to core_clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core_rst_n is asynchronous and reaches only the reset synchronizer on core_clk, so it is bounded like a crossing
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # The synchronizer retimes the release of core_rst_n, so the port has no hold check
 set_false_path -hold -from [get_ports core_rst_n]
 

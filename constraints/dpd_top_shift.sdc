@@ -1,3 +1,11 @@
+# CORE PERIOD
+# The configuration gives the core period in DPD_CORE_PERIOD: 8.0 ns for dpd_top, 8.695 ns for dpd_top_4lane. The
+# crossings keep their functional bound of one core period in this mode too.
+if {![info exists ::env(DPD_CORE_PERIOD)]} {
+    error "DPD_CORE_PERIOD is not set: the configuration gives the core period"
+}
+set core_period $::env(DPD_CORE_PERIOD)
+
 # CLOCKS
 # Both clock ports carry the 25 MHz shift clock
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
@@ -60,7 +68,7 @@ set_output_delay {*}$fabric_outside -min 0.0 $fabric_outputs
 # CROSSINGS
 # The trees of the two clocks are not balanced against each other, so the functional crossings keep their bound of
 # one core period and have no hold check in this mode too.
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks hclk]
 # No hold check on the synchronized or handshake-held paths from core_clk to hclk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
@@ -69,6 +77,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # flops and leaves the latch out.
 set fabric_flops [all_registers -clock hclk -edge_triggered]
 # Crossing from the hclk flops to core_clk, bounded as above
-set_max_delay -ignore_clock_latency 8.0 -from $fabric_flops -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from $fabric_flops -to [get_clocks core_clk]
 # No hold check on the synchronized or handshake-held paths from the hclk flops to core_clk
 set_false_path -hold -from $fabric_flops -to [get_clocks core_clk]

@@ -188,17 +188,33 @@ proc leaf_parents {leaves} {
     return $parents
 }
 
-foreach entry $sram_clock_pins {
-    lassign $entry iterm root
-    lassign [center [$iterm getBBox]] pin_x pin_y
-    set candidates [clock_leaf_nets $root]
-    if {[string match $early_clock_macros [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] in $early_clock_mterms} {
-        set candidates [leaf_parents $candidates]
+# The nets that drive the buffers driving these nets, one level up the tree. A net driven by a clock gate or a
+# port has none.
+proc net_parents {nets} {
+    set parents {}
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            continue
+        }
+        set parent [$input getNet]
+        if {$parent ne "NULL" && [lsearch -exact $parents $parent] < 0} {
+            lappend parents $parent
+        }
     }
+    return $parents
+}
+
+# The net of the candidates whose driver is nearest to a point and still has room under the fanout limit
+proc nearest_net {candidates pin_x pin_y} {
     set best ""
     set best_distance 1e12
     foreach net $candidates {
-        if {[sink_count $net] >= $clock_max_fanout} {
+        if {[sink_count $net] >= $::clock_max_fanout} {
             continue
         }
         foreach driver [$net getITerms] {
@@ -212,8 +228,54 @@ foreach entry $sram_clock_pins {
             }
         }
     }
+    return [list $best $best_distance]
+}
+
+set sram_leaves 0
+foreach entry $sram_clock_pins {
+    lassign $entry iterm root
+    lassign [center [$iterm getBBox]] pin_x pin_y
+    set early [expr {[string match $early_clock_macros [[$iterm getInst] getName]]
+        && [[$iterm getMTerm] getName] in $early_clock_mterms}]
+    set candidates [clock_leaf_nets $root]
+    if {$sram_clock_leaves eq "own"} {
+        # own: the pin gets a leaf buffer of its own beside the macro, driven from the level above the
+        # registers' leaves (two levels above for a pin that is clocked a leaf stage early), so it keeps its
+        # stage count and shares no leaf with another unit's registers
+        set levels [expr {$early ? 2 : 1}]
+        for {set level 0} {$level < $levels} {incr level} {
+            set parents [net_parents $candidates]
+            if {[llength $parents] == 0} {
+                utl::error FLW 41 "the tree of [$root getName] has no level $level above its leaves for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            set candidates $parents
+        }
+    } elseif {$early} {
+        # shared: a table's ports take the net above the leaf instead
+        set candidates [leaf_parents $candidates]
+    }
+    lassign [nearest_net $candidates $pin_x $pin_y] best best_distance
     if {$best eq ""} {
         utl::error FLW 40 "no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {$sram_clock_leaves eq "own"} {
+        # The buffer stands below the macro's bottom edge, where its pins are, clear of the halo; detailed
+        # placement makes it legal.
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set macro_bottom [[[$iterm getInst] getBBox] yMin]
+        set buffer_y [expr {($macro_bottom - ($macro_halo + 2.0) * $dbu) / double($dbu)}]
+        set name clkbuf_sram_[incr sram_leaves]
+        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $sram_leaf_buffer] $name]
+        $buffer setLocation [expr {round($pin_x)}] [expr {round($buffer_y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $output
+        $iterm connect $output
+        puts [format "%s/%s on its own leaf %s, driven from %s %.1f um away" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $name [$best getName] [expr {$best_distance / 1000.0}]]
+        continue
     }
     $iterm connect $best
     # A leaf that takes an SRAM clock pin drives a long wire to it, so it gets

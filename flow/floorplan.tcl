@@ -36,8 +36,23 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set table_width [um [[[dict get $macros table0] getMaster] getWidth]]
 set table_height [um [[[dict get $macros table0] getMaster] getHeight]]
-set core_width [snap_up [expr {3 * $table_width + $table_gap + $channel_width}] $site_width]
-set core_height [expr {$core_rows * $row_height}]
+if {$core_sizing eq "rows"} {
+    set core_width [snap_up [expr {3 * $table_width + $table_gap + $channel_width}] $site_width]
+    set core_height [expr {$core_rows * $row_height}]
+} elseif {$core_sizing eq "aspect"} {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
+    set core_height [expr {$core_rows * $row_height}]
+    set core_width [snap_near [expr {$core_area / $core_height}] $site_width]
+    set spare_width [expr {$core_width - 3 * $table_width}]
+    set table_gap [snap_near [expr {$spare_width * $gap_crossings / double($gap_crossings + $channel_crossings)}] $site_width]
+    # table2 sits at the core's east edge, so the channel takes the rest
+    set channel_width [expr {$core_width - 3 * $table_width - [snap_up [expr {$table_width + $table_gap}] $site_width] + $table_width}]
+    puts [format "Core sized from %.0f um2 at %.0f%%: %d rows, %.2f x %.2f um; gap %.2f um, channel %.2f um" \
+        $core_area [expr {100 * $core_utilization}] $core_rows $core_width $core_height $table_gap $channel_width]
+} else {
+    utl::error FLW 15 "core_sizing is $core_sizing, not rows or aspect"
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {abs($utilization - $core_utilization) > $utilization_tolerance} {
     utl::error FLW 12 [format "starting utilization %.2f%% in %d rows, planned %.0f%% +-%.0f" [expr {100 * $utilization}] \
@@ -193,6 +208,9 @@ puts $report [format "core               %8.2f x %8.2f um  (%.3f mm2, aspect %.2
 puts $report [format "cell area          %10.0f um2" $cell_area]
 puts $report [format "macro area         %10.0f um2" $macro_area]
 puts $report [format "utilization        %8.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "rows               %8d" $core_rows]
+puts $report [format "table gap          %8.2f um" $table_gap]
+puts $report [format "channel            %8.2f um" [expr {$macro_x(table2) - $macro_x(table1) - $table_width}]]
 puts $report [format "south band         %8.2f um" $band_height]
 puts $report [format "solver band        %8.2f um" $solver_band]
 foreach role [dict keys $macros] {

@@ -1,5 +1,15 @@
 set design dpd_top
 set build_dir $::env(FLOW_BUILD)
+
+# CONFIGURATION
+# dpd_top (two lanes, core_clk at 8.0 ns) or its derivative dpd_top_4lane (four lanes, 8.695 ns). The settings
+# below are dpd_top's; another configuration changes some of them in flow/CONFIG.tcl, read at the end of this file.
+if {![info exists ::env(DPD_CONFIG)] || $::env(DPD_CONFIG) ni {dpd_top dpd_top_4lane}} {
+    error "DPD_CONFIG is not set to dpd_top or dpd_top_4lane"
+}
+set config $::env(DPD_CONFIG)
+# The project's own checks write their reports here
+set checks_dir [file join $build_dir .. checks]
 set constraint_file $::env(SDC)
 
 # THREADS
@@ -38,6 +48,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # FLOORPLAN
 set core_utilization 0.52
 set utilization_tolerance 0.01
+# rows: the core is core_rows high and as wide as the table row with its gap and channel.
+# aspect: the core is sized from the netlist at core_utilization, core_aspect wide for one high, rounded to rows
+# and sites; the table row's spare width goes to the gap and the channel in proportion to the nets that cross each
+# (gap_crossings and channel_crossings).
+set core_sizing rows
 set core_rows 286
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -537,6 +552,9 @@ set cts_root_buffer sg13g2_buf_8
 set cts_tree_buffer sg13g2_buf_8
 set cts_leaf_buffer sg13g2_buf_4
 set sram_leaf_buffer sg13g2_buf_8
+# shared: an SRAM clock pin joins the nearest register leaf (a table's ports the leaf's parent), whose buffer
+# becomes sram_leaf_buffer. own: each SRAM clock pin gets a sram_leaf_buffer of its own beside the macro.
+set sram_clock_leaves shared
 set trunk_leaf_buffer sg13g2_buf_4
 # Setup is repaired with a margin because detailed routing lengthens the
 # nets that cross the table row.
@@ -621,3 +639,8 @@ set route_cap_margin 20
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# CONFIGURATION SETTINGS
+if {$config ne "dpd_top"} {
+    source [file join [file dirname [info script]] $config.tcl]
+}

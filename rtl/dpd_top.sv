@@ -1,6 +1,12 @@
 // Li-Fi LED transmit linearizer with table predistortion, adaptation engine and AHB-Lite control.
+// The lane count of the adaptation engine is set by the configuration: two for dpd_top, four for the derivative
+// dpd_top_4lane, whose design description defines DPD_LANES.
+`ifndef DPD_LANES
+`define DPD_LANES 2
+`endif
+
 module dpd_top #(
-    parameter int LANES = 2
+    parameter int LANES = `DPD_LANES
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

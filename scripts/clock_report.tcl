@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
-set output_dir [file normalize [file join $build_dir .. checks clock_report]]
+set output_dir [file normalize [file join $checks_dir clock_report]]
 set clocks {core_clk hclk}
 set corners {slow typ fast}
 

@@ -29,7 +29,7 @@ set netlist [setting CHECK_NETLIST ""]
 set estimate [setting CHECK_ESTIMATE ""]
 set margin [setting CHECK_MARGIN 0.3]
 set hold_margin 0.1
-set output_dir [file normalize [setting CHECK_OUTPUT [file join $build_dir .. checks path_classes]]]
+set output_dir [file normalize [setting CHECK_OUTPUT [file join $checks_dir path_classes]]]
 set spef_files [dict create]
 foreach corner $corners {
     set file [setting CHECK_SPEF_[string toupper $corner] ""]
@@ -162,6 +162,7 @@ set classes {
     regfile_read "register-file read" {
         from {u_engine*u_regfile*addr*_q* u_engine*u_regfile*entry*} to u_engine*u_lane*operand*
     }
+    entry_gate   "register-file entry-gate enables"   {to u_engine*u_regfile*u_entry_gate*}
     regfile_write "register-file write"               {to u_engine*u_regfile*entry*}
     table_a      "table port A into the tap registers" {from u_table?.macro to u_tx_dpd*u_tap*}
     table_b      "table writer to port B"             {to u_table?.macro to_pin B_*}
@@ -172,6 +173,8 @@ set classes {
     gram         "gram SRAM"                          {any u_engine*u_gram.macro}
     transmit     "transmit arithmetic"                {to {u_tx_dpd* u_tx_front*}}
     transmit_a   "transmit arithmetic"                {to u_table?.macro to_pin A_*}
+    basis_lanes  "basis generator into the lanes"     {from u_engine*u_basis* to u_engine*u_lane*}
+    issue        "sequencer issue fields into the lanes" {from u_engine*u_seq* to u_engine*u_lane*}
     lanes        "lanes (mac_lane)"                   {to u_engine*u_lane*}
     basis        "basis generator"                    {to u_engine*u_basis*}
     sequencer    "sequencer"                          {to u_engine*u_seq*}

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
-set output_dir [file normalize [file join $build_dir .. checks regfile_report]]
+set output_dir [file normalize [file join $checks_dir regfile_report]]
 # Entry flops, and the one-hot read-address registers that start the read through the 32-way AND-OR selection
 set regfile_patterns {u_engine?u_regfile?entry* u_engine?u_regfile?addr?_q*}
 set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay set_disable_timing}

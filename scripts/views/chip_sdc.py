@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 from pathlib import Path
@@ -57,8 +58,17 @@ header = [
     "# scripts/views/clock_arrival.tcl measured on the final layout. Edit the template, not this file.",
     "",
 ]
+# The part's core period, from the configuration
+period = os.environ.get("DPD_CORE_PERIOD", "")
+try:
+    float(period)
+except ValueError:
+    fail(f"DPD_CORE_PERIOD is {period!r}, not a period in ns")
+
 section = [
     SECTION,
+    "# Core period of the part in ns",
+    f"set core_period {period}",
     "# Mean clock arrival at the block's registers in ns, midway between early and late, measured on the final layout",
     "set register_arrival {",
     *[f"    {corner:<4} {{{' '.join(f'{clock} {arrivals[(corner, clock)]}' for clock in clocks)}}}" for corner in CORNERS],

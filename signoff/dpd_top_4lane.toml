@@ -1,0 +1,21 @@
+# The four-lane derivative of dpd_top: the same RTL at LANES = 4 (set by a define in its design description), at
+# 115 MHz, in an outline of its own with the same ports in the same order.
+# The feed points of the power grid are generated from the grid stage by make power-sources (POWER below).
+include = ["signoff/dpd_top_4lane.limits.toml", "signoff/dpd_top_common.toml", "signoff/dpd_top_4lane_power.toml"]
+design = "designs/dpd_top_4lane.json"
+
+[files]
+synth = "build/flow_4lane/synth.v"
+odb = "build/flow_4lane/final.odb"
+gds = "build/flow_4lane/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_top_func.sdc"]
+vars = { DPD_CORE_PERIOD = "8.695" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_top_shift.sdc"]
+vars = { DPD_CORE_PERIOD = "8.695" }
