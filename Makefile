@@ -57,7 +57,8 @@ help:
 	@echo "make signoff          full sign-off of the routed block (about an hour, outside CI)"
 	@echo "make model-test       tests of the reference model"
 	@echo "make cases-check      regenerates tests/cases and fails if they differ from the committed ones"
-	@echo "make ci               model tests, cases, bench, coverage and mutants, flow to placement, early sign-off"
+	@echo "make ci               model tests, cases, bench, coverage and mutants, flow to placement, early sign-off;"
+	@echo "                      the derivative's lock, design and bench, flow to placement and early sign-off"
 	@echo "make views            hand-off views of the final database -> build/views"
 	@echo "Each stage saves a database in $(BUILD) and rebuilds when the content of its inputs changes."
 	@echo "CONFIG=dpd_top_4lane builds the four-lane derivative in build/flow_4lane; make signoff signs off both."
@@ -293,6 +294,31 @@ check-floorplan: $(BUILD)/place.odb
 	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=$(THREADS) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# TRIAL REPORTS
+# Path classes at placement (repair.odb) and at global route (groute.odb) at the slow corner, the regfile report at
+# placement, and the global route's congestion map on Metal2 to Metal4 (routed again from cts.odb) with its picture,
+# in $(CHECKS_DIR)/trial.
+TRIAL_DIR := $(CHECKS_DIR)/trial
+.PHONY: trial-reports
+trial-reports: $(BUILD)/groute.odb
+	@mkdir -p $(TRIAL_DIR)
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=4 CHECK_DB=$(BUILD)/repair.odb CHECK_ESTIMATE=placement \
+	    CHECK_OUTPUT=$(TRIAL_DIR)/path_classes_placement \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/path_classes.tcl > $(TRIAL_DIR)/path_classes_placement.log 2>&1
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=4 CHECK_DB=$(BUILD)/groute.odb CHECK_ESTIMATE=global_routing \
+	    CHECK_OUTPUT=$(TRIAL_DIR)/path_classes_groute \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/path_classes.tcl > $(TRIAL_DIR)/path_classes_groute.log 2>&1
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=4 CHECK_DB=$(BUILD)/repair.odb \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/regfile_report.tcl > $(TRIAL_DIR)/regfile_placement.log 2>&1
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=4 CHECK_DB=$(BUILD)/cts.odb OUT=$(TRIAL_DIR)/congestion \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/congestion_map.tcl > $(TRIAL_DIR)/congestion.log 2>&1
+	python3 scripts/congestion_map.py $(TRIAL_DIR)/congestion
+	klayout -zz -r scripts/congestion_picture.py -rd maps=$(TRIAL_DIR)/congestion -rd png=$(TRIAL_DIR)/congestion.png
+	env DB=$(BUILD)/repair.odb OUT=$(TRIAL_DIR)/repair.def $(OPENROAD) -no_init -no_splash -exit scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd layout_def=$(TRIAL_DIR)/repair.def -rd png=$(TRIAL_DIR)/placement.png
+	@tail -4 $(TRIAL_DIR)/path_classes_placement.log $(TRIAL_DIR)/path_classes_groute.log
+	@grep "REGFILE REPORT" $(TRIAL_DIR)/regfile_placement.log
+
 # POWER
 # The derivative's feed points for sign-off's IR drop: the chip's TopMetal2 rows, taken at y = 200, 600 and 1000 um,
 # across the TopMetal1 straps of its grid. dpd_top's stand in its configuration.
@@ -319,3 +345,5 @@ ci: model-test cases-check
 	signoff run signoff/dpd_top_4lane.toml --only lock,design,bench -j $(CI_THREADS) --out build/signoff/ci_function_4lane
 	$(MAKE) CONFIG=dpd_top place check-floorplan
 	signoff run signoff/dpd_top.toml --early build/flow/repair.odb -j $(CI_THREADS)
+	$(MAKE) CONFIG=dpd_top_4lane place check-floorplan
+	signoff run signoff/dpd_top_4lane.toml --early build/flow_4lane/repair.odb -j $(CI_THREADS)

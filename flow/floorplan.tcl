@@ -44,10 +44,7 @@ if {$core_sizing eq "rows"} {
     set core_rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
     set core_height [expr {$core_rows * $row_height}]
     set core_width [snap_near [expr {$core_area / $core_height}] $site_width]
-    set spare_width [expr {$core_width - 3 * $table_width}]
-    set table_gap [snap_near [expr {$spare_width * $gap_crossings / double($gap_crossings + $channel_crossings)}] $site_width]
-    # table2 sits at the core's east edge, so the channel takes the rest
-    set channel_width [expr {$core_width - 3 * $table_width - [snap_up [expr {$table_width + $table_gap}] $site_width] + $table_width}]
+    lassign [table_row_openings $core_width $table_width $site_width] table_gap channel_width
     puts [format "Core sized from %.0f um2 at %.0f%%: %d rows, %.2f x %.2f um; gap %.2f um, channel %.2f um" \
         $core_area [expr {100 * $core_utilization}] $core_rows $core_width $core_height $table_gap $channel_width]
 } else {

@@ -54,6 +54,20 @@ set utilization_tolerance 0.01
 # (gap_crossings and channel_crossings).
 set core_sizing rows
 set core_rows 286
+
+# Gap and channel of the table row in um for a core width: table_gap and channel_width, or under aspect sizing
+# the row's spare width shared in proportion to the crossing nets. table1 starts on a site, and table2 ends at
+# the core's east edge, so the channel takes what the gap's rounding leaves.
+proc table_row_openings {core_width table_width site_width} {
+    if {$::core_sizing ne "aspect"} {
+        return [list $::table_gap $::channel_width]
+    }
+    set spare [expr {$core_width - 3 * $table_width}]
+    set share [expr {$::gap_crossings / double($::gap_crossings + $::channel_crossings)}]
+    set gap [expr {round($spare * $share / $site_width) * $site_width}]
+    set table1_offset [expr {ceil(($table_width + $gap) / $site_width - 1e-9) * $site_width}]
+    return [list $gap [expr {$core_width - $table1_offset - 2 * $table_width}]]
+}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 10.0
@@ -119,6 +133,11 @@ set sram_strap_pitch 10.00
 
 # PLACEMENT
 set place_density 0.60
+# Guides for global placement: name, cell patterns (names without escapes), and a procedure that gives the
+# region in um from the frame that placement_guide_frame returns. dpd_top has none.
+set placement_guides {}
+# Nets of more pins than this (resets, enables, selects) cast no vote when unnamed cells are given a unit
+set guide_net_pins 12
 
 # REPAIR
 # Sign-off holds the library's slew limit of 2.5 ns. Repair works to 1.0 ns,

@@ -84,8 +84,15 @@ if {[dict size $macros] == 6} {
         "table edges" "table0 on the west edge, table2 on the east edge"
     set gap [um [expr {[$box(table1) xMin] - [$box(table0) xMax]}]]
     set channel [um [expr {[$box(table2) xMin] - [$box(table1) xMax]}]]
-    verdict [expr {[near $gap $table_gap] && [near $channel $channel_width]}] "table spacing" \
-        [format "gap %.2f um, channel %.2f um" $gap $channel]
+    foreach library [[ord::get_db] getLibs] {
+        set site [$library findSite $site_name]
+        if {$site ne "NULL"} {
+            break
+        }
+    }
+    lassign [table_row_openings $core_width [um [$box(table0) getDX]] [um [$site getWidth]]] planned_gap planned_channel
+    verdict [expr {[near $gap $planned_gap] && [near $channel $planned_channel]}] "table spacing" \
+        [format "gap %.2f um, channel %.2f um (planned %.2f and %.2f)" $gap $channel $planned_gap $planned_channel]
     set north_top 1
     foreach role {gram capture_x capture_y} {
         if {[$box($role) yMax] != [$core yMax]} {
