@@ -319,6 +319,29 @@ trial-reports: $(BUILD)/groute.odb
 	@tail -4 $(TRIAL_DIR)/path_classes_placement.log $(TRIAL_DIR)/path_classes_groute.log
 	@grep "REGFILE REPORT" $(TRIAL_DIR)/regfile_placement.log
 
+# ROUTE CORRELATION
+# The ten worst setup endpoints of the detailed route (route.odb, extracted and scaled to each corner as the ECO's
+# round 0 does) against the global route's estimate of them (groute.odb), in $(CHECKS_DIR)/route_correlation.
+CORRELATION_DIR := $(CHECKS_DIR)/route_correlation
+.PHONY: route-correlation
+route-correlation: $(BUILD)/route.odb
+	@mkdir -p $(CORRELATION_DIR)
+	env THREADS=4 EXTRACT_DB=$(BUILD)/route.odb EXTRACT_SPEF=$(CORRELATION_DIR)/route_nominal.spef \
+	    EXTRACT_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	    $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl > $(CORRELATION_DIR)/extract.log 2>&1
+	python3 scripts/scale_spef.py $(CORRELATION_DIR)/route_nominal.spef $(CORRELATION_DIR)/route_slow.spef 1.12
+	python3 scripts/scale_spef.py $(CORRELATION_DIR)/route_nominal.spef $(CORRELATION_DIR)/route_typ.spef 1.0
+	python3 scripts/scale_spef.py $(CORRELATION_DIR)/route_nominal.spef $(CORRELATION_DIR)/route_fast.spef 0.88
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=4 CHECK_DB=$(BUILD)/route.odb \
+	    CHECK_SPEF_SLOW=$(CORRELATION_DIR)/route_slow.spef CHECK_SPEF_TYP=$(CORRELATION_DIR)/route_typ.spef \
+	    CHECK_SPEF_FAST=$(CORRELATION_DIR)/route_fast.spef CHECK_OUTPUT=$(CORRELATION_DIR)/routed \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/path_classes.tcl > $(CORRELATION_DIR)/routed.log 2>&1
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) THREADS=4 CHECK_DB=$(BUILD)/groute.odb CHECK_ESTIMATE=global_routing \
+	    CHECK_MARGIN=3.0 CHECK_OUTPUT=$(CORRELATION_DIR)/global \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/path_classes.tcl > $(CORRELATION_DIR)/global.log 2>&1
+	python3 scripts/route_correlation.py $(CORRELATION_DIR)/routed/setup_endpoints.txt \
+	    $(CORRELATION_DIR)/global/setup_endpoints.txt | tee $(CORRELATION_DIR)/correlation.txt
+
 # POWER
 # The derivative's feed points for sign-off's IR drop: the chip's TopMetal2 rows, taken at y = 200, 600 and 1000 um,
 # across the TopMetal1 straps of its grid. dpd_top's stand in its configuration.

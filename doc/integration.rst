@@ -15,6 +15,38 @@ drop, power and timing models below are 1.2's own. Each corner now has a max and
 that carry the block's OCV and the earliest clock-to-output (see Timing models), where 1.0 and 1.1 had one
 model without either.
 
+Two parts
+---------
+
+The same design is built in two configurations (specification, Configurations). dpd_top, two lanes at 125 MHz, is
+the part that these notes describe and the hand-off. dpd_top_4lane, four lanes at 115 MHz, is at its first full
+pass and has no hand-off views yet; its views come with its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - dpd_top (release 1.2)
+     - dpd_top_4lane (first full pass, runs, four-lane derivative)
+   * - core_clk
+     - 8.0 ns (125 MHz)
+     - 8.695 ns (115 MHz)
+   * - update
+     - 59,971 cycles
+     - 31,383 cycles
+   * - die
+     - 2,256.96 x 1,103.76 um (2,491,142 um2)
+     - 2,377.92 x 1,202.04 um (2,858,355 um2)
+   * - ports and their order on the south edge
+     - 161 signal pins on Metal2
+     - the same ports in the same order, each group under the logic that it serves in the wider outline
+   * - supply pins
+     - TopMetal1 straps, VDD every 60 um from x = 55.08 um, VSS from x = 25.08 um
+     - the same pitch and offsets, 39 VDD and 40 VSS straps
+   * - chip SDC
+     - build/views/dpd_top_chip.sdc, core period 8.0 ns
+     - from the same template at 8.695 ns (``make CONFIG=dpd_top_4lane views``), with its release
+
 Views
 -----
 

@@ -31,6 +31,46 @@ accumulate as a carry-select sum split at bit 24, because with every other 1.2 c
 of 57 cells from product_first to the accumulator read -0.29 ns at the tree stage and -0.91 ns at global route
 (the same record). The function and every cycle count stay as they were.
 
+Configurations
+--------------
+
+One RTL, one testbench and one flow are built in two configurations. Everything in this document holds for both,
+except where a section names the lane count or the period.
+
+.. list-table:: Configurations
+   :header-rows: 1
+
+   * - item
+     - dpd_top
+     - dpd_top_4lane
+   * - lanes of the adaptation engine
+     - 2 (the default of DPD_LANES)
+     - 4 (DPD_LANES = 4 in designs/dpd_top_4lane.json)
+   * - core_clk
+     - 8.0 ns (125 MHz), setup uncertainty 0.24 ns
+     - 8.695 ns (115 MHz), setup uncertainty 0.261 ns
+   * - update at the interface
+     - 59,971 cycles (bench), at most 62,670
+     - 31,383 to 31,384 cycles (bench), at most 33,600
+   * - ports, pins, register map, latency, function
+     - as this document
+     - the same
+   * - outline
+     - 2,256.96 x 1,103.76 um die, 286 rows
+     - from its netlist at 52% and 2:1: 2,377.92 x 1,202.04 um die, 312 rows (runs, four-lane derivative)
+   * - build and sign-off
+     - ``make``, build/flow, signoff/dpd_top.toml
+     - ``make CONFIG=dpd_top_4lane``, build/flow_4lane, signoff/dpd_top_4lane.toml
+   * - stage
+     - release 1.2, signed off
+     - first full pass (runs, four-lane derivative)
+
+The constraints take the core period from the variable DPD_CORE_PERIOD, which the Makefile and each sign-off mode
+set; scan ports and test controls are at 40% of it and the crossings are bounded to one period. The register file
+at four lanes has eight read ports and four write-back ports; its read arc and entry-gate enables keep their
+structure (section Timing budgets, Register file). The lanes split each align and accumulate pass four ways, so
+align takes 16 passes and accumulate 14.
+
 Notation
 --------
 

@@ -268,6 +268,11 @@ and with seeds 1 and 2. Every checked update found its lane count from align and
      - 10,613 to 10,622
      - 21,795 to 21,796
 
+The four-lane derivative dpd_top_4lane is the RTL at LANES = 4 with the same locked bench. Sign-off's design and
+bench checks on it (``signoff run signoff/dpd_top_4lane.toml --only lock,design,bench``, commit e43819e, and in
+every CI run) pass all twelve runs at 8.695 ns with updates of 31,383 to 31,384 cycles and a latency of 12, as the
+four-lane row above. Its coverage and mutants run in ``make signoff`` (runs, four-lane derivative).
+
 The timed release of core_rst_n gives the first dac_valid exactly 14 cycles after edge R, as expected.
 
 In autoswap_end a start is refused at offsets -6 to 0 and taken from +1 on. A STATUS read shows busy from -6 to +2
