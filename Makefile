@@ -15,6 +15,7 @@ BUILD          ?= build/flow
 VIEWS_DIR      ?= build/views
 CHECKS_DIR     := build/checks
 CONFIG_TCL     :=
+SIGNOFF_DEFINES :=
 else ifeq ($(CONFIG),dpd_top_4lane)
 LANES          := 4
 CORE_PERIOD    := 8.695
@@ -23,6 +24,7 @@ BUILD          ?= build/flow_4lane
 VIEWS_DIR      ?= build/views_4lane
 CHECKS_DIR     := build/checks_4lane
 CONFIG_TCL     := flow/dpd_top_4lane.tcl
+SIGNOFF_DEFINES := -D flow=$(BUILD)
 else
 $(error CONFIG is $(CONFIG), where dpd_top or dpd_top_4lane is built)
 endif
@@ -219,7 +221,7 @@ signoff:
 
 signoff-config: $(BUILD)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

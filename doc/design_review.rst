@@ -346,3 +346,41 @@ Nothing was run for that reading. Its findings Q1 to Q5 follow.
      - sign-off's power check by group and its port-register check on both 1.2 candidate runs (06cd1bf,
        b56b102) and the release 1.2 run (c9092c3), ``make check-clocks`` (spread 0.626 ns in the first
        candidate, 0.446 ns in the second and in the release run; clock network 8.60 mW)
+
+The release 1.3 plan for the four-lane derivative dpd_top_4lane was read against the requirements, the whole
+plan, the locked limits of both parts and the 1.2 RTL, bench and run records. Nothing was run for that reading.
+Its finding W1 follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 36 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The derivative's cell ceiling was doubled. A draft of its limits set cells = 140,000, twice the plan's own
+       70,000 as placed, while the requirements give about 34,000 cells as placed for this block with four lanes
+       planned, and dpd_top's limits hold 68,000. Sign-off holds the synthesized count to 1.5 times the
+       setting, so 140,000 would pass any netlist up to 210,000 cells and the size check could not fail.
+     - serious
+     - The derivative's limits set cells = 68,000, as dpd_top's do (its netlist is held to 102,000). The plan,
+       the README and the run record state that four lanes come to about twice the requirements' estimate,
+       beside the two-lane figure; the size is neither padded nor cut.
+     - sign-off's size check on the derivative's synthesis in its first full pass (SIZE_FIGURE), and the trial
+       record's cell count against the estimate (runs, four-lane derivative: 59,486 cells at synthesis,
+       48,950 without buffers and ties)
+
+The same reading asked whether a second part breaks the requirement of one design: the repository keeps one RTL,
+one testbench and one flow, built in two configurations, and neither is a reduced stand-in or a study. It also
+read as sound: the RTL at four lanes (16 align and 14 accumulate passes within the 1,024 captured samples), the
+update within the interface's range and under 33,600 cycles, the bench's lane detection, resets, abort and pivot
+error at 8.695 ns, about 690 flops a scan chain, the outline and its table row, power near 45 mW, the read arc and
+entry-gate enables with room for twice the loads, table port A with 1.17 ns at 8.695 ns, and the ports and
+crossings bounded to 8.695 ns. Of these, the first full pass ran the bench (31,383 to 31,384 update cycles in
+every run), the scan chains (691 and 692 flops), the floorplan, the regfile report and the path classes, and
+sign-off on the routed layout (runs, four-lane derivative). That reading did not cover CI's time with the
+derivative added or the mutant draw at four lanes; both were run afterwards (CI in CI_TIME, mutants in the first
+full pass).

@@ -290,6 +290,12 @@ of the Horner point lane counter, lane 0's address compare for register-file ent
 high. The one mutant drawn on the new read decode of the register file was caught. Lane 0's term for entry 24 was
 not drawn again.
 
+At four lanes (dpd_top_4lane, ``signoff run signoff/dpd_top_4lane.toml --only coverage,mutants``, commit
+f42e5d7, and again in its first full pass) the bench covers 99.6% of lines and 98.5% of branches, and sign-off's
+draw catches 29 of 30 mutants and 18 of 20 in control logic, with one and three more proved to change no output.
+The three survivors are among 1.1's below: bit 16 of the clip counter's compare, the first stage of the
+acknowledge synchronizer without reset, and the gram enable held high by the accumulate write term.
+
 Sign-off's mutant draw on the 1.1 RTL leaves seven survivors. It catches 27 of 30 mutants over all modules and 16
 of 20 in control logic, and four more were proved to change no output. No run catches the survivors, and we found
 no way for them to reach the ports within a simulation's length:

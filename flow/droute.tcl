@@ -24,6 +24,19 @@ if {$wns * 1e9 < $wns_limit && !$forced} {
 if {$forced} {
     set route_end_iteration [expr {min($route_end_iteration, 12)}]
 }
+# ROUTE_END_ITERATION caps the router's iterations for a pass that must reach
+# sign-off however dirty: the route keeps the violations left after that many
+# iterations, antennas are not repaired, and the ECO only extracts and reports
+# (round 0).
+set capped [expr {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""}]
+if {$capped} {
+    if {![string is integer -strict $::env(ROUTE_END_ITERATION)] || $::env(ROUTE_END_ITERATION) < 1} {
+        utl::error FLW 45 "ROUTE_END_ITERATION is $::env(ROUTE_END_ITERATION), not a count of iterations"
+    }
+    set route_end_iteration [expr {min($route_end_iteration, $::env(ROUTE_END_ITERATION))}]
+    set eco_rounds 0
+    puts "Capped pass: at most $route_end_iteration router iterations, no antenna repair, ECO round 0 only"
+}
 set route_args [list \
     -output_drc $build_dir/reports/droute_drc.rpt \
     -output_maze $build_dir/logs/droute_maze.log \
@@ -34,7 +47,7 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # A repair reroutes only the nets that got a diode or a jumper.
-set antenna_rounds [expr {$forced ? 1 : 3}]
+set antenna_rounds [expr {$capped ? 0 : ($forced ? 1 : 3)}]
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
     detailed_route {*}$route_args

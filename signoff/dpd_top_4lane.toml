@@ -4,10 +4,14 @@
 include = ["signoff/dpd_top_4lane.limits.toml", "signoff/dpd_top_common.toml", "signoff/dpd_top_4lane_power.toml"]
 design = "designs/dpd_top_4lane.json"
 
+# The build folder; -D flow=FOLDER signs off another build of the derivative, such as a capped pass
+[vars]
+flow = "build/flow_4lane"
+
 [files]
-synth = "build/flow_4lane/synth.v"
-odb = "build/flow_4lane/final.odb"
-gds = "build/flow_4lane/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]

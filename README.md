@@ -23,6 +23,13 @@ Release 1.1 (commit 3bed069) is signed off at 115 MHz (8.695 ns) and stays avail
 build it, check out 3bed069 and run `make signoff`; that commit's locked limits and constraints are at 8.695 ns.
 Its run is recorded in runs/release_1_1.rst, and the power work behind it in runs/power_recovery.rst.
 
+The four-lane derivative dpd_top_4lane is the same RTL at LANES = 4 (the define DPD_LANES in
+designs/dpd_top_4lane.json) at the requirements' 115 MHz (8.695 ns), in an outline of its own at 52% starting
+utilization with the same ports in the same south-edge order. It meets the update goal of about 32,000 cycles that
+no signed-off part meets yet: 31,383 cycles. It is at its first full pass and its RTL freeze (runs/four_lane.rst),
+not signed off; dpd_top at two lanes and 125 MHz stays the main build and the hand-off. Four lanes come to about
+twice the requirements' estimate of 34,000 cells as placed (PLACED_CELLS as placed; two lanes: 46,308).
+
 ## Targets and results
 
 The 1.2 figures come from the release 1.2 run (c9092c3) and the 1.1 figures from the release 1.1 run (3bed069),
@@ -101,9 +108,11 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs
-`signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement
-(`make place`), holds the placed design to the floorplan targets (`make check-floorplan`), and runs
-`signoff run signoff/dpd_top.toml --early build/flow/repair.odb`.
+`signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants` and
+`signoff run signoff/dpd_top_4lane.toml --only lock,design,bench`, builds each configuration through placement
+(`make place`), holds each placed design to the floorplan targets (`make check-floorplan`), and runs
+`signoff run signoff/CONFIG.toml --early build/flow.../repair.odb` on both. It took 13 minutes in a clean clone
+on seven cores (commit f42e5d7).
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
 (detailed route, then rounds of repair on extracted parasitics and incremental route in the router's session),
@@ -115,6 +124,17 @@ timing, the bench on two wrong copies of the tap delay line, and both_resets fro
 `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv. In the release 1.2 run it took 82 minutes with
 eight threads, 47 of them in the flow, and it runs outside CI. Each stage saves a database under build/flow and is
 rebuilt when the content of its inputs changes.
+
+`CONFIG=dpd_top_4lane` selects the four-lane derivative for any of these targets: its build folder is
+build/flow_4lane, its checks write to build/checks_4lane, and its sign-off configuration is
+signoff/dpd_top_4lane.toml. `make signoff` builds and signs off both configurations from one clean checkout, one
+after the other; with CONFIG on the command line it runs that one only. The derivative's own checks are the layout
+checks (scan shift, clock tree, regfile group, TopMetal2, floorplan on the final layout, split wires); the RTL and
+bench checks run at two lanes in dpd_top's, and its views come with its release. `make CONFIG=dpd_top_4lane
+trial-reports` writes the path classes at placement and global route, the regfile report at placement and the
+global route's congestion map with its picture; `make route-correlation` compares the ten worst routed endpoints
+with the global route; `make CONFIG=dpd_top_4lane power-sources` writes the derivative's feed points from its
+grid.
 
 ## Layout of the repository
 
@@ -128,5 +148,6 @@ rebuilt when the content of its inputs changes.
 | constraints/ | SDC for the func and shift modes, and the template of the chip top's SDC |
 | flow/ | ORFS synthesis settings and the project's own openroad stages |
 | scripts/ | the project's own checks, pin order, layout picture, view scripts |
-| signoff/ | sign-off configuration, locked limits, open items |
+| designs/ | design description of the four-lane derivative (dpd_top's is design.json) |
+| signoff/ | sign-off configurations of both parts, their shared entries, locked limits, open items |
 | runs/ | run table and records |
