@@ -25,6 +25,11 @@ VIEWS_DIR      ?= build/views_4lane
 CHECKS_DIR     := build/checks_4lane
 CONFIG_TCL     := flow/dpd_top_4lane.tcl
 SIGNOFF_DEFINES := -D flow=$(BUILD)
+# Until its closure the derivative's detailed route is capped at five router iterations, which reproduces its first
+# full pass (runs/four_lane.rst); ROUTE_END_ITERATION= on the command line lifts the cap.
+ROUTE_END_ITERATION ?= 5
+export ROUTE_END_ITERATION
+CONFIG_NOTE    := ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 else
 $(error CONFIG is $(CONFIG), where dpd_top or dpd_top_4lane is built)
 endif
@@ -82,7 +87,7 @@ $(HASH)/rtl_files.list: FORCE
 
 $(HASH)/config.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo "$(CONFIG) LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD)" > $@.new
+	@echo "$(CONFIG) LANES=$(LANES) CORE_PERIOD=$(CORE_PERIOD) $(CONFIG_NOTE)" | sed 's/ *$$//' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 hashes = $(foreach file,$(1),$(HASH)/$(file).sha1)

@@ -369,7 +369,8 @@ Its finding W1 follows.
      - The derivative's limits set cells = 68,000, as dpd_top's do (its netlist is held to 102,000). The plan,
        the README and the run record state that four lanes come to about twice the requirements' estimate,
        beside the two-lane figure; the size is neither padded nor cut.
-     - sign-off's size check on the derivative's synthesis in its first full pass (SIZE_FIGURE), and the trial
+     - sign-off's size check on the derivative's synthesis in its first full pass (48,943 cells without buffers and ties against at most 102,000, in the capped pass's sign-off at
+       commit 1fc0971), and the trial
        record's cell count against the estimate (runs, four-lane derivative: 59,486 cells at synthesis,
        48,950 without buffers and ties)
 
@@ -382,5 +383,5 @@ entry-gate enables with room for twice the loads, table port A with 1.17 ns at 8
 crossings bounded to 8.695 ns. Of these, the first full pass ran the bench (31,383 to 31,384 update cycles in
 every run), the scan chains (691 and 692 flops), the floorplan, the regfile report and the path classes, and
 sign-off on the routed layout (runs, four-lane derivative). That reading did not cover CI's time with the
-derivative added or the mutant draw at four lanes; both were run afterwards (CI in CI_TIME, mutants in the first
-full pass).
+derivative added or the mutant draw at four lanes; both were run afterwards (CI in 13 minutes in a clean clone on seven cores at
+commit f42e5d7; the mutants in the first full pass, 29 of 30 and 18 of 20).

@@ -197,5 +197,45 @@ Runs
      - 0 router; DRC and LVS passed
      - 2.418
      - 46,308
+   * - dpd_top_4lane trial placement and global route (four_lane.rst)
+     - 8c2924b
+     - global route, 8.695 ns
+     - -0.00 at placement, +0.01 at global route
+     - 0.00
+     - +0.02 (global route)
+     - 0
+     - not routed
+     - 2.781
+     -
+   * - dpd_top_4lane, solver-band guides (four_lane.rst)
+     - 8c2924b
+     - repair stopped: global placement did not converge
+     - -14.35 after repair
+     - -4,836
+     -
+     - not routed
+     - not run
+     - 2.781
+     -
+   * - dpd_top_4lane detailed route (four_lane.rst)
+     - 8c2924b
+     - stopped in router iteration 11 (947 violations)
+     -
+     -
+     -
+     - 0
+     - 947 after iteration 10
+     - 2.781
+     -
+   * - dpd_top_4lane first full pass, capped route and sign-off (four_lane.rst)
+     - 1fc0971
+     - GDS, whole sign-off run, both modes; SIGNOFF FAIL
+     - +0.017 (slow, extracted)
+     - 0.00
+     - -0.023 (fast)
+     - 0
+     - 3,151 router markers, 604 DRC
+     - 2.781
+     - 65,237
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

@@ -242,3 +242,324 @@ scan_mode low; each endpoint below 0.3 ns goes into the class of its worst path.
 
 No class needs an RTL change: every class meets the period at placement within 5% and at global route, where
 the worst paths lose their margin to clock skew, not to logic.
+
+First full pass
+---------------
+
+Detailed routing of the trial's global route (``make CONFIG=dpd_top_4lane all``, eight threads) did not converge
+in the time it had. The router's violations fell by about a third an iteration while each iteration took longer:
+
+.. code-block:: text
+
+   iteration      0      1      2     3     4     5     6     7     8     9    10
+   violations 42368  24716  23689  7559  4547  3313  2702  2218  1604  1370   947
+   minutes       12      9     10    10     8     6     6     6     9    13    17
+
+Release 1.2's route fell from 9,874 to 1,085 in its fourth iteration and was clean after nine, at about four
+minutes an iteration. The run was stopped in its eleventh iteration, since it could not reach the ECO rounds and
+sign-off in the session at that rate. The violations sit where the congestion map is hottest: sign-off's markers
+below lie between x = 680 and 1,281 um and y = 571 and 785 um, over the register file and the lanes west of the
+band's middle.
+
+The first full pass is therefore a capped pass, which reaches sign-off however dirty:
+``make CONFIG=dpd_top_4lane BUILD=build/flow_4lane_capped THREADS=14 ROUTE_END_ITERATION=5 all`` (commit 1fc0971;
+flow/droute.tcl: at most that many router iterations, no antenna repair, and the ECO's round 0 only, which
+extracts and reports). The Makefile now sets that cap for the derivative by default until its closure, so
+``make CONFIG=dpd_top_4lane all`` repeats this pass. Its stages up to global route are those of the trial, which they equal (the router gave the
+same violation counts at 14 threads as at 8). Times: repair 87 s, clock tree 123 s, global route and its repair
+724 s, detailed route with round 0 2,454 s, fill and extraction 114 s, GDS 7 s.
+
+.. image:: images/four_lane_first_pass.png
+
+The picture (runs/images/four_lane_first_pass.png, from the capped pass's final DEF) shows the placement of the
+trial with the tree and repair buffers: 65,237 cells as placed (sign-off's count), of them 15,590 tree, repair,
+hold and port buffers and ties.
+
+Flow figures:
+
+- scan: eight chains of 691 and 692 flops (balanced within 0.2%), chain 7 from hclk to core_clk behind its lockup
+  latch; ``make check-scan`` shifted 2,772 patterns through all eight on the final netlist (SCAN SHIFT PASS).
+- clock tree: each SRAM clock pin on a leaf buffer of its own beside the macro, driven from the level above the
+  registers' leaves (the tables' pins two levels above, a leaf stage early, as in 1.2). At the tree stage setup
+  +0.04 ns and hold +0.05 ns over every corner.
+- global route: no overflow, 5.65 m of wire, setup +0.01 ns and hold +0.02 ns with the global-route estimate.
+- detailed route: 3,313 violations after iteration 5 (2,306 shorts, 1,006 spacing, 1 cut short), all nets routed.
+- ECO round 0 on the extraction: setup +0.017 ns, hold -0.018 ns over every corner, no slew or capacitance
+  violator. With the route capped no repair round ran.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/dpd_top_4lane.toml -D flow=build/flow_4lane_capped -j 10`` (commit 1fc0971), both modes,
+with coverage and mutants at four lanes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpd_top_4lane (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, record;
+   not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Failing items of the first full pass (each in signoff/pending with its figure)
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - routing
+     - 3,151 router markers in nine rule classes (1,517 Metal2 shorts, 796 Metal2 spacing, 368 Metal3 shorts,
+       161 Metal4 shorts, 137 Metal4 spacing, 110 Metal5 shorts, 58 Metal3 spacing, 3 Metal5 spacing, 1 Via2 cut
+       short; the router's own report counted 3,313) and 821 shorts between nets
+     - the capped route; all markers over the register file and the lanes west of the band's middle
+   * - lvs
+     - 123 shorts, among them VDD to VSS at fanout10254
+     - the route's shorts
+   * - antenna
+     - 22 nets over the ratio of 200 (the largest 267)
+     - no antenna repair in the capped pass
+   * - slack
+     - hold -0.018 ns at slow, -0.014 ns at typical, -0.023 ns at fast (2, 3 and 9 of 11,380 endpoints, in both
+       modes); setup met
+     - no ECO round; the misses are an ADC-front register into the capture unit and scan_in[7] into the access
+       crossing
+   * - clocks
+     - clock-pin slew 201 ps at typical against 150 ps, at 15 of 5,531 pins (register-file entry flops
+       u_engine.u_regfile.entry[561] and neighbours), both modes
+     - the register-file entry gates' branches on a route whose wires over the register file detour
+   * - drc
+     - 604 violations: M2.b 432, M4.b 105, M3.b 41, M2.a 19, M5.b 5, M3.c1 1, V2.a 1 (SRAMs as the kit's black
+       boxes; density not run)
+     - the capped route's markers, all between x = 756 and 1,201 um and y = 649 and 739 um
+   * - record
+     - runs/signoff.csv has no row of dpd_top_4lane
+     - the derivative's figures are recorded once a pass is clean, at its release run
+
+Everything else passed: lock, design, size (48,943 cells without buffers and ties, at most 102,000; 59,480 in all), structure, placement, bench, crossings, equiv (layout
+against the RTL at four lanes), grid, coverage (99.6% of lines, 98.5% of branches), parasitics, electrical,
+corners, macros, constrained, sdc, exceptions, power, gatesim (24 of 24 runs on both netlists), ir, rtl and
+mutants (29 of 30, 18 of 20 in control; the survivors are in the verification plan).
+
+Own checks: ``make -k CONFIG=dpd_top_4lane BUILD=build/flow_4lane_capped THREADS=4 checks`` passed every item:
+scan shift, clock report, regfile report, TopMetal2, floorplan on the final layout, split wires.
+
+Clock tree and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-clocks`` on the final layout (extracted):
+
+.. code-block:: text
+
+   clock    corner  regs     min    mean     max    skew srams     min     max cells tree slew  reg slew sram slew
+   core_clk slow   5160   2.420   2.807   3.180   0.760     9   2.683   2.965  1181     0.291     0.264     0.046
+   core_clk typ    5160   1.534   1.820   2.088   0.554     9   1.752   1.946  1181     0.233     0.202     0.031
+   core_clk fast   5160   1.024   1.256   1.452   0.428     9   1.222   1.356  1181     0.202     0.167     0.022
+   hclk     slow    371   1.073   1.176   1.405   0.332     0       -       -    68     0.264     0.112         -
+
+The core_clk spread at slow is 0.760 ns against the plan's 0.5 ns (1.2: 0.446 ns). At the tree stage it was
+0.668 ns: the latest registers are the capture unit's 135 flops behind its gate, which sits behind the engine's
+gate (2.99 to 3.05 ns at the tree stage), and the earliest are register-file entries behind their own gates (2.38
+to 2.50 ns); the engine's tree of 2,836 sinks, 1,000 more than at two lanes, adds a level between them. The SRAM
+clock pins, each on its own leaf, have 31 ps of slew at typical and 46 ps at slow (1.2: 134 ps at typical at the
+tap0 registers whose leaf parent drove table0). Clock network power on the workload: 7.66 mW (plan: at most
+12 mW; 1.2: 8.60 mW).
+
+``make check-regfile`` on the final layout (slow corner, extracted, propagated clocks): REGFILE REPORT PASS,
+1,643 endpoints in the group, read arc +0.434 ns (addr1_q[15] to lane 0's operand_x[10]; 1.2: +2.305 ns at 8.0 ns),
+entry-gate enables +0.76 ns, no exception touching the register file. The group's worst path reads -0.277 ns, from
+addr0_q[28] to scan_out[2]: scan chain 2 ends on that read-address register, and the script reads the constraints
+before the tree's mean arrival is set, so it counts that port's budget from an ideal edge. Sign-off counts it from
+the mean arrival and passed setup. That the script times port paths so is a weakness of the script, listed in the
+README; it did not show at two lanes, where no chain ends in the group.
+
+Route against global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make CONFIG=dpd_top_4lane BUILD=build/flow_4lane_capped route-correlation``: the ten worst endpoints of the
+capped route (route.odb extracted and scaled to slow, as round 0 reads it) against the global route's estimate of
+groute.odb:
+
+.. code-block:: text
+
+   endpoint                                                                   routed   global     move
+   u_engine.u_lane[0].u_mac.operand_x[13]$_DFF_P_/D                           +0.017   +1.163   -1.146
+   u_engine.u_divider.divisor[15]$_SDFFCE_PP0P_/D                             +0.052   +0.155   -0.103
+   u_engine.u_lane[0].u_mac.operand_y[15]$_DFF_P_/D                           +0.104   +0.848   -0.744
+   u_tx_front/clipped[12]$_DFF_PN0_/D                                         +0.121   +0.276   -0.155
+   u_engine.u_lane[2].u_mac.partial_low[24]$_DFF_P_/D                         +0.140   +0.009   +0.131
+   u_engine.u_lane[2].u_mac.term_b[3]$_SDFFCE_PP1P_/D                         +0.198   +0.544   -0.346
+   u_engine.u_lane[0].u_mac.operand_y[13]$_DFF_P_/D                           +0.224   +0.972   -0.748
+   u_engine.u_divider.divisor[14]$_SDFFCE_PP0P_/D                             +0.250   +0.266   -0.016
+   u_engine.u_lane[0].u_mac.result[12]$_DFFE_PP_/D                            +0.256   +0.191   +0.065
+   u_engine.u_lane[2].u_mac.partial_low[23]$_DFF_P_/D                         +0.257   +0.322   -0.065
+
+Four of the ten move by more than 0.15 ns. Lane 0's operand registers move 0.74 to 1.15 ns: the routed worst path
+into operand_x[13] runs from lane 0's term_a[1] through 20 cells with clock skew of -0.57 ns (launch 3.175 ns,
+capture 2.608 ns on the extracted tree) and three drive-1 stages above 0.6 ns of slew that take 2.0 ns, one of
+them a nand4_1 with 137 um to its next pin. Lane 0 sits at the band's east end, its operand logic reaches back to
+the register file over the congested middle, and the capped route's wires there detour around its violations.
+Lane 2's term_b[3] (the sequencer's issue field) moves 0.35 ns along 477 um of wire on the same path.
+tx_front's clipped[12] moves 0.155 ns, at the plan's limit. With a clean route these moves are the first thing to
+read again.
+
+Power
+~~~~~
+
+Sign-off's power check on the whole workload run at 8.695 ns, typical corner: 44.85 mW against 58.8 (clock 7.66, sequential 16.05, combinational 6.70, SRAMs 14.45 mW;
+1.1 at 115 MHz: 48.34 mW), static IR drop 0.074% (0.886 mV). By unit (sign-off's
+per-instance table summed by scripts/power_by_unit.py), against release 1.1 at 115 MHz with two lanes:
+
+.. list-table:: Power by unit on the workload (mW)
+   :header-rows: 1
+
+   * - unit
+     - dpd_top_4lane, first full pass, 8.695 ns
+     - 1.1 (two lanes, 8.695 ns)
+   * - clock tree buffers
+     - 7.62
+     - 8.45
+   * - predistorter (tap reads, interpolation, sum)
+     - 4.46
+     - 3.60
+   * - table1 SRAM
+     - 4.22
+     - 4.21
+   * - table0 SRAM
+     - 4.22
+     - 4.22
+   * - table2 SRAM
+     - 4.22
+     - 4.21
+   * - basis generator
+     - 2.30
+     - 3.59
+   * - lane 2
+     - 1.77
+     - (none)
+   * - lane 0
+     - 1.75
+     - 3.11
+   * - lane 1
+     - 1.75
+     - 3.04
+   * - lane 3
+     - 1.73
+     - (none)
+   * - repair, hold and port buffers
+     - 1.68
+     - 1.06
+   * - transmit front end
+     - 1.66
+     - 1.50
+   * - core control
+     - 1.20
+     - 1.20
+   * - access crossing
+     - 0.98
+     - 1.04
+   * - ADC front end
+     - 0.93
+     - 0.70
+   * - capture_x SRAM
+     - 0.88
+     - 2.73
+   * - capture_y SRAM
+     - 0.88
+     - 2.73
+   * - sequencer and table writer
+     - 0.84
+     - 1.45
+   * - AHB slave
+     - 0.71
+     - 0.72
+   * - register file
+     - 0.67
+     - 0.17
+   * - engine (gate and gram register)
+     - 0.11
+     - 0.20
+   * - normalizer
+     - 0.10
+     - 0.16
+   * - capture
+     - 0.07
+     - 0.09
+   * - event crossing
+     - 0.07
+     - 0.07
+   * - gram SRAM
+     - 0.03
+     - 0.05
+   * - divider
+     - 0.01
+     - 0.01
+   * - unattributed logic
+     - 0.01
+     - 0.00
+   * - fill, taps and diodes
+     - 0.01
+     - 0.02
+   * - scan lockup latch
+     - 0.00
+     - 0.00
+   * - sum
+     - 44.85
+     - 48.33
+
+The engine works half as long on the workload at four lanes, so the capture SRAMs, the basis generator and the
+sequencer draw less on average, and each lane draws about half of a two-lane lane.
+
+RTL freeze
+----------
+
+The first full pass calls for no RTL change: the bench passes at four lanes, every path class meets the period at
+placement and global route, and what failed comes from the capped route and the tree, not from the logic. The
+derivative's RTL is frozen at commit e43819e, the RTL of release 1.2 with the lane count taken from the define
+DPD_LANES (no RTL file changed after it). Its frozen netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesis (build/flow_4lane/synth.v)
+     - 59,486 cells, 5,530 flip-flops, 751,180 um2 of cells
+   * - at the start of placement (scan flops in, no repair buffers)
+     - 54,308 cells, 783,986 um2 of cells, six SRAMs of 661,879 um2
+   * - core
+     - 2,357.76 x 1,179.36 um = 2,780,648 um2, 312 rows of 3.78 um, 52.00% starting utilization, 2.00:1
+   * - die (core and margins of 10.08 and 11.34 um)
+     - 2,377.92 x 1,202.04 um = 2,858,355 um2
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and keeps dpd_top
+passing the locked bench.
+
+dpd_top unchanged
+-----------------
+
+The derivative shares the RTL, the constraints and the flow scripts with dpd_top, so each shared change was held to
+leave dpd_top's build as it was:
+
+- RTL: dpd_top.sv takes LANES from DPD_LANES, 2 by default. ``make synth`` for dpd_top (commit e43819e) wrote a
+  netlist equal to release 1.2's apart from the source-line attributes of dpd_top.sv, which moved by six lines.
+- constraints: the func and shift SDC take the period from DPD_CORE_PERIOD. Read at 8.0 ns on release 1.2's final
+  netlist and written back by write_sdc, each equals the old file's (3,146 and 1,246 lines, compared byte for
+  byte); at 8.695 ns they differ only in the period, the uncertainty (0.261 ns), the 40% port budgets (3.478 ns)
+  and the bounds of 8.695 ns. Without the variable they stop with an error.
+- flow: the floorplan's sizing, the SRAM clock leaves and the placement guides are settings that dpd_top leaves at
+  its values, and the capped route is off without ROUTE_END_ITERATION. ``make CONFIG=dpd_top groute`` with seven
+  threads at commit 8c2924b wrote place.odb, repair.odb, cts.odb and groute.odb whose DEFs
+  equal those of the release 1.2 run byte for byte; the later stages' scripts changed only by the inactive cap.
+- CI (.ci/run in a clean clone, commit f42e5d7): dpd_top's lock, design, bench, coverage and mutants, its placement
+  with the floorplan check and the early sign-off passed, beside the derivative's; 13 minutes on seven cores.
+
+The next release run repeats dpd_top's sign-off from a clean checkout.
+
+Open for closure
+----------------
+
+- The route: detailed routing over the register file does not converge at the trial's placement. The congestion
+  map and the markers point at the horizontal wiring between the register file at the band's west-middle and the
+  lanes at its east end. The guides that would place the lanes on both sides of the register file did not
+  converge in global placement (Solver-band guides).
+- The core_clk spread (0.760 ns at slow against 0.5) and the register-file entries' clock-pin slew (201 ps at
+  typical against 150).
+- Antenna repair, the ECO rounds and hold (-0.023 ns), which the capped pass left out.
+- Route correlation: lane 0's operand registers moved up to 1.15 ns from the global route.

@@ -28,7 +28,7 @@ designs/dpd_top_4lane.json) at the requirements' 115 MHz (8.695 ns), in an outli
 utilization with the same ports in the same south-edge order. It meets the update goal of about 32,000 cycles that
 no signed-off part meets yet: 31,383 cycles. It is at its first full pass and its RTL freeze (runs/four_lane.rst),
 not signed off; dpd_top at two lanes and 125 MHz stays the main build and the hand-off. Four lanes come to about
-twice the requirements' estimate of 34,000 cells as placed (PLACED_CELLS as placed; two lanes: 46,308).
+twice the requirements' estimate of 34,000 cells as placed (65,237 as placed in its first full pass; two lanes: 46,308).
 
 ## Targets and results
 
@@ -69,9 +69,33 @@ unless the row says otherwise. Both columns are signed off.
 The lane count is 2, chosen from trial synthesis (runs/trial_synthesis.rst): 41,095 cells against 62,182 at four
 lanes. The update goal is stated at two lanes.
 
+### dpd_top_4lane: first full pass
+
+Figures from the derivative's first full pass (runs/four_lane.rst): the bench on commit e43819e, the flow and
+sign-off of the capped pass at commit 1fc0971 (detailed route stopped after five router iterations, no antenna
+repair, no ECO repair round). It is not signed off: SIGNOFF FAIL with routing, antenna, DRC, LVS, slack (hold), clocks and record open,
+23 checks passed.
+
+| target | limit (dpd_top_4lane) | first full pass | run |
+|---|---|---|---|
+| update cycles at four lanes | 33,600 at most | 31,383 to 31,384 | bench, all twelve runs |
+| input-to-DAC latency, sample rate | 13 cycles at most, 1 a cycle | 12 cycles, 1.000 | bench |
+| power on the workload at 8.695 ns | 58.8 mW at most | 44.85 mW (clock network 7.66 mW, plan 12 mW) | sign-off power |
+| setup, slow corner, both modes | no violation | met (+0.017 ns after ECO round 0) | sign-off slack |
+| hold at slow, typical and fast | no violation | -0.018, -0.014, -0.023 ns (open) | sign-off slack |
+| core_clk spread at slow | 0.5 ns at most (plan) | 0.760 ns (open) | make check-clocks |
+| clock-pin slew at typical | 150 ps | 201 ps at 15 register-file flops (open) | sign-off clocks |
+| routing, LVS, antennas, DRC | clean | 3,151 markers, 604 DRC violations, 123 LVS shorts, 22 antenna nets (open) | sign-off |
+| cells, as placed | about 34,000, at most 68,000 | 65,237; 48,943 at synthesis without buffers and ties (at most 102,000) | sign-off size |
+| die area, starting utilization, aspect | joins the limits at the freeze; 52% +-1, about 2:1 | 2,858,355 um2; 52.00%, 2.00:1 | floorplan check |
+| static IR drop | 3% per rail | 0.074% | sign-off ir |
+| bench on both netlists | every run passes | 24 of 24 | sign-off gatesim |
+| coverage, mutants | 90%; 85% and 70% | 99.6% and 98.5%; 29 of 30 and 18 of 20 | sign-off |
+| scan chains | balanced within 10% | 691 to 692 flops, shift passed | make check-scan |
+
 ## Open items
 
-Neither release misses a target, and signoff/pending is empty. What 1.2 passes with less margin:
+Neither release misses a target, and signoff/pending holds no row of dpd_top. What 1.2 passes with less margin:
 
 - Detailed routing moves table0's B_MEN path 0.48 ns from the global route's estimate, along 18 cells that each
   extract a little above their estimate. The other nine of the ten worst endpoints move 0.07 to 0.16 ns, about
@@ -89,6 +113,24 @@ What the runs leave unchecked:
   only on an edge. Runs other than both_resets can then fail for that reason alone, so only both_resets is judged
   there (verification plan, Limits). The netlists clear on the reset's level, and sign-off's gate-level runs pass
   from random starts.
+
+The four-lane derivative dpd_top_4lane is at its first full pass (runs/four_lane.rst); every failing item stands
+in signoff/pending with its figure:
+
+- Detailed routing does not converge at the trial's placement: at eight threads it was at 947 violations after
+  eleven iterations and 16 minutes an iteration, where 1.2 was clean after nine. The first full pass is a capped
+  pass of five iterations, so routing, LVS (the route's shorts), antennas and hold are open. The violations and
+  the global route's congestion (Metal3 above 80% on a third of the solver band, 1.2: 13%) sit over the register
+  file and the lanes west of the band's middle. Guides that would put lanes 0 and 1 west and 2 and 3 east of a
+  central register file did not converge in global placement, so the band is placed freely.
+- The core_clk spread is 0.760 ns at slow against the plan's 0.5 ns, and 15 register-file flops have 201 ps of
+  clock-pin slew at typical against 150 ps.
+- Lane 0's operand registers moved up to 1.15 ns from the global route's estimate to the capped route.
+- DRC shows 604 width and spacing violations of the capped route on Metal2 to Metal5, all over the register file;
+  the record is open until a clean pass is recorded with --record.
+- scripts/regfile_report.tcl reads the constraints before the tree's mean arrival is set, so it times a port path
+  from an ideal edge. At four lanes scan chain 2 ends on a read-address register, and the group's worst path,
+  to scan_out[2], reads -0.277 ns there while sign-off passes it; the read arc (+0.434 ns) is unaffected.
 
 Earlier runs are kept in runs/: the first pass with the narrower table row (first_full_pass.rst), the widened
 row (widened_row.rst), the closure run (closure.rst), the closure rounds (closure_rounds.rst) and release 1.0
@@ -125,7 +167,10 @@ timing, the bench on two wrong copies of the tap delay line, and both_resets fro
 eight threads, 47 of them in the flow, and it runs outside CI. Each stage saves a database under build/flow and is
 rebuilt when the content of its inputs changes.
 
-`CONFIG=dpd_top_4lane` selects the four-lane derivative for any of these targets: its build folder is
+`CONFIG=dpd_top_4lane` selects the four-lane derivative for any of these targets. Until its closure its detailed
+route is capped at five router iterations (ROUTE_END_ITERATION=5, no antenna repair, ECO round 0 only), so that
+`make CONFIG=dpd_top_4lane all` repeats its first full pass in about 70 minutes; `ROUTE_END_ITERATION=` on the
+command line lifts the cap. `make signoff CONFIG=dpd_top` signs off dpd_top alone. Its build folder is
 build/flow_4lane, its checks write to build/checks_4lane, and its sign-off configuration is
 signoff/dpd_top_4lane.toml. `make signoff` builds and signs off both configurations from one clean checkout, one
 after the other; with CONFIG on the command line it runs that one only. The derivative's own checks are the layout
