@@ -133,8 +133,8 @@ exactly from release 1.2's grid.
 Trial placement
 ---------------
 
-``make CONFIG=dpd_top_4lane groute`` and ``make CONFIG=dpd_top_4lane trial-reports`` (commit 8c2924b): scan
-chains of 691 and 692 flops (eight chains), repair with ideal clocks in 87 s, and at placement setup met to
+``make CONFIG=dpd_top_4lane groute`` and the commands of ``make CONFIG=dpd_top_4lane trial-reports`` (commit
+8c2924b): scan chains of 691 and 692 flops (eight chains), repair with ideal clocks in 87 s, and at placement setup met to
 -0.003 ns at slow (one endpoint; within 5% of the period, 0.43 ns). The picture shows the units as placed
 (runs/images/four_lane_placement.png):
 

@@ -153,8 +153,8 @@ It runs the model's tests, regenerates the test cases and compares them with the
 `signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants` and
 `signoff run signoff/dpd_top_4lane.toml --only lock,design,bench`, builds each configuration through placement
 (`make place`), holds each placed design to the floorplan targets (`make check-floorplan`), and runs
-`signoff run signoff/CONFIG.toml --early build/flow.../repair.odb` on both. It took 13 minutes in a clean clone
-on seven cores (commit f42e5d7).
+`signoff run signoff/CONFIG.toml --early build/flow.../repair.odb` on both. It took 12 minutes in a clean clone
+with an empty HOME (commit a6708ee; 13 minutes at f42e5d7 on seven cores).
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
 (detailed route, then rounds of repair on extracted parasitics and incremental route in the router's session),
