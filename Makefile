@@ -25,11 +25,13 @@ VIEWS_DIR      ?= build/views_4lane
 CHECKS_DIR     := build/checks_4lane
 CONFIG_TCL     := flow/dpd_top_4lane.tcl
 SIGNOFF_DEFINES := -D flow=$(BUILD)
-# Until its closure the derivative's detailed route is capped at five router iterations, which reproduces its first
-# full pass (runs/four_lane.rst); ROUTE_END_ITERATION= on the command line lifts the cap.
-ROUTE_END_ITERATION ?= 5
+# TRIAL=a, b or c builds a trial of the derivative's closure (flow/dpd_top_4lane.tcl), in a build folder of its
+# own (BUILD=...). ROUTE_END_ITERATION=N caps the detailed route at N router iterations with no antenna repair and
+# ECO round 0 only, as in its first full pass (runs/four_lane.rst).
+TRIAL ?=
+export DPD_TRIAL := $(TRIAL)
 export ROUTE_END_ITERATION
-CONFIG_NOTE    := ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+CONFIG_NOTE    := $(if $(TRIAL),TRIAL=$(TRIAL)) $(if $(ROUTE_END_ITERATION),ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
 else
 $(error CONFIG is $(CONFIG), where dpd_top or dpd_top_4lane is built)
 endif
@@ -147,9 +149,22 @@ $(BUILD)/cts.odb: $(BUILD)/repair.odb $(call stage_inputs,cts)
 $(BUILD)/groute.odb: $(BUILD)/cts.odb $(call stage_inputs,groute)
 	$(call run_stage,groute)
 
-# The ECO runs in the router's session, so that stage writes both databases.
+# The ECO runs in the router's session, so that stage writes both databases. A route still above
+# ROUTE_STOP_VIOLATIONS violations after the router's fourth iteration (its "3rd", counting from 0th) is stopped
+# by scripts/route_watch.py: release 1.2's route had 1,085 there and was clean after nine.
+ROUTE_STOP_ITERATION  ?= 3
+ROUTE_STOP_VIOLATIONS ?= 2000
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute) $(call hashes,flow/eco.tcl flow/extract.tcl scripts/scale_spef.py)
-	$(call run_stage,droute)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -f $(BUILD)/logs/droute.log.stopped
+	env FLOW_BUILD=$(BUILD) SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v THREADS=$(THREADS) \
+	    /usr/bin/time -f "droute: %e s, %M kB" -o $(BUILD)/logs/droute.time \
+	    $(OPENROAD) -no_init -no_splash -exit flow/droute.tcl > $(BUILD)/logs/droute.log 2>&1 & stage=$$!; \
+	    python3 scripts/route_watch.py $(BUILD)/logs/droute.log $$stage $(ROUTE_STOP_ITERATION) \
+	        $(ROUTE_STOP_VIOLATIONS) > $(BUILD)/logs/droute_watch.log 2>&1 & watch=$$!; \
+	    wait $$stage; status=$$?; wait $$watch; \
+	    if [ $$status -ne 0 ]; then tail -30 $(BUILD)/logs/droute.log; cat $(BUILD)/logs/droute_watch.log; exit 1; fi
+	@cat $(BUILD)/logs/droute.time
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb
 	@test -s $@ || (echo "$@ is missing: the detailed-route stage writes it"; exit 1)

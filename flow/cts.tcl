@@ -385,6 +385,127 @@ puts "Added $split_buffers buffers on clock nets over the fanout limit"
 detailed_placement
 estimate_parasitics -placement
 
+# GATED BRANCHES
+# The tree builder hangs every clock gate on its parent tree as one sink, whatever the depth of the branch behind
+# it, so a large branch arrives late and a small one early: in the derivative's first pass the capture unit's 135
+# registers behind their gate were 0.30 ns after the core_clk mean at the tree stage and register-file words of 18
+# registers behind theirs up to 0.30 ns before it. With balance_gated_branches set, each gate whose registers'
+# mean arrival at the slow corner (placement parasitics) is more than half a stage from the mean of all core_clk
+# registers is moved: a late one up its parent tree, to the ancestor net whose driver's arrival best takes up the
+# difference and that has room under the fanout limit; an early one behind a delay buffer (gate_delay_buffer) at
+# a time, in rounds. The SRAM clock pins are not moved.
+proc branch_registers {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_*df* $master]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+# Latest arrival over the corners (the slow one's) in ns
+proc slow_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [expr {[get_property $pin arrival_max_rise] / 1.0}]
+}
+proc register_mean {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [slow_arrival $iterm]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+if {$balance_gated_branches} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set core_registers [branch_registers [[$block findBTerm core_clk] getNet]]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $clock_gate_cells} {
+            lappend gates $inst
+        }
+    }
+    set delay_buffers 0
+    for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        # every register behind core_clk, through its gates
+        set all {}
+        foreach gate $gates {
+            lappend all {*}[branch_registers [[$gate findITerm GCLK] getNet]]
+        }
+        lappend all {*}$core_registers
+        set target [register_mean $all]
+        set moved 0
+        foreach gate $gates {
+            set registers [branch_registers [[$gate findITerm GCLK] getNet]]
+            if {[llength $registers] == 0} {
+                continue
+            }
+            set excess [expr {[register_mean $registers] - $target}]
+            set clock_pin [$gate findITerm CLK]
+            set clock_net [$clock_pin getNet]
+            if {$excess > $gate_balance_stage / 2} {
+                # up the parent tree: the ancestor whose driver's output arrives closest to the gate's own clock
+                # arrival less the excess
+                set wanted [expr {[slow_arrival $clock_pin] - $excess}]
+                set best ""
+                set best_error [expr {abs($excess)}]
+                set net $clock_net
+                while {1} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+                        break
+                    }
+                    set net [[[$driver getInst] findITerm A] getNet]
+                    set parent_driver [$net getFirstOutput]
+                    if {$parent_driver eq "NULL"} {
+                        break
+                    }
+                    set error [expr {abs([slow_arrival $parent_driver] - $wanted)}]
+                    if {$error < $best_error && [sink_count $net] < $clock_max_fanout} {
+                        set best $net
+                        set best_error $error
+                    }
+                }
+                if {$best ne ""} {
+                    $clock_pin disconnect
+                    $clock_pin connect $best
+                    incr moved
+                    puts [format "Round %d: %s %.3f ns late, clock moved up to %s" $round [$gate getName] $excess \
+                        [$best getName]]
+                }
+            } elseif {$excess < -$gate_balance_stage / 2} {
+                lassign [center [$gate getBBox]] x y
+                set dbu [$block getDbUnitsPerMicron]
+                buffer_loads $clock_net [list $clock_pin] $gate_delay_buffer clkbuf_balance_[incr delay_buffers] \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+                [$block findNet clkbuf_balance_${delay_buffers}_out] setSigType CLOCK
+                incr moved
+                puts [format "Round %d: %s %.3f ns early, clock behind %s" $round [$gate getName] $excess \
+                    clkbuf_balance_$delay_buffers]
+            }
+        }
+        puts "Round $round of branch balance: mean [format %.3f $target] ns, $moved gates changed"
+        if {$moved == 0} {
+            break
+        }
+        detailed_placement
+    }
+}
+
 # PROPAGATED CLOCKS
 # Port budgets move to the mean register arrival once the tree exists, so the
 # constraints are read again.

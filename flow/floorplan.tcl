@@ -47,8 +47,13 @@ if {$core_sizing eq "rows"} {
     lassign [table_row_openings $core_width $table_width $site_width] table_gap channel_width
     puts [format "Core sized from %.0f um2 at %.0f%%: %d rows, %.2f x %.2f um; gap %.2f um, channel %.2f um" \
         $core_area [expr {100 * $core_utilization}] $core_rows $core_width $core_height $table_gap $channel_width]
+} elseif {$core_sizing eq "outline"} {
+    set core_height [expr {$core_rows * $row_height}]
+    lassign [table_row_openings $core_width $table_width $site_width] table_gap channel_width
+    puts [format "Core of the frozen outline: %d rows, %.2f x %.2f um; gap %.2f um, channel %.2f um" \
+        $core_rows $core_width $core_height $table_gap $channel_width]
 } else {
-    utl::error FLW 15 "core_sizing is $core_sizing, not rows or aspect"
+    utl::error FLW 15 "core_sizing is $core_sizing, not rows, aspect or outline"
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {abs($utilization - $core_utilization) > $utilization_tolerance} {

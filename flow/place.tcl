@@ -12,6 +12,7 @@ load_stage pdn
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set guide_regions {}
+set guide_boxes [dict create]
 proc guide_unit_of_name {plain} {
     foreach {name patterns box_proc} $::placement_guides {
         foreach pattern $patterns {
@@ -77,19 +78,14 @@ if {[llength $placement_guides] > 0} {
         set unit [dict merge $unit $found]
         set pending [lmap inst $pending {expr {[dict exists $found $inst] ? [continue] : $inst}}]
     }
+    # Each guide's procedure gets the frame and its unit's cell area in um2, so that a region can be sized to a
+    # fill
     set frame [placement_guide_frame]
     foreach {name patterns box_proc} $placement_guides {
-        lassign [$box_proc $frame] x0 y0 x1 y1
-        set region [odb::dbRegion_create $block guide_$name]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-        set group [odb::dbGroup_create $region guide_$name]
         set members 0
         set area 0.0
         dict for {inst key} $unit {
             if {$key eq $name} {
-                $group addInst $inst
                 incr members
                 set master [$inst getMaster]
                 set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -98,14 +94,79 @@ if {[llength $placement_guides] > 0} {
         if {$members == 0} {
             utl::error FLW 16 "placement guide $name matches no cell"
         }
+        lassign [$box_proc $frame $area] x0 y0 x1 y1
+        set region [odb::dbRegion_create $block guide_$name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set group [odb::dbGroup_create $region guide_$name]
+        dict for {inst key} $unit {
+            if {$key eq $name} {
+                $group addInst $inst
+            }
+        }
         puts [format "Guide %-8s %6d cells, %8.0f um2 in %.0f %.0f to %.0f %.0f um (%.0f%% full)" $name $members $area \
             $x0 $y0 $x1 $y1 [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
         lappend guide_regions $region $group
+        # The region's box stays in the database as a property of the block, so that a later stage's density in it
+        # can be measured (scripts/guide_density.tcl)
+        odb::dbStringProperty_create $block guide_$name [format "%.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+        dict set guide_boxes $name [list $x0 $y0 $x1 $y1]
     }
 }
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -skip_io
+# With place_route_fill set, the placement session gets the routing layers and adjustments of its own, so that
+# the routability mode sees an edge at that share of the router's capacity as full: each layer keeps
+# place_route_fill of the tracks that the router's adjustment leaves it. The placer's -skip_io mode turns the
+# timing- and routability-driven modes off, so place_skip_io is 0 wherever place_args asks for them.
+if {$place_route_fill ne ""} {
+    set_layers
+    foreach {layer adjustment} $route_adjustments {
+        set placement_adjustment [expr {1.0 - $place_route_fill * (1.0 - $adjustment)}]
+        puts [format "Placement adjustment of %s: %.2f (router's %.2f)" $layer $placement_adjustment $adjustment]
+        set_global_routing_layer_adjustment $layer $placement_adjustment
+    }
+}
+set place_mode_args $place_args
+if {$place_skip_io} {
+    lappend place_mode_args -skip_io
+}
+# A configuration may fix some cells in place for global placement (before_global_placement, given the guides'
+# boxes) and free them after it (after_global_placement), before detailed placement legalizes them.
+if {[info procs before_global_placement] ne ""} {
+    before_global_placement $guide_boxes
+}
+utl::teeStringBegin
+global_placement -density $place_density {*}$place_mode_args
+set place_log [utl::teeStringEnd]
+if {[info procs after_global_placement] ne ""} {
+    after_global_placement
+}
+
+# A placement that did not converge is stopped here, before repair: the last overflow that the placer printed
+# must be at most place_overflow_limit, and the placer must not have hit its iteration limit.
+# With regions the placer prints a line for each region at an iteration: the largest of the last iteration's
+# counts.
+set overflow ""
+set last_iteration -1
+foreach line [split $place_log \n] {
+    if {[regexp {^\s*(\d+)\s+\|\s+([0-9.]+)\s+\|\s+[0-9.e+-]+\s+\|} $line -> iteration value]} {
+        if {$iteration != $last_iteration || $overflow eq ""} {
+            set overflow $value
+            set last_iteration $iteration
+        } else {
+            set overflow [expr {max($overflow, $value)}]
+        }
+    }
+}
+if {$overflow eq ""} {
+    utl::error FLW 17 "global placement printed no overflow"
+}
+if {[string match *GPL-1010* $place_log] || $overflow > $place_overflow_limit} {
+    utl::error FLW 18 "global placement ended at an overflow of $overflow (limit $place_overflow_limit)"
+}
+puts "Global placement ended at an overflow of $overflow"
 
 foreach {region group} $guide_regions {
     foreach inst [$group getInsts] {

@@ -52,6 +52,8 @@ set utilization_tolerance 0.01
 # aspect: the core is sized from the netlist at core_utilization, core_aspect wide for one high, rounded to rows
 # and sites; the table row's spare width goes to the gap and the channel in proportion to the nets that cross each
 # (gap_crossings and channel_crossings).
+# outline: the core is core_rows high and core_width wide (an outline frozen earlier), and the table row's spare
+# width is shared as under aspect.
 set core_sizing rows
 set core_rows 286
 
@@ -59,7 +61,7 @@ set core_rows 286
 # the row's spare width shared in proportion to the crossing nets. table1 starts on a site, and table2 ends at
 # the core's east edge, so the channel takes what the gap's rounding leaves.
 proc table_row_openings {core_width table_width site_width} {
-    if {$::core_sizing ne "aspect"} {
+    if {$::core_sizing eq "rows"} {
         return [list $::table_gap $::channel_width]
     }
     set spare [expr {$core_width - 3 * $table_width}]
@@ -133,6 +135,14 @@ set sram_strap_pitch 10.00
 
 # PLACEMENT
 set place_density 0.60
+# Global placement's modes (-timing_driven, -routability_driven) and -skip_io, which turns both off
+set place_args {}
+set place_skip_io 1
+# Share of the router's capacity on each layer that reads as full in placement, or empty for a placement session
+# without routing layers (see flow/place.tcl)
+set place_route_fill ""
+# A global placement that ends above this overflow is stopped before repair
+set place_overflow_limit 0.10
 # Guides for global placement: name, cell patterns (names without escapes), and a procedure that gives the
 # region in um from the frame that placement_guide_frame returns. dpd_top has none.
 set placement_guides {}
@@ -575,6 +585,12 @@ set sram_leaf_buffer sg13g2_buf_8
 # becomes sram_leaf_buffer. own: each SRAM clock pin gets a sram_leaf_buffer of its own beside the macro.
 set sram_clock_leaves shared
 set trunk_leaf_buffer sg13g2_buf_4
+# Gated branches balanced after the tree (flow/cts.tcl): off, or on with a delay of about one stage at slow in
+# ns, rounds, and the buffer that delays an early gate's clock
+set balance_gated_branches 0
+set gate_balance_stage 0.08
+set gate_balance_rounds 4
+set gate_delay_buffer sg13g2_buf_2
 # Setup is repaired with a margin because detailed routing lengthens the
 # nets that cross the table row.
 set setup_margin 0.15

@@ -1,4 +1,4 @@
-"""Congestion maps of a global route on Metal2 to Metal4, from what scripts/congestion_map.tcl writes.
+"""Congestion maps of a global route on Metal2 to Metal5, from what scripts/congestion_map.tcl writes.
 
     python3 scripts/congestion_map.py DIR
 
@@ -16,7 +16,8 @@ import os
 import sys
 from collections import defaultdict
 
-LAYERS = {"Metal2": ("vertical", 0.48), "Metal3": ("horizontal", 0.42), "Metal4": ("vertical", 0.48)}
+LAYERS = {"Metal2": ("vertical", 0.48), "Metal3": ("horizontal", 0.42), "Metal4": ("vertical", 0.48),
+          "Metal5": ("horizontal", 0.42)}
 
 
 def fail(message):
@@ -73,10 +74,10 @@ for line in segment_lines:
             usage[layer][(i, j)] += 1
         wires += 1
 if wires == 0:
-    fail("segments.txt holds no wire on Metal2 to Metal4")
+    fail("segments.txt holds no wire on Metal2 to Metal5")
 
 # MAPS AND SUMMARY
-lines = [f"Global route of {grid['source'][0]}: usage of gcell edges on Metal2 to Metal4, from its segments",
+lines = [f"Global route of {grid['source'][0]}: usage of gcell edges on Metal2 to Metal5, from its segments",
          f"solver band y = {band_y0:.1f} to {band_y1:.1f} um",
          f"{'layer':7s} {'gcells':>7s} {'mean':>7s} {'p95':>7s} {'max':>7s} {'>80%':>8s} {'>100%':>8s}"]
 for layer, (direction, pitch) in LAYERS.items():

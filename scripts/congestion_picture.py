@@ -1,5 +1,5 @@
-"""Picture of the congestion maps that scripts/congestion_map.tcl writes: Metal2, Metal3 and Metal4 side by side
-in one row, each gcell coloured by its usage in percent of its capacity.
+"""Picture of the congestion maps that scripts/congestion_map.tcl writes: Metal2 and Metal3 in the upper row,
+Metal4 and Metal5 in the lower one, each gcell coloured by its usage in percent of its capacity.
 
     klayout -zz -r scripts/congestion_picture.py -rd maps=DIR -rd png=FILE.png
 
@@ -12,7 +12,7 @@ import sys
 
 import pya
 
-LAYERS = ("Metal2", "Metal3", "Metal4")
+LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 BINS = [  # upper bound of usage in percent, colour, label
     (40.0, 0xf0f0f0, "under 40%"),
     (60.0, 0xc6dbef, "40 to 60%"),
@@ -51,7 +51,8 @@ def write(text, height, x, y):
     top.shapes(layer("text")).insert(region)
 
 
-offset = 0.0
+maps_read = {}
+width = 0.0
 height = 0.0
 for name in LAYERS:
     path = os.path.join(maps, "congestion_%s.csv" % name)
@@ -61,16 +62,20 @@ for name in LAYERS:
         rows = list(csv.DictReader(handle))
     if not rows:
         fail("the map %s is empty" % path)
-    width = max(float(row["x1_um"]) for row in rows)
+    maps_read[name] = rows
+    width = max(width, max(float(row["x1_um"]) for row in rows))
     height = max(height, max(float(row["y1_um"]) for row in rows))
-    for row in rows:
+for number, name in enumerate(LAYERS):
+    offset = (number % 2) * (width + 150)
+    lift = (1 - number // 2) * (height + 200)
+    for row in maps_read[name]:
         value = float(row["usage_pct"])
         index = next(number for number, (bound, _, _) in enumerate(BINS) if value < bound)
-        box = pya.DBox(float(row["x0_um"]) + offset, float(row["y0_um"]), float(row["x1_um"]) + offset, float(row["y1_um"]))
+        box = pya.DBox(float(row["x0_um"]) + offset, float(row["y0_um"]) + lift,
+                       float(row["x1_um"]) + offset, float(row["y1_um"]) + lift)
         top.shapes(layer("bin%d" % index)).insert(box)
-    top.shapes(layer("frame")).insert(pya.DBox(offset, 0, offset + width, height))
-    write(name, 60, offset, height + 60)
-    offset += width + 150
+    top.shapes(layer("frame")).insert(pya.DBox(offset, lift, offset + width, lift + height))
+    write(name, 60, offset, lift + height + 60)
 
 for index, (_, _, label) in enumerate(BINS):
     x = index * 500.0

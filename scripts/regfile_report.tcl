@@ -27,17 +27,6 @@ if {![file readable $database]} {
 read_db $database
 read_libraries
 
-# CONSTRAINTS
-# Functional mode, with scan_en and scan_mode held low. A constraint that matches nothing would time less than it
-# claims, so every warning fails the report.
-utl::teeStringBegin
-read_sdc $constraint_file
-set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} [utl::teeStringEnd]]
-if {[llength $warnings] > 0} {
-    failed "[llength $warnings] warnings while reading $constraint_file"
-    finish
-}
-
 # PARASITICS AND CLOCKS
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -60,13 +49,29 @@ if {[info exists ::env(CHECK_SPEF)]} {
     set parasitics "estimated from placement"
 }
 
-# Before the tree is built the clock port drives more pins than the kit's fanout limit of 8, and clocks stay ideal
+# Before the tree is built the clock port drives more pins than the kit's fanout limit of 8, and clocks stay ideal.
+# With a tree the constraints are read as sign-off reads them: after the parasitics, with the tree marked as
+# built, so that the port budgets count from the tree's mean register arrival and not from an ideal edge.
 set clock_loads [llength [get_pins -quiet -of_objects [get_nets core_clk]]]
 if {$clock_loads <= 8} {
-    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
     set clocking propagated
 } else {
     set clocking ideal
+}
+
+# CONSTRAINTS
+# Functional mode, with scan_en and scan_mode held low. A constraint that matches nothing would time less than it
+# claims, so every warning fails the report.
+utl::teeStringBegin
+read_sdc $constraint_file
+set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} [utl::teeStringEnd]]
+if {[llength $warnings] > 0} {
+    failed "[llength $warnings] warnings while reading $constraint_file"
+    finish
+}
+if {$clocking eq "propagated"} {
+    set_propagated_clock [all_clocks]
 }
 puts "$database, slow corner, parasitics $parasitics, clocks $clocking"
 
@@ -115,6 +120,11 @@ foreach end $ends {
     }
 }
 puts [format "regfile: %d endpoints, %d failing, worst slack %.3f ns, TNS %.3f ns" [llength $ends] $failing $worst $tns]
+# The group's paths are timed as sign-off times them (slow corner, the port budgets from the tree's mean arrival),
+# so a failing endpoint fails the report.
+if {$failing > 0} {
+    failed [format "%d endpoints of the group regfile fail setup, worst %.3f ns" $failing $worst]
+}
 
 # Path objects are freed by the next search, so the clock paths of a path are kept as pin lists, root first,
 # before any other report runs.
@@ -236,6 +246,12 @@ proc parse_path_report {text} {
             continue
         }
         if {[regexp {^(Startpoint|Endpoint|Path Type|Corner|Scene): } $line] || [regexp {^\s+\(.*\)$} $line]} {
+            continue
+        }
+        # At 8.695 ns core_clk has no common period with hclk at 10 ns. The two are asynchronous: the constraints
+        # bound their crossings by set_max_delay -ignore_clock_latency and drop their hold checks, so no path of
+        # the report needs one. Only this warning, for these two clocks, is passed over.
+        if {$line eq {[WARNING STA-1010] No common period was found between clocks core_clk and hclk.}} {
             continue
         }
         if {[regexp {^Path Group: (\S+)$} $line -> group]} {
