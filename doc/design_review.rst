@@ -385,3 +385,60 @@ every run), the scan chains (691 and 692 flops), the floorplan, the regfile repo
 sign-off on the routed layout (runs, four-lane derivative). That reading did not cover CI's time with the
 derivative added or the mutant draw at four lanes; both were run afterwards (CI in 13 minutes in a clean clone on seven cores at
 commit f42e5d7; the mutants in the first full pass, 29 of 30 and 18 of 20).
+
+The closure plan for the derivative (release 1.3, part 2) was read against the first full pass's pictures, maps
+and logs. Nothing was run for that reading. Its findings W2 to W6 follow; the runs named under "covered by" are in
+the run record (runs, four-lane derivative, Closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 36 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W2
+     - One placer density would cover both bands. A target set from the solver band's average (about 0.45) pushes
+       the south band's densest column (sized at 65%) through the gap, away from the table pins, where classes
+       with no margin at placement lengthen.
+     - serious
+     - The target stays at 0.60 and the register file alone is spread, by a region.
+     - the trials' placed pictures (the south band's units under the table row in trials a and d) and their path
+       classes at placement (every class at +0.3 ns or more in trial a)
+   * - W3
+     - Padding a unit may not act in global placement, and later stages undo it.
+     - serious
+     - The register file is spread by a region filled to at most 0.75 of the target, not by padding: instance
+       padding was run and left global placement unchanged cell for cell. The region's box stays in the database
+       (scripts/guide_density.tcl), so that its density is measured after the later stages.
+     - the padding experiment (identical placement); the region's density in trial a: 45% of its unit at global
+       placement, 49.2% of all cells after repair and 53.9% after global route (scripts/guide_density.tcl)
+   * - W4
+     - The gate before detailed routing does not see what failed, and the route has no stop.
+     - serious
+     - The placement session gets the routing layers with adjustments under which 80% of the router's capacity
+       reads as full, and the routability mode without -skip_io (which turned it off); the congestion map covers
+       Metal2 to Metal5; the route is capped at 20 iterations and scripts/route_watch.py stops a route above
+       2,000 violations after the router's fourth iteration.
+     - the routability mode's report (18% of tiles overflowing, +14.9% of area inflated, the register file's
+       local density 57.2% to 52.8%); the congestion maps of the trials on four layers; route_watch stopping
+       trial a at 3,549 violations after the fourth iteration, and passing a log of 1,085 (release 1.2's count)
+   * - W5
+     - The sequencer had no room beside the register file.
+     - serious
+     - The issue fields are timed at placement before any guide is adopted. Regions for the lanes beside the
+       register file were tried: with the timing-driven mode they diverged, and without it (trial c) the global
+       route overflowed (80 edges, 6.78 m of wire against 5.60 m in trial a), so no lane or sequencer guide is
+       adopted; the placer, timing-driven, puts the lanes around the register file.
+     - the path class of the issue fields (met with +0.3 ns or more at placement and global route in trial a);
+       trial c's global route
+   * - W6
+     - Sizing the core again after an RTL change would break the die goal.
+     - serious
+     - The derivative's floorplan takes the frozen outline (core_sizing outline: 312 rows, 2,357.76 um), and the
+       floorplan check allows 51 to 53%.
+     - every trial's floorplan (312 rows, 2,357.76 x 1,179.36 um, gap 121.44 and channel 179.42 um as frozen,
+       52.0% effective utilization); the locked die_area_um2 goal (2,858,355 um2 against at most 2,870,000) is
+       judged at the derivative's next sign-off run, which this work did not reach

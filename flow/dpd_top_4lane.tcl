@@ -72,8 +72,10 @@ proc centre_column {frame} {
 # register file's area at regfile_fill needs, centred under the capture SRAMs.
 set regfile_shape low
 set regfile_fill $guide_fill
-# The register file's entry flops held in an array during global placement (REGISTER-FILE ARRAY, below)
+# The register file's entry flops held in an array during global placement (REGISTER-FILE ARRAY, below), with or
+# without the register file's region
 set regfile_array 0
+set regfile_array_region 1
 proc guide_regfile {frame area} {
     if {$::regfile_shape eq "tall"} {
         dict with frame {
@@ -135,13 +137,34 @@ if {$trial eq "e"} {
     set route_adjustments {Metal2 0.55 Metal3 0.30 Metal4 0.05 Metal5 0.05}
 }
 # f: as d, with the register file's 576 entry flops held in a bit-sliced array during global placement (below)
+# With the array inside the region global placement diverged in the timing-driven mode (overflow 0.27), the
+# routability mode (0.16) and by wire length alone (0.10 and 0.14), so in f the array alone holds the register
+# file and the region is dropped before global placement; the routability mode stays.
 if {$trial eq "f"} {
     set regfile_shape tall
     set regfile_fill 0.40
     set regfile_array 1
+    set regfile_array_region 0
+    set place_args {-routability_driven}
 }
-if {$trial ni {"" a b c d e f}} {
-    error "DPD_TRIAL is $trial, not a, b, c, d, e or f"
+# g: as f, by wire length alone
+if {$trial eq "g"} {
+    set regfile_shape tall
+    set regfile_fill 0.40
+    set regfile_array 1
+    set regfile_array_region 0
+    set place_args {}
+}
+# h: as d at 30%: the register file's own wire (about 1 m in a and d) then has room at about 40% of the four
+# layers' capacity over its region
+# (with the timing-driven mode its global placement diverged, overflow 0.111, so h places without it)
+if {$trial eq "h"} {
+    set regfile_shape tall
+    set regfile_fill 0.30
+    set place_args {-routability_driven}
+}
+if {$trial ni {"" a b c d e f g h}} {
+    error "DPD_TRIAL is $trial, not a, b, c, d, e, f, g or h"
 }
 
 # REGISTER-FILE ARRAY
@@ -176,7 +199,27 @@ proc before_global_placement {boxes} {
         set y [expr {[$core yMin] + round(($y - [$core yMin]) / $row_height) * $row_height}]
         $inst setLocation [expr {int($x)}] [expr {int($y)}]
         $inst setPlacementStatus FIRM
+        # A held cell leaves the region's group, whose placement moves only free cells
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
         lappend ::regfile_array_insts $inst
+    }
+    if {!$::regfile_array_region} {
+        set kept {}
+        foreach {region group} $::guide_regions {
+            if {[$group getName] eq "guide_regfile"} {
+                foreach inst [$group getInsts] {
+                    $group removeInst $inst
+                }
+                odb::dbGroup_destroy $group
+                odb::dbRegion_destroy $region
+            } else {
+                lappend kept $region $group
+            }
+        }
+        set ::guide_regions $kept
     }
     if {[llength $::regfile_array_insts] != 576} {
         utl::error FLW 19 "the register-file array holds [llength $::regfile_array_insts] entry flops, not 576"

@@ -132,6 +132,17 @@ set place_mode_args $place_args
 if {$place_skip_io} {
     lappend place_mode_args -skip_io
 }
+# The cell area at the start of placement stays in the database, since the timing-driven mode keeps the cells
+# that its resizer changes: the floorplan check holds the starting utilization to it.
+set start_cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set start_cell_area [expr {$start_cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+odb::dbDoubleProperty_create $block start_cell_area $start_cell_area
+
 # A configuration may fix some cells in place for global placement (before_global_placement, given the guides'
 # boxes) and free them after it (after_global_placement), before detailed placement legalizes them.
 if {[info procs before_global_placement] ne ""} {

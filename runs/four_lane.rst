@@ -563,3 +563,165 @@ Open for closure
   typical against 150).
 - Antenna repair, the ECO rounds and hold (-0.023 ns), which the capped pass left out.
 - Route correlation: lane 0's operand registers moved up to 1.15 ns from the global route.
+
+Closure
+-------
+
+Part 2 of the release 1.3 work: the derivative's route to closure. Every idea was judged at placement and global
+route in a build folder of its own (``make CONFIG=dpd_top_4lane BUILD=build/t_X TRIAL=X THREADS=3 or 4 groute``,
+trials a to f, flow/dpd_top_4lane.tcl), several side by side, and a detailed route was started only from a global
+route without overflow. Detailed routes ran at five threads with the stop of scripts/route_watch.py: a route still
+above 2,000 violations after the router's fourth iteration (its "3rd", counting from 0th) is ended, as release
+1.2's route had 1,085 there. The trials ran at commits 9828741 and later, the experiments before them on the first
+pass's databases (build/flow_4lane, commit 8c2924b).
+
+What the placer can and cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these ran global placement alone (no repair) on the first pass's grid database, at three threads:
+
+- Instance padding does not act in global placement. ``set_placement_padding -instances`` on the register file's
+  1,696 named cells (one site left, three right) left the placement unchanged cell for cell: the same movable
+  area (783,985.910 um2), the same iterations (412 with -skip_io, 474 without) and the same result. Padding is
+  therefore not used (W3).
+- The flow's ``global_placement -skip_io`` turns the routability and timing-driven modes off: with -skip_io the
+  routability mode printed no routability iteration. Without it the mode ran, and with the routing layers and the
+  router's adjustments loaded in the placement session (Metal2 and Metal3 at 0.44, Metal4 and Metal5 at 0.24, so
+  that 80% of the router's capacity reads as full) it reported 18% of its tiles overflowing, a weighted
+  congestion of 1.19 and inflated cells by up to 3.4% an iteration, ending at +14.9% of placement area; the
+  register file's local density fell from 57.2% to 52.8% (W4). The timing-driven mode added 3.7% of virtual
+  resizing.
+- Regions: all seven of the plan (register file, sequencer, basis generator and four lanes, each filled to 43 to
+  45%) did not converge (overflow 0.71 after 5,000 iterations, wire length 13 times the free placement's). The
+  same regions in two steps (a free placement, then the regions and an incremental placement) left the units
+  where they were (the register file 67.6% inside its region, lanes 0 to 4%). One region for the register file
+  alone converged (666 iterations, overflow 0.0998), and so did three (the register file and the two lane pairs)
+  with the routability mode (501 iterations). With the timing-driven mode, three regions diverged (overflow 0.33
+  after 300 iterations) and seven stopped in the resizer (RSZ-2008).
+
+The flow now gives the derivative the placement session's routing layers and adjustments, the routability and
+timing-driven modes without -skip_io, and stops a placement whose global placement ends above an overflow of 0.10
+(flow/place.tcl, FLW-0018). dpd_top keeps its placement as it was (settings place_args, place_skip_io,
+place_route_fill, place_overflow_limit).
+
+The congestion map now covers Metal2 to Metal5 (scripts/congestion_map.py, congestion_picture.py). On the first
+pass's global route Metal5 was not idle: 32.4% mean, 22.1% of the band's gcell edges above 80%, over the register
+file with Metal3 (Metal3 59.1% / 33.4%, Metal2 42.8% / 11.7%, Metal4 19.5% / 6.3%).
+
+Where the register file's wires come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route's segments of trial a (below) were counted inside the register file's region (754 to 1,729 um by
+370 to 664 um), each net classed by where its cells stand (inside the region only, across its edge, or outside
+with wires passing over it). Of 1.41 m of wire inside the region, 0.92 m belongs to nets whose cells all lie
+inside it, 0.45 m to nets across its edge and 13 mm to nets passing over it. At the region's vertical midline
+808 of the 986 horizontal wires on Metal3 and Metal5 are the register file's own. The register file does not
+fill its region with other units' traffic: its one-hot read selects (each entry bit into one AND gate of each of
+the eight read ports, each port's bit gathering the 32 words, each select reaching the 18 bits of a word) need
+about a metre of wire wherever the placer puts its 9,498 cells. With the region over the band's whole height
+(trial d) the register file's own wires stay at 1.02 m, shared evenly between horizontal and vertical (0.50 and
+0.52 m), and 0.23 m of horizontal wire passes over it between the lanes on its two sides.
+
+Trials
+~~~~~~
+
+All trials keep the frozen outline (flow/dpd_top_4lane.tcl, core_sizing outline: 312 rows, 2,357.76 um; the
+floorplan gives the gap 121.44 um and the channel 179.42 um as frozen), the placer's target of 0.60, the
+placement session's routing layers at 80% of the router's capacity, and the branch balance of the clock tree
+(below). The register file's unit is its 1,696 named cells and the 7,802 unnamed cells that its nets give it
+(9,498 cells, 129,013 um2).
+
+.. list-table:: Trials of the derivative's placement and route
+   :header-rows: 1
+
+   * - trial
+     - what it changes
+     - global placement
+     - global route
+     - detailed route (violations after the router's iterations 0 to 3)
+   * - a
+     - the register file in a region of the centre column's lower part, 975 x 294 um centred under the capture
+       SRAMs, filled to 45%; routability and timing-driven modes
+     - converged (overflow 0.0997); +12.0% area from inflation and resizing
+     - no overflow, 5.60 m; setup +0.17 ns, hold +0.05 ns; Metal2/3/4/5 above 80% on 11.9 / 36.5 / 3.1 / 22.1%
+       of the band's gcells
+     - 40,088, 20,447, 18,840, 3,549: stopped (11, 10.5, 10.4 and 8.2 minutes at five threads)
+   * - b
+     - as a, with the global route's adjustments 0.65 on Metal2, 0.50 on Metal3 and 0.15 above
+     - converged (0.0994)
+     - overflow of 5,666 edges after 50 extra iterations (Metal2 801, Metal3 1,373, Metal4 2,203, Metal5 1,289),
+       6.66 m: stopped
+     - not run
+   * - c
+     - as a, with lanes 0 and 1 in a region west of the register file and lanes 2 and 3 east of it, each pair
+       over the band's height at 45%
+     - diverged with the timing-driven mode (0.163, stopped by the flow); converged without it (0.0990)
+     - overflow of 80 edges after 50 extra iterations, 6.78 m: stopped
+     - not run
+   * - d
+     - as a, with the register file's region over the band's whole height, 520 x 620 um at 40%
+     - converged (0.0983); +13.1% area
+     - no overflow, 5.54 m; setup +0.16 ns, hold +0.04 ns; 14.4 / 28.7 / 5.0 / 16.1%
+     - D_ROUTE
+   * - e
+     - as a, with the global route's adjustment on Metal2 alone raised to 0.55
+     - converged (0.0987)
+     - the incremental route of the timing repair stopped with congestion (GRT-0232)
+     - not run
+   * - f
+     - as d, with the 576 entry flops held during global placement in an array of 18 bit columns by 32 word
+       rows over the region
+     - with the region it diverged in every mode (0.27 timing-driven, 0.16 routability, 0.10 and 0.14 by wire
+       length alone); without the region it converged (0.0986) but spread the register file's logic from x = 770
+       to 2,340 um
+     - not run: the map from the tree's database had Metal3 above 80% on 52.3% of the band (15.9 / 52.3 / 0.4 /
+       27.5%)
+     - not run
+
+Trial a's regions are placed as planned: in its picture the register file fills the centre column's lower part,
+lanes 1 and 3 lie north-west of it and lanes 0 and 2 north-east, each reaching the register file over a few
+hundred microns of vertical wire, and the south band keeps its units under the table row (W2). The register
+file's own region stands at 45% of its unit at global placement; after repair the cells in its box fill 49.2% of
+it and after global route 53.9% (scripts/guide_density.tcl), as repair, tree and hold buffers join it (W3). Every
+path class met the period with 0.3 ns or more at placement; at global route the worst class is the lanes
+(+0.169 ns, lane 2's accumulate), and the sequencer's issue fields and the register-file read stay above 0.3 ns
+(W5).
+
+Trial a's congestion did not fall below the first pass's (Metal3 above 80% on 36.5% of the band against 33.4%),
+though its route started better: 3,549 violations after the fourth iteration against 7,559. The region spreads the
+register file's cells, but not its wire: the register file's own wiring fills its region on Metal3 and Metal5
+(Where the register file's wires come from, above). Raising the global route's reservation (b, e) leaves the
+band too little capacity, and the lanes beside the register file (c) lengthen the wire by a fifth.
+
+Clock tree
+~~~~~~~~~~
+
+The first pass's core_clk spread (0.668 ns at the tree stage, 0.760 ns on the final layout) ran from the capture
+unit's 135 registers (latest) to register-file words (earliest). Every clock gate hangs on its parent tree as one
+sink, whatever the depth of its branch: the 38 gates on the engine's gated clock (32 register-file words of 18
+registers, the capture, divider, normalizer, Horner, solve and table-writer gates) and the read-back gate on
+core_clk. flow/cts.tcl now balances the gated branches after the tree (balance_gated_branches, on for the
+derivative): in up to four rounds, each gate whose registers' mean arrival at slow is more than half a stage
+(0.04 ns) from the mean of all core_clk registers is moved, a late one up its parent tree to the ancestor net
+whose driver arrives closest to what it needs, an early one behind a buffer (sg13g2_buf_2).
+
+On the first pass's placement (build/flow_4lane/repair.odb, the tree stage again at three threads) the spread at
+slow fell from 0.668 to 0.327 ns over every clock pin, SRAMs included. In the trials, over the registers alone
+(the tables' SRAM pins are a leaf stage early by design): 0.390 ns in trial a (2.640 to 3.030 ns; 115 delay
+buffers and three moves up, the capture gate's by 0.317 ns) and 0.363 ns in trial d (2.511 to 2.874 ns), against
+the plan's 0.5 ns. The latest registers of trial a are now transmit-front counters in the south band; the
+balance's four rounds still changed 18 gates in the last, so a few branches stay up to a stage apart. The final
+layout's spread, and the register-file entries' clock-pin slew (201 ps at typical on the capped route), are not
+measured: no trial reached a routed layout.
+
+Register-file report
+~~~~~~~~~~~~~~~~~~~~
+
+scripts/regfile_report.tcl now reads the parasitics first and the constraints after them with the tree marked as
+built, as sign-off does, so the port budgets count from the tree's mean register arrival; it fails on a failing
+endpoint of the group, and passes over only the warning that core_clk at 8.695 ns and hclk at 10 ns have no
+common period (they are asynchronous; their crossings are bounded by set_max_delay and have no hold check). On the
+first pass's final layout at 8.695 ns: REGFILE REPORT PASS, 1,643 endpoints, worst slack +0.434 ns (the read arc,
+addr1_q[15] to lane 0's operand_x[10]); the path to scan_out[2] that read -0.277 ns before is no longer the worst.
+Timed at 8.0 ns (DPD_CORE_PERIOD=8.0 on the same layout) the read arc fails by 0.240 ns, and the report fails:
+``FAIL 1 endpoints of the group regfile fail setup, worst -0.240 ns``, REGFILE REPORT FAIL, exit 1.

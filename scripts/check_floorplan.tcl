@@ -34,6 +34,14 @@ foreach inst [$block getInsts] {
 }
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+# flow/place.tcl keeps the cell area at the start of placement, before the timing-driven mode's resizing
+set start_property [odb::dbDoubleProperty_find $block start_cell_area]
+set after_placement [expr {[info exists ::env(AFTER_PLACEMENT)] && $::env(AFTER_PLACEMENT)}]
+if {$start_property ne "NULL" && !$after_placement} {
+    puts [format "NOTE utilization: cell area %.0f um2 at the start of placement (%.0f um2 in %s)" \
+        [$start_property getValue] $cell_area [file tail $database]]
+    set cell_area [$start_property getValue]
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 # The target holds at the start of placement. A later database carries repair
 # buffers, the clock tree and fill, so there it is only reported.
