@@ -25,7 +25,7 @@ VIEWS_DIR      ?= build/views_4lane
 CHECKS_DIR     := build/checks_4lane
 CONFIG_TCL     := flow/dpd_top_4lane.tcl
 SIGNOFF_DEFINES := -D flow=$(BUILD)
-# TRIAL=a, b or c builds a trial of the derivative's closure (flow/dpd_top_4lane.tcl), in a build folder of its
+# TRIAL=a to j builds a trial of the derivative's closure (flow/dpd_top_4lane.tcl), in a build folder of its
 # own (BUILD=...). ROUTE_END_ITERATION=N caps the detailed route at N router iterations with no antenna repair and
 # ECO round 0 only, as in its first full pass (runs/four_lane.rst).
 TRIAL ?=

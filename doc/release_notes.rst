@@ -1,6 +1,37 @@
 dpd_top release notes
 =====================
 
+Release 1.3 (in preparation)
+----------------------------
+
+Release 1.3 is to hand off dpd_top (two lanes, 125 MHz) and the four-lane derivative dpd_top_4lane (115 MHz)
+together, from one clean run at one commit. It is not released yet; release 1.2 stays the hand-off. What stands:
+
+- dpd_top's candidate run at commit 90e0abc (runs, release 1.3) passed sign-off, every own check, ``make views``
+  and ``--release``, and rebuilt release 1.2's layout byte for byte: no change since 1.2 altered dpd_top's build.
+  Its interface, figures and views are release 1.2's.
+- The derivative's route closes with the register file in a region and Metal2 held back over it in the global
+  route (runs, four-lane derivative, Closure). Its first clean pass is recorded there; the release run and its
+  views are still to be made.
+
+The shared changes since release 1.2 are settings that dpd_top leaves at their values, and checks:
+
+- Flow. Two configurations from one RTL, constraints and flow (dpd_top and dpd_top_4lane, make CONFIG=); the
+  period from DPD_CORE_PERIOD. Placement settings (routing layers in the placement session, the routability and
+  timing-driven modes, regions, an array of held cells) and a stop for a global placement that ends above an
+  overflow of 0.10, which dpd_top's placement (0.0999) meets; a balance of the gated clock branches after the
+  tree (off for dpd_top); global-route adjustments over a region (none for dpd_top); a frozen outline as a way to
+  size the core.
+- Detailed route. scripts/route_watch.py stops a route still above 2,000 violations after the router's fourth
+  iteration. dpd_top's route had 1,085 there in the candidate run, as in release 1.2.
+- Checks. scripts/regfile_report.tcl reads the constraints after the parasitics with the tree marked as built, so
+  port budgets count from the tree's mean arrival as in sign-off, and it fails on a failing endpoint of the group
+  (seen to fail at 8.0 ns on the derivative's layout). The floorplan check holds the starting utilization to the
+  cell area that placement records before the timing-driven mode resizes. The congestion map covers Metal2 to
+  Metal5, and scripts/guide_density.tcl measures a guide's region at any stage.
+- Limits. The locked limits of the derivative gained its die_area_um2 goal (at most 2,870,000 um2). dpd_top's
+  locked limits and testbench are unchanged.
+
 Release 1.2
 -----------
 

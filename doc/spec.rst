@@ -57,13 +57,14 @@ except where a section names the lane count or the period.
      - the same
    * - outline
      - 2,256.96 x 1,103.76 um die, 286 rows
-     - from its netlist at 52% and 2:1: 2,377.92 x 1,202.04 um die, 312 rows (runs, four-lane derivative)
+     - frozen with its RTL (sized from the netlist at 52% and 2:1): 2,377.92 x 1,202.04 um die, 312 rows
+       (runs, four-lane derivative)
    * - build and sign-off
      - ``make``, build/flow, signoff/dpd_top.toml
      - ``make CONFIG=dpd_top_4lane``, build/flow_4lane, signoff/dpd_top_4lane.toml
    * - stage
-     - release 1.2, signed off
-     - first full pass (runs, four-lane derivative)
+     - release 1.3, signed off (the layout of release 1.2)
+     - first full pass; its closure is open (runs, four-lane derivative)
 
 The constraints take the core period from the variable DPD_CORE_PERIOD, which the Makefile and each sign-off mode
 set; scan ports and test controls are at 40% of it and the crossings are bounded to one period. The register file

@@ -111,12 +111,24 @@ set lane_guides {
     lanes23 {u_engine.u_lane?2?.* u_engine.u_lane?3?.*} guide_lanes_east
 }
 
+# GLOBAL ROUTE
+# Metal2 is reserved at 0.45 over the register file's region and at the platform-wide 0.30 elsewhere. The routes of
+# trials a and d stopped with 72 to 80% of their violations on Metal2 over the register file, while Metal4 there
+# stayed under 5% above 80%; a reservation over the whole core detoured the crossings through the table row's gap
+# (trial i). With the region's reservation alone (trial j) the route fell to 1,283 violations after four
+# iterations (runs/four_lane.rst, Closure).
+set route_region_adjustments {Metal2 0.45 regfile}
+
 # CLOSURE TRIALS
 # DPD_TRIAL (make TRIAL=...) selects a trial of the closure, each judged in a build folder of its own; the
-# Makefile writes it into the configuration's hash. a: the register file's region and the placement modes;
-# b: as a, with the global route's adjustments raised on Metal2 and Metal3 (its global route overflowed);
-# c: as a, with the lane pairs beside the register file.
+# Makefile writes it into the configuration's hash. Without it the settings above hold, which are trial j's. a: the
+# register file's region and the placement modes, without the region's reservation on Metal2; b: as a, with the
+# global route's adjustments raised on Metal2 and Metal3 (its global route overflowed); c: as a, with the lane
+# pairs beside the register file. The results of every trial are in runs/four_lane.rst, Closure.
 set trial [expr {[info exists ::env(DPD_TRIAL)] ? $::env(DPD_TRIAL) : ""}]
+if {$trial ni {"" j}} {
+    set route_region_adjustments {}
+}
 if {$trial eq "b"} {
     set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 }
@@ -163,13 +175,21 @@ if {$trial eq "h"} {
     set regfile_fill 0.30
     set place_args {-routability_driven}
 }
-if {$trial ni {"" a b c d e f g h}} {
-    error "DPD_TRIAL is $trial, not a, b, c, d, e, f, g or h"
+# i: as a, with Metal2 reserved at 0.45 in the global route: a's and d's routes stopped with 72% and 80% of their
+# violations on Metal2, while Metal4 carried under 5% of the band above 80%; e's 0.55 routed globally without
+# overflow but its hold repair then stopped on congestion
+if {$trial eq "i"} {
+    set route_adjustments {Metal2 0.45 Metal3 0.30 Metal4 0.05 Metal5 0.05}
+}
+# (i's global route detoured the crossings through the table row's gap: u_access_cdc's response_hold at -1.18 ns)
+# j: as a, with Metal2 reserved at 0.45 over the register file's region only (the default above)
+if {$trial ni {"" a b c d e f g h i j}} {
+    error "DPD_TRIAL is $trial, not a, b, c, d, e, f, g, h, i or j"
 }
 
 # REGISTER-FILE ARRAY
 # The register file's own wiring, not wires passing over it, fills its region: in trial a's global route 0.92 m of
-# its 1.37 m of wire inside the region joins only cells inside it (runs/four_lane.rst, Closure). Its read selects
+# its 1.41 m of wire inside the region joins only cells inside it (runs/four_lane.rst, Closure). Its read selects
 # are one-hot, so each entry bit feeds one AND gate of each of the eight read ports, each port's bit gathers the
 # 32 words, and each select drives the 18 bits of one word. With regfile_array set, the 576 entry flops are held
 # during global placement in an array of 18 bit columns by 32 word rows over the register file's region, so that

@@ -65,9 +65,7 @@ check_placement -verbose
 global_connect
 
 # GLOBAL ROUTE
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_adjustments
 set report_file $build_dir/reports/groute.txt
 # ALLOW_CONGESTION=1 keeps an overflowing route for a first look at the
 # layout. Such a database is not fit for sign-off. Every incremental route

@@ -124,6 +124,23 @@ set supply_layer TopMetal1
 # Vertical routes cross the table strip only in the channel, the gap and the
 # die margins, so Metal2 and Metal4 keep most of their tracks.
 set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4 0.05 Metal5 0.05}
+# Adjustments over a placement guide's region only: layer, adjustment, guide name (its box is the block's property
+# guide_NAME, written by flow/place.tcl). dpd_top has none.
+set route_region_adjustments {}
+proc set_route_adjustments {} {
+    foreach {layer adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set block [ord::get_db_block]
+    foreach {layer adjustment guide} $::route_region_adjustments {
+        set property [odb::dbStringProperty_find $block guide_$guide]
+        if {$property eq "NULL"} {
+            utl::error FLW 20 "no box of the guide $guide for a region adjustment"
+        }
+        set_global_routing_region_adjustment [$property getValue] -layer $layer -adjustment $adjustment
+        puts "Global-route adjustment of $layer over the guide $guide ([$property getValue] um): $adjustment"
+    }
+}
 
 # POWER GRID
 set rail_width 0.44

@@ -237,5 +237,45 @@ Runs
      - 3,151 router markers, 604 DRC
      - 2.781
      - 65,237
+   * - dpd_top_4lane closure trial a, register file in a region (four_lane.rst, Closure)
+     - 9828741
+     - detailed route stopped after iteration 4 (3,549 violations)
+     - +0.17 at global route
+     - 0.00
+     - +0.05 (global route)
+     - 0
+     - 3,549 after iteration 4
+     - 2.781
+     -
+   * - dpd_top_4lane closure trials b, c and e, global-route reservations and lane regions (four_lane.rst)
+     - 9828741 to 90e0abc
+     - global route: overflow (b 5,666 edges, c 80) or congestion in the hold repair (e)
+     -
+     -
+     -
+     - 5,666 / 80 / stopped
+     - not run
+     - 2.781
+     -
+   * - dpd_top_4lane closure trial d, register file over the band's height (four_lane.rst)
+     - 9828741
+     - detailed route stopped after iteration 4 (3,572 violations)
+     - +0.16 at global route
+     - 0.00
+     - +0.04 (global route)
+     - 0
+     - 3,572 after iteration 4
+     - 2.781
+     -
+   * - dpd_top_4lane closure trials f and h, entry-flop array in a region and a region at 30% (four_lane.rst)
+     - 90e0abc
+     - global placement diverged (stopped by the flow); f without its region too congested to route
+     -
+     -
+     -
+     - not routed
+     - not run
+     - 2.781
+     -
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

@@ -662,7 +662,7 @@ placement session's routing layers at 80% of the router's capacity, and the bran
      - as a, with the register file's region over the band's whole height, 520 x 620 um at 40%
      - converged (0.0983); +13.1% area
      - no overflow, 5.54 m; setup +0.16 ns, hold +0.04 ns; 14.4 / 28.7 / 5.0 / 16.1%
-     - D_ROUTE
+     - 37,624, 20,345, 19,267, 3,572: stopped
    * - e
      - as a, with the global route's adjustment on Metal2 alone raised to 0.55
      - converged (0.0987)
@@ -677,6 +677,30 @@ placement session's routing layers at 80% of the router's capacity, and the bran
      - not run: the map from the tree's database had Metal3 above 80% on 52.3% of the band (15.9 / 52.3 / 0.4 /
        27.5%)
      - not run
+   * - g
+     - as f without the region, by wire length alone
+     - converged (0.0990); the register file's logic gathered in the array's middle, lanes 2 and 3 west of it
+       and 0 and 1 east
+     - no overflow, 5.33 m (the least of the trials); setup +0.12 ns, hold 0.00 ns; 11.7 / 30.9 / 3.4 / 13.6%
+     - 37,810 after iteration 0; stopped by hand in iteration 1 to give its threads to trial i
+   * - h
+     - as d at 30% (694 x 620 um)
+     - diverged with the timing-driven mode (0.111) and without it (0.167): stopped by the flow
+     - not run
+     - not run
+   * - i
+     - as a, with the global route's adjustment on Metal2 at 0.45 over the whole core
+     - converged (0.0984)
+     - no overflow, 5.64 m, but setup -1.18 ns and hold -0.67 ns: the crossings through the table row's gap
+       (u_access_cdc's response_hold[17]) detoured, as the gap's Metal2 lost capacity; below the route's entry
+       limit of -0.8 ns
+     - not run
+   * - j
+     - as a (its placement and tree taken from a), with Metal2 at 0.45 over the register file's region only
+     - as a
+     - no overflow, 5.64 m; setup -0.49 ns at one endpoint (the register file's addr1_q[33]), hold -0.06 ns
+     - 35,149, 14,387, 13,275, 1,283: passed the stop, and clean after 14 iterations (403, 209, 99, 68, 66, 66,
+       36, 12, 12, 0), 47.7 minutes at five threads
 
 Trial a's regions are placed as planned: in its picture the register file fills the centre column's lower part,
 lanes 1 and 3 lie north-west of it and lanes 0 and 2 north-east, each reaching the register file over a few
@@ -725,3 +749,25 @@ first pass's final layout at 8.695 ns: REGFILE REPORT PASS, 1,643 endpoints, wor
 addr1_q[15] to lane 0's operand_x[10]); the path to scan_out[2] that read -0.277 ns before is no longer the worst.
 Timed at 8.0 ns (DPD_CORE_PERIOD=8.0 on the same layout) the read arc fails by 0.240 ns, and the report fails:
 ``FAIL 1 endpoints of the group regfile fail setup, worst -0.240 ns``, REGFILE REPORT FAIL, exit 1.
+
+Outcome of the trials
+~~~~~~~~~~~~~~~~~~~~~
+
+Three different attempts reached the detailed route, each founded on a reading of the one before:
+
+- a: the register file spread by a region to 45% with the placer seeing the router's congestion (W2 to W4):
+  3,549 violations after four iterations, half the first pass's 7,559, and stopped.
+- d: the region's shape changed to the band's height at 40%, since a's wide region left its horizontal layers full
+  and its vertical ones half empty: 3,572, stopped; the wire split evenly between the directions but stayed at a
+  metre inside the region.
+- j: Metal2 reserved at 0.45 over the register file's region alone, since a's and d's violations lay on Metal2
+  there while Metal4 stayed nearly empty, and the same reservation over the whole core (i) had starved the
+  crossings through the table row's gap: 1,283 violations after four iterations, and clean after fourteen.
+
+The register file's own wiring, about a metre inside its region, is what the route has to fit; the placer could
+not spread it further (h and f did not converge), and the fit came from the router's layers: with Metal2 held
+back over the region the global route sent the register file's vertical wires to Metal4, and the detailed route
+kept Metal2 for pin access. On the same placement (the congestion map from the tree's database), the vertical
+wires crossing the region's horizontal midline went from 861 on Metal2 and 891 on Metal4 (a) to 474 and 1,139
+(j), and the band's share of Metal2 edges above 80% from 11.9% to 5.6% (Metal3 36.5%, Metal4 5.5%, Metal5 23.0%). Trial j's settings became the derivative's (flow/dpd_top_4lane.tcl, GLOBAL ROUTE);
+its placement and tree are trial a's, which the same settings give.

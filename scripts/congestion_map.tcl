@@ -21,9 +21,7 @@ read_constraints
 set_parasitics
 set_layers
 set ::clock_tree_built 1
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_adjustments
 global_route -allow_congestion
 file mkdir $::env(OUT)
 grt::write_segments $::env(OUT)/segments.txt

@@ -22,7 +22,7 @@ def section(text, name):
 # ARGUMENTS
 for variable in ("layout_def", "png"):
     if variable not in globals():
-        fail("usage: klayout -zz -r layout_picture.py -rd layout_def=FILE.def -rd png=FILE.png")
+        fail("usage: klayout -zz -r layout_picture.py -rd layout_def=FILE.def -rd png=FILE.png [-rd pixels=WIDTH]")
 if not os.path.isfile(layout_def):
     fail("no DEF at %s" % layout_def)
 
@@ -281,6 +281,6 @@ for key in order:
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 
-width = 2000
+width = int(pixels) if "pixels" in globals() else 2000
 box = top.dbbox().enlarged(20, 20)
 view.save_image_with_options(png, width, round(width * box.height() / box.width()), 0, 2, 0, box, False)
