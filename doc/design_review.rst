@@ -424,7 +424,8 @@ the run record (runs, four-lane derivative, Closure).
        2,000 violations after the router's fourth iteration.
      - the routability mode's report (18% of tiles overflowing, +14.9% of area inflated, the register file's
        local density 57.2% to 52.8%); the congestion maps of the trials on four layers; route_watch stopping
-       trial a at 3,549 violations after the fourth iteration, and passing a log of 1,085 (release 1.2's count)
+       trials a and d at 3,549 and 3,572 violations after the fourth iteration, and passing trial j (1,283, clean
+       after fourteen iterations) and dpd_top's 1.3 candidate run (1,085, as in release 1.2)
    * - W5
      - The sequencer had no room beside the register file.
      - serious

@@ -258,3 +258,6 @@ proc after_global_placement {} {
 # DETAILED ROUTE
 # At most 20 router iterations: release 1.2's route was clean after nine
 set route_end_iteration 20
+# Up to five ECO rounds: in trial j the rounds took setup from -1.378 to -0.201 and -0.102 ns and had not met the
+# margins after the platform's three
+set eco_rounds 5

@@ -167,6 +167,13 @@ set route_args [list \
 set round 0
 estimate_parasitics -placement
 extract_apart $round
+proc eco_repairs {} {
+    global route_slew_margin route_cap_margin eco_setup_margin eco_hold_margin
+    repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $eco_setup_margin
+    repair_hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+}
+
 report_round "Round 0: detailed route, extracted parasitics"
 lassign [eco_figures] setup hold violators
 puts [format "ECO round 0: setup %.3f ns, hold %.3f ns, %d slew and capacitance violators" $setup $hold $violators]
@@ -187,10 +194,18 @@ while {$round < $eco_rounds
     }
 
     # Repair
+    # The resizer builds each net's tree from the global route. In the derivative's third round it stopped on a
+    # net whose global route no longer reached one of its pins (RSZ-0074), so a repair that stops is run once
+    # more on a global route made afresh.
     global_route -start_incremental
-    repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-    repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $eco_setup_margin
-    repair_hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+    if {[catch {eco_repairs} message]} {
+        puts "ECO round $round: repair stopped ($message); the global route is made afresh and the repair run again"
+        catch {global_route -end_incremental}
+        set_route_adjustments
+        global_route -allow_congestion -congestion_iterations 50
+        global_route -start_incremental
+        eco_repairs
+    }
     puts "ECO round $round: [upsize_drivers $::near_limit] drivers near their capacitance limit upsized"
 
     # Only new and resized cells may move, so the routed neighbours keep their

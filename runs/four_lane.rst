@@ -771,3 +771,29 @@ kept Metal2 for pin access. On the same placement (the congestion map from the t
 wires crossing the region's horizontal midline went from 861 on Metal2 and 891 on Metal4 (a) to 474 and 1,139
 (j), and the band's share of Metal2 edges above 80% from 11.9% to 5.6% (Metal3 36.5%, Metal4 5.5%, Metal5 23.0%). Trial j's settings became the derivative's (flow/dpd_top_4lane.tcl, GLOBAL ROUTE);
 its placement and tree are trial a's, which the same settings give.
+
+Trial j's full route
+~~~~~~~~~~~~~~~~~~~~
+
+Trial j's detailed route (flow/droute.tcl at five threads, its global route from trial a's tree database with the
+region's reservation) was clean after fourteen iterations in 47.7 minutes; antenna repair found 19 nets and
+repaired them. The ECO rounds then ran in the router's session on the extracted route:
+
+.. code-block:: text
+
+   round   setup (ns)   hold (ns)   slew and capacitance violators   changed nets
+   0       -1.378       -0.105      12
+   1       -0.201       +0.028       2                               95
+   2       -0.102       +0.032       2                               5
+   3       stopped: RSZ-0074, the resizer found no global route to one pin of u_adc_front/_0662_
+
+Round 0's worst path ran from the sequencer's bus_issue[43] into the register file's one-hot read address
+addr1_q[33] through a nor2_1 driving 0.158 pF with 2.05 ns of slew (it read -0.49 ns at global route, the trial's
+one failing endpoint there). The third round's repair stopped on a two-pin net of the ADC front end near the
+core's east edge whose global route, after two rounds of incremental routes, reached one pin only. flow/eco.tcl now
+runs a round's repair once more on a global route made afresh when the repair stops (inert for dpd_top, whose
+rounds never stop), and the derivative allows five rounds (flow/dpd_top_4lane.tcl), since the rounds were still
+gaining about 0.1 ns each. A clean clone of commit 64a0628 (``make signoff CONFIG=dpd_top_4lane THREADS=8``)
+rebuilt trial j's tree and global route byte for byte (compared as DEF) and its detailed route gave the same
+violation counts iteration by iteration; it was stopped in its route, since it would have stopped in the same
+third ECO round.
