@@ -22,8 +22,9 @@ together from one clean run, is in preparation (runs/release_1_3.rst):
   order. It meets the update goal of about 32,000 cycles that no signed-off part meets: 31,383 cycles. Its route
   now closes: with the register file in a region and Metal2 held back over it in the global route (closure trial
   j), detailed routing was clean after fourteen iterations, where every earlier placement stopped above 2,000
-  violations after four (runs/four_lane.rst, Closure). Its antenna repair, ECO rounds and
-  sign-off on that build follow in the run record.
+  violations after four (runs/four_lane.rst, Closure). Its ECO rounds stopped in the third on
+  a resizer error, which the flow now recovers from; the rerun and the derivative's sign-off follow in the run
+  record.
 - The release run itself, both parts from one clean clone at one commit, is still to be made, and so are the
   derivative's views.
 
@@ -99,29 +100,28 @@ What the runs leave unchecked:
   there (verification plan, Limits). The netlists clear on the reset's level, and sign-off's gate-level runs pass
   from random starts.
 
-The four-lane derivative dpd_top_4lane is not closed (runs/four_lane.rst); every failing item of its first full
-pass stands in signoff/pending with its figure, and `make signoff` fails on it (its route now stops, see Build
-and test). What the closure found and left open:
+The four-lane derivative dpd_top_4lane is not signed off yet (runs/four_lane.rst); every failing item of its
+first full pass stands in signoff/pending with its figure. What the closure found and left open:
 
-- The route. Every closure trial stopped before a routed layout. With the register file in a region at 45% (trial
-  a) or over the band's height at 40% (d), detailed routing stood at 3,549 and 3,572 violations after four
-  iterations (the first pass: 7,559; release 1.2: 1,085) and was stopped at the limit of 2,000; 72 to 80% of them
-  lay on Metal2. The register file's own wiring, about a metre inside its region, fills the region on every layer
-  whatever its shape. Reserving more of Metal2 in the global route overflowed the band (b, all layers) or stopped
-  the hold repair on congestion (e), and at 0.45 over the whole core detoured the crossings through the table
-  row's gap (i: -1.18 ns at the access crossing); lane regions beside the register file (c) overflowed the global
-  route, and the region at 30% (h) and an array of the register file's entry flops inside its region (f) did not
-  converge in global placement. The next step is a register-file organisation with less wire, an RTL change that
-  the closure's reports now ground; it has to keep every cycle count of the locked bench and fit the frozen
-  outline (53% at most), which a copy of the entries for each lane pair (about 41,700 um2 against 27,800) does
-  not (runs/four_lane.rst, Outcome of the closure).
+- The route closes. With the register file in a region at 45% (trial a) or over the band's height at 40% (d),
+  detailed routing stood at 3,549 and 3,572 violations after four iterations (the first pass: 7,559; release 1.2:
+  1,085) and was stopped at the limit of 2,000; 72 to 80% of them lay on Metal2 over the register file, whose own
+  wiring (about a metre inside its region) fills it. Reserving Metal2 at 0.45 in the global route over the
+  register file's region alone (j) moved its vertical wires to Metal4: 1,283 violations after four iterations and
+  clean after fourteen. Reservations over the whole core overflowed the band (b), stopped the hold repair (e) or
+  detoured the crossings through the table row's gap (i); lane regions (c) overflowed the global route; a sparser
+  region (h) and an entry-flop array inside the region (f) did not converge in global placement.
+- The ECO rounds of trial j's route took setup from -1.378 to -0.102 ns in two rounds (hold +0.032 ns, two slew
+  and capacitance violators) and stopped in the third on a net whose global route had lost a pin (RSZ-0074).
+  flow/eco.tcl now runs such a repair again on a fresh global route, and the derivative allows five rounds; the
+  rerun of the route with them is recorded in runs/four_lane.rst where it finished.
 - The core_clk spread was 0.760 ns at slow on the capped route; the tree stage now balances the gated branches
   (0.390 ns over the registers at the tree stage of trial a, 0.327 ns on the first pass's placement). The
-  register-file entries' clock-pin slew (201 ps at typical on the capped route) was not measured again.
-- Lane 0's operand registers moved up to 1.15 ns from the global route's estimate to the capped route; no routed
-  layout of the closure was there to correlate.
-- DRC (604 violations), LVS (123 shorts), antennas (22 nets) and hold (-0.023 ns) are the capped pass's; the record
-  is open until a clean pass is recorded with --record.
+  register-file entries' clock-pin slew (201 ps at typical on the capped route) awaits a signed-off layout.
+- Lane 0's operand registers moved up to 1.15 ns from the global route's estimate to the capped route; the
+  correlation is to be read again on the closed route.
+- DRC (604 violations), LVS (123 shorts), antennas (22 nets), hold (-0.023 ns) and clock slew in signoff/pending
+  are the capped pass's; the record is open until a clean pass is recorded with --record.
 - The die_area_um2 goal of the locked limits (at most 2,870,000 um2; the frozen outline's die is 2,858,355 um2)
   has not been judged by a sign-off run of the derivative since it joined the limits.
 
@@ -161,10 +161,11 @@ eight threads, 47 of them in the flow, and it runs outside CI. Each stage saves 
 rebuilt when the content of its inputs changes.
 
 `CONFIG=dpd_top_4lane` selects the four-lane derivative for any of these targets. Its floorplan takes the frozen
-outline, its placement holds the register file in a region with the routability and timing-driven modes, and its
-tree balances the gated branches (flow/dpd_top_4lane.tcl). Its detailed route runs at most 20 router iterations,
+outline, its placement holds the register file in a region with the routability and timing-driven modes, its
+tree balances the gated branches, and its global route holds Metal2 back over the register file
+(flow/dpd_top_4lane.tcl). Its detailed route runs at most 20 router iterations,
 and scripts/route_watch.py stops any detailed route (dpd_top's too) that is still above 2,000 violations after the
-router's fourth iteration; the derivative's route stops there today. `ROUTE_END_ITERATION=5` repeats its first
+router's fourth iteration (the derivative's had 1,283 there in trial j, dpd_top's 1,085). `ROUTE_END_ITERATION=5` repeats its first
 full pass (a capped route: five iterations, no antenna repair, ECO round 0 only), and `TRIAL=a` to `j` with a
 `BUILD=build/t_X` of its own builds one of the closure's trials. Its build folder is build/flow_4lane, its checks
 write to build/checks_4lane, and its sign-off configuration is signoff/dpd_top_4lane.toml. `make signoff` builds
