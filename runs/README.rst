@@ -277,5 +277,35 @@ Runs
      - not run
      - 2.781
      -
+   * - dpd_top_4lane closure trial i, Metal2 reserved over the whole core (four_lane.rst)
+     - 90e0abc
+     - global route; stopped below the route's entry limit
+     - -1.18 at global route
+     - -2.85
+     - -0.67 (global route)
+     - 0
+     - not run
+     - 2.781
+     -
+   * - dpd_top_4lane closure trial j, Metal2 reserved over the register file (four_lane.rst)
+     - 90e0abc to 64a0628
+     - detailed route clean after 14 iterations; ECO stopped in round 3 (RSZ-0074)
+     - -0.102 after ECO round 2 (slow, extracted)
+     -
+     - +0.032 after ECO round 2
+     - 0
+     - 0 after iteration 13
+     - 2.781
+     -
+   * - dpd_top 1.3 candidate run (release_1_3.rst)
+     - 90e0abc
+     - GDS, whole sign-off, views, --release; SIGNOFF PASS
+     - +0.088 (slow, extracted)
+     - 0.00
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 2.418
+     - 46,308
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.
