@@ -797,3 +797,10 @@ gaining about 0.1 ns each. A clean clone of commit 64a0628 (``make signoff CONFI
 rebuilt trial j's tree and global route byte for byte (compared as DEF) and its detailed route gave the same
 violation counts iteration by iteration; it was stopped in its route, since it would have stopped in the same
 third ECO round.
+
+The route again, with the recovery (build/t_k: trial j's global route, flow/droute.tcl at 14 threads, commit
+e08049a's flow) repeated the route count for count (clean after fourteen iterations), the 19 antenna nets and
+their repair (1,067, 207, 167, 16, 0), and ECO round 0 (setup -1.378 ns, hold -0.105 ns, 12 violators). Its
+rounds were running when this record was last written: round 1 had routed its 95 changed nets (3,318 violations
+down to 0 in eight iterations). Whether the rounds meet the margins, and the derivative's sign-off on that
+layout, are not known here; they are the first items of the next work, with the release run.

@@ -23,8 +23,8 @@ together from one clean run, is in preparation (runs/release_1_3.rst):
   now closes: with the register file in a region and Metal2 held back over it in the global route (closure trial
   j), detailed routing was clean after fourteen iterations, where every earlier placement stopped above 2,000
   violations after four (runs/four_lane.rst, Closure). Its ECO rounds stopped in the third on
-  a resizer error, which the flow now recovers from; the rerun and the derivative's sign-off follow in the run
-  record.
+  a resizer error, which the flow now recovers from; the rerun had not finished its rounds when this README was
+  last written, so the derivative is not signed off.
 - The release run itself, both parts from one clean clone at one commit, is still to be made, and so are the
   derivative's views.
 
@@ -113,8 +113,9 @@ first full pass stands in signoff/pending with its figure. What the closure foun
   region (h) and an entry-flop array inside the region (f) did not converge in global placement.
 - The ECO rounds of trial j's route took setup from -1.378 to -0.102 ns in two rounds (hold +0.032 ns, two slew
   and capacitance violators) and stopped in the third on a net whose global route had lost a pin (RSZ-0074).
-  flow/eco.tcl now runs such a repair again on a fresh global route, and the derivative allows five rounds; the
-  rerun of the route with them is recorded in runs/four_lane.rst where it finished.
+  flow/eco.tcl now runs such a repair again on a fresh global route, and the derivative allows five rounds. The
+  rerun with them repeated the route and round 0 exactly and was still in its rounds when this README was last
+  written (runs/four_lane.rst, Trial j's full route): the derivative has no sign-off run on a closed route yet.
 - The core_clk spread was 0.760 ns at slow on the capped route; the tree stage now balances the gated branches
   (0.390 ns over the registers at the tree stage of trial a, 0.327 ns on the first pass's placement). The
   register-file entries' clock-pin slew (201 ps at typical on the capped route) awaits a signed-off layout.
@@ -146,8 +147,9 @@ It runs the model's tests, regenerates the test cases and compares them with the
 `signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants` and
 `signoff run signoff/dpd_top_4lane.toml --only lock,design,bench`, builds each configuration through placement
 (`make place`), holds each placed design to the floorplan targets (`make check-floorplan`), and runs
-`signoff run signoff/CONFIG.toml --early build/flow.../repair.odb` on both. It took 12 minutes in a clean clone
-with an empty HOME (commit a6708ee; 13 minutes at f42e5d7 on seven cores).
+`signoff run signoff/CONFIG.toml --early build/flow.../repair.odb` on both. It took 16 minutes in a clean clone
+with an empty HOME at commit 64a0628, with two detailed routes running beside it (12 minutes at a6708ee); the
+derivative's placement now runs the routability and timing-driven modes.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
 (detailed route, then rounds of repair on extracted parasitics and incremental route in the router's session),
