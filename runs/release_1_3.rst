@@ -21,7 +21,7 @@ dpd_top candidate run
 90e0abc, with an empty build folder, took 74.4 minutes (4,466 s) and ended with SIGNOFF PASS at dpd_top::
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked files beside the clone, so nothing was compared)
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 6 s
