@@ -800,7 +800,15 @@ third ECO round.
 
 The route again, with the recovery (build/t_k: trial j's global route, flow/droute.tcl at 14 threads, commit
 e08049a's flow) repeated the route count for count (clean after fourteen iterations), the 19 antenna nets and
-their repair (1,067, 207, 167, 16, 0), and ECO round 0 (setup -1.378 ns, hold -0.105 ns, 12 violators). Its
-rounds were running when this record was last written: round 1 had routed its 95 changed nets (3,318 violations
-down to 0 in eight iterations). Whether the rounds meet the margins, and the derivative's sign-off on that
-layout, are not known here; they are the first items of the next work, with the release run.
+their repair (1,067, 207, 167, 16, 0), and ECO round 0 (setup -1.378 ns, hold -0.105 ns, 12 violators). Rounds 1
+and 2 repeated j's too (setup -0.201 and -0.102 ns, hold +0.028 and +0.032 ns, two violators). In round 3 the
+repair stopped on RSZ-0074 as before; the recovery made the global route afresh and ran the repair again, which
+stopped once more on RSZ-0074, now at u_adc_front/_0627_ (pin u_adc_front/_3175_/Y, grid point 2,120.4 um,
+450.0 um: "found route to 1 pins, expected 3"). Both nets belong to the ADC front end and lie within 20 um of
+each other near the band's east end, above table2, so the fault is in how the global route reaches pins there
+and not in the incremental route alone. The stage stopped with that error, and no eco.odb was written.
+
+So the derivative's route closes, but its ECO cannot yet take setup from -0.102 ns to the margin: the resizer's
+trees for those ADC-front nets need their global routes to reach every pin. Finding why they do not (pin access
+at those cells, the grid's vias or the soft blockage at the channel's east mouth nearby) is the first item of the
+next work, then the derivative's sign-off on the closed layout and the release run.

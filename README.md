@@ -22,9 +22,9 @@ together from one clean run, is in preparation (runs/release_1_3.rst):
   order. It meets the update goal of about 32,000 cycles that no signed-off part meets: 31,383 cycles. Its route
   now closes: with the register file in a region and Metal2 held back over it in the global route (closure trial
   j), detailed routing was clean after fourteen iterations, where every earlier placement stopped above 2,000
-  violations after four (runs/four_lane.rst, Closure). Its ECO rounds stopped in the third on
-  a resizer error, which the flow now recovers from; the rerun had not finished its rounds when this README was
-  last written, so the derivative is not signed off.
+  violations after four (runs/four_lane.rst, Closure). Its ECO rounds took setup to -0.102 ns
+  and then stopped on a resizer error (RSZ-0074) at nets of the ADC front end whose global route misses a pin,
+  also on a global route made afresh, so the derivative is not signed off.
 - The release run itself, both parts from one clean clone at one commit, is still to be made, and so are the
   derivative's views.
 
@@ -114,8 +114,11 @@ first full pass stands in signoff/pending with its figure. What the closure foun
 - The ECO rounds of trial j's route took setup from -1.378 to -0.102 ns in two rounds (hold +0.032 ns, two slew
   and capacitance violators) and stopped in the third on a net whose global route had lost a pin (RSZ-0074).
   flow/eco.tcl now runs such a repair again on a fresh global route, and the derivative allows five rounds. The
-  rerun with them repeated the route and round 0 exactly and was still in its rounds when this README was last
-  written (runs/four_lane.rst, Trial j's full route): the derivative has no sign-off run on a closed route yet.
+  rerun with them repeated the route and rounds 0 to 2 exactly, and in round 3 the repair stopped again after
+  the fresh global route, on a neighbouring net of the ADC front end near the band's east end (RSZ-0074 at
+  2,120 um, 450 um): the global route there does not reach every pin. Until that is found the derivative's ECO
+  ends at setup -0.102 ns, and it has no sign-off run on a closed route (runs/four_lane.rst, Trial j's full
+  route).
 - The core_clk spread was 0.760 ns at slow on the capped route; the tree stage now balances the gated branches
   (0.390 ns over the registers at the tree stage of trial a, 0.327 ns on the first pass's placement). The
   register-file entries' clock-pin slew (201 ps at typical on the capped route) awaits a signed-off layout.
@@ -148,8 +151,8 @@ It runs the model's tests, regenerates the test cases and compares them with the
 `signoff run signoff/dpd_top_4lane.toml --only lock,design,bench`, builds each configuration through placement
 (`make place`), holds each placed design to the floorplan targets (`make check-floorplan`), and runs
 `signoff run signoff/CONFIG.toml --early build/flow.../repair.odb` on both. It took 16 minutes in a clean clone
-with an empty HOME at commit 64a0628, with two detailed routes running beside it (12 minutes at a6708ee); the
-derivative's placement now runs the routability and timing-driven modes.
+with an empty HOME at commit 64a0628, with two detailed routes running beside it, and 18 minutes at 5ca7c0a beside
+one (12 minutes at a6708ee); the derivative's placement now runs the routability and timing-driven modes.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
 (detailed route, then rounds of repair on extracted parasitics and incremental route in the router's session),
