@@ -196,7 +196,8 @@ while {$round < $eco_rounds
     # Repair
     # The resizer builds each net's tree from the global route. In the derivative's third round it stopped on a
     # net whose global route no longer reached one of its pins (RSZ-0074), so a repair that stops is run once
-    # more on a global route made afresh.
+    # more on a global route made afresh. In the derivative's rerun that second repair stopped as well, on a
+    # neighbouring net (runs/four_lane.rst, Trial j's full route): the cause there is open.
     global_route -start_incremental
     if {[catch {eco_repairs} message]} {
         puts "ECO round $round: repair stopped ($message); the global route is made afresh and the repair run again"
