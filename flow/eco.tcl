@@ -32,6 +32,16 @@ proc extract_apart {round} {
         openroad -no_init -no_splash -exit [file join [file dirname $script_dir] flow extract.tcl] \
         > $build_dir/logs/eco_extract_$round.log 2>@1
     file delete $build_dir/eco_extract.odb
+    # REPAIR TREES FROM PLACEMENT
+    # With global routing as its parasitics source, the resizer builds each
+    # net's buffer tree from the global route, and on the derivative's routed
+    # layout that stopped the repair (RSZ-0074, "found route to 1 pins") at
+    # nets of the ADC front end whose global route it could not follow, also
+    # after a fresh global route. With the placement source it builds Steiner
+    # trees and repairs those nets (runs/four_lane.rst, Closure). So the source
+    # is set to placement before the extracted parasitics are read, every
+    # round; timing and the checks still read the extraction.
+    estimate_parasitics -placement
     foreach {corner factor} $rc_corner_scale {
         exec python3 $script_dir/scale_spef.py $build_dir/eco_nominal.spef $build_dir/eco_$corner.spef $factor
         read_spef -corner $corner $build_dir/eco_$corner.spef
@@ -165,7 +175,6 @@ set route_args [list \
     -or_seed $route_seed \
     -verbose 1]
 set round 0
-estimate_parasitics -placement
 extract_apart $round
 proc eco_repairs {} {
     global route_slew_margin route_cap_margin eco_setup_margin eco_hold_margin
@@ -194,19 +203,8 @@ while {$round < $eco_rounds
     }
 
     # Repair
-    # The resizer builds each net's tree from the global route. In the derivative's third round it stopped on a
-    # net whose global route no longer reached one of its pins (RSZ-0074), so a repair that stops is run once
-    # more on a global route made afresh. In the derivative's rerun that second repair stopped as well, on a
-    # neighbouring net (runs/four_lane.rst, Trial j's full route): the cause there is open.
     global_route -start_incremental
-    if {[catch {eco_repairs} message]} {
-        puts "ECO round $round: repair stopped ($message); the global route is made afresh and the repair run again"
-        catch {global_route -end_incremental}
-        set_route_adjustments
-        global_route -allow_congestion -congestion_iterations 50
-        global_route -start_incremental
-        eco_repairs
-    }
+    eco_repairs
     puts "ECO round $round: [upsize_drivers $::near_limit] drivers near their capacitance limit upsized"
 
     # Only new and resized cells may move, so the routed neighbours keep their

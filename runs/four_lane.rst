@@ -808,7 +808,30 @@ stopped once more on RSZ-0074, now at u_adc_front/_0627_ (pin u_adc_front/_3175_
 each other near the band's east end, above table2, so the fault is in how the global route reaches pins there
 and not in the incremental route alone. The stage stopped with that error, and no eco.odb was written.
 
-So the derivative's route closes, but its ECO cannot yet take setup from -0.102 ns to the margin: the resizer's
-trees for those ADC-front nets need their global routes to reach every pin. Finding why they do not (pin access
-at those cells, the grid's vias or the soft blockage at the channel's east mouth nearby) is the first item of the
-next work, then the derivative's sign-off on the closed layout and the release run.
+So the derivative's route closes, but its ECO could not take setup from -0.102 ns to the margin: the resizer's
+trees for those ADC-front nets needed their global routes to reach every pin.
+
+The resizer's stop, found
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A session on build/t_k's route database (before the ECO; scratch scripts, nothing written) made the global route
+afresh with the derivative's adjustments and repaired slew, capacitance and fanout twice:
+
+.. code-block:: text
+
+   parasitics source before repair_design          result
+   global routing (estimate_parasitics -global_routing)   RSZ-0074 at u_adc_front/_0662_, "found route to 1 pins, expected 2"
+   placement (estimate_parasitics -placement)      passed: 3 slew and 4 fanout violations, 4 buffers in 7 nets
+   placement, then round 2's extracted SPEF read   passed (6 slew violations); again passed after
+                                                   global_route -end_incremental and -start_incremental
+
+The resizer builds a net's buffer tree from the global route only when global routing is its parasitics source;
+with the placement source it builds Steiner trees. Round 0 had set the placement source before reading the
+extraction, which is why rounds 1 and 2 repaired every net; by round 3 the source was global routing again, and
+the fresh global route of the recovery did not help, since the resizer cannot follow that route either for
+those two nets. What in the resizer's reading of their routes fails was not isolated (its source is not on this
+machine); both nets have two loads in one gcell, at the cluster of cells at y = 476 um, as many nets that it
+follows have. Why the source returned to global routing between rounds was not isolated either (the round's antenna repair, detailed
+route and incremental global route run in between). flow/eco.tcl now sets the placement source before it reads
+each round's extraction, and the recovery on a fresh global route is gone. Timing and the checks still read the
+extraction. dpd_top's ECO ends after round 1, which had the placement source already, so its build is unchanged.
