@@ -25,6 +25,7 @@ VIEWS_DIR      ?= build/views_4lane
 CHECKS_DIR     := build/checks_4lane
 CONFIG_TCL     := flow/dpd_top_4lane.tcl
 SIGNOFF_DEFINES := -D flow=$(BUILD)
+PIN_TABLE_TITLE := South-edge pin order of dpd_top_4lane
 # TRIAL=a to j builds a trial of the derivative's closure (flow/dpd_top_4lane.tcl), in a build folder of its
 # own (BUILD=...). ROUTE_END_ITERATION=N caps the detailed route at N router iterations with no antenna repair and
 # ECO round 0 only, as in its first full pass (runs/four_lane.rst).

@@ -101,9 +101,10 @@ $(VIEWS_DIR)/dpd_top_%_max.lib $(VIEWS_DIR)/dpd_top_%_min.lib: $(VIEWS_DIR)/dpd_
 
 # CHECKS ON THE VIEWS
 PIN_TABLE ?= doc/integration.rst
+PIN_TABLE_TITLE ?= South-edge pin order
 
 check-views-lef: $(VIEWS_DIR)/dpd_top.lef
-	env LEF=$(VIEWS_DIR)/dpd_top.lef DB=$(FINAL).odb PIN_TABLE=$(PIN_TABLE) THREADS=$(VIEWS_THREADS) \
+	env LEF=$(VIEWS_DIR)/dpd_top.lef DB=$(FINAL).odb PIN_TABLE=$(PIN_TABLE) PIN_TABLE_TITLE="$(PIN_TABLE_TITLE)" THREADS=$(VIEWS_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/views/check_lef.tcl
 
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check_timing

@@ -186,6 +186,73 @@ its first and last pins is given.
 core_clk and core_rst_n sit at the mouth of the channel between table1 and table2, where the clock trunk runs
 north.
 
+dpd_top_4lane has the same ports in the same order on the south edge of its wider outline. Up to ahb_irq the pins
+stand where dpd_top's do; from scan_en on, each group stands under the logic that it serves:
+
+.. list-table:: South-edge pin order of dpd_top_4lane, west to east (Metal2, pin centres at y = 0.5 um)
+   :header-rows: 1
+
+   * - pins
+     - x of the first and last pin (um)
+   * - hclk
+     - 33.600
+   * - hresetn
+     - 39.840
+   * - ahb_hsel
+     - 46.560
+   * - ahb_haddr[0] to ahb_haddr[13]
+     - 53.280 to 138.720
+   * - ahb_htrans[0] to ahb_htrans[1]
+     - 145.440 to 152.160
+   * - ahb_hwrite
+     - 158.400
+   * - ahb_hsize[0] to ahb_hsize[2]
+     - 165.120 to 178.080
+   * - ahb_hburst[0] to ahb_hburst[2]
+     - 184.800 to 198.240
+   * - ahb_hprot[0] to ahb_hprot[3]
+     - 204.480 to 224.160
+   * - ahb_hwdata[0] to ahb_hwdata[31]
+     - 230.880 to 435.360
+   * - ahb_hready
+     - 441.600
+   * - ahb_hreadyout
+     - 448.320
+   * - ahb_hrdata[0] to ahb_hrdata[31]
+     - 455.040 to 659.040
+   * - ahb_hresp
+     - 665.760
+   * - ahb_irq
+     - 672.480
+   * - scan_en
+     - 842.400
+   * - scan_mode
+     - 852.480
+   * - scan_in[0] to scan_in[7]
+     - 862.560 to 932.640
+   * - scan_out[0] to scan_out[7]
+     - 942.240 to 1012.320
+   * - sample_valid
+     - 1064.640
+   * - sample_data[0] to sample_data[15]
+     - 1079.040 to 1296.960
+   * - dac_valid
+     - 1311.360
+   * - dac_code[0] to dac_code[11]
+     - 1325.760 to 1485.600
+   * - core_clk
+     - 1548.000
+   * - core_rst_n
+     - 1637.280
+   * - adc_valid
+     - 1893.120
+   * - adc_data[0] to adc_data[11]
+     - 1915.200 to 2156.640
+
+Both tables are written by scripts/views/pin_table.py from the pin list of scripts/pin_order.tcl on the part's
+database, and ``make check-views-lef`` (with CONFIG=dpd_top_4lane for the second) reads each back against the
+part's final database and LEF.
+
 Clocks and resets
 -----------------
 

@@ -162,13 +162,23 @@ foreach layer [dict keys $obstructions] {
 
 # PIN ORDER
 # The pin table of the integration notes lists the pins west to east, a bus as a range from its westmost bit,
-# with the x of its first and last pin. Every row must match the database.
+# with the x of its first and last pin. Every row must match the database. Each part has a table of its own,
+# whose title starts with PIN_TABLE_TITLE ("South-edge pin order" for dpd_top) followed by ", west to east".
+set title [expr {[info exists ::env(PIN_TABLE_TITLE)] ? $::env(PIN_TABLE_TITLE) : "South-edge pin order"}]
 set table_file [open $::env(PIN_TABLE)]
 set lines [split [read $table_file] \n]
 close $table_file
-set start [lsearch -regexp $lines {^\.\. list-table:: South-edge pin order}]
+set start -1
+set index 0
+foreach line $lines {
+    if {[string first ".. list-table:: $title, west to east" $line] == 0} {
+        set start $index
+        break
+    }
+    incr index
+}
 if {$start < 0} {
-    puts "VIEWS LEF FAIL: $::env(PIN_TABLE) has no table titled South-edge pin order"
+    puts "VIEWS LEF FAIL: $::env(PIN_TABLE) has no table titled $title, west to east"
     exit 1
 }
 if {![regexp {\((\w+), pin centres at y = ([0-9.]+) um\)} [lindex $lines $start] -> table_layer table_y]} {
