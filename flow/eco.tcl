@@ -58,6 +58,10 @@ proc eco_figures {} {
         report_check_types -$type -violators
         set text [utl::teeStringEnd]
         incr violators [regexp -all -line {\(VIOLATED\)} $text]
+        if {$type eq "max_slew"} {
+            set ::earlier_slew_drivers $::slew_drivers
+            set ::slew_drivers [slew_violator_drivers $text]
+        }
     }
     set ::near_limit [lmap inst [near_limit_drivers] {$inst getName}]
     incr violators [llength $::near_limit]
@@ -114,6 +118,54 @@ proc upsize_drivers {names} {
             utl::warn FLW 45 "[$inst getName] ($name) is near its capacitance limit and has no drive-2 cell"
             continue
         }
+        $inst swapMaster $master
+        incr upsized
+    }
+    return $upsized
+}
+
+# SLEW VIOLATORS THAT A REPAIR LEFT
+# The repair builds its trees from placement, so a net whose routed wire runs far beyond its Steiner tree keeps
+# its slew violation round after round. In the derivative two such nets, which the global route took about 5 mm
+# round the table row to a wire buffer south of it (0.85 and 0.88 pF on drive-4 cells, 2.59 and 2.35 ns at
+# slow), stayed in every round (runs/four_lane.rst, Release run). The driver of a net that has a slew violator in
+# two extractions in a row, so that one repair has left it, gets the cell of the same function at twice the
+# drive. Its slew there is mostly the driver's resistance into the wire's capacitance.
+set slew_drivers {}
+set earlier_slew_drivers {}
+
+proc slew_violator_drivers {text} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\w+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name term]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getInst] getName] ni $drivers} {
+            lappend drivers [[$driver getInst] getName]
+        }
+    }
+    return $drivers
+}
+
+proc double_drive {names} {
+    set upsized 0
+    foreach inst_name $names {
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL" || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem drive]} {
+            continue
+        }
+        set master [[ord::get_db] findMaster $stem[expr {2 * $drive}]]
+        if {$master eq "NULL" || [$master getName] in $::dont_use_cells} {
+            utl::warn FLW 46 "$inst_name ([[$inst getMaster] getName]) drives a slew violator and has no usable cell of twice its drive"
+            continue
+        }
+        puts "ECO: $inst_name [[$inst getMaster] getName] -> [$master getName] (slew violator left by a repair)"
         $inst swapMaster $master
         incr upsized
     }
@@ -206,6 +258,8 @@ while {$round < $eco_rounds
     global_route -start_incremental
     eco_repairs
     puts "ECO round $round: [upsize_drivers $::near_limit] drivers near their capacitance limit upsized"
+    set left [lmap name $::slew_drivers {expr {$name in $::earlier_slew_drivers ? $name : [continue]}}]
+    puts "ECO round $round: [double_drive $left] drivers of slew violators that a repair left upsized"
 
     # Only new and resized cells may move, so the routed neighbours keep their
     # wires.
