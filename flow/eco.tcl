@@ -65,6 +65,11 @@ proc eco_figures {} {
     }
     set ::near_limit [lmap inst [near_limit_drivers] {$inst getName}]
     incr violators [llength $::near_limit]
+    set ::late_port_buffers [late_port_clock_buffers]
+    foreach line $::late_port_lines {
+        puts "ECO: port register late: $line"
+    }
+    incr violators [llength $::late_port_lines]
     set hold [sta::worst_slack_cmd min]
     test_controls_low
     set setup [sta::worst_slack_cmd max]
@@ -162,14 +167,117 @@ proc double_drive {names} {
         }
         set master [[ord::get_db] findMaster $stem[expr {2 * $drive}]]
         if {$master eq "NULL" || [$master getName] in $::dont_use_cells} {
-            utl::warn FLW 46 "$inst_name ([[$inst getMaster] getName]) drives a slew violator and has no usable cell of twice its drive"
+            utl::warn FLW 46 "$inst_name ([[$inst getMaster] getName]) has no usable cell of twice its drive"
             continue
         }
-        puts "ECO: $inst_name [[$inst getMaster] getName] -> [$master getName] (slew violator left by a repair)"
+        puts "ECO: $inst_name [[$inst getMaster] getName] -> [$master getName]"
         $inst swapMaster $master
         incr upsized
     }
     return $upsized
+}
+
+# PORT REGISTERS' CLOCKS
+# Sign-off holds the clock of every register that faces a data port within 0.5 ns of the clock's mean register
+# arrival. On the derivative's first release-run layout u_adc_front/sample_valid's clock came 0.60 ns after the
+# mean at slow (3.45 against 2.854 ns), behind a drive-4 leaf buffer with eight sinks (0.55 ns) whose parent drove
+# 0.55 pF with 0.42 ns of slew (runs/four_lane.rst, Release run). A port register whose clock arrives more than
+# port_clock_late ns after its clock's mean register arrival at slow counts as a violator, and its leaf buffer
+# and the leaf's parent each get the cell of twice their drive (up to drive 16). dpd_top's port registers stand
+# within 0.33 ns (release 1.2), so this leaves its build alone.
+set port_clock_late 0.4
+
+# The late arrival in ns of the rising clock edge at a clock pin at a scene, from the tags of its paths
+proc clock_pin_arrival {pin scene clock} {
+    set arrival ""
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_scene path_clock]
+            && $path_scene eq $scene && $path_clock eq $clock} {
+            set value [expr {[$path arrival] * 1e9}]
+            if {$arrival eq "" || $value > $arrival} {
+                set arrival $value
+            }
+        }
+    }
+    $paths finish
+    return $arrival
+}
+
+# Registers that take a data input port or drive an output port, by their clock pins (the endpoints of the
+# inputs' fanout and the startpoints of the outputs' fanin); the test controls, scan
+# ports, resets and clocks are left out
+proc port_register_clock_pins {} {
+    set skip {core_clk hclk core_rst_n hresetn scan_en scan_mode scan_in* scan_out*}
+    set inputs {}
+    set outputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {[lsearch -glob $skip $name] < 0 && ![string match scan_* $name]} {
+            lappend inputs $port
+        }
+    }
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set pins {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+        if {[llength $clock_pin] && [get_full_name $clock_pin] ni [lmap p $pins {get_full_name $p}]} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
+# The clock buffers above each late port register, with a line of figures for each register
+proc late_port_clock_buffers {} {
+    global port_clock_late
+    set buffers {}
+    set ::late_port_lines {}
+    set port_pins [port_register_clock_pins]
+    # The arrivals are read from the timer's paths, so the timing is brought up to date first.
+    sta::worst_slack_cmd max
+    foreach clock {core_clk hclk} {
+        set arrivals {}
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set arrival [clock_pin_arrival $pin slow $clock]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        # A repair, not a check: with no arrival found the round goes on without it, and sign-off's clock check
+        # still judges the port registers.
+        if {![llength $arrivals]} {
+            utl::warn FLW 47 "no register arrival of $clock at slow: port registers' clocks are not repaired"
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        foreach pin $port_pins {
+            set arrival [clock_pin_arrival $pin slow $clock]
+            if {$arrival eq "" || $arrival - $mean <= $port_clock_late} {
+                continue
+            }
+            lappend ::late_port_lines [format "%s: %s at %.3f ns, mean %.3f ns" $clock [get_full_name $pin] $arrival $mean]
+            set leaf [[sta::sta_to_db_pin $pin] getNet]
+            set driver [$leaf getFirstOutput]
+            for {set level 0} {$level < 2 && $driver ne "NULL"} {incr level} {
+                set inst [$driver getInst]
+                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    break
+                }
+                if {[$inst getName] ni $buffers} {
+                    lappend buffers [$inst getName]
+                }
+                set driver [[[$inst findITerm A] getNet] getFirstOutput]
+            }
+        }
+    }
+    return $buffers
 }
 
 # Setup with scan_en and scan_mode low, as sign-off times it, and hold with
@@ -260,6 +368,7 @@ while {$round < $eco_rounds
     puts "ECO round $round: [upsize_drivers $::near_limit] drivers near their capacitance limit upsized"
     set left [lmap name $::slew_drivers {expr {$name in $::earlier_slew_drivers ? $name : [continue]}}]
     puts "ECO round $round: [double_drive $left] drivers of slew violators that a repair left upsized"
+    puts "ECO round $round: [double_drive $::late_port_buffers] clock buffers above late port registers upsized"
 
     # Only new and resized cells may move, so the routed neighbours keep their
     # wires.

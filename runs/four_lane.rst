@@ -835,3 +835,46 @@ follows have. Why the source returned to global routing between rounds was not i
 route and incremental global route run in between). flow/eco.tcl now sets the placement source before it reads
 each round's extraction, and the recovery on a fresh global route is gone. Timing and the checks still read the
 extraction. dpd_top's ECO ends after round 1, which had the placement source already, so its build is unchanged.
+
+Release run at commit cc67014
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit cc67014 beside the project's workspace ran ``make signoff CONFIG=dpd_top_4lane THREADS=10
+SIGNOFF_THREADS=10 SIGNOFF_ARGS=--record`` beside dpd_top's at five threads. dpd_top ended with SIGNOFF PASS (its
+figures are in runs, release 1.3). The derivative's tree stage gave the same tree as trial a (core_clk spread at
+the tree stage 0.521 ns at slow over its 5,169 registers: the balance's own figure of 0.390 ns in trial a was taken
+over a different set of pins), its detailed route repeated trial j's (35,149, 14,387 and 13,275 violations in the
+first iterations, clean after fourteen), and the route stage with its ECO took 5,638.8 s at ten threads (7.6 GB).
+The ECO, now with the placement source in every round, passed round 3:
+
+.. code-block:: text
+
+   round   setup (ns)   hold (ns)   slew and capacitance violators   changed nets
+   0       -1.378       -0.105      12
+   1       -0.201       +0.028       2                               95
+   2       -0.102       +0.032       2                               5
+   3       +0.135       +0.032       2                               3
+   4, 5    no change
+
+Sign-off (its checks were still running when the session that made them was ended, so lvs, ir, rtl, mutants,
+drc and goals were not seen) passed lock, design, size, placement, structure, bench, antenna, grid, crossings,
+equiv, coverage, parasitics, slack (36 of 36), corners, macros, constrained, exceptions, sdc, power, gatesim (24
+of 24) and routing (no marker), and failed two checks:
+
+- electrical: the input slew of wire21726/A, 2.593 ns at slow against the library's 2.507 ns, in both modes.
+  These were the ECO's two violators left in every round: the nets net16496 (place16496, sg13g2_buf_4, into the
+  wire buffer wire21726 at 796, 174 um and _60649_) and _30420_ (_75080_, sg13g2_inv_4), which the global route
+  took about 5 mm round the table row (guides of 5,500 and 4,961 um, 0.85 and 0.88 pF). The repair builds its
+  trees from placement, where these nets are short, so no round changed them.
+- clocks: the port-register skew of core_clk at slow in the functional mode, 0.596 ns against 0.5 ns, at
+  u_adc_front/sample_valid (clock arrival 3.45 ns against the mean of 2.854 ns; one of 58 port registers). Its
+  clock came through clkbuf_3_6_0, which drove 0.55 pF with 0.42 ns of slew, and the drive-4 leaf buffer
+  clkbuf_leaf_23 with eight sinks (0.55 ns), to the register at 1,780.3, 517.9 um, near the ADC front's pins.
+  The clock pins' slew at typical passed (worst 140.5 ps at global route, u_tx_front/scaled[8]).
+
+Both fixes are in flow/eco.tcl and act only on what is left after a round's repair. A driver whose net has a slew
+violator in two extractions in a row gets the cell of the same function at twice the drive (its slew there is
+mostly its own resistance into the wire's capacitance). A register facing a data port whose clock arrives more
+than 0.4 ns after its clock's mean register arrival at slow counts as a violator, and its leaf clock buffer and
+that buffer's parent get the cell of twice their drive. dpd_top's ECO ends after round 1 with its port registers
+within 0.33 ns of the mean, so neither rule acts there.
