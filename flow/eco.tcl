@@ -65,7 +65,7 @@ proc eco_figures {} {
     }
     set ::near_limit [lmap inst [near_limit_drivers] {$inst getName}]
     incr violators [llength $::near_limit]
-    set ::late_port_buffers [late_port_clock_buffers]
+    late_port_registers
     foreach line $::late_port_lines {
         puts "ECO: port register late: $line"
     }
@@ -179,13 +179,20 @@ proc double_drive {names} {
 
 # PORT REGISTERS' CLOCKS
 # Sign-off holds the clock of every register that faces a data port within 0.5 ns of the clock's mean register
-# arrival. On the derivative's first release-run layout u_adc_front/sample_valid's clock came 0.60 ns after the
-# mean at slow (3.45 against 2.854 ns), behind a drive-4 leaf buffer with eight sinks (0.55 ns) whose parent drove
-# 0.55 pF with 0.42 ns of slew (runs/four_lane.rst, Release run). A port register whose clock arrives more than
-# port_clock_late ns after its clock's mean register arrival at slow counts as a violator, and its leaf buffer
-# and the leaf's parent each get the cell of twice their drive (up to drive 16). dpd_top's port registers stand
-# within 0.33 ns (release 1.2), so this leaves its build alone.
-set port_clock_late 0.4
+# arrival. On the derivative's release-run layout at commit cc67014 u_adc_front/sample_valid's clock came 0.60 ns
+# after the mean at slow (3.45 against 2.854 ns), behind a drive-4 leaf buffer with eight sinks whose parent drove
+# 0.55 pF with 0.42 ns of slew (runs/four_lane.rst, Release run at commit cc67014). The rule of commit 433e2b8
+# gave the leaf buffer and its parent twice their drive: that moved every register below the parent earlier,
+# hold repair then put delay cells into the transmit front's counter paths between registers below it and
+# registers beside it, and setup fell from -0.070 to -0.598 ns (runs/four_lane.rst, Release run at commit
+# 433e2b8). A late port register now moves alone: its clock pin joins the leaf net of the same clock tree, among
+# those whose buffer stands within port_clock_radius um of it, whose registers' mean arrival is nearest the
+# clock's mean. Only leaves of the register's own tree (clkbuf_leaf_N_ROOT, the same ROOT) are taken, so no
+# register changes its clock gate. The ECO's timing carries the 5% late derate, so its 0.5 ns is about 0.48 ns
+# in sign-off's terms; dpd_top's port registers stand within 0.4 ns of the mean in its ECO, so this leaves its
+# build alone.
+set port_clock_late 0.5
+set port_clock_radius 150.0
 
 # The late arrival in ns of the rising clock edge at a clock pin at a scene, from the tags of its paths
 proc clock_pin_arrival {pin scene clock} {
@@ -234,20 +241,24 @@ proc port_register_clock_pins {} {
     return $pins
 }
 
-# The clock buffers above each late port register, with a line of figures for each register
-proc late_port_clock_buffers {} {
+# The clock pins of late port registers, each with a line of figures; for each clock, the mean register arrival
+# of each leaf net of the clock's trees, and the clock's mean
+proc late_port_registers {} {
     global port_clock_late
-    set buffers {}
     set ::late_port_lines {}
+    set ::late_port_pins {}
+    set ::leaf_arrivals [dict create]
     set port_pins [port_register_clock_pins]
     # The arrivals are read from the timer's paths, so the timing is brought up to date first.
     sta::worst_slack_cmd max
     foreach clock {core_clk hclk} {
         set arrivals {}
+        set leaves [dict create]
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
             set arrival [clock_pin_arrival $pin slow $clock]
             if {$arrival ne ""} {
                 lappend arrivals $arrival
+                dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $arrival
             }
         }
         # A repair, not a check: with no arrival found the round goes on without it, and sign-off's clock check
@@ -257,27 +268,69 @@ proc late_port_clock_buffers {} {
             continue
         }
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        dict for {net values} $leaves {
+            dict set ::leaf_arrivals $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
         foreach pin $port_pins {
             set arrival [clock_pin_arrival $pin slow $clock]
             if {$arrival eq "" || $arrival - $mean <= $port_clock_late} {
                 continue
             }
             lappend ::late_port_lines [format "%s: %s at %.3f ns, mean %.3f ns" $clock [get_full_name $pin] $arrival $mean]
-            set leaf [[sta::sta_to_db_pin $pin] getNet]
-            set driver [$leaf getFirstOutput]
-            for {set level 0} {$level < 2 && $driver ne "NULL"} {incr level} {
-                set inst [$driver getInst]
-                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                    break
-                }
-                if {[$inst getName] ni $buffers} {
-                    lappend buffers [$inst getName]
-                }
-                set driver [[[$inst findITerm A] getNet] getFirstOutput]
-            }
+            lappend ::late_port_pins [list [sta::sta_to_db_pin $pin] $arrival $mean]
         }
     }
-    return $buffers
+}
+
+# Each late port register's clock pin joins the nearby leaf net of its own tree whose registers arrive nearest
+# the clock's mean, where that gains at least 0.1 ns; returns the count of pins moved
+proc move_late_clock_pins {} {
+    global port_clock_radius
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach entry $::late_port_pins {
+        lassign $entry iterm arrival mean
+        set leaf [$iterm getNet]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [[$driver getInst] getName] -> root]} {
+            utl::warn FLW 48 "[[$iterm getInst] getName] is not on a leaf buffer of a clock tree: its clock pin stays"
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_gap [expr {$arrival - $mean - 0.1}]
+        dict for {name leaf_mean} $::leaf_arrivals {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || $name eq [$leaf getName]} {
+                continue
+            }
+            set net_driver [$net getFirstOutput]
+            if {$net_driver eq "NULL" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [[$net_driver getInst] getName] -> net_root]
+                || $net_root ne $root} {
+                continue
+            }
+            lassign [[$net_driver getInst] getLocation] bx by
+            if {(abs($bx - $x) + abs($by - $y)) / double($dbu) > $port_clock_radius} {
+                continue
+            }
+            set gap [expr {abs($leaf_mean - $mean)}]
+            if {$gap < $best_gap} {
+                set best $net
+                set best_gap $gap
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 49 "[[$iterm getInst] getName]: no leaf of its tree within $port_clock_radius um arrives nearer the mean"
+            continue
+        }
+        puts [format "ECO: %s/CLK from %s to %s (its registers' mean %.3f ns, the clock's %.3f ns)" \
+            [[$iterm getInst] getName] [$leaf getName] [$best getName] [dict get $::leaf_arrivals [$best getName]] $mean]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+    return $moved
 }
 
 # Setup with scan_en and scan_mode low, as sign-off times it, and hold with
@@ -368,7 +421,7 @@ while {$round < $eco_rounds
     puts "ECO round $round: [upsize_drivers $::near_limit] drivers near their capacitance limit upsized"
     set left [lmap name $::slew_drivers {expr {$name in $::earlier_slew_drivers ? $name : [continue]}}]
     puts "ECO round $round: [double_drive $left] drivers of slew violators that a repair left upsized"
-    puts "ECO round $round: [double_drive $::late_port_buffers] clock buffers above late port registers upsized"
+    puts "ECO round $round: [move_late_clock_pins] clock pins of late port registers moved to an earlier leaf"
 
     # Only new and resized cells may move, so the routed neighbours keep their
     # wires.
