@@ -425,7 +425,9 @@ the run record (runs, four-lane derivative, Closure).
      - the routability mode's report (18% of tiles overflowing, +14.9% of area inflated, the register file's
        local density 57.2% to 52.8%); the congestion maps of the trials on four layers; route_watch stopping
        trials a and d at 3,549 and 3,572 violations after the fourth iteration, and passing trial j (1,283, clean
-       after fourteen iterations) and dpd_top's 1.3 candidate run (1,085, as in release 1.2)
+       after fourteen iterations), dpd_top's 1.3 candidate and release runs (1,085, as in release 1.2) and the
+       derivative's routes at commits cc67014, 433e2b8 and 90d1373 (1,283 each, clean after fourteen iterations;
+       runs, four-lane derivative, Release run at commit cc67014 and after)
    * - W5
      - The sequencer had no room beside the register file.
      - serious

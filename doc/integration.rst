@@ -5,11 +5,11 @@ dpd_top is handed to the chip as one hard block. Its 161 signal pins sit on the 
 supply pins are vertical TopMetal1 straps over the full height, and it draws nothing on TopMetal2. The block is
 routed flat with its six SRAMs inside, so the chip sees a single macro.
 
-These notes describe release 1.2, the 125 MHz part, signed off at commit c9092c3 (runs, release 1.2). Every
-measured figure below is taken from its release run and stands in the tables of the last section. That run
-rebuilt the layout of the second 1.2 candidate (b56b102) exactly, and the 1.3 candidate run of dpd_top (commit
-90e0abc, runs, release 1.3) rebuilt it again byte for byte. Release 1.1 (commit 3bed069) stays available as the
-115 MHz part, and its integration notes are in that commit.
+These notes describe dpd_top as released in release 1.3, the 125 MHz two-lane part, whose layout is that of
+release 1.2 (commit c9092c3, runs, release 1.2). Every measured figure below is taken from the 1.2 release run and
+stands in the tables of the last section; the 1.3 release run (runs, release 1.3) gave the same sign-off figures
+and passed the views' checks again. Release 1.1 (commit 3bed069) stays available as the 115 MHz part, and its
+integration notes are in that commit.
 The 125 MHz design runs core_clk at 8.0 ns against 8.695 ns and changes nothing else at the ports. The outline
 (2,256.96 x 1,103.76 um), the pins, their order and their positions are those of 1.1, and the clock insertion, IR
 drop, power and timing models below are 1.2's own. Each corner now has a max and a min Liberty model
@@ -20,16 +20,17 @@ Two parts
 ---------
 
 The same design is built in two configurations (specification, Configurations). dpd_top, two lanes at 125 MHz, is
-the part that these notes describe and the hand-off. dpd_top_4lane, four lanes at 115 MHz, is the second part of
-release 1.3, which is in preparation: its route closes (runs, four-lane derivative, Closure), but it has no
-release run and no hand-off views yet, and its figures below are not a release's.
+the part that these notes describe and the hand-off. dpd_top_4lane, four lanes at 115 MHz, was to be the second
+part of release 1.3: its route closes, but it is not signed off (runs, release 1.3, and runs, four-lane
+derivative), so it has no hand-off views, and its figures below are not a release's. Its south-edge pin positions
+stand in the table under Pins.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - dpd_top (release 1.2)
-     - dpd_top_4lane (first full pass, not signed off; runs, four-lane derivative)
+     - dpd_top (releases 1.2 and 1.3)
+     - dpd_top_4lane (not signed off; runs, four-lane derivative)
    * - core_clk
      - 8.0 ns (125 MHz)
      - 8.695 ns (115 MHz)
@@ -47,19 +48,21 @@ release run and no hand-off views yet, and its figures below are not a release's
      - the same pitch and offsets, 39 VDD and 40 VSS straps
    * - power on the workload, typical corner
      - 52.0 mW (clock network 8.60 mW)
-     - 44.85 mW (clock network 7.66 mW) on the capped route
+     - 44.85 mW (clock network 7.66 mW) on the first pass's capped route
    * - core_clk insertion and spread at slow
      - spread 0.446 ns over the registers
-     - spread 0.760 ns on the capped route; 0.390 ns at the tree stage with the gated branches balanced
+     - spread 0.521 ns over the registers at the tree stage of the release runs, with the gated branches
+       balanced (0.760 ns on the first pass's capped route)
    * - setup and hold
      - +0.088 ns setup, +0.033 ns hold (fast)
-     - +0.017 ns setup, -0.023 ns hold (fast) on the capped route: not closed
+     - +0.129 ns setup, +0.032 ns hold after the ECO of the run at 90d1373 (the ECO's figures; no sign-off
+       recorded)
    * - cells as placed
      - 46,308
-     - 65,237
+     - 65,237 in the first full pass
    * - chip SDC
      - build/views/dpd_top_chip.sdc, core period 8.0 ns
-     - from the same template at 8.695 ns (``make CONFIG=dpd_top_4lane views``), with its release
+     - from the same template at 8.695 ns (``make CONFIG=dpd_top_4lane views``), once it is signed off
 
 Views
 -----

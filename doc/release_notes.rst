@@ -1,20 +1,26 @@
 dpd_top release notes
 =====================
 
-Release 1.3 (in preparation)
-----------------------------
+Release 1.3
+-----------
 
-Release 1.3 is to hand off dpd_top (two lanes, 125 MHz) and the four-lane derivative dpd_top_4lane (115 MHz)
-together, from one clean run at one commit. It is not released yet; release 1.2 stays the hand-off. What stands:
+Release 1.3 hands off dpd_top, two lanes at 125 MHz, built at commit 433e2b8. A clean clone ran ``make signoff
+CONFIG=dpd_top SIGNOFF_ARGS=--record`` to SIGNOFF PASS (29 checks), every own check, ``make views`` with its checks
+and ``signoff run signoff/dpd_top.toml --release`` (30 checks) (runs, release 1.3). Its layout, interface, figures
+and views are release 1.2's: the release run's figures equal 1.2's row of runs/signoff.csv, and its ECO made the
+same single round. To rebuild it, check out 433e2b8 and run ``make signoff CONFIG=dpd_top``. The later commits
+change documents and, in 90d1373, the ECO's rule for late port registers, which acts only on a port register whose
+clock arrives more than 0.5 ns after the mean; dpd_top's ECO found none above 0.4 ns, so the rule cannot act on
+its layout, but dpd_top was not rebuilt at 90d1373.
 
-- dpd_top's candidate run at commit 90e0abc (runs, release 1.3) passed sign-off, every own check, ``make views``
-  and ``--release``, and rebuilt release 1.2's layout byte for byte: no change since 1.2 altered dpd_top's build.
-  Its interface, figures and views are release 1.2's.
-- The derivative's route closes with the register file in a region and Metal2 held back over it in the global
-  route (runs, four-lane derivative, Closure). Its first clean pass is recorded there; the release run and its
-  views are still to be made.
+dpd_top_4lane, the four-lane part at 115 MHz, is not released. Its route is clean after fourteen router
+iterations in every release run, but its release run at cc67014 failed sign-off on two slew violators and on
+the clock skew of one port register (u_adc_front/sample_valid, 0.596 ns against 0.5 ns). The ECO rules added for
+them brought a run at 90d1373 to setup +0.129 ns and hold +0.032 ns with no violator after three rounds; that
+run's sign-off is not part of this release (runs, release 1.3, and runs, four-lane derivative).
 
-The shared changes since release 1.2 are settings that dpd_top leaves at their values, and checks:
+The shared changes since release 1.2 are settings that dpd_top leaves at their values, ECO rules that do not act
+on its layout, and checks:
 
 - Flow. Two configurations from one RTL, constraints and flow (dpd_top and dpd_top_4lane, make CONFIG=); the
   period from DPD_CORE_PERIOD. Placement settings (routing layers in the placement session, the routability and
@@ -23,7 +29,15 @@ The shared changes since release 1.2 are settings that dpd_top leaves at their v
   tree (off for dpd_top); global-route adjustments over a region (none for dpd_top); a frozen outline as a way to
   size the core.
 - Detailed route. scripts/route_watch.py stops a route still above 2,000 violations after the router's fourth
-  iteration. dpd_top's route had 1,085 there in the candidate run, as in release 1.2.
+  iteration. dpd_top's route had 1,085 there in the release run, as in release 1.2.
+- ECO rounds. The resizer's parasitics source is set to placement before each round's extraction is read, so
+  that repair builds Steiner trees (with the global-routing source it stopped on RSZ-0074 in the derivative); a
+  driver whose net keeps a slew violation through a repair round gets the cell of twice its drive; a port
+  register whose clock arrives more than 0.5 ns after its clock's mean register arrival (the ECO's derated timing)
+  has its clock pin moved to a nearby leaf of its own tree that arrives nearer the mean. dpd_top's ECO ends after
+  round 1 with none of these acting.
+- Views. The derivative's south-edge pin table stands in the integration notes, written by
+  scripts/views/pin_table.py, and ``make check-views-lef`` checks each part's LEF against its own table.
 - Checks. scripts/regfile_report.tcl reads the constraints after the parasitics with the tree marked as built, so
   port budgets count from the tree's mean arrival as in sign-off, and it fails on a failing endpoint of the group
   (seen to fail at 8.0 ns on the derivative's layout). The floorplan check holds the starting utilization to the

@@ -307,5 +307,45 @@ Runs
      - 0
      - 2.418
      - 46,308
+   * - dpd_top 1.3 release run (release_1_3.rst)
+     - 433e2b8 (stages to global route at 5eeb073)
+     - GDS, whole sign-off, views, --release; SIGNOFF PASS
+     - +0.088 (slow, extracted)
+     - 0.00
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 2.418
+     - 46,308
+   * - dpd_top_4lane release run at cc67014 (four_lane.rst)
+     - cc67014
+     - GDS and sign-off, stopped before its last checks; electrical and clocks failed
+     - +0.135 after ECO round 3 (slow, extracted)
+     -
+     - +0.032 after ECO round 3
+     - 0
+     - 0 after iteration 13
+     - 2.781
+     -
+   * - dpd_top_4lane release run at 433e2b8 (four_lane.rst)
+     - 433e2b8 (stages to global route at 5eeb073)
+     - ECO round 4, stopped (setup failing after the clock rule)
+     - -0.598 after ECO round 3 (slow, extracted)
+     - -7.48
+     - +0.032 after ECO round 3
+     - 0
+     - 0 after iteration 13
+     - 2.781
+     -
+   * - dpd_top_4lane run at 90d1373 (release_1_3.rst, four_lane.rst)
+     - 90d1373 (stages to global route at 5eeb073)
+     - ECO met its margins after round 3; sign-off not recorded
+     - +0.129 after ECO round 3 (slow, extracted)
+     -
+     - +0.032 after ECO round 3
+     - 0
+     - 0 after iteration 13
+     - 2.781
+     -
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

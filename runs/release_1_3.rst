@@ -1,55 +1,77 @@
 Release 1.3
 ===========
 
-Release 1.3 is to hand off dpd_top (two lanes, 125 MHz) and the four-lane derivative dpd_top_4lane (115 MHz)
-together: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of the release commit builds and signs off both,
-``make views`` and its checks follow for both, and ``signoff run signoff/NAME.toml --release`` for each. That run
-has not been made. This record holds what stands so far: dpd_top's candidate run, below, and the derivative's
-closure (runs, four-lane derivative, Closure).
+Release 1.3 was to hand off dpd_top (two lanes, 125 MHz) and the four-lane derivative dpd_top_4lane (115 MHz)
+together, from one clean clone at one commit. The release run signed off dpd_top again, with every own check,
+``make views`` and ``--release`` passing. The derivative's run in the same clone routed clean but did not pass
+sign-off (below), so release 1.3 is dpd_top's release run alone, and the derivative's open items stand in
+signoff/pending with their figures.
 
 .. image:: images/release_1_3_layout.png
-   :alt: Final layout of dpd_top from the candidate run (release 1.2's layout), SRAMs labelled, standard cells
-         coloured by unit, the table-row channel framed
+   :alt: Final layout of dpd_top from the release run: SRAMs labelled, standard cells coloured by unit, the
+         table-row channel framed
 
-The picture (runs/images/release_1_3_layout.png) is drawn by scripts/layout_picture.py, at 900 pixels for the
-README, from the candidate run's final DEF.
+The picture (runs/images/release_1_3_layout.png) is drawn by scripts/layout_picture.py at 900 pixels from the
+release run's final DEF. It equals byte for byte the picture drawn from the candidate run's final DEF (below),
+which was release 1.2's.
 
-dpd_top candidate run
----------------------
+The release run
+---------------
 
-``make signoff CONFIG=dpd_top THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit
-90e0abc, with an empty build folder, took 74.4 minutes (4,466 s) and ended with SIGNOFF PASS at dpd_top::
+A clean clone of the project beside its workspace, with an empty build folder, ran both parts side by side, each
+in its own build folder at a pinned thread count:
 
-   N/A   frozen       the configuration freezes nothing
-   N/A   lock         (no locked files beside the clone, so nothing was compared)
+- ``make groute CONFIG=dpd_top THREADS=5`` and ``make groute CONFIG=dpd_top_4lane THREADS=10`` at commit
+  5eeb073, from synthesis to the global route;
+- the clone then moved to commit 433e2b8, which changed flow/eco.tcl (the ECO's rule for late port registers'
+  clocks) and a run record and nothing that the stages up to the global route read. ``make signoff CONFIG=dpd_top
+  THREADS=5 SIGNOFF_THREADS=5 SIGNOFF_ARGS=--record`` and ``make signoff CONFIG=dpd_top_4lane THREADS=10
+  SIGNOFF_THREADS=10 SIGNOFF_ARGS=--record`` rebuilt nothing before the detailed route (the stages depend on the
+  content of their inputs), and built and signed off the rest.
+
+The commits after 433e2b8 change documents only, so a clean clone of the release commit rebuilds the same
+databases.
+
+dpd_top
+~~~~~~~
+
+Flow times at five threads, beside the derivative's run and, for 27 minutes, a CI run: synthesis 52 s, repair
+98 s, clock tree 159 s, global route 544 s, detailed route with the ECO rounds 5,704 s, finish 126 s, GDS 10 s.
+The route had 1,085 violations after the router's fourth iteration and none after its tenth (iteration 9, counting from 0), as in release
+1.2. The ECO ended after round 1 at setup +0.088 ns and hold +0.033 ns with its margins met; its two new rules
+(slew violators that a repair leaves, and port registers' clocks) changed nothing, and no port register's clock
+came within 0.4 ns of the rule's limit. Sign-off (``signoff run signoff/dpd_top.toml -j 5 --record``)::
+
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 6 s
-   PASS  structure    7 of 7 items passed, 18 s
-   PASS  placement    3 of 3 items passed, 21 s
-   PASS  grid         7 of 7 items passed, 33 s
-   PASS  antenna      1 of 1 items passed, 37 s
-   PASS  crossings    7 of 7 items passed, 45 s
-   PASS  equiv        6 of 6 items passed, 48 s
-   PASS  bench        16 of 16 items passed, 68 s
-   PASS  parasitics   3 of 3 items passed, 85 s
-   PASS  electrical   19 of 19 items passed, 85 s
-   PASS  corners      12 of 12 items passed, 86 s
-   PASS  slack        36 of 36 items passed, 86 s
-   PASS  clocks       16 of 16 items passed, 146 s
-   PASS  constrained  19 of 19 items passed, 147 s
-   PASS  exceptions   3 of 3 items passed, 152 s
-   PASS  sdc          23 of 23 items passed, 152 s
-   PASS  macros       15 of 15 items passed, 229 s
-   PASS  coverage     3 of 3 items passed, 231 s
-   PASS  routing      6 of 6 items passed, 239 s
-   PASS  power        4 of 4 items passed, 306 s
-   PASS  gatesim      24 of 24 items passed, 338 s
-   PASS  ir           2 of 2 items passed, 399 s
-   PASS  lvs          12 of 12 items passed, 455 s
-   PASS  rtl          7 of 7 items passed, 475 s
-   PASS  mutants      2 of 2 items passed, 637 s
-   PASS  drc          3 of 3 items passed, 1368 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 65 s
+   PASS  antenna      1 of 1 items passed, 74 s
+   PASS  crossings    7 of 7 items passed, 75 s
+   PASS  placement    3 of 3 items passed, 121 s
+   PASS  parasitics   3 of 3 items passed, 171 s
+   PASS  electrical   19 of 19 items passed, 171 s
+   PASS  slack        36 of 36 items passed, 172 s
+   PASS  corners      12 of 12 items passed, 173 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  coverage     3 of 3 items passed, 174 s
+   PASS  bench        16 of 16 items passed, 192 s
+   PASS  constrained  19 of 19 items passed, 310 s
+   PASS  clocks       16 of 16 items passed, 311 s
+   PASS  exceptions   3 of 3 items passed, 318 s
+   PASS  sdc          23 of 23 items passed, 320 s
+   PASS  routing      6 of 6 items passed, 345 s
+   PASS  power        4 of 4 items passed, 381 s
+   PASS  macros       15 of 15 items passed, 491 s
+   PASS  lvs          12 of 12 items passed, 620 s
+   PASS  ir           2 of 2 items passed, 734 s
+   PASS  gatesim      24 of 24 items passed, 1508 s
+   PASS  rtl          7 of 7 items passed, 1560 s
+   PASS  drc          3 of 3 items passed, 1762 s
+   PASS  mutants      2 of 2 items passed, 1908 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        5 of 5 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -58,50 +80,77 @@ dpd_top candidate run
    die_area_um2=2.4911e+06 core_area_um2=2.4182e+06 cell_area_um2=6.721e+05 wire_length_um=2.5808e+06
    power_mw=51.989 period_ns=8 setup_slack_ns=0.087556 hold_slack_ns=0.032724 timed_endpoints=20337
    exceptions=16 excepted_endpoints=796 max_delays_ns=8
-   SIGNOFF PASS dpd_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The clone stood under /var/cache, away from the project's workspace, so its lock check had no locked files to
-compare (N/A). The figures that --record wrote are those of release 1.2's row: runs/signoff.csv in the clone was
-unchanged after the run. Flow times: synthesis 32 s, scan replacement 2 s, floorplan and grid 3 s, placement
-9 s, scan stitching 5 s, repair 59 s, clock tree 92 s, global route 239 s, detailed route with the ECO rounds
-2,086 s, finish 83 s, GDS 5 s. The route had 1,085 violations after the router's fourth iteration, within
-scripts/route_watch.py's limit of 2,000, as release 1.2's route had.
+The figures that --record wrote are release 1.2's: runs/signoff.csv in the clone was unchanged after the run. The
+own checks of the same target all passed: SCAN SHIFT PASS (2,280 shifts on 8 chains), FOUR STATE PASS, CLOCK
+REPORT PASS, REGFILE REPORT PASS, TOPMETAL2 PASS, the floorplan on the final layout, SPLIT WIRES PASS, VIEWS LEF
+PASS, VIEWS PASS (slow) and (fast), BENCH VARIANTS PASS at 8.0 and 8.695 ns, and TABLE TRACE PASS (seeds 1 to 3).
+From synthesis to the end of the checks the part took 2 hours 36 minutes (03:12 to 05:48 on the run's clock),
+sign-off and checks 43 minutes of it.
 
-The own checks in the same make target all passed: SCAN SHIFT PASS (2,280 shifts on 8 chains), FOUR STATE PASS,
-CLOCK REPORT PASS, REGFILE REPORT PASS (now read as sign-off reads the constraints), TOPMETAL2 PASS, the floorplan
-on the final layout, SPLIT WIRES PASS, VIEWS LEF PASS, VIEWS PASS (slow) and (fast), VIEWS TIMING PASS, BENCH
-VARIANTS PASS and TABLE TRACE PASS (seeds 1 to 3).
-
-The clone was then moved beside the project's workspace (the same file system, so its build stayed as built).
-``make views CONFIG=dpd_top`` wrote the typical model that the checks had not needed (35 s), and ``signoff run
-signoff/dpd_top.toml --release -j 8 --out build/signoff/release`` ran every check again on the same build (541 s)::
+``make views CONFIG=dpd_top THREADS=5`` then wrote the views (45 s), ``make check-views-lef check-views-timing``
+passed (VIEWS LEF PASS: 161 signal pins on the south edge in the order of the pin table, 6 obstructed layers,
+size 2256.96 x 1103.76 um; VIEWS TIMING PASS; 50 s), and ``signoff run signoff/dpd_top.toml --release -j 5 --out
+build/signoff/release`` ran every check again on the same build (1,378 s)::
 
    PASS  lock         3 of 3 items passed, 0 s
    ...
-   PASS  drc          3 of 3 items passed, 388 s
+   PASS  mutants      2 of 2 items passed, 1371 s
    PASS  goals        5 of 5 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every check of the first pass passed again, and lock and record with them.
-
 Against release 1.2
-~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^
 
-The candidate's final DEF and final netlist equal those of the release 1.2 run byte for byte (compared with cmp),
-and its synthesized netlist differs from 1.2's only in the source-line attributes of dpd_top.sv, which moved when
-the lane count became the define DPD_LANES. Its place and global-route DEFs equal 1.2's too (the same comparison
-on ``make CONFIG=dpd_top groute`` in the workspace between commits 9828741 and 90e0abc, seven threads). Every
-figure of the candidate is therefore release 1.2's (runs, release 1.2), and no change since 1.2 altered dpd_top's build: the shared flow
-changes are settings that dpd_top leaves at their values, the route's stop, and checks (release notes, Release
-1.3).
+The release run's figures equal release 1.2's row of runs/signoff.csv, and its ECO rounds, route counts and
+picture equal those of the 1.3 candidate run (commit 90e0abc, below), whose final DEF and netlist equalled 1.2's
+byte for byte. The candidate's build folder was not kept, so the release run's DEF was not compared with cmp.
+Since 1.2 the flow gained settings that dpd_top leaves at their values, the route's stop, three ECO rules that do
+not act on its layout, and checks (release notes, Release 1.3).
 
-What remains
-------------
+dpd_top_4lane
+~~~~~~~~~~~~~
 
-- The release run: both parts from one clean clone of the release commit, with --record, ``make views`` and
-  ``--release`` for both, run side by side in build folders of their own if in series they would take longer
-  than about six hours. dpd_top's flow and sign-off took 74 minutes here; the derivative's route alone took 48
-  minutes at five threads in its closure trial.
-- The derivative's hand-off views (GDS, LEF, Liberty with OCV and output hold, netlist, SPEF, chip SDC at
-  8.695 ns, the south-edge pin positions of its outline).
+The derivative was built in the same clone beside dpd_top at ten threads. Its first release run, at commit
+cc67014, and its second, at 433e2b8, are recorded with their figures in runs/four_lane.rst (Release run at commit
+cc67014, Release run at commit 433e2b8). Both repeated trial j's route exactly (1,283 violations after four router
+iterations, none after fourteen, 19 antenna nets repaired), and neither passed:
+
+- at cc67014 the ECO reached setup +0.135 ns and hold +0.032 ns, and sign-off failed electrical (two nets that
+  the global route takes about 5 mm round the table row, 2.593 ns of slew against 2.507 ns) and clocks (the port
+  register u_adc_front/sample_valid 0.596 ns after core_clk's mean against 0.5 ns), with 21 other checks passed
+  and six not yet seen when the session running it was ended;
+- at 433e2b8 the ECO's new slew rule cleared both nets, but its clock rule, which doubled the drive of the
+  register's leaf buffer and of that buffer's parent, moved a whole subtree earlier; hold repair then lengthened
+  the transmit front's counter paths and setup fell to -0.598 ns in round 3. The run was stopped in round 4.
+
+A third run, with the ECO of commit 90d1373 (a late port register's clock pin moves alone to a nearby leaf of its
+tree), started from the same global route in a clean clone at 12 threads: its route repeated the others' count
+for count, and its ECO moved sample_valid's clock pin from clknet_leaf_23 to clknet_leaf_25 in round 1 (no port
+register was late after it) and doubled the two slew violators' drivers in round 2:
+
+.. code-block:: text
+
+   round   setup (ns)   hold (ns)   violators
+   0       -1.378       -0.105      13
+   1       -0.192       -0.056       2
+   2       -0.124       +0.032       0
+   3       +0.129       +0.032       0          margins met, the ECO ends
+
+The ECO met its margins after round 3 (build/flow_4lane/reports/eco.txt of that run), the first time a
+derivative route has. Its finish and sign-off (``make signoff CONFIG=dpd_top_4lane THREADS=12 SIGNOFF_THREADS=12
+SIGNOFF_ARGS=--record`` in that clone) were still running when this record was committed, so release 1.3 does not
+wait for them: its verdict is not part of this release, and the derivative's open items stay in signoff/pending.
+
+dpd_top candidate run
+---------------------
+
+Before the release run, ``make signoff CONFIG=dpd_top THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in a
+fresh clone of commit 90e0abc, with an empty build folder, took 74.4 minutes (4,466 s) and ended with SIGNOFF PASS
+at dpd_top (28 passed; the lock not applicable, since the clone stood away from the workspace). The clone, moved
+beside the workspace, then passed ``make views`` and ``signoff run signoff/dpd_top.toml --release`` (30 passed).
+Its final DEF and final netlist equalled those of the release 1.2 run byte for byte, and its synthesized netlist
+differed from 1.2's only in the source-line attributes of dpd_top.sv, which moved when the lane count became the
+define DPD_LANES.

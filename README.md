@@ -6,44 +6,39 @@ two-port SRAMs, and drives a 12-bit DAC code. An adaptation engine captures what
 saw, solves for the inverse of the LED by least squares, and rewrites the idle page of each table. An AHB-Lite
 slave on the 100 MHz fabric clock controls the block.
 
-![Final layout of dpd_top from the 1.3 candidate run (release 1.2's layout): SRAMs labelled, standard cells coloured by unit, the table-row channel framed](runs/images/release_1_3_layout.png)
+![Final layout of dpd_top from the release 1.3 run: SRAMs labelled, standard cells coloured by unit, the table-row channel framed](runs/images/release_1_3_layout.png)
 
-Release 1.2, the 125 MHz (8.0 ns) two-lane part, is signed off at commit c9092c3 and is the hand-off
-(runs/release_1_2.rst). Release 1.3, which is to hand off dpd_top and the four-lane derivative dpd_top_4lane
-together from one clean run, is in preparation (runs/release_1_3.rst):
+Release 1.3 hands off dpd_top, two lanes at 125 MHz (8.0 ns), built at commit 433e2b8: `make signoff
+CONFIG=dpd_top SIGNOFF_ARGS=--record` in a clean clone ended with SIGNOFF PASS (29 checks), every own check passed,
+`make views` and its checks passed, and `signoff run signoff/dpd_top.toml --release` passed with 30 checks
+(runs/release_1_3.rst). Its figures are release 1.2's. To rebuild it, check out 433e2b8 and run `make signoff
+CONFIG=dpd_top`. Of the later commits only 90d1373 touches its flow: it changes the ECO's rule for late port
+registers, which acts only above 0.5 ns and found no port register above 0.4 ns in dpd_top's ECO; dpd_top was not
+rebuilt at 90d1373 or later.
 
-- dpd_top's candidate run at commit 90e0abc, `make signoff CONFIG=dpd_top SIGNOFF_ARGS=--record` in a clean clone,
-  ended with SIGNOFF PASS (28 checks passed; the lock check, which had no locked files beside that clone, passed
-  in the run's `--release` pass); every own check passed, `make views` and its checks passed, and `signoff run
-  signoff/dpd_top.toml --release` passed with 30 checks. The run rebuilt release 1.2's layout: its final DEF and
-  netlist equal 1.2's byte for byte, so no change since 1.2 altered dpd_top's build.
-- dpd_top_4lane is the same RTL at LANES = 4 (the define DPD_LANES in designs/dpd_top_4lane.json) at the
-  requirements' 115 MHz (8.695 ns), in a frozen outline of its own with the same ports in the same south-edge
-  order. It meets the update goal of about 32,000 cycles that no signed-off part meets: 31,383 cycles. Its route
-  now closes: with the register file in a region and Metal2 held back over it in the global route (closure trial
-  j), detailed routing was clean after fourteen iterations, where every earlier placement stopped above 2,000
-  violations after four (runs/four_lane.rst, Closure). Its ECO rounds took setup to -0.102 ns
-  and then stopped on a resizer error (RSZ-0074) at nets of the ADC front end whose global route misses a pin,
-  also on a global route made afresh, so the derivative is not signed off.
-- The release run itself, both parts from one clean clone at one commit, is still to be made, and so are the
-  derivative's views.
+dpd_top_4lane, the same RTL at four lanes (the define DPD_LANES) at the requirements' 115 MHz (8.695 ns) in a
+frozen outline of its own with the same ports in the same south-edge order, meets the update goal of about 32,000
+cycles that no signed-off part meets (31,383 cycles), and is not signed off, so release 1.3 is dpd_top's alone.
+The derivative's route is clean. Its release run at cc67014 failed sign-off on two slew violators and one port
+register's clock skew; the ECO rules added for them (commits 5eeb073 and 90d1373) brought a later run's ECO to its
+margins (setup +0.129 ns, hold +0.032 ns), whose sign-off is not recorded here (Open items).
 
-Four lanes come to about twice the requirements' estimate of 34,000 cells as placed (65,237 as placed in the
-derivative's first full pass; two lanes: 46,308).
+Release 1.2 (commit c9092c3) and release 1.1 (commit 3bed069, the 115 MHz two-lane part) stay available; to build
+one, check out its commit and run `make signoff`. Their runs are in runs/release_1_2.rst and runs/release_1_1.rst.
 
-Release 1.1 (commit 3bed069) is signed off at 115 MHz (8.695 ns) and stays available as the 115 MHz two-lane
-part. To build it, check out 3bed069 and run `make signoff`; that commit's locked limits and constraints are at
-8.695 ns. Its run is recorded in runs/release_1_1.rst.
+Four lanes come to about twice the requirements' estimate of 34,000 cells as placed (65,237 as placed in the first full pass of the
+derivative; two lanes: 46,308).
 
 ## Targets and results
 
-The 1.2 figures come from the release 1.2 run (c9092c3); the 1.3 candidate run of dpd_top at 90e0abc rebuilt
-that layout and gave the same figures (runs/release_1_3.rst). The 1.1 figures come from the release 1.1 run (3bed069). These
-columns are signed off. The derivative's column is not: its figures come from its first full pass (bench at
-e43819e, capped route and sign-off at 1fc0971) unless the cell names a closure trial (runs/four_lane.rst), and its
-limits are those of signoff/dpd_top_4lane.limits.toml where they differ.
+The 1.2 figures come from the release 1.2 run (c9092c3); the 1.3 release run of dpd_top (flow at 433e2b8) rebuilt
+that layout and gave the same sign-off figures (runs/release_1_3.rst). The 1.1 figures come from the release 1.1
+run (3bed069). These columns are signed off. The derivative's column is not: unless the cell names another run, its
+figures come from its first full pass (bench at e43819e, capped route and sign-off at 1fc0971), and "release run"
+in it means its release run at cc67014 (runs/four_lane.rst, Release run at commit cc67014); its limits are those
+of signoff/dpd_top_4lane.limits.toml where they differ.
 
-| target | limit | 1.1 at 115 MHz | 1.2 at 125 MHz (1.3 candidate the same) | dpd_top_4lane at 115 MHz (not signed off) | run |
+| target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | dpd_top_4lane at 115 MHz (not signed off) | run |
 |---|---|---|---|---|---|
 | power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | 44.85 mW | release runs; derivative's sign-off power |
 | clock network power on the workload | 12 mW at most (plan) | 8.5 mW | 8.60 mW | 7.66 mW | release runs, sign-off power |
@@ -51,12 +46,12 @@ limits are those of signoff/dpd_top_4lane.limits.toml where they differ.
 | sample rate | 1 sample a cycle | 1.000 | 1.000 | 1.000 | bench workload |
 | update cycles | 62,670 at most at two lanes; 33,600 at four | 59,971 | 59,971 | 31,383 to 31,384 | bench workload, all twelve runs |
 | transmit path and tables bit-exact against the model | exact | exact on every case | exact on every case | exact on every case | bench, all twelve runs |
-| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | +0.017 ns on the capped route; +0.17 ns at global route in closure trial a | release runs, sign-off slack |
+| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | passed in the release run (the ECO's last round +0.135 ns) | release runs, sign-off slack |
 | output timing | no violation | passed | passed | passed | release runs |
-| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | -0.023 ns (fast), open: no ECO round in the capped pass | release runs, sign-off slack |
+| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | passed in the release run (the ECO's last round +0.032 ns) | release runs, sign-off slack |
 | register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | +0.434 ns (read arc) | release runs, make checks |
-| core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.760 ns on the capped route, open; 0.390 ns at the tree stage of trial a | release runs, make checks |
-| clock-pin slew at typical | 150 ps | passed | 134 ps | 201 ps at 15 register-file flops, open | release runs, sign-off clocks |
+| core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.521 ns at the tree stage of the release run (over 5,169 registers), open; 0.760 ns on the capped route | release runs, make checks |
+| clock-pin slew at typical | 150 ps | passed | 134 ps | passed in the release run; its port-register skew failed (0.596 ns against 0.5 ns at sample_valid), open | release runs, sign-off clocks |
 | cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 65,237 (48,943 at synthesis without buffers and ties, at most 102,000) | release runs, sign-off size |
 | die area | 2,500,000 um2 at most; 2,870,000 for the derivative | 2,491,142 um2 | 2,491,142 um2 | 2,858,355 um2 (frozen outline) | release runs, floorplan |
 | starting utilization | 52% +-1 | 51.95% | 51.81% | 52.00% | floorplan check |
@@ -64,17 +59,17 @@ limits are those of signoff/dpd_top_4lane.limits.toml where they differ.
 | pins | all on the south edge, planned order | passed | passed | passed, same order | floorplan check, LEF check |
 | signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | passed | passed | routing, TopMetal2 check |
 | static IR drop | 3% per rail | 0.073% | 0.077% (0.93 mV) | 0.074% | release runs, sign-off ir |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | passed | release runs, sign-off electrical |
-| routing | no marker | 0 | 0 | 3,151 markers on the capped route, open; the closure's routes stopped at about 3,550 violations | release runs, sign-off routing |
-| DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | 604 violations, open | release runs, sign-off drc |
-| LVS | clean | passed (SRAMs as black boxes) | passed (as 1.1) | 123 shorts of the capped route, open | release runs, sign-off lvs |
-| antennas | ratio 200 | passed | passed | 22 nets, open (no repair in the capped pass) | sign-off antenna |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | failed in the release run (2.593 ns against 2.507 ns at wire21726/A), open; the ECO rule added since cleared both nets in the run at 433e2b8 | release runs, sign-off electrical |
+| routing | no marker | 0 | 0 | 0 in the release run (route clean after fourteen iterations) | release runs, sign-off routing |
+| DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | not seen on a clean route (the release run was ended before it), open | release runs, sign-off drc |
+| LVS | clean | passed (SRAMs as black boxes) | passed (as 1.1) | not seen on a clean route, open | release runs, sign-off lvs |
+| antennas | ratio 200 | passed | passed | passed in the release run | sign-off antenna |
 | layout against RTL | equal | passed | passed | passed | release runs, sign-off equiv |
 | bench on both netlists, three random starts and all ones | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | release runs, sign-off gatesim |
 | coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | 99.6% and 98.5% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | 29 of 30 and 18 of 20 | sign-off mutants |
 | scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | 691 to 692 flops, shift passed | make checks |
-| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed | none: come with its release | release runs, make checks |
+| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed in both runs | none: come with its release | release runs, make checks |
 
 The lane count of dpd_top is 2, chosen from trial synthesis (runs/trial_synthesis.rst): 41,095 cells against
 62,182 at four lanes. Its update goal is stated at two lanes; the derivative's at four.
@@ -100,34 +95,34 @@ What the runs leave unchecked:
   there (verification plan, Limits). The netlists clear on the reset's level, and sign-off's gate-level runs pass
   from random starts.
 
-The four-lane derivative dpd_top_4lane is not signed off yet (runs/four_lane.rst); every failing item of its
-first full pass stands in signoff/pending with its figure. What the closure found and left open:
+The four-lane derivative dpd_top_4lane is not signed off (runs/four_lane.rst); its open items stand in
+signoff/pending with their figures. What its closure found and left open:
 
-- The route closes. With the register file in a region at 45% (trial a) or over the band's height at 40% (d),
-  detailed routing stood at 3,549 and 3,572 violations after four iterations (the first pass: 7,559; release 1.2:
-  1,085) and was stopped at the limit of 2,000; 72 to 80% of them lay on Metal2 over the register file, whose own
-  wiring (about a metre inside its region) fills it. Reserving Metal2 at 0.45 in the global route over the
-  register file's region alone (j) moved its vertical wires to Metal4: 1,283 violations after four iterations and
-  clean after fourteen. Reservations over the whole core overflowed the band (b), stopped the hold repair (e) or
-  detoured the crossings through the table row's gap (i); lane regions (c) overflowed the global route; a sparser
-  region (h) and an entry-flop array inside the region (f) did not converge in global placement.
-- The ECO rounds of trial j's route took setup from -1.378 to -0.102 ns in two rounds (hold +0.032 ns, two slew
-  and capacitance violators) and stopped in the third on a net whose global route had lost a pin (RSZ-0074).
-  flow/eco.tcl now runs such a repair again on a fresh global route, and the derivative allows five rounds. The
-  rerun with them repeated the route and rounds 0 to 2 exactly, and in round 3 the repair stopped again after
-  the fresh global route, on a neighbouring net of the ADC front end near the band's east end (RSZ-0074 at
-  2,120 um, 450 um): the global route there does not reach every pin. Until that is found the derivative's ECO
-  ends at setup -0.102 ns, and it has no sign-off run on a closed route (runs/four_lane.rst, Trial j's full
-  route).
-- The core_clk spread was 0.760 ns at slow on the capped route; the tree stage now balances the gated branches
-  (0.390 ns over the registers at the tree stage of trial a, 0.327 ns on the first pass's placement). The
-  register-file entries' clock-pin slew (201 ps at typical on the capped route) awaits a signed-off layout.
-- Lane 0's operand registers moved up to 1.15 ns from the global route's estimate to the capped route; the
-  correlation is to be read again on the closed route.
-- DRC (604 violations), LVS (123 shorts), antennas (22 nets), hold (-0.023 ns) and clock slew in signoff/pending
-  are the capped pass's; the record is open until a clean pass is recorded with --record.
+- The route closes. Reserving Metal2 at 0.45 in the global route over the register file's region (trial j) moved
+  its vertical wires to Metal4: 1,283 violations after four iterations and clean after fourteen, repeated count
+  for count by all three release runs. Earlier placements stopped above 2,000 violations after four iterations
+  (trials a and d at 3,549 and 3,572; the first pass 7,559) or overflowed (b, c, e, i), and a sparser region (h)
+  and an entry-flop array (f) did not converge in global placement.
+- The ECO. With the placement source for the resizer in every round (commit cc67014) the rounds pass where
+  trial j's stopped on RSZ-0074, and the release run at cc67014 reached setup +0.135 ns and hold +0.032 ns. Its
+  sign-off failed electrical and clocks: two nets that the global route takes about 5 mm round the table row kept
+  2.59 ns of slew at slow, and the port register u_adc_front/sample_valid's clock came 0.596 ns after core_clk's
+  mean (limit 0.5 ns); 21 checks passed, and ir, lvs, rtl, mutants, drc and goals were not seen, since the
+  session running it was ended. The slew rule added since cleared both nets in the run at 433e2b8; that run's
+  clock rule (twice the drive on the register's leaf buffer and its parent) moved a whole subtree, and hold
+  repair then cost setup (-0.598 ns), so it was stopped. Commit 90d1373 moves the late register's clock pin alone.
+  In a run at 90d1373 from the same global route the rule moved sample_valid's clock pin in round 1, the slew
+  rule acted in round 2, and the ECO met its margins after round 3: setup +0.129 ns, hold +0.032 ns, no slew
+  or capacitance violator. Its sign-off was still running when release 1.3 was committed, so no verdict of it
+  stands here (runs/release_1_3.rst).
+- The core_clk spread over the registers at the tree stage is 0.521 ns at slow in the release runs, above the
+  plan's 0.5 ns, though the tree balances the gated branches (0.760 ns on the first pass's capped route).
+- Route correlation on the release run's route: three of the ten worst endpoints within 0.15 ns of the global
+  route, seven moved 0.43 to 0.88 ns, all on long wires of the register file's read-address decodes and a lane's
+  result mux, whose capacitance extracts 11 to 22% above the estimate (runs/four_lane.rst, Route correlation of
+  the release run). The ECO rounds recover them.
 - The die_area_um2 goal of the locked limits (at most 2,870,000 um2; the frozen outline's die is 2,858,355 um2)
-  has not been judged by a sign-off run of the derivative since it joined the limits.
+  has not been judged by sign-off: no run of the derivative reached its goals check.
 
 Earlier runs are kept in runs/: the first pass with the narrower table row (first_full_pass.rst), the widened
 row (widened_row.rst), the closure run (closure.rst), the closure rounds (closure_rounds.rst) and release 1.0
@@ -150,9 +145,10 @@ It runs the model's tests, regenerates the test cases and compares them with the
 `signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants` and
 `signoff run signoff/dpd_top_4lane.toml --only lock,design,bench`, builds each configuration through placement
 (`make place`), holds each placed design to the floorplan targets (`make check-floorplan`), and runs
-`signoff run signoff/CONFIG.toml --early build/flow.../repair.odb` on both. It took 16 minutes in a clean clone
-with an empty HOME at commit 64a0628, with two detailed routes running beside it, and 18 minutes at 5ca7c0a beside
-one (12 minutes at a6708ee); the derivative's placement now runs the routability and timing-driven modes.
+`signoff run signoff/CONFIG.toml --early build/flow.../repair.odb` on both. It took 27 minutes in a clean clone
+with an empty HOME at commit 433e2b8, beside the two parts' release runs on all fifteen cores, and 27 minutes at
+90d1373 at the lowest priority beside a twelve-thread route (16 minutes at 64a0628 beside two routes); that is
+above the aim of about 20 minutes on a loaded machine, and it was not timed on an idle one.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
 (detailed route, then rounds of repair on extracted parasitics and incremental route in the router's session),
