@@ -443,5 +443,5 @@ the run record (runs, four-lane derivative, Closure).
      - The derivative's floorplan takes the frozen outline (core_sizing outline: 312 rows, 2,357.76 um), and the
        floorplan check allows 51 to 53%.
      - every trial's floorplan (312 rows, 2,357.76 x 1,179.36 um, gap 121.44 and channel 179.42 um as frozen,
-       52.0% effective utilization); the locked die_area_um2 goal (2,858,355 um2 against at most 2,870,000) is
-       judged at the derivative's next sign-off run, which this work did not reach
+       52.0% effective utilization); the locked die_area_um2 goal (2,858,355 um2 against at most 2,870,000),
+       passed under goals in the derivative's signed-off run at 90d1373 (runs, release 1.3)

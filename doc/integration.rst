@@ -20,17 +20,19 @@ Two parts
 ---------
 
 The same design is built in two configurations (specification, Configurations). dpd_top, two lanes at 125 MHz, is
-the part that these notes describe and the hand-off. dpd_top_4lane, four lanes at 115 MHz, was to be the second
-part of release 1.3: its route closes, but it is not signed off (runs, release 1.3, and runs, four-lane
-derivative), so it has no hand-off views, and its figures below are not a release's. Its south-edge pin positions
-stand in the table under Pins.
+the part that these notes describe in full. dpd_top_4lane, four lanes at 115 MHz, is the second part of release
+1.3, signed off at commit 90d1373 (runs, release 1.3); its figures below come from that run, its south-edge pin
+positions stand in the table under Pins, and ``make CONFIG=dpd_top_4lane views`` writes its views into
+build/views_4lane, with the same files and checks as dpd_top's. Its LEF check passes; its timing check fails at
+hresetn's recovery and removal (up to 64.6 ps from flat timing against 10 ps), so its timing models are not yet a
+hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - dpd_top (releases 1.2 and 1.3)
-     - dpd_top_4lane (not signed off; runs, four-lane derivative)
+     - dpd_top_4lane (release 1.3, run at 90d1373)
    * - core_clk
      - 8.0 ns (125 MHz)
      - 8.695 ns (115 MHz)
@@ -48,21 +50,23 @@ stand in the table under Pins.
      - the same pitch and offsets, 39 VDD and 40 VSS straps
    * - power on the workload, typical corner
      - 52.0 mW (clock network 8.60 mW)
-     - 44.85 mW (clock network 7.66 mW) on the first pass's capped route
+     - 44.1 mW (clock network 7.51 mW)
    * - core_clk insertion and spread at slow
      - spread 0.446 ns over the registers
-     - spread 0.521 ns over the registers at the tree stage of the release runs, with the gated branches
-       balanced (0.760 ns on the first pass's capped route)
+     - 2.705 / 2.873 / 3.561 ns over 5,160 registers (min / mean / max), spread 0.856 ns (0.521 ns at the
+       tree stage); port registers within 0.224 ns of core_clk's mean and 0.472 ns of hclk's
    * - setup and hold
      - +0.088 ns setup, +0.033 ns hold (fast)
-     - +0.129 ns setup, +0.032 ns hold after the ECO of the run at 90d1373 (the ECO's figures; no sign-off
-       recorded)
+     - +0.129 ns setup, +0.032 ns hold (sign-off)
+   * - static IR drop at typical, VDD / VSS (sign-off ir)
+     - 0.077% / 0.068%
+     - 0.057% / 0.055%
    * - cells as placed
      - 46,308
-     - 65,237 in the first full pass
+     - 64,583
    * - chip SDC
      - build/views/dpd_top_chip.sdc, core period 8.0 ns
-     - from the same template at 8.695 ns (``make CONFIG=dpd_top_4lane views``), once it is signed off
+     - build/views_4lane/dpd_top_chip.sdc from the same template, core period 8.695 ns
 
 Views
 -----

@@ -4,7 +4,8 @@ dpd_top release notes
 Release 1.3
 -----------
 
-Release 1.3 hands off dpd_top, two lanes at 125 MHz, built at commit 433e2b8. A clean clone ran ``make signoff
+Release 1.3 hands off dpd_top, two lanes at 125 MHz, built at commit 433e2b8, and the four-lane derivative
+(below). A clean clone ran ``make signoff
 CONFIG=dpd_top SIGNOFF_ARGS=--record`` to SIGNOFF PASS (29 checks), every own check, ``make views`` with its checks
 and ``signoff run signoff/dpd_top.toml --release`` (30 checks) (runs, release 1.3). Its layout, interface, figures
 and views are release 1.2's: the release run's figures equal 1.2's row of runs/signoff.csv, and its ECO made the
@@ -13,11 +14,16 @@ change documents and, in 90d1373, the ECO's rule for late port registers, which 
 clock arrives more than 0.5 ns after the mean; dpd_top's ECO found none above 0.4 ns, so the rule cannot act on
 its layout, but dpd_top was not rebuilt at 90d1373.
 
-dpd_top_4lane, the four-lane part at 115 MHz, is not released. Its route is clean after fourteen router
-iterations in every release run, but its release run at cc67014 failed sign-off on two slew violators and on
-the clock skew of one port register (u_adc_front/sample_valid, 0.596 ns against 0.5 ns). The ECO rules added for
-them brought a run at 90d1373 to setup +0.129 ns and hold +0.032 ns with no violator after three rounds; that
-run's sign-off is not part of this release (runs, release 1.3, and runs, four-lane derivative).
+dpd_top_4lane, the four-lane part at 115 MHz, is signed off at commit 90d1373: ``make signoff
+CONFIG=dpd_top_4lane SIGNOFF_ARGS=--record`` in a clean clone of that commit ended with SIGNOFF PASS (29 checks)
+and every own check passed. It updates its tables in 31,383 cycles against the goal of about 32,000, at setup
++0.129 ns, hold +0.032 ns, 44.1 mW (clock network 7.51 mW) and a die of 2,858,355 um2. Its first release run, at
+cc67014, had failed sign-off on two slew violators and on the clock skew of one port register
+(u_adc_front/sample_valid, 0.596 ns against 0.5 ns); the ECO rules added for them closed both (runs, release 1.3,
+and runs, four-lane derivative). The two parts were signed off at different commits, not in one run of one
+commit.Its views are written and its LEF check passes; their timing check
+fails at hresetn's recovery and removal (up to 64.6 ps from flat timing against 10 ps), so the derivative's views
+are not yet a hand-off.
 
 The shared changes since release 1.2 are settings that dpd_top leaves at their values, ECO rules that do not act
 on its layout, and checks:

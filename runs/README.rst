@@ -339,13 +339,13 @@ Runs
      -
    * - dpd_top_4lane run at 90d1373 (release_1_3.rst, four_lane.rst)
      - 90d1373 (stages to global route at 5eeb073)
-     - ECO met its margins after round 3; sign-off not recorded
-     - +0.129 after ECO round 3 (slow, extracted)
-     -
-     - +0.032 after ECO round 3
+     - GDS, whole sign-off; SIGNOFF PASS
+     - +0.129 (slow, extracted)
+     - 0.00
+     - +0.032
      - 0
-     - 0 after iteration 13
+     - 0
      - 2.781
-     -
+     - 64,583
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

@@ -17,11 +17,16 @@ registers, which acts only above 0.5 ns and found no port register above 0.4 ns 
 rebuilt at 90d1373 or later.
 
 dpd_top_4lane, the same RTL at four lanes (the define DPD_LANES) at the requirements' 115 MHz (8.695 ns) in a
-frozen outline of its own with the same ports in the same south-edge order, meets the update goal of about 32,000
-cycles that no signed-off part meets (31,383 cycles), and is not signed off, so release 1.3 is dpd_top's alone.
-The derivative's route is clean. Its release run at cc67014 failed sign-off on two slew violators and one port
-register's clock skew; the ECO rules added for them (commits 5eeb073 and 90d1373) brought a later run's ECO to its
-margins (setup +0.129 ns, hold +0.032 ns), whose sign-off is not recorded here (Open items).
+frozen outline of its own with the same ports in the same south-edge order, is signed off at commit 90d1373: `make
+signoff CONFIG=dpd_top_4lane SIGNOFF_ARGS=--record` in a clean clone of that commit ended with SIGNOFF PASS (29
+checks) and every own check passed (runs/release_1_3.rst). It meets the update goal of about 32,000 cycles that
+the two-lane part does not (31,383 cycles), with setup +0.129 ns, hold +0.032 ns and 44.1 mW. The two parts were
+not signed off at one commit: dpd_top at 433e2b8, the derivative at 90d1373, whose change to the ECO's rule for
+late port registers cannot act on dpd_top's layout but was not rebuilt there.Its views are written, and their LEF check passes, but
+their timing check fails at hresetn's recovery and removal (up to 64.6 ps from flat timing against 10 ps), so its
+hand-off views are open (Open items).
+
+![Final layout of dpd_top_4lane from its signed-off run at 90d1373](runs/images/four_lane_release.png)
 
 Release 1.2 (commit c9092c3) and release 1.1 (commit 3bed069, the 115 MHz two-lane part) stay available; to build
 one, check out its commit and run `make signoff`. Their runs are in runs/release_1_2.rst and runs/release_1_1.rst.
@@ -33,43 +38,42 @@ derivative; two lanes: 46,308).
 
 The 1.2 figures come from the release 1.2 run (c9092c3); the 1.3 release run of dpd_top (flow at 433e2b8) rebuilt
 that layout and gave the same sign-off figures (runs/release_1_3.rst). The 1.1 figures come from the release 1.1
-run (3bed069). These columns are signed off. The derivative's column is not: unless the cell names another run, its
-figures come from its first full pass (bench at e43819e, capped route and sign-off at 1fc0971), and "release run"
-in it means its release run at cc67014 (runs/four_lane.rst, Release run at commit cc67014); its limits are those
-of signoff/dpd_top_4lane.limits.toml where they differ.
+run (3bed069). The derivative's figures come from its signed-off run at 90d1373 (runs/release_1_3.rst), its bench at four lanes
+from the same sign-off. All three columns are signed off. The derivative's limits are those of
+signoff/dpd_top_4lane.limits.toml where they differ.
 
-| target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | dpd_top_4lane at 115 MHz (not signed off) | run |
+| target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | dpd_top_4lane (1.3) at 115 MHz | run |
 |---|---|---|---|---|---|
-| power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | 44.85 mW | release runs; derivative's sign-off power |
-| clock network power on the workload | 12 mW at most (plan) | 8.5 mW | 8.60 mW | 7.66 mW | release runs, sign-off power |
+| power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | 44.1 mW | release runs; derivative's sign-off power |
+| clock network power on the workload | 12 mW at most (plan) | 8.5 mW | 8.60 mW | 7.51 mW | release runs, sign-off power |
 | input-to-DAC latency | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | bench workload, transmit |
 | sample rate | 1 sample a cycle | 1.000 | 1.000 | 1.000 | bench workload |
-| update cycles | 62,670 at most at two lanes; 33,600 at four | 59,971 | 59,971 | 31,383 to 31,384 | bench workload, all twelve runs |
+| update cycles | 62,670 at most at two lanes; 33,600 at four | 59,971 | 59,971 | 31,383 | bench workload, all twelve runs |
 | transmit path and tables bit-exact against the model | exact | exact on every case | exact on every case | exact on every case | bench, all twelve runs |
-| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | passed in the release run (the ECO's last round +0.135 ns) | release runs, sign-off slack |
+| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | +0.129 ns | release runs, sign-off slack |
 | output timing | no violation | passed | passed | passed | release runs |
-| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | passed in the release run (the ECO's last round +0.032 ns) | release runs, sign-off slack |
-| register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | +0.434 ns (read arc) | release runs, make checks |
-| core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.521 ns at the tree stage of the release run (over 5,169 registers), open; 0.760 ns on the capped route | release runs, make checks |
-| clock-pin slew at typical | 150 ps | passed | 134 ps | passed in the release run; its port-register skew failed (0.596 ns against 0.5 ns at sample_valid), open | release runs, sign-off clocks |
-| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 65,237 (48,943 at synthesis without buffers and ties, at most 102,000) | release runs, sign-off size |
-| die area | 2,500,000 um2 at most; 2,870,000 for the derivative | 2,491,142 um2 | 2,491,142 um2 | 2,858,355 um2 (frozen outline) | release runs, floorplan |
+| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | +0.032 ns | release runs, sign-off slack |
+| register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | +0.651 ns (read arc), entry-gate enables +2.930 ns | release runs, make checks |
+| core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.856 ns, open (0.521 ns at the tree stage) | release runs, make checks |
+| clock-pin slew at typical | 150 ps | passed | 134 ps | 124 ps; register-file entries at most 109 ps at slow | release runs, sign-off clocks |
+| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 64,583 (59,480 at synthesis; at most 102,000) | release runs, sign-off size |
+| die area | 2,500,000 um2 at most; 2,870,000 for the derivative | 2,491,142 um2 | 2,491,142 um2 | 2,858,355 um2 (frozen outline), goal passed | release runs, floorplan |
 | starting utilization | 52% +-1 | 51.95% | 51.81% | 52.00% | floorplan check |
 | aspect | about 2:1, long edge south | 2.07:1 | 2.07:1 | 2.00:1 | floorplan check |
 | pins | all on the south edge, planned order | passed | passed | passed, same order | floorplan check, LEF check |
 | signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | passed | passed | routing, TopMetal2 check |
-| static IR drop | 3% per rail | 0.073% | 0.077% (0.93 mV) | 0.074% | release runs, sign-off ir |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | failed in the release run (2.593 ns against 2.507 ns at wire21726/A), open; the ECO rule added since cleared both nets in the run at 433e2b8 | release runs, sign-off electrical |
-| routing | no marker | 0 | 0 | 0 in the release run (route clean after fourteen iterations) | release runs, sign-off routing |
-| DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | not seen on a clean route (the release run was ended before it), open | release runs, sign-off drc |
-| LVS | clean | passed (SRAMs as black boxes) | passed (as 1.1) | not seen on a clean route, open | release runs, sign-off lvs |
-| antennas | ratio 200 | passed | passed | passed in the release run | sign-off antenna |
+| static IR drop | 3% per rail | 0.073% | 0.077% (0.93 mV) | 0.057% | release runs, sign-off ir |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | passed | release runs, sign-off electrical |
+| routing | no marker | 0 | 0 | 0 | release runs, sign-off routing |
+| DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | passed (as 1.1) | release runs, sign-off drc |
+| LVS | clean | passed (SRAMs as black boxes) | passed (as 1.1) | passed (as 1.1) | release runs, sign-off lvs |
+| antennas | ratio 200 | passed | passed | passed | sign-off antenna |
 | layout against RTL | equal | passed | passed | passed | release runs, sign-off equiv |
 | bench on both netlists, three random starts and all ones | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | release runs, sign-off gatesim |
 | coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | 99.6% and 98.5% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | 29 of 30 and 18 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | 29 of 30 and 17 of 20 | sign-off mutants |
 | scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | 691 to 692 flops, shift passed | make checks |
-| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed in both runs | none: come with its release | release runs, make checks |
+| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed in both runs | LEF passed; models fail at hresetn (64.6 ps), open | release runs, make checks |
 
 The lane count of dpd_top is 2, chosen from trial synthesis (runs/trial_synthesis.rst): 41,095 cells against
 62,182 at four lanes. Its update goal is stated at two lanes; the derivative's at four.
@@ -95,34 +99,30 @@ What the runs leave unchecked:
   there (verification plan, Limits). The netlists clear on the reset's level, and sign-off's gate-level runs pass
   from random starts.
 
-The four-lane derivative dpd_top_4lane is not signed off (runs/four_lane.rst); its open items stand in
-signoff/pending with their figures. What its closure found and left open:
+The four-lane derivative dpd_top_4lane is signed off (runs/four_lane.rst, runs/release_1_3.rst), and
+signoff/pending holds no row. What its closure found and left open:
 
 - The route closes. Reserving Metal2 at 0.45 in the global route over the register file's region (trial j) moved
   its vertical wires to Metal4: 1,283 violations after four iterations and clean after fourteen, repeated count
-  for count by all three release runs. Earlier placements stopped above 2,000 violations after four iterations
-  (trials a and d at 3,549 and 3,572; the first pass 7,559) or overflowed (b, c, e, i), and a sparser region (h)
-  and an entry-flop array (f) did not converge in global placement.
-- The ECO. With the placement source for the resizer in every round (commit cc67014) the rounds pass where
-  trial j's stopped on RSZ-0074, and the release run at cc67014 reached setup +0.135 ns and hold +0.032 ns. Its
-  sign-off failed electrical and clocks: two nets that the global route takes about 5 mm round the table row kept
-  2.59 ns of slew at slow, and the port register u_adc_front/sample_valid's clock came 0.596 ns after core_clk's
-  mean (limit 0.5 ns); 21 checks passed, and ir, lvs, rtl, mutants, drc and goals were not seen, since the
-  session running it was ended. The slew rule added since cleared both nets in the run at 433e2b8; that run's
-  clock rule (twice the drive on the register's leaf buffer and its parent) moved a whole subtree, and hold
-  repair then cost setup (-0.598 ns), so it was stopped. Commit 90d1373 moves the late register's clock pin alone.
-  In a run at 90d1373 from the same global route the rule moved sample_valid's clock pin in round 1, the slew
-  rule acted in round 2, and the ECO met its margins after round 3: setup +0.129 ns, hold +0.032 ns, no slew
-  or capacitance violator. Its sign-off was still running when release 1.3 was committed, so no verdict of it
-  stands here (runs/release_1_3.rst).
-- The core_clk spread over the registers at the tree stage is 0.521 ns at slow in the release runs, above the
-  plan's 0.5 ns, though the tree balances the gated branches (0.760 ns on the first pass's capped route).
-- Route correlation on the release run's route: three of the ten worst endpoints within 0.15 ns of the global
-  route, seven moved 0.43 to 0.88 ns, all on long wires of the register file's read-address decodes and a lane's
-  result mux, whose capacitance extracts 11 to 22% above the estimate (runs/four_lane.rst, Route correlation of
-  the release run). The ECO rounds recover them.
-- The die_area_um2 goal of the locked limits (at most 2,870,000 um2; the frozen outline's die is 2,858,355 um2)
-  has not been judged by sign-off: no run of the derivative reached its goals check.
+  for count by each of its three runs since (at cc67014, 433e2b8 and 90d1373).
+- The ECO needed three rules that dpd_top never used: the placement source for the resizer in every round
+  (RSZ-0074 had stopped it), twice the drive for the driver of a net that keeps a slew violation through a repair
+  (two nets that the global route takes about 5 mm round the table row), and the clock pin of a port register
+  more than 0.5 ns late moved alone to a nearby leaf of its tree (u_adc_front/sample_valid, 0.596 ns after the
+  mean in the run at cc67014). Doubling that register's leaf buffer and its parent instead moved a whole subtree
+  and cost setup (-0.598 ns in the run at 433e2b8). The two nets' long global routes themselves are not changed.
+- The core_clk spread over the registers is 0.856 ns at slow on the final layout (0.521 ns at the tree stage),
+  above the plan's 0.5 ns; sign-off's port-register skew passes (0.472 ns on hclk, 0.224 ns on core_clk).
+- Route correlation: three of the ten worst endpoints within 0.15 ns of the global route, seven moved 0.43 to
+  0.88 ns, all on long wires of the register file's read-address decodes and a lane's result mux, whose
+  capacitance extracts 11 to 22% above the estimate (runs/four_lane.rst, Route correlation of the release run).
+  The ECO rounds recover them.
+- The two parts were signed off at different commits (dpd_top at 433e2b8, the derivative at 90d1373), not in one
+  run of one commit as release 1.3 planned; a run of both at one commit is still to be made.
+- The derivative's timing models fail `make check-views-timing` at hresetn's recovery and removal: 64.6 ps at
+  slow and 22.2 ps at fast from flat timing against the check's 10 ps, the removal read up to 58.4 ps more
+  optimistically (against at least 0.115 ns of slack); the cause was not found. Its `signoff run --release` was
+  still running when this was committed, so it is not claimed.
 
 Earlier runs are kept in runs/: the first pass with the narrower table row (first_full_pass.rst), the widened
 row (widened_row.rst), the closure run (closure.rst), the closure rounds (closure_rounds.rst) and release 1.0
