@@ -22,17 +22,15 @@ signoff CONFIG=dpd_top_4lane SIGNOFF_ARGS=--record` in a clean clone of that com
 checks) and every own check passed (runs/release_1_3.rst). It meets the update goal of about 32,000 cycles that
 the two-lane part does not (31,383 cycles), with setup +0.129 ns, hold +0.032 ns and 44.1 mW. The two parts were
 not signed off at one commit: dpd_top at 433e2b8, the derivative at 90d1373, whose change to the ECO's rule for
-late port registers cannot act on dpd_top's layout but was not rebuilt there.Its views are written, and their LEF check passes, but
-their timing check fails at hresetn's recovery and removal (up to 64.6 ps from flat timing against 10 ps), so its
+late port registers cannot act on dpd_top's layout, though dpd_top was not rebuilt there. The derivative's views are written,
+and their LEF check passes, but their timing check fails at hresetn's recovery and removal (up to 64.6 ps from flat timing against 10 ps), so its
 hand-off views are open (Open items).
-
-![Final layout of dpd_top_4lane from its signed-off run at 90d1373](runs/images/four_lane_release.png)
 
 Release 1.2 (commit c9092c3) and release 1.1 (commit 3bed069, the 115 MHz two-lane part) stay available; to build
 one, check out its commit and run `make signoff`. Their runs are in runs/release_1_2.rst and runs/release_1_1.rst.
 
-Four lanes come to about twice the requirements' estimate of 34,000 cells as placed (65,237 as placed in the first full pass of the
-derivative; two lanes: 46,308).
+Four lanes come to about twice the requirements' estimate of 34,000 cells as placed (64,583 as placed in the
+derivative's signed-off run, whose layout picture is in runs/four_lane.rst; two lanes: 46,308).
 
 ## Targets and results
 
