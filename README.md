@@ -171,7 +171,7 @@ write to build/checks_4lane, and its sign-off configuration is signoff/dpd_top_4
 and signs off both configurations from one clean checkout, one after the other; with CONFIG on the command line it
 runs that one only (`make signoff CONFIG=dpd_top` signs off dpd_top alone, as release 1.3 did). The derivative's
 own checks are the layout checks (scan shift, clock tree, regfile group, TopMetal2, floorplan on the final layout,
-split wires); the RTL and bench checks run at two lanes in dpd_top's, and its views come with its release.
+split wires); the RTL and bench checks run at two lanes in dpd_top's, and `make CONFIG=dpd_top_4lane views` writes its views into build/views_4lane.
 `make CONFIG=dpd_top_4lane trial-reports` writes the path classes at placement and global route, the regfile
 report at placement and the global route's congestion map on Metal2 to Metal5 with its picture;
 scripts/guide_density.tcl gives the cell density in a guide's region at any stage; `make route-correlation`
