@@ -15,8 +15,8 @@ clock arrives more than 0.5 ns after the mean; dpd_top's ECO found none above 0.
 its layout, but dpd_top was not rebuilt at 90d1373.
 
 dpd_top_4lane, the four-lane part at 115 MHz, is signed off at commit 90d1373: ``make signoff
-CONFIG=dpd_top_4lane SIGNOFF_ARGS=--record`` in a clean clone of that commit ended with SIGNOFF PASS (29 checks)
-and every own check passed. It updates its tables in 31,383 cycles against the goal of about 32,000, at setup
+CONFIG=dpd_top_4lane SIGNOFF_ARGS=--record`` in a clean clone of that commit ended with SIGNOFF PASS (29 checks),
+every own check passed, and ``signoff run signoff/dpd_top_4lane.toml --release`` passed with 30 checks. It updates its tables in 31,383 cycles against the goal of about 32,000, at setup
 +0.129 ns, hold +0.032 ns, 44.1 mW (clock network 7.51 mW) and a die of 2,858,355 um2. Its first release run, at
 cc67014, had failed sign-off on two slew violators and on the clock skew of one port register
 (u_adc_front/sample_valid, 0.596 ns against 0.5 ns); the ECO rules added for them closed both (runs, release 1.3,

@@ -217,8 +217,12 @@ Every other check of the 183 inputs and 112 outputs at each corner stayed within
 clock-to-output within 1 ps). The models read hresetn's removal up to 58.4 ps more optimistically than flat
 timing, against at least 0.115 ns of slack; the cause was not found (dpd_top's models pass the same check, and
 the derivative's hresetn reaches about the same 371 hclk registers over a wider outline). So the derivative's
-views are written but not accepted: its hand-off is open on this item. ``signoff run
-signoff/dpd_top_4lane.toml --release`` on the same build was still running when this record was committed.
+views are written but not accepted: its hand-off is open on this item.
+
+``signoff run signoff/dpd_top_4lane.toml -D flow=build/flow_4lane --release -j 14 --out build/signoff/release_4lane``
+then ran every check again on the same build (841 s) and ended with SIGNOFF PASS dpd_top_4lane: 30 passed (lock
+and record among them: the record compared its 18 items with the row that the first pass wrote); not
+applicable: frozen, rebuilt, levels, faults.
 
 dpd_top candidate run
 ---------------------

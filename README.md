@@ -19,7 +19,8 @@ rebuilt at 90d1373 or later.
 dpd_top_4lane, the same RTL at four lanes (the define DPD_LANES) at the requirements' 115 MHz (8.695 ns) in a
 frozen outline of its own with the same ports in the same south-edge order, is signed off at commit 90d1373: `make
 signoff CONFIG=dpd_top_4lane SIGNOFF_ARGS=--record` in a clean clone of that commit ended with SIGNOFF PASS (29
-checks) and every own check passed (runs/release_1_3.rst). It meets the update goal of about 32,000 cycles that
+checks), every own check passed, and `signoff run signoff/dpd_top_4lane.toml --release` passed with 30 checks
+(runs/release_1_3.rst). It meets the update goal of about 32,000 cycles that
 the two-lane part does not (31,383 cycles), with setup +0.129 ns, hold +0.032 ns and 44.1 mW. The two parts were
 not signed off at one commit: dpd_top at 433e2b8, the derivative at 90d1373, whose change to the ECO's rule for
 late port registers cannot act on dpd_top's layout, though dpd_top was not rebuilt there. The derivative's views are written,
@@ -119,8 +120,8 @@ signoff/pending holds no row. What its closure found and left open:
   run of one commit as release 1.3 planned; a run of both at one commit is still to be made.
 - The derivative's timing models fail `make check-views-timing` at hresetn's recovery and removal: 64.6 ps at
   slow and 22.2 ps at fast from flat timing against the check's 10 ps, the removal read up to 58.4 ps more
-  optimistically (against at least 0.115 ns of slack); the cause was not found. Its `signoff run --release` was
-  still running when this was committed, so it is not claimed.
+  optimistically (against at least 0.115 ns of slack); the cause was not found. Its `signoff run --release`
+  passed (30 checks) on the same build.
 
 Earlier runs are kept in runs/: the first pass with the narrower table row (first_full_pass.rst), the widened
 row (widened_row.rst), the closure run (closure.rst), the closure rounds (closure_rounds.rst) and release 1.0
