@@ -215,8 +215,10 @@ give as input setup and hold):
 
 Every other check of the 183 inputs and 112 outputs at each corner stayed within the check's 10 ps (output
 clock-to-output within 1 ps). The models read hresetn's removal up to 58.4 ps more optimistically than flat
-timing, against at least 0.115 ns of slack; the cause was not found (dpd_top's models pass the same check, and
-the derivative's hresetn reaches about the same 371 hclk registers over a wider outline). So the derivative's
+timing, against at least 0.115 ns of slack; the cause was not found. On dpd_top's views of this run the same
+check differs by 4.6 ps at slow (slack 2.7033 ns flat, 2.6987 ns in the model), where the flat recovery path from
+hresetn arrives at 7.596 ns; on the derivative's it arrives at 8.182 ns, 0.59 ns later, and the model's required
+time is the one to read first (build/views_4lane/check_timing, flat_slow.txt and model_slow.txt). So the derivative's
 views are written but not accepted: its hand-off is open on this item.
 
 ``signoff run signoff/dpd_top_4lane.toml -D flow=build/flow_4lane --release -j 14 --out build/signoff/release_4lane``
