@@ -50,6 +50,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 HASH      := $(BUILD)/hash
 
 .DELETE_ON_ERROR:
+.PHONY: unit-tests
 .PHONY: power-sources help synth floorplan pdn place check-floorplan cts groute route eco finish all signoff clean-flow ci model-test cases-check FORCE
 
 help:
@@ -386,7 +387,12 @@ cases-check:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-ci: model-test cases-check
+# Unit benches: the clock-domain handshake under a skewed source reset, and the adaptation engine at LANES 2 to 6
+unit-tests:
+	tests/unit/run_cdc.sh
+	tests/unit/run_engine.sh
+
+ci: model-test cases-check unit-tests
 	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_function
 	signoff run signoff/dpd_top_4lane.toml --only lock,design,bench -j $(CI_THREADS) --out build/signoff/ci_function_4lane
 	$(MAKE) CONFIG=dpd_top place check-floorplan

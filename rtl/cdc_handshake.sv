@@ -34,10 +34,14 @@ module cdc_handshake #(
     logic [RESPONSE_WIDTH-1:0] response_hold;
 
     // SOURCE: HELD REQUEST
-    // Follows the request while idle and freezes for the whole handshake. It has no reset and stays frozen
-    // through a source reset, so a reset in mid-handshake cannot change what the destination reads.
+    // Follows the request while idle and freezes for the whole handshake. Its load enable is the single flop
+    // hold_open, which the source reset clears, so a reset asserted at any time, with any skew between the
+    // flops it reaches, cannot open the hold in mid-handshake. The hold has no reset and stays frozen through
+    // a source reset, so a reset in mid-handshake cannot change what the destination reads.
+    logic hold_open;
+
     always_ff @(posedge source_clk) begin
-        if (source_ready) begin
+        if (hold_open) begin
             request_hold <= source_request;
         end
     end
@@ -63,7 +67,13 @@ module cdc_handshake #(
     );
 
     // SOURCE: CONTROL
-    assign source_ready = !request_flag && !releasing && !acknowledge_seen && source_peer_ready;
+    // idle_seen is what source_ready was before the hold had a flop of its own. hold_open is set one cycle
+    // ahead of source_ready: at source_done in a handshake's last cycle, and otherwise in the cycle after
+    // idle_seen rises (after a source reset or an abort). It clears at source_start.
+    logic idle_seen;
+
+    assign idle_seen    = !request_flag && !releasing && !acknowledge_seen && source_peer_ready;
+    assign source_ready = hold_open && idle_seen;
     assign source_abort = (request_flag || releasing) && !source_peer_ready;
     assign source_done  = releasing && !acknowledge_seen && source_peer_ready;
 
@@ -85,6 +95,14 @@ module cdc_handshake #(
             releasing    <= 1'b1;
         end else if (source_done) begin
             releasing <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge source_clk or negedge source_rst_n) begin
+        if (!source_rst_n) begin
+            hold_open <= 1'b0;
+        end else begin
+            hold_open <= (idle_seen && !source_start) || source_done;
         end
     end
 

@@ -140,9 +140,18 @@ module normalizer (
     end
 
     // WRITE REQUEST
+    // The diagonal load is taken once, when the pass starts, so that all nine diagonal entries get the same one.
+    logic [15:0] load_taken;
     logic [18:0] loaded;
 
-    assign loaded        = {1'b0, scaled} + (stage_diagonal[4] ? {3'd0, diag_load} : 19'd0);
+    always_ff @(posedge pass_clk or negedge rst_n) begin
+        if (!rst_n)
+            load_taken <= '0;
+        else if (start)
+            load_taken <= diag_load;
+    end
+
+    assign loaded        = {1'b0, scaled} + (stage_diagonal[4] ? {3'd0, load_taken} : 19'd0);
     assign request       = issue || stage_valid[4];
     assign request_write = stage_valid[4];
     assign request_addr  = stage_valid[4] ? stage_addr[4] : read_entry;

@@ -347,6 +347,32 @@ module engine_tb;
         check_success();
     endtask
 
+    // The update adds the diagonal load in effect when its normalize starts: meta[1] is applied in
+    // accumulate, after the update started with meta[5], and meta[5] again in mid-normalize.
+    task automatic test_load_change();
+        diag_load    = 16'(meta[5]);
+        check_tables = 1'b1;
+        use_held     = 1'b0;
+        write_page   = 1'b1;
+        writes       = 0;
+        dones        = 0;
+        tab_begins   = 0;
+        stream_start = -1;
+        fork
+            pulse(START);
+            play_stream();
+        join
+        wait_phase(3'd3);
+        wait_cycles(100);
+        diag_load = 16'(meta[1]);
+        wait_phase(3'd4);
+        wait_cycles(60);
+        diag_load = 16'(meta[5]);
+        wait_idle();
+        wait_cycles(2);
+        check_success();
+    endtask
+
     // MAIN
     initial begin
         if (!$value$plusargs("vectors=%s", vectors))
@@ -370,6 +396,8 @@ module engine_tb;
             test_abort();
         else if (test == "pivot")
             test_pivot();
+        else if (test == "load_change")
+            test_load_change();
         else
             fail("unknown test");
 

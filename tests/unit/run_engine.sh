@@ -72,6 +72,10 @@ write("restart", slots, x, y, 0x40)
 x, y = pairs(11, 16, 0.90)
 write("abort", valid(x, y), x, y, 0x40)
 
+# a load applied in accumulate is taken, one applied in mid-normalize is not: tables of 0x40 alone
+x, y = pairs(9, 18, 0.95)
+write("load_change", valid(x, y), x, y, 0x40, 5982)
+
 # no light at all: a zero load leaves the first pivot at zero
 x, _ = pairs(30, 17, 0.95)
 y = [0] * 1024
@@ -93,7 +97,7 @@ for lanes in $lanes_list; do
         "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$build/lanes$lanes.build.log" 2>&1
 
     for run in random_d2:update random_d65:update random_d37:update saturate_dim:update saturate_cube:update \
-               restart:restart abort:abort pivot:pivot; do
+               restart:restart abort:abort pivot:pivot load_change:load_change; do
         case_name=${run%%:*}
         test_name=${run##*:}
         log=$build/lanes$lanes.$case_name.log
