@@ -82,9 +82,10 @@ the plan and failed. The plan and the specification were changed as stated, and 
    * - R11
      - The block took the whole 3% IR-drop limit, although the chip's grid above the block adds its own drop.
      - minor
-     - The 3% limit stays. The straps are sized for 2%, fed at the chip's TopMetal2 crossings, and dpd_top
-       integration, section Power, gives the drop and the feed points.
-     - sign-off ir check
+     - The block takes 0.5% of the 3% limit (6 mV) and the chip's grid from the pads to the feed points the
+       other 2.5%. The straps are sized for 2%, fed at the chip's TopMetal2 crossings, and dpd_top integration,
+       section Power, gives the drop and the feed points.
+     - sign-off ir check, which holds each part to 0.5% (ir_drop_pct in its limits)
    * - R12
      - The density of the south band was not shown, and one estimate put the area under table0 (AHB slave,
        crossings, tap 0) near 80%.
@@ -445,3 +446,41 @@ the run record (runs, four-lane derivative, Closure).
      - every trial's floorplan (312 rows, 2,357.76 x 1,179.36 um, gap 121.44 and channel 179.42 um as frozen,
        52.0% effective utilization); the locked die_area_um2 goal (2,858,355 um2 against at most 2,870,000),
        passed under goals in the derivative's signed-off run at 90d1373 (runs, release 1.3)
+
+Two faults were found in the 1.3 RTL by working cases through it at the interface's rules. Both were mended in
+the RTL, and both parts were laid out again from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 36 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - hresetn asserted in mid-handshake, reaching request_flag a few hundred ps before the acknowledge
+       synchronizer and just before an hclk edge. The held request loaded whenever source_ready, an AND of flops
+       that the reset moves in opposite directions, so it could take the bank at its reset values (bypass, reset
+       gain) or another access word, which the core then applied. u_event_cdc has the same form under
+       core_rst_n.
+     - serious
+     - cdc_handshake loads the held request only while the single flop hold_open is set, which the source reset
+       clears. Normal handshakes keep their timing, and source_ready rises one source cycle later after a reset or
+       an abort.
+     - tests/unit/cdc_tb.sv, skewed_reset (dpd_top verification, Unit benches)
+   * - X2
+     - An apply with a new DIAG_LOAD in mid-normalize. The normalizer read the live shadow as each diagonal entry
+       left its pipeline, so the nine entries got two different loads and the tables matched neither.
+     - serious
+     - The normalizer registers the load when normalize starts. The interface states which load an update takes.
+       The engine's other inputs from the shadows (use_held at the start, write_page, which never moves while
+       busy) are read once.
+     - tests/unit/engine_tb.sv, load_change
+
+The answering side's held response has the same form under the destination reset. It loads only while the core
+answers, and once the core has answered (acknowledge set) its access state is the reset state, so a reset then
+leaves its load enable closed. A reset whose arrival falls in the very cycle in which the core answers can still
+let the acknowledge pulse reach the hclk side, which would then complete the access with OKAY instead of ERROR.
+No test covers that case; it is listed as an open weakness.

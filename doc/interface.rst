@@ -258,7 +258,8 @@ core loads its shadows from that bank in step with the pipeline: gain, the ADC s
 use_held and auto_swap in apply cycle A, the bias and clip levels in cycle A + 2, and bypass in cycle A + 3. The
 sample that meets the new gain at stage 2 therefore meets the new bias and clip levels at stage 4 and the new
 bypass bit at stage 5, and every sample sees either the whole old or the whole new configuration. Every core cycle
-is a sample boundary, whether it holds a valid sample or not.
+is a sample boundary, whether it holds a valid sample or not. An update adds the diagonal load in effect when its
+normalize starts, to all nine diagonal entries.
 
 A refused command sets a sticky flag in STATUS (bits 14 to 12). The flags clear on a STATUS read.
 

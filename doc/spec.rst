@@ -220,7 +220,8 @@ Normalize
 Let ``M`` be the largest of the 54 sums. The shared exponent is ``e = max(0, bitlen(M) - 16)`` (0 when ``M = 0``),
 and each entry becomes ``sat(rhu(E, e), 18)``. Normalized values are read as Q1.16 and are at most 1.0. The
 diagonal load ``lambda`` (unsigned, 16 bits, Q1.16) is then added to each diagonal entry ``G[i][i]`` (entry
-``i * (i + 3) / 2``), saturated to 18 bits. The exponent is reported in the status.
+``i * (i + 3) / 2``), saturated to 18 bits. The normalizer registers ``lambda`` from the core's shadow when normalize
+starts, so all nine entries get the same load. The exponent is reported in the status.
 
 Solve
 ~~~~~
@@ -618,7 +619,9 @@ Crossings
 Every signal between the two clocks passes a sync_bit or is held for a whole four-phase handshake. The request
 and acknowledge of each handshake pass a sync_bit. The requesting side holds its data from before the request
 rises until the acknowledge falls, and the answering side holds its answer from before the acknowledge rises until
-the request falls.
+the request falls. The requesting side's hold loads only while one flop, hold_open, is set; the source reset clears
+it, so a reset asserted at any time, with any skew between the flops it reaches, cannot reload the hold in
+mid-handshake.
 
 .. list-table:: Crossings
    :header-rows: 1

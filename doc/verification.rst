@@ -326,6 +326,28 @@ A settle count of 11 instead of 9 after the scale steps only lengthens the updat
 update duration catches it. The workload, commands, core_reset, delays and pivot runs fail with 59,986 or 59,987
 cycles, above the two-lane range.
 
+Unit benches
+------------
+
+Two unit benches check what the top-level bench cannot reach. ``make unit-tests`` runs both, and CI runs it.
+
+- tests/unit/cdc_tb.sv (tests/unit/run_cdc.sh, Icarus) runs three handshakes through cdc_handshake, with
+  source and destination clocks of 10.0 and 8.0 ns, and checks each response. It then asserts the source reset in
+  mid-handshake with skew: request_flag and releasing are cleared 0.1 ns before a source clock edge, as if the
+  reset reached them first, and the reset reaches the other flops 0.1 ns after the edge. destination_data must
+  not change while the destination sees the request, and must still hold the request four source cycles later.
+  A static timing run does not time the assertion of a reset and a zero-delay simulation cannot show the skew, so
+  this bench stands for both.
+- tests/unit/engine_tb.sv (tests/unit/run_engine.sh, Verilator) runs the adaptation engine alone at LANES 2 to 6
+  on cases from the reference model and checks every table word. The load_change test starts an update with a
+  diagonal load of 5,982, applies 0x40 in accumulate and 5,982 again 60 cycles into normalize, and expects the
+  tables of 0x40.
+
+Both benches were run on the RTL before the mends of design review X1 and X2 (commit 5f5b465's parent with the
+benches of 5f5b465). The skewed reset changed destination_data from 0xA5 to 0x00 in mid-handshake, and
+load_change got 768 of 768 table words wrong at LANES 2 and 4. At commit 5f5b465 every test passes, with the
+engine's update cycles unchanged.
+
 Limits
 ------
 

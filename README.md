@@ -61,7 +61,7 @@ signoff/dpd_top_4lane.limits.toml where they differ.
 | aspect | about 2:1, long edge south | 2.07:1 | 2.07:1 | 2.00:1 | floorplan check |
 | pins | all on the south edge, planned order | passed | passed | passed, same order | floorplan check, LEF check |
 | signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | passed | passed | routing, TopMetal2 check |
-| static IR drop | 3% per rail | 0.073% | 0.077% (0.93 mV) | 0.057% | release runs, sign-off ir |
+| static IR drop | 0.5% per rail, the block's share of the 3% limit | 0.073% | 0.077% (0.93 mV) | 0.057% | release runs, sign-off ir |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | passed | release runs, sign-off electrical |
 | routing | no marker | 0 | 0 | 0 | release runs, sign-off routing |
 | DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | passed (as 1.1) | release runs, sign-off drc |
