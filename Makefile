@@ -50,7 +50,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 HASH      := $(BUILD)/hash
 
 .DELETE_ON_ERROR:
-.PHONY: unit-tests
+.PHONY: unit-tests interface-figures
 .PHONY: power-sources help synth floorplan pdn place check-floorplan cts groute route eco finish all signoff clean-flow ci model-test cases-check FORCE
 
 help:
@@ -391,6 +391,10 @@ cases-check:
 unit-tests:
 	tests/unit/run_cdc.sh
 	tests/unit/run_engine.sh
+
+# The interface's cycle figures measured on the RTL (update durations, first pair, table window); about 20 minutes
+interface-figures:
+	tests/unit/run_interface.sh
 
 ci: model-test cases-check unit-tests
 	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_function

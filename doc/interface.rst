@@ -83,6 +83,9 @@ Ports
 In functional mode scan_en and scan_mode are held low. scan_out is driven low by the RTL; the scan chains are
 stitched after synthesis.
 
+Either clock may run at any frequency up to its nominal one. The cycle figures of the crossings, the table window
+and the update hold at the nominal clocks.
+
 AHB-Lite slave
 --------------
 
@@ -96,6 +99,9 @@ flops. Accesses to the command register and to core resources (the status snapsh
 table window) insert wait states until the core has answered, and a read takes its data from the core's answer in
 the same cycle as ahb_hreadyout rises. An ERROR response takes two cycles, the first with ahb_hreadyout low, as the
 protocol requires.
+
+Bits outside the fields read as zero and are ignored on write, so a COMMAND write with bits 7:0 clear is a write
+of zero.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -114,7 +120,8 @@ protocol requires.
      - CONFIG
      - RW
      - 0x00000001
-     - bit 0 bypass, bit 1 auto_swap, bit 2 use_held
+     - bit 0 bypass, bit 1 auto_swap, bit 2 use_held. An update takes use_held when it starts and auto_swap
+       when tabulate ends.
    * - 0x008
      - GAIN
      - RW
@@ -200,10 +207,11 @@ ahb_irq is registered and is high from the cycle after ``IRQ_STATUS & IRQ_ENABLE
 cycle after it becomes zero. Update done is set when the new page is in effect at stage 5 (with auto_swap), or
 when the engine ends a successful update (without it). Update error is set each
 time the engine's error status changes from none to pivot or abort, which includes an aborted capture. Both events
-cross to hclk through a four-phase handshake.
+cross to hclk through a four-phase handshake. An event sets its bit even in the cycle in which a write of 1 clears
+it.
 
-Writes to ID, STATUS and the counters are ignored with OKAY and no wait state. A read of COMMAND returns zero with
-one wait state, like any register read. A misaligned address gets ERROR. Writes to the configuration registers
+Outside a core reset, writes to ID, STATUS and the counters are ignored with OKAY and no wait state, and a read of
+COMMAND returns zero with one wait state, like any register read. A misaligned address gets ERROR. Writes to the configuration registers
 (CONFIG to DIAG_LOAD) change only the hclk-side copies. They reach the core with the apply command.
 
 Commands
@@ -211,8 +219,8 @@ Commands
 
 A write to COMMAND with one or more bits set runs those commands in one crossing to the core. The write holds
 ahb_hreadyout low until the core has acted on the commands and the handshake has ended, so commands take effect in
-the order in which they are written and the next transfer sees their result. A write of zero completes with one
-wait state and no crossing. Commands of one write run in three steps: apply, clear and abort first, then
+the order in which they are written and the next transfer sees their result. Outside a core reset, a write of zero
+completes with one wait state and no crossing. Commands of one write run in three steps: apply, clear and abort first, then
 set_valid0, set_valid1, swap and trigger (after the engine has gone idle from an abort), then start. So set_valid1
 with swap in one write selects page 1, trigger with start refuses the start, and abort with start begins a new
 update.
@@ -220,7 +228,8 @@ update.
 Start, trigger and abort are registered in the core before they reach the engine, so the engine acts on each one
 core cycle after its step. The write still completes only after the engine has acted, and an accepted start or
 trigger counts as busy from its step on. An abort that reaches the engine in the last cycle of an update comes too
-late: the update ends normally and the abort is ignored, as it is when the engine is idle.
+late: the update ends normally and the abort is ignored, as it is when the engine is idle. An abort while only the
+page swap is pending (busy set, phase 0) is ignored, and the update ends normally.
 
 .. list-table:: COMMAND bits
    :header-rows: 1
@@ -268,31 +277,44 @@ Update duration
 
 An update runs for a fixed number of core cycles that depends on the lane count alone. It does not depend on the
 data or on the delay found. The duration is counted from the completion of the COMMAND write that starts the
-update to the rise of ahb_irq with the done interrupt enabled. The capture takes its first pair in the first cycle
-in which dac_valid and adc_valid are both high. If that cycle comes after the write has completed, as when the
-samples begin with the update, the duration is counted from that cycle instead.
+update to the first hclk edge that samples ahb_irq high, with the done interrupt enabled. The capture takes its
+first pair in the first cycle in which dac_valid and adc_valid are both high. If that cycle comes after the write
+has completed, as when the samples begin with the update, the duration is counted from that cycle instead, and the
+first pair then names the core clock edge after which it stands at the pins. When pairs are already flowing, the
+first pair is the one at the pins 7 to 9 core cycles before the write completes. After a restart the duration
+counts from the first pair of the capture that completes.
 
 .. list-table::
    :header-rows: 1
 
    * - lanes
-     - duration
+     - with a capture
+     - from a held capture (use_held)
    * - 2
      - 59,960 to 59,973 core cycles
+     - 58,929 to 58,937 core cycles
    * - 3
      - 40,966 to 40,979 core cycles
+     - 39,935 to 39,944 core cycles
    * - 4
      - 31,373 to 31,386 core cycles
+     - 30,341 to 30,350 core cycles
    * - 5
      - 25,617 to 25,631 core cycles
+     - 24,587 to 24,595 core cycles
    * - 6
      - 21,785 to 21,798 core cycles
+     - 20,754 to 20,762 core cycles
 
-The ranges hold at the nominal clocks, with auto_swap set or clear. They contain the spread of the command and
-interrupt crossings, widened by two core cycles on each side. At two lanes the engine ends the update 59,962 cycles
-after the first pair (capture 1,028, align 30,734, accumulate 25,964, normalize 114, solve 559, tabulate 1,563),
-and ahb_irq rises 8 or 9 core cycles later. An update from a held capture (use_held) has no capture phase and is
-shorter, and a gap in the pairs restarts the capture and makes the update longer.
+The ranges hold with core_clk at 8.0 ns and, at four lanes, at 8.695 ns, with auto_swap set or clear. They contain
+the spread of the command and interrupt crossings, widened by two core cycles on each side. An update from a held
+capture has no capture phase and counts from the completion of the write alone.
+
+The engine ends the update in the cycle after the edge 59,962 cycles after the first pair at two lanes (capture
+1,028, align 30,734, accumulate 25,964, normalize 114, solve 559, tabulate 1,563) and 31,375 at four lanes
+(capture 1,028, align 15,408, accumulate 13,473, normalize 114, solve 559, tabulate 793). With core_clk at 8.0 ns,
+ahb_irq is sampled high 7 or 8 core cycles later, and 9 or 10 with auto_swap, which adds the page swap; at
+8.695 ns it is one cycle sooner. A gap in the pairs restarts the capture and makes the update longer.
 
 STATUS fields
 ~~~~~~~~~~~~~
@@ -309,10 +331,11 @@ STATUS fields
        finished update's page swap is pending (from the cycle of done until the new page is in effect)
    * - 3:1
      - phase
-     - 0 idle, 1 capture, 2 align, 3 accumulate, 4 normalize, 5 solve, 6 tabulate
+     - 0 idle, 1 capture, 2 align, 3 accumulate, 4 normalize, 5 solve, 6 tabulate; 0 also while busy waits for
+       the page swap after tabulate
    * - 5:4
      - error
-     - result of the last update or capture: 0 none, 1 pivot, 2 abort
+     - result of the last update or capture: 0 none, 1 pivot, 2 abort; cleared when an update or capture starts
    * - 6
      - active_page
      - page used at stage 5
@@ -339,7 +362,7 @@ STATUS fields
      - sticky, also set by a swap to a page that is not valid
    * - 21:15
      - delay
-     - round-trip delay found by the last align, 2 to 65
+     - round-trip delay found by the last align, 2 to 65; 0 until the first align after a core reset
    * - 27:22
      - exponent
      - shared exponent of the last normalize
@@ -360,8 +383,9 @@ Table accesses go to port B of the table SRAMs through the core. A read returns 
 - any access to a core resource (STATUS, the counters, the table window, COMMAND) while core_rst_n is asserted or
   its release has not yet been seen on the hclk side.
 
-A table access takes about six core cycles and two synchronizer delays in each direction, so it completes in
-roughly ten to fifteen hclk cycles.
+A table access takes about six core cycles and two synchronizer delays in each direction. At the nominal clocks a
+write gets 10 to 12 wait states and a read 12 to 14, so an access completes at most 16 hclk cycles after its
+address phase.
 
 Port B of a table is shared between the table writer and the AHB window. The two never meet, because the window
 is refused while busy. Port A reads the active page every cycle, and a window write never goes to the active page,
@@ -389,7 +413,8 @@ Resets
    * - core_rst_n
      - 100 ns
      - transmit and ADC pipelines, configuration shadows (to the register reset values), clip counters, page
-       valid flags, active page (0), the engine (idle, error none), the core side of every crossing
+       valid flags, active page (0), the engine (idle, error none, delay and exponent 0), the core side of every
+       crossing
      - the SRAM contents; the core flops that hold snapshots and table read data
    * - hresetn
      - 100 ns
@@ -416,6 +441,8 @@ return to idle, and the clear of the transmit pipeline, with margin.
 - Both together: every register takes its reset value.
 
 While core_rst_n is asserted, or until its release has been seen on the hclk side, the slave answers every access
-to a core resource with ERROR. Register accesses on the hclk side are answered normally.
+to a core resource with ERROR. While the core reset is seen, every access to COMMAND, STATUS and the counters gets
+ERROR, reads, writes of zero and ignored writes included. Register accesses on the hclk side are answered
+normally.
 
 In scan mode (scan_mode high) both reset synchronizers are bypassed, so the tester controls both resets directly.

@@ -311,10 +311,12 @@ Update cycle count
      - 59,962
 
 The budget column is the estimate of the plan, and the RTL column counts core cycles from the first pair to done
-in the bench at two lanes. Align and accumulate scale inversely with the lane count, and the rest does not. The
-goal is 62,670 cycles at two lanes: 33,600 at four lanes (32,000 and 5%) with align (15,504) and accumulate
-(13,566) once more. The bench measures from the first pair to the rise of ahb_irq, which adds the done interrupt's
-crossing (8 or 9 core cycles), and reports 59,971.
+in the bench at two lanes. Align and accumulate scale inversely with the lane count. Tabulate evaluates one point
+every two cycles at two lanes and one a cycle from three lanes on (793 cycles at four lanes). Capture, normalize
+and solve do not change. The goal is 62,670 cycles at two lanes: 33,600 at four lanes (32,000 and 5%) with align
+(15,504) and accumulate (13,566) once more. The bench measures from the first pair to the hclk edge that samples
+ahb_irq high, which adds the done interrupt's crossing (7 or 8 core cycles, and 9 or 10 with auto_swap, which adds
+the page swap), and reports 59,971.
 
 Memories
 --------
@@ -1008,12 +1010,12 @@ The grid has three layers of its own and leaves TopMetal2 to the chip.
      - followpins on every row
    * - Metal5
      - horizontal
-     - straps across the core and over every SRAM, where they cross the macro's Metal4 supply pins (VDD! and
-       VDDARRAY! to VDD, VSS! to VSS) and join them by vias
+     - straps over every SRAM, where they cross the macro's Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS!
+       to VSS) and join them by vias
    * - TopMetal1
      - vertical
-     - straps over the full height, joined to the followpins by via stacks and to the Metal5 straps, and used as
-       the block's VDD and VSS pins
+     - straps over the full height, joined to the followpins by via stacks and to the Metal5 straps over the
+       SRAMs, and used as the block's VDD and VSS pins
    * - TopMetal2
      -
      - nothing

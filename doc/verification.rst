@@ -343,6 +343,13 @@ Two unit benches check what the top-level bench cannot reach. ``make unit-tests`
   diagonal load of 5,982, applies 0x40 in accumulate and 5,982 again 60 cycles into normalize, and expects the
   tables of 0x40.
 
+tests/unit/interface_tb.sv (``make interface-figures``, tests/unit/run_interface.sh) measures the interface's cycle
+figures at the ports of dpd_top at LANES 2 to 6, with core_clk at 8.0 and 8.695 ns, auto_swap clear and set, and
+twelve hclk phases, three runs each. At commit 5f5b465 it gave the ranges that the interface states under Update
+duration and Table window. The table's ranges with a capture hold at 8.0 ns. At 8.695 ns the two-, three- and
+six-lane updates read one cycle below them (59,959, 40,965 and 21,784), and the four-lane update stays inside
+(31,373 to 31,377).
+
 Both benches were run on the RTL before the mends of design review X1 and X2 (commit 5f5b465's parent with the
 benches of 5f5b465). The skewed reset changed destination_data from 0xA5 to 0x00 in mid-handshake, and
 load_change got 768 of 768 table words wrong at LANES 2 and 4. At commit 5f5b465 every test passes, with the
