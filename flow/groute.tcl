@@ -68,14 +68,12 @@ global_connect
 set_route_adjustments
 set report_file $build_dir/reports/groute.txt
 # ALLOW_CONGESTION=1 keeps an overflowing route for a first look at the
-# layout. Such a database is not fit for sign-off. Every incremental route
+# layout. Such a database is not fit for sign-off. Every whole route
 # would spend all its iterations on the overflow, so they are cut short.
 set forced [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)}]
 set route_args [list -congestion_report_file $build_dir/reports/groute_congestion.rpt -verbose]
-set incremental_args {}
 if {$forced} {
     lappend route_args -allow_congestion -congestion_iterations 5
-    set incremental_args -allow_congestion
 } else {
     lappend route_args -congestion_iterations 50
 }
@@ -95,15 +93,15 @@ close $report
 # Nets that cross the table strip detour through the channel, so some wires
 # are far longer than placement estimated.
 # Each block of repair runs inside an incremental route, so that the nets it
-# changes are routed again before they are timed. An incremental route that
-# ends in overflow is replaced by a whole route, which removes it in a minute
-# with its extra iterations.
+# changes are routed again before they are timed. The block then ends with a
+# whole route. Without -allow_congestion, an incremental route with overflow
+# reroutes the congested nets in up to 30 rounds before it gives up, which
+# took over 90 minutes in the derivative; the whole route removes the same
+# overflow in minutes with its extra iterations.
 proc end_incremental_route {} {
-    global route_args incremental_args
-    if {[catch {global_route -end_incremental {*}$incremental_args} message]} {
-        puts "Incremental route failed ($message), routing the whole design again"
-        global_route {*}$route_args
-    }
+    global route_args
+    global_route -end_incremental -allow_congestion
+    global_route {*}$route_args
 }
 
 global_route -start_incremental
