@@ -93,25 +93,31 @@ close $report
 # Nets that cross the table strip detour through the channel, so some wires
 # are far longer than placement estimated.
 # Each block of repair runs inside an incremental route, so that the nets it
-# changes are routed again before they are timed. The block then ends with a
-# whole route. Without -allow_congestion, an incremental route with overflow
-# reroutes the congested nets in up to 30 rounds before it gives up, which
-# took over 90 minutes in the derivative; the whole route removes the same
-# overflow in minutes with its extra iterations.
+# changes are routed again before they are timed. The incremental route
+# allows congestion, and the block ends with a whole route. Without
+# -allow_congestion, an update with overflow reroutes the congested nets in up
+# to 30 rounds and then stops the stage (GRT-0232): in the derivative it took
+# over 90 minutes, or stopped repair_electrical after power recovery on a
+# one-track overflow over the register file. The whole route removes such an
+# overflow with its extra iterations.
+proc start_incremental_route {} {
+    global_route -start_incremental -allow_congestion
+}
+
 proc end_incremental_route {} {
     global route_args
     global_route -end_incremental -allow_congestion
     global_route {*}$route_args
 }
 
-global_route -start_incremental
+start_incremental_route
 strengthen_long_net_drivers
 estimate_parasitics -global_routing
 repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 end_incremental_route
 
-global_route -start_incremental
+start_incremental_route
 estimate_parasitics -global_routing
 repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $setup_margin
 
