@@ -389,10 +389,18 @@ set route_args [list \
     -verbose 1]
 set round 0
 extract_apart $round
+# Setup is repaired by sizing first. A path whose long routed wires sizing
+# cannot mend is then buffered: in dpd_top at 5f5b465 the core's register
+# read path into u_access_cdc extracted 0.87 ns slower than its global-route
+# estimate, across nets of 0.12 to 0.23 pF, and sizing alone took it from
+# -0.738 to -0.781 ns in a round.
 proc eco_repairs {} {
     global route_slew_margin route_cap_margin eco_setup_margin eco_hold_margin
     repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $eco_setup_margin
+    if {[sta::worst_slack_cmd max] * 1e9 < $eco_setup_margin} {
+        repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+    }
     repair_hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 }
 
