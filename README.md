@@ -8,24 +8,24 @@ slave on the 100 MHz fabric clock controls the block.
 
 ![Final layout of dpd_top from the release 1.3 run: SRAMs labelled, standard cells coloured by unit, the table-row channel framed](runs/images/release_1_3_layout.png)
 
-Release 1.3 hands off dpd_top, two lanes at 125 MHz (8.0 ns), built at commit 433e2b8: `make signoff
-CONFIG=dpd_top SIGNOFF_ARGS=--record` in a clean clone ended with SIGNOFF PASS (29 checks), every own check passed,
-`make views` and its checks passed, and `signoff run signoff/dpd_top.toml --release` passed with 30 checks
-(runs/release_1_3.rst). Its figures are release 1.2's. To rebuild it, check out 433e2b8 and run `make signoff
-CONFIG=dpd_top`. Of the later commits only 90d1373 touches its flow: it changes the ECO's rule for late port
-registers, which acts only above 0.5 ns and found no port register above 0.4 ns in dpd_top's ECO; dpd_top was not
-rebuilt at 90d1373 or later.
+The RTL from commit 5f5b465 on carries two mends (doc/design_review.rst, X1 and X2): the held request of every
+clock-domain handshake loads only while one flop that the source reset clears is set, so a source reset with skew
+can no longer reload it in mid-handshake, and an update takes one diagonal load, the one in effect when its
+normalize starts. Both mends have unit benches that failed before them (`make unit-tests`). The static IR drop is
+now held to the block's 0.5% share of the 3% limit by both parts' locked limits.
 
-dpd_top_4lane, the same RTL at four lanes (the define DPD_LANES) at the requirements' 115 MHz (8.695 ns) in a
-frozen outline of its own with the same ports in the same south-edge order, is signed off at commit 90d1373: `make
-signoff CONFIG=dpd_top_4lane SIGNOFF_ARGS=--record` in a clean clone of that commit ended with SIGNOFF PASS (29
-checks), every own check passed, and `signoff run signoff/dpd_top_4lane.toml --release` passed with 30 checks
-(runs/release_1_3.rst). It meets the update goal of about 32,000 cycles that
-the two-lane part does not (31,383 cycles), with setup +0.129 ns, hold +0.032 ns and 44.1 mW. The two parts were
-not signed off at one commit: dpd_top at 433e2b8, the derivative at 90d1373, whose change to the ECO's rule for
-late port registers cannot act on dpd_top's layout, though dpd_top was not rebuilt there. The derivative's views are written,
-and their LEF check passes, but their timing check fails at hresetn's recovery and removal (up to 64.6 ps from flat timing against 10 ps), so its
-hand-off views are open (Open items).
+The mended RTL is not yet signed off in either part (Open items, runs/release_1_4.rst). dpd_top's layout of it (flow at 4b0f53f)
+has a clean detailed route but no sign-off yet: its ECO had not met its margins (round 0 at setup -0.810 ns, on the
+core's register read path into the access handshake). The derivative has no layout of the mended RTL: its global-route stage needed three flow
+changes (commits dbdb869, d8d5b97 and 4b0f53f) and was stopped for time once they were in.
+
+The last signed-off layouts are release 1.3's, built from the RTL before the mends. dpd_top: commit 433e2b8,
+`make signoff CONFIG=dpd_top SIGNOFF_ARGS=--record` in a clean clone ended with SIGNOFF PASS (29 checks), every
+own check, `make views` with its checks and `signoff run signoff/dpd_top.toml --release` (30 checks) passed
+(runs/release_1_3.rst); its figures are release 1.2's. dpd_top_4lane, the same RTL at four lanes at 115 MHz in a
+frozen outline of its own: commit 90d1373, SIGNOFF PASS (29 checks), every own check, and --release (30 checks)
+passed; its views' timing check fails at hresetn's recovery and removal (64.6 ps against 10 ps). To rebuild
+either, check out its commit and run `make signoff CONFIG=...`. Those layouts hold faults X1 and X2.
 
 Release 1.2 (commit c9092c3) and release 1.1 (commit 3bed069, the 115 MHz two-lane part) stay available; to build
 one, check out its commit and run `make signoff`. Their runs are in runs/release_1_2.rst and runs/release_1_1.rst.
@@ -79,7 +79,28 @@ The lane count of dpd_top is 2, chosen from trial synthesis (runs/trial_synthesi
 
 ## Open items
 
-Neither release misses a target, and signoff/pending holds no row of dpd_top. What 1.2 passes with less margin:
+The mended RTL (5f5b465 and later):
+
+- dpd_top: no sign-off of the mended RTL yet. Its detailed route at 4b0f53f is clean; the ECO started at setup
+  -0.810 ns (slow, extracted) on the core's register read path from u_core_ctrl.access_word to
+  u_access_cdc/response_hold, whose nets of 0.12 to 0.23 pF extract about 0.8 ns slower than the global route
+  estimates (runs/release_1_4.rst).
+- dpd_top_4lane has no layout of the mended RTL, so it has no sign-off, views or own checks of it
+  (signoff/pending). Its global-route stage at 5f5b465 stayed over 90 minutes in FastRoute's congestion loop; at
+  dbdb869 the resizer's own incremental update stopped it (GRT-0232); at d8d5b97 its last whole route left 37
+  edges of overflow over the register file (GRT-0116). Commit 4b0f53f leaves up to 100 edges of overflow to the
+  detailed router; that run was stopped for time during the global route. Whether the detailed route clears such
+  an overflow is not known.
+- The answering side's held response of a handshake has the form that X1 mended, under the destination reset. A
+  reset that arrives in the very cycle in which the core answers can let the acknowledge reach the hclk side, which
+  would complete the access with OKAY instead of ERROR (doc/design_review.rst). No test covers it.
+- The interface's update ranges with a capture hold at 8.0 ns; at 8.695 ns the two-, three- and six-lane updates
+  read one cycle below them (`make interface-figures`; doc/verification.rst, Unit benches).
+- The derivative's timing models (views) failed their check at hresetn in release 1.3, and the cause was not
+  found; there is no derivative layout of the mended RTL on which to look again.
+
+Release 1.3's layouts (RTL before the mends) miss no target, and their figures are in the table above. What 1.2
+passes with less margin:
 
 - Detailed routing moves table0's B_MEN path 0.48 ns from the global route's estimate, along 18 cells that each
   extract a little above their estimate. The other nine of the ten worst endpoints move 0.07 to 0.16 ns, about
@@ -140,16 +161,20 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs
+It runs the model's tests, regenerates the test cases and compares them with the committed ones, runs the unit
+benches (`make unit-tests`: the handshake under a skewed source reset, and the adaptation engine at LANES 2 to 6
+with a diagonal load applied in mid-normalize), runs
 `signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants` and
 `signoff run signoff/dpd_top_4lane.toml --only lock,design,bench`, builds each configuration through placement
 (`make place`), holds each placed design to the floorplan targets (`make check-floorplan`), and runs
 `signoff run signoff/CONFIG.toml --early build/flow.../repair.odb` on both. It took 27 minutes in a clean clone
 with an empty HOME at commit 433e2b8, beside the two parts' release runs on all fifteen cores, and 27 minutes at
 90d1373 at the lowest priority beside a twelve-thread route (16 minutes at 64a0628 beside two routes); that is
-above the aim of about 20 minutes on a loaded machine, and it was not timed on an idle one.
+above the aim of about 20 minutes on a loaded machine, and it was not timed on an idle one. With the unit benches
+it took 29 minutes at commit 19b8ec2, at the lowest priority beside two layout runs.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
+Other targets: `make interface-figures` (the interface's cycle figures measured on the RTL, about 20 minutes),
+`make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
 (detailed route, then rounds of repair on extracted parasitics and incremental route in the router's session),
 `make finish`, `make all` (to GDS), `make views` (the hand-off views in build/views, with the chip SDC written from
 the layout's clock arrivals), and `make signoff`, which rebuilds everything from a clean checkout, runs the whole
@@ -187,7 +212,7 @@ the derivative's feed points from its grid.
 | rtl/ | SystemVerilog, one module per file |
 | model/ | bit-exact reference model, its tests, and the generator of tests/cases |
 | tb/ | self-checking top-level testbench |
-| tests/ | test cases written by the model, unit bench of the adaptation engine |
+| tests/ | test cases written by the model; unit benches of the adaptation engine and the handshake, and the bench that measures the interface's cycle figures |
 | constraints/ | SDC for the func and shift modes, and the template of the chip top's SDC |
 | flow/ | ORFS synthesis settings and the project's own openroad stages |
 | scripts/ | the project's own checks, pin order, layout picture, view scripts |
