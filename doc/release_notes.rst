@@ -1,6 +1,26 @@
 dpd_top release notes
 =====================
 
+After release 1.3
+-----------------
+
+These changes are on main and not yet released, because neither part's layout of the mended RTL has passed
+sign-off (runs, release 1.4).
+
+- RTL. cdc_handshake loads its held request only while the flop hold_open is set, which the source reset clears
+  (design review X1); source_ready rises one source cycle later after a reset or an abort, and normal handshakes
+  keep their timing. The normalizer registers the diagonal load when normalize starts (X2). Latency, update
+  durations and table access times are unchanged.
+- Tests. Unit benches of the handshake under a skewed source reset and of the engine with a load applied in
+  mid-normalize, both seen to fail before the mends and run by ``make ci``; a bench that measures the interface's
+  cycle figures (``make interface-figures``).
+- Limits. Both parts' locked limits hold the static IR drop to the block's 0.5% share of the 3% limit.
+- Flow. Incremental global routes allow congestion and each repair block ends with a whole route, which may leave
+  up to 100 edges of overflow to the detailed router; the ECO buffers a path that sizing cannot mend.
+- Documents. The interface gives the held-capture update durations, the first pair's edge, the table window's
+  bound, the diagonal load's rule and the core-reset rules in full; the specification's lane scaling of tabulate
+  and its power-grid rows are corrected.
+
 Release 1.3
 -----------
 
