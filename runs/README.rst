@@ -347,5 +347,45 @@ Runs
      - 0
      - 2.781
      - 64,583
+   * - dpd_top, mended RTL (release_1_4.rst)
+     - 5f5b465
+     - ECO round 2, stopped (sizing left the register read path failing)
+     - -0.781 after ECO round 1 (slow, extracted)
+     -
+     - +0.030 after ECO round 1
+     - 0
+     - 0
+     - 2.418
+     -
+   * - dpd_top_4lane, mended RTL (release_1_4.rst)
+     - 5f5b465
+     - global route, stopped after 90 minutes in the congestion loop
+     -
+     -
+     -
+     -
+     - not routed
+     - 2.781
+     -
+   * - dpd_top_4lane, mended RTL (release_1_4.rst)
+     - dbdb869 and d8d5b97
+     - global route, stopped by GRT-0232 and GRT-0116 (37 edges)
+     -
+     -
+     -
+     - 37 edges (d8d5b97)
+     - not routed
+     - 2.781
+     -
+   * - dpd_top, mended RTL (release_1_4.rst)
+     - 47a8df9, repeated at 4b0f53f (stages to the clock tree at 5f5b465)
+     - ECO round 2, stopped (register read path unchanged by the round)
+     - -0.987 after ECO round 1 (slow, extracted); -0.06 at global route
+     - -0.13 at global route
+     - +0.033 after ECO round 1
+     - 0
+     - 0 after iteration 9
+     - 2.418
+     -
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

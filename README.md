@@ -14,9 +14,10 @@ can no longer reload it in mid-handshake, and an update takes one diagonal load,
 normalize starts. Both mends have unit benches that failed before them (`make unit-tests`). The static IR drop is
 now held to the block's 0.5% share of the 3% limit by both parts' locked limits.
 
-The mended RTL is not yet signed off in either part (Open items, runs/release_1_4.rst). dpd_top's layout of it (flow at 4b0f53f)
-has a clean detailed route but no sign-off yet: its ECO had not met its margins (round 0 at setup -0.810 ns, on the
-core's register read path into the access handshake). The derivative has no layout of the mended RTL: its global-route stage needed three flow
+The mended RTL is not signed off in either part (Open items, runs/release_1_4.rst). dpd_top's layout of it (flow
+at 47a8df9, whose stages equal 4b0f53f's for dpd_top) routes clean, but misses setup by 0.81 ns after the detailed
+route and 0.99 ns after one ECO round, on the core's register read path into the access handshake, whose cells
+the placement put on both sides of the table row; the run was stopped in the ECO and has no sign-off. The derivative has no layout of the mended RTL: its global-route stage needed three flow
 changes (commits dbdb869, d8d5b97 and 4b0f53f) and was stopped for time once they were in.
 
 The last signed-off layouts are release 1.3's, built from the RTL before the mends. dpd_top: commit 433e2b8,
@@ -38,7 +39,7 @@ derivative's signed-off run, whose layout picture is in runs/four_lane.rst; two 
 The 1.2 figures come from the release 1.2 run (c9092c3); the 1.3 release run of dpd_top (flow at 433e2b8) rebuilt
 that layout and gave the same sign-off figures (runs/release_1_3.rst). The 1.1 figures come from the release 1.1
 run (3bed069). The derivative's figures come from its signed-off run at 90d1373 (runs/release_1_3.rst), its bench at four lanes
-from the same sign-off. All three columns are signed off. The derivative's limits are those of
+from the same sign-off. All three columns are signed off, and all are layouts of the RTL before the mends. The derivative's limits are those of
 signoff/dpd_top_4lane.limits.toml where they differ.
 
 | target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | dpd_top_4lane (1.3) at 115 MHz | run |
@@ -81,10 +82,13 @@ The lane count of dpd_top is 2, chosen from trial synthesis (runs/trial_synthesi
 
 The mended RTL (5f5b465 and later):
 
-- dpd_top: no sign-off of the mended RTL yet. Its detailed route at 4b0f53f is clean; the ECO started at setup
-  -0.810 ns (slow, extracted) on the core's register read path from u_core_ctrl.access_word to
-  u_access_cdc/response_hold, whose nets of 0.12 to 0.23 pF extract about 0.8 ns slower than the global route
-  estimates (runs/release_1_4.rst).
+- dpd_top has no sign-off of the mended RTL. Its detailed route is clean after ten iterations and one antenna
+  repair, and the ECO read setup -0.810 ns (slow, extracted) after the route and -0.987 ns after round 1, on the
+  path from u_core_ctrl.access_word[3] through the register read mux to u_access_cdc/response_hold[1]. The path
+  crosses the table row three times (cells north of table1, in the channel and in the south band) on nets of 0.11
+  to 0.27 pF. The ECO's resizer times on placement parasitics, saw another worst endpoint and left this path
+  unchanged, so the buffering pass of 47a8df9 did not act on it. The placement of that path is the next step; the
+  run was stopped in ECO round 2 and wrote no final database (runs/release_1_4.rst, signoff/pending).
 - dpd_top_4lane has no layout of the mended RTL, so it has no sign-off, views or own checks of it
   (signoff/pending). Its global-route stage at 5f5b465 stayed over 90 minutes in FastRoute's congestion loop; at
   dbdb869 the resizer's own incremental update stopped it (GRT-0232); at d8d5b97 its last whole route left 37
