@@ -210,8 +210,8 @@ time the engine's error status changes from none to pivot or abort, which includ
 cross to hclk through a four-phase handshake. An event sets its bit even in the cycle in which a write of 1 clears
 it.
 
-Outside a core reset, writes to ID, STATUS and the counters are ignored with OKAY and no wait state, and a read of
-COMMAND returns zero with one wait state, like any register read. A misaligned address gets ERROR. Writes to the configuration registers
+Writes to ID are ignored with OKAY and no wait state. Outside a core reset, so are writes to STATUS and the
+counters, and a read of COMMAND returns zero with one wait state, like any register read. A misaligned address gets ERROR. Writes to the configuration registers
 (CONFIG to DIAG_LOAD) change only the hclk-side copies. They reach the core with the apply command.
 
 Commands

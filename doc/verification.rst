@@ -345,7 +345,7 @@ Two unit benches check what the top-level bench cannot reach. ``make unit-tests`
 
 tests/unit/interface_tb.sv (``make interface-figures``, tests/unit/run_interface.sh) measures the interface's cycle
 figures at the ports of dpd_top at LANES 2 to 6, with core_clk at 8.0 and 8.695 ns, auto_swap clear and set, and
-twelve hclk phases, three runs each. At commit 5f5b465 it gave the ranges that the interface states under Update
+twelve hclk phases, three runs each. On the RTL of commit 5f5b465, which no later commit changes, it gave the ranges that the interface states under Update
 duration and Table window. The table's ranges with a capture hold at 8.0 ns. At 8.695 ns the two-, three- and
 six-lane updates read one cycle below them (59,959, 40,965 and 21,784), and the four-lane update stays inside
 (31,373 to 31,377).
