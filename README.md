@@ -175,7 +175,8 @@ with a diagonal load applied in mid-normalize), runs
 with an empty HOME at commit 433e2b8, beside the two parts' release runs on all fifteen cores, and 27 minutes at
 90d1373 at the lowest priority beside a twelve-thread route (16 minutes at 64a0628 beside two routes); that is
 above the aim of about 20 minutes on a loaded machine, and it was not timed on an idle one. With the unit benches
-it took 29 minutes at commit 19b8ec2, at the lowest priority beside two layout runs.
+it took 29 minutes at commit 19b8ec2, at the lowest priority beside two layout runs, and 29 minutes at 71cde10
+with no other run on the machine.
 
 Other targets: `make interface-figures` (the interface's cycle figures measured on the RTL, about 20 minutes),
 `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
