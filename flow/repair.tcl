@@ -19,20 +19,17 @@ test_controls_low
 set block [ord::get_db_block]
 set sram_buffers 0
 set moved_registers 0
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
+set row_height [row_height_um]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set bottom [[$inst getBBox] yMin]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 0} {
             continue
         }
-        set pin [$iterm getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        set y [expr {$bottom / double([$block getDbUnitsPerMicron]) - $macro_halo - 2.0}]
+        lassign [sram_output_buffer_site $iterm] x y
         set loads {}
         foreach load [$net getITerms] {
             if {[$load isInputSignal]} {

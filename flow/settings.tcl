@@ -163,6 +163,126 @@ set place_overflow_limit 0.10
 # Guides for global placement: name, cell patterns (names without escapes), and a procedure that gives the
 # region in um from the frame that placement_guide_frame returns. dpd_top has none.
 set placement_guides {}
+# Registers held in place for global placement. The repair stage puts each table read-back register beside the
+# buffer under its SRAM output pin (flow/repair.tcl, SRAM OUTPUT BUFFERS); placed freely, most of them stood north
+# of the table row or in the gap between table0 and table1, and the logic placed round them was left behind. The
+# core's response register of the access handshake (u_access_cdc/response_hold) takes the read mux of the
+# read-back registers, the clip counts and the status word, and its hclk side feeds the AHB slave's read data;
+# placed freely, most of it stood north of the table row, so that the path from the access word through the read
+# mux in the south band crossed the row three times (runs/release_1_4.rst). Global placement gets the read-back
+# registers where the repair will put them, and the response registers in an array of response_columns columns
+# just under them, centred on the mean x of the read-back registers and the ahb_hrdata pins, so that the logic
+# round both is placed for where they stand. Both are free again for detailed placement. A configuration that
+# defines before_global_placement and after_global_placement itself replaces this.
+set response_registers {u_access_cdc/response_hold*}
+set response_columns 11
+
+# The buffer under an SRAM output pin (flow/repair.tcl): x and y in um; its read-back register stands two rows
+# lower
+proc sram_output_buffer_site {iterm} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin [$iterm getBBox]
+    set bottom [[[$iterm getInst] getBBox] yMin]
+    return [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {$bottom / double($dbu) - $::macro_halo - 2.0}]]
+}
+
+proc row_height_um {} {
+    set block [ord::get_db_block]
+    return [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
+}
+
+proc hold_readback_registers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            if {[llength $loads] != 1} {
+                continue
+            }
+            set register [[lindex $loads 0] getInst]
+            if {![string match $::sram_readback_registers [$register getName]]} {
+                continue
+            }
+            lassign [sram_output_buffer_site $iterm] x y
+            $register setLocation [expr {round($x * $dbu)}] [expr {round(($y - 2 * [row_height_um]) * $dbu)}]
+            $register setPlacementStatus FIRM
+            lappend held $register
+        }
+    }
+    if {[llength $held] == 0} {
+        utl::error FLW 19 "no table read-back register was found at an SRAM output"
+    }
+    puts "Held [llength $held] table read-back registers under their SRAM output pins for global placement"
+    return $held
+}
+
+proc hold_response_registers {readback} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sum 0.0
+    set count 0
+    foreach register $readback {
+        set sum [expr {$sum + [lindex [$register getLocation] 0] / double($dbu)}]
+        incr count
+    }
+    foreach bterm [$block getBTerms] {
+        if {[string match {ahb_hrdata*} [$bterm getName]]} {
+            set box [$bterm getBBox]
+            set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            incr count
+        }
+    }
+    set centre [expr {$sum / $count}]
+    set table_y [expr {[[[dict get [find_macros] table0] getBBox] yMin] / double($dbu)}]
+    set top [expr {$table_y - $::macro_halo - 2.0 - 4 * [row_height_um]}]
+    set registers [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match $::response_registers $name] && [[$inst getMaster] isSequential]} {
+            dict set registers $name $inst
+        }
+    }
+    if {[dict size $registers] == 0} {
+        utl::error FLW 21 "no register matches $::response_registers"
+    }
+    set width [expr {[[[lindex [dict values $registers] 0] getMaster] getWidth] / double($dbu)}]
+    set x0 [expr {$centre - $::response_columns * $width / 2}]
+    set index 0
+    set held {}
+    foreach name [lsort -dictionary [dict keys $registers]] {
+        set register [dict get $registers $name]
+        set x [expr {$x0 + ($index % $::response_columns) * $width}]
+        set y [expr {$top - ($index / $::response_columns) * [row_height_um]}]
+        $register setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $register setPlacementStatus FIRM
+        lappend held $register
+        incr index
+    }
+    puts [format "Held %d response registers in %d columns from x = %.1f um under y = %.1f um" [llength $held] \
+        $::response_columns $x0 $top]
+    return $held
+}
+
+proc before_global_placement {boxes} {
+    set ::held_registers [hold_readback_registers]
+    lappend ::held_registers {*}[hold_response_registers $::held_registers]
+}
+
+proc after_global_placement {} {
+    foreach register $::held_registers {
+        $register setPlacementStatus PLACED
+    }
+}
 # Nets of more pins than this (resets, enables, selects) cast no vote when unnamed cells are given a unit
 set guide_net_pins 12
 
