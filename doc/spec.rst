@@ -726,6 +726,16 @@ Every macro has its pins on the bottom edge, so R0 faces them south. table0 and 
 the macros of the north strip, and every macro has a 10 um halo where it does not touch the core edge. Both ends of the channel get soft blockages,
 so the placer keeps logic out of its mouths and buffers can still go there.
 
+Global placement holds two sets of registers in the south band of dpd_top (flow/settings.tcl,
+before_global_placement). Each read-back register of port B stands where the repair stage will put it, two rows
+under the buffer at its SRAM output pin, and the 33 response registers of the access handshake
+(u_access_cdc/response_hold), which take the core's register read mux, stand in an array of 11 columns just under
+them, centred on the mean x of the read-back registers and the ahb_hrdata pins. The read mux and the decode of the
+access word are then placed round them. Placed freely, the read-back registers stood north of the row or in the gap
+and the response registers north of the row, so that the register read path crossed the row three times and read
+0.75 ns slower extracted than at global route (runs, release 1.4). Both sets are free again for detailed
+placement. The derivative replaces these hooks with its own and holds neither set.
+
 Sizes
 ~~~~~
 
