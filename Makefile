@@ -51,7 +51,7 @@ HASH      := $(BUILD)/hash
 
 .DELETE_ON_ERROR:
 .PHONY: unit-tests interface-figures
-.PHONY: power-sources help synth floorplan pdn place check-floorplan cts groute route eco finish all signoff clean-flow ci model-test cases-check FORCE
+.PHONY: power-sources help synth floorplan pdn place check-floorplan cts groute route eco clock-eco finish all signoff clean-flow ci model-test cases-check FORCE
 
 help:
 	@echo "make synth            ORFS synthesis of rtl/*.sv       -> $(BUILD)/synth.v"
@@ -63,6 +63,7 @@ help:
 	@echo "make groute           SRAM diodes, global route, antennas -> $(BUILD)/groute.odb"
 	@echo "make route            detailed route                   -> $(BUILD)/route.odb"
 	@echo "make eco              detailed route, then rounds of repair on extracted parasitics and incremental route -> $(BUILD)/eco.odb"
+	@echo "make clock-eco        clock leaves across the table row split on the routed database -> $(BUILD)/clock_eco.odb"
 	@echo "make finish           fill, netlist, DEF and GDS       -> $(BUILD)/final.gds"
 	@echo "make all              the whole flow to GDS"
 	@echo "make signoff          full sign-off of the routed block (about an hour, outside CI)"
@@ -171,7 +172,11 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute) $(call hashe
 $(BUILD)/eco.odb: $(BUILD)/route.odb
 	@test -s $@ || (echo "$@ is missing: the detailed-route stage writes it"; exit 1)
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(call stage_inputs,finish) $(call hashes,scripts/scale_spef.py)
+# A scripted ECO on the routed database: clock leaves with registers across the table row (flow/clock_eco.tcl)
+$(BUILD)/clock_eco.odb: $(BUILD)/eco.odb $(call stage_inputs,clock_eco)
+	$(call run_stage,clock_eco)
+
+$(BUILD)/final.odb: $(BUILD)/clock_eco.odb $(call stage_inputs,finish) $(call hashes,scripts/scale_spef.py)
 	$(call run_stage,finish)
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -215,6 +220,7 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+clock-eco: $(BUILD)/clock_eco.odb
 finish: $(BUILD)/final.gds
 all: finish
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_stage eco
+load_stage clock_eco
 set_layers
 
 # FILL
