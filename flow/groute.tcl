@@ -109,6 +109,7 @@ proc start_incremental_route {} {
 # detailed router. In the derivative at d8d5b97 the route after power recovery
 # and hold repair ended with 37 edges (Metal3 8, Metal5 29, at most 4 tracks
 # an edge) in gcell columns over the register file.
+set overflow_left 0
 proc end_incremental_route {} {
     global route_args
     global_route -end_incremental -allow_congestion
@@ -124,6 +125,7 @@ proc end_incremental_route {} {
             utl::error FLW 51 "the whole route left $overflow edges of overflow, above 100"
         }
         puts "Whole route: $overflow edges of overflow left to the detailed router"
+        set ::overflow_left $overflow
     }
 }
 
@@ -167,8 +169,11 @@ global_connect
 
 # ANTENNAS
 # On an overflowing route the incremental reroutes of the repair do not end
-# in reasonable time, so the repair is left to the detailed route.
-if {!$forced} {
+# in reasonable time, so the repair is left to the detailed route. That holds
+# for a whole route that left overflow too: in the derivative at bc9c1cc, with
+# 37 edges left, the repair inserted 127 diodes and was still rerouting its
+# 1,271 nets in FastRoute's congestion loop 2 h 15 min later.
+if {!$forced && $overflow_left == 0} {
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
     check_placement -verbose
     global_connect
