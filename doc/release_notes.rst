@@ -4,8 +4,8 @@ dpd_top release notes
 After release 1.3
 -----------------
 
-These changes are on main and not yet released, because neither part's layout of the mended RTL has passed
-sign-off (runs, release 1.4).
+These changes are on main and not yet released. dpd_top's layout of the mended RTL passed sign-off at commit
+736c2b1; the derivative's has not been built to the end (runs, release 1.4).
 
 - RTL. cdc_handshake loads its held request only while the flop hold_open is set, which the source reset clears
   (design review X1); source_ready rises one source cycle later after a reset or an abort, and normal handshakes
@@ -16,7 +16,11 @@ sign-off (runs, release 1.4).
   cycle figures (``make interface-figures``).
 - Limits. Both parts' locked limits hold the static IR drop to the block's 0.5% share of the 3% limit.
 - Flow. Incremental global routes allow congestion and each repair block ends with a whole route, which may leave
-  up to 100 edges of overflow to the detailed router; the ECO buffers a path that sizing cannot mend.
+  up to 100 edges of overflow to the detailed router, and the antenna repair is then left to the detailed route;
+  the ECO buffers a path that sizing cannot mend. In dpd_top, global placement holds the table read-back registers
+  under their SRAM pins and the access handshake's response registers just under them, so that the register read
+  path stays south of the table row. A scripted ECO stage on the routed database (flow/clock_eco.tcl) gives a
+  clock leaf whose registers stand on both sides of the table row a buffer for the far ones.
 - Documents. The interface gives the held-capture update durations, the first pair's edge, the table window's
   bound, the diagonal load's rule and the core-reset rules in full; the specification's lane scaling of tabulate
   and its power-grid rows are corrected.

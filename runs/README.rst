@@ -387,5 +387,45 @@ Runs
      - 0 after iteration 9
      - 2.418
      -
+   * - dpd_top_4lane, mended RTL (release_1_4.rst)
+     - bc9c1cc (stages to the clock tree at 5f5b465)
+     - global route, stopped in the antenna repair after 2 h 15 min (congestion loop)
+     -
+     -
+     -
+     - 37 edges left by the last whole route
+     - not routed
+     - 2.781
+     -
+   * - dpd_top_4lane, mended RTL, antenna repair left to the detailed route (release_1_4.rst)
+     - 9e99011
+     - global route; the detailed-route stage refused it (FLW-42)
+     - -3.68 at global route
+     - -44.95 at global route
+     - -0.07 at global route
+     - 37 edges left by the last whole route
+     - not routed
+     - 2.781
+     -
+   * - dpd_top, mended RTL, read path held south (release_1_4.rst)
+     - 0cf5a0d
+     - sign-off, stopped after clocks failed (clock-pin slew 198.95 ps at typical)
+     - +0.274 after ECO round 1 (slow, extracted); +0.13 at global route
+     - 0.00
+     - +0.025 after ECO round 1
+     - 0
+     - 0 after iteration 8
+     - 2.418
+     -
+   * - dpd_top, mended RTL, clock ECO stage (release_1_4.rst)
+     - 736c2b1 (stages to the ECO at 0cf5a0d)
+     - GDS, whole sign-off; SIGNOFF PASS (29 checks), own checks
+     - +0.274 (slow, extracted)
+     - 0.00
+     - +0.025
+     - 0
+     - 0
+     - 2.418
+     - 34,307 (buffers and ties aside)
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

@@ -4,8 +4,8 @@ Release 1.4
 Release 1.4 carries two RTL mends (design review X1 and X2) into new layouts of both parts, and holds each part's
 static IR drop to the block's 0.5% share of the 3% limit. The RTL change is commit 5f5b465: cdc_handshake loads
 its held request only while the single flop hold_open is set, and the normalizer takes the diagonal load once when
-normalize starts. Both parts were laid out again from synthesis. The flow needed three changes on the way, all in
-the global route and the ECO, and this record gives the runs that led to each.
+normalize starts. Both parts were laid out again from synthesis. The flow needed three changes in the global route
+and the ECO and one in dpd_top's placement, and this record gives the runs that led to each.
 
 Runs at commit 5f5b465
 ----------------------
@@ -92,17 +92,138 @@ The cause to take up next is the placement of the read path across the table row
 5f5b465 the global route's worst slack was +0.13 ns, so this path had at least that, and it read -0.738 ns
 routed.
 
+Placement of the register read path (commit 0cf5a0d)
+----------------------------------------------------
+
+The failing path's cells were read from the global route of 4b0f53f. The table read-back registers
+(u_core_ctrl.read_data) feed the read mux; the repair stage moves each of them beside the buffer under its SRAM
+output pin, but global placement had placed them freely, most north of the table row or in the gap between table0
+and table1, and had placed the read mux round those places. The 33 response registers (u_access_cdc/response_hold)
+stood north of the row at y = 381 to 431 um. At global-route parasitics the path read -0.06 ns, at placement
+parasitics +1.60 ns, and extracted -0.81 ns: its three largest nets, between the decode north of the row, the mux
+south of it and the response registers north of it again, read 0.184 to 0.227 pF at global route and 0.21 to 0.26
+pF extracted, on drive-2 gates. Of the 301 worst
+setup paths at global route (slack under 0.6 ns), 22 crossed the row: the 18 into response_hold twice, four others
+once.
+
+Trials from the same synthesis, each in a scratch clone with the change in flow/settings.tcl not yet committed,
+placed at 2 to 7 threads:
+
+- A placement guide over all of u_access_cdc (982 cells with its unnamed neighbours, a region of 398 x 130 um at
+  45% in the south band, centred under the gap) gave a first global route with 61 edges of overflow (one track
+  each) at the gap's mouth, along the region's east edge and at the channel's mouth, since the handshake's
+  destination registers feed the configuration shadows north of the row. The stage stopped with GRT-0116.
+- Holding the read-back registers where the repair puts them, alone, moved the read mux into the south band, but
+  20 of the 33 response registers stayed north of the row (x = 1,100 to 1,450 um).
+- Guides of the response registers alone (66 cells, a region 40 um wide) and of the handshake's hclk and response
+  side (110 cells, a region 200 um wide at 20%) stopped global placement with GPL-0305 (diverged).
+- Holding the read-back registers and the response registers in an array of 11 columns just under them, centred on
+  the mean x of the read-back registers and the ahb_hrdata pins (x = 885.8 to 1,070.6 um), put the whole path in
+  the south band. The global route had no overflow and read setup +0.12 ns and hold +0.04 ns; four of the 301
+  worst paths crossed the row, once each.
+
+Commit 0cf5a0d makes the last trial the flow's: flow/settings.tcl holds both sets of registers for global
+placement (before_global_placement) and frees them after it; flow/repair.tcl and the hook share the buffer site
+under an SRAM output pin. The derivative defines its own hooks, so its placement does not change: CI at 414b2bb
+built its stages through repair byte for byte equal to those of its run below (from 5f5b465), as it built
+dpd_top's through repair equal to those of the run at 0cf5a0d.
+
+dpd_top at 0cf5a0d
+~~~~~~~~~~~~~~~~~~
+
+A clean clone at 0cf5a0d with synthesis copied from the runs above (its inputs are unchanged) ran ``make signoff
+CONFIG=dpd_top THREADS=7 SIGNOFF_THREADS=7 SIGNOFF_ARGS=--record``, beside the derivative's global route at 8
+threads.
+
+- Global route (1,031 s): no overflow, setup +0.13 ns and hold +0.04 ns at global-route parasitics. Of the 301
+  worst setup paths, 22 cross the table row once (the clip registers of u_tx_front, the table writer's data and
+  u_event_cdc's peer synchronizer), the worst at +0.176 ns; none goes into response_hold.
+- Detailed route (5,611 s with the ECO): 23,987, 9,887, 9,768, 1,017, 109, 24, 19, 19 and 0 violations after
+  iterations 0 to 8; one antenna repair of 17 nets and its route (551, 59, 39, 0).
+- ECO round 0 at slow on extracted parasitics: setup +0.273 ns (u_engine.u_seq.entry_base[6]), hold -0.024 ns
+  at fast. Round 1 (53 changed nets, routed clean after six iterations and one antenna repair of one net): setup
+  +0.274 ns, hold +0.025 ns at fast, no slew or capacitance violator; the margins were met and the ECO ended.
+
+Sign-off (``signoff run`` in the same make) passed 26 checks, among them slack, corners, electrical, routing, ir,
+lvs, equiv, gatesim, power, bench, coverage and mutants, and failed clocks: the clock-pin slew at typical was
+198.95 ps against 150 ps on three registers (u_engine.u_seq.u_table_writer.tw_data[12] to [14], in both modes).
+Their leaf clknet_4_11__leaf_clkbuf_gate_40_out, a buf_8 at (1,061.3, 98.3) um south of the table row, drives two
+registers beside it and these three north of the row at y = 386 to 389 um, on 0.21 pF of wire round the row. It
+is the only clock net with register sinks on the other side of the row than its driver. The run was stopped
+before drc, the remaining sign-off checks and the project's checks had run.
+
+dpd_top at 736c2b1
+~~~~~~~~~~~~~~~~~~
+
+Commit 736c2b1 adds a scripted ECO stage on the routed database (flow/clock_eco.tcl, between the ECO and finish):
+a clock net driven by a buffer whose register or macro sinks stand on the other side of the table row than its
+driver gets a buffer of the same cell at those sinks' centre, driven from the driver's input net, and only the
+changed nets are routed again. A trial of the edit on the database above (a scratch session at 4 threads) routed
+clean in 848 s. A clean clone at 736c2b1, with the stages of the run at 0cf5a0d copied (their inputs are
+unchanged), ran ``make signoff CONFIG=dpd_top THREADS=7 SIGNOFF_THREADS=7 SIGNOFF_ARGS=--record``, beside the
+derivative's run.
+
+- Clock ECO (1,595 s): one leaf found; its three registers north of the row moved to clkbuf_row_1 (sg13g2_buf_8)
+  at (1,088.64, 381.78) um, driven from clknet_2_2_0_clkbuf_gate_40_out. The route was clean after two
+  iterations, and two antenna repairs of one net each (six diodes, then one) with their routes left no violation.
+
+- Finish and sign-off: SIGNOFF PASS dpd_top, 29 passed (frozen, rebuilt, levels, faults and record not
+  applicable; drc 3,632 s beside the derivative's global route)::
+
+   figures: bench_update_cycles=59971 bench_samples_per_cycle=1 bench_latency_cycles=12 synth_cells=37263
+   die_area_um2=2.4911e+06 core_area_um2=2.4182e+06 cell_area_um2=6.7115e+05 wire_length_um=2.502e+06
+   power_mw=51.865 period_ns=8 setup_slack_ns=0.27376 hold_slack_ns=0.02517 timed_endpoints=20427
+   exceptions=16 excepted_endpoints=796 max_delays_ns=8
+   SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+  From its report: 51.86 mW on the workload at typical, clock network 8.46 mW; clock-pin slew at most 121.71 ps at
+  typical (u_core_ctrl.access_wdata[16]); port-register skew 0.160 ns on hclk and 0.158 ns on core_clk at slow;
+  34,307 cells with buffers and ties aside; static IR drop 0.065% (0.779 mV) on VDD and 0.060% on VSS; coverage
+  99.78% of lines and 98.88% of branches; mutants 28 of 30 and 16 of 20 in control, the survivors as before.
+- Own checks of the same make: SCAN SHIFT PASS (2,288 shifts on 8 chains of 570 to 571 flops), FOUR STATE PASS,
+  CLOCK REPORT PASS (core_clk spread over the registers 0.491 ns at slow, against the plan's 0.5), REGFILE REPORT
+  PASS (worst read arc +2.104 ns, entry-gate enables +2.731 ns, 1,429 endpoints), TOPMETAL2 PASS, the floorplan on
+  the final layout, SPLIT WIRES PASS, VIEWS LEF PASS, VIEWS PASS at slow and fast, VIEWS TIMING PASS (largest
+  difference 9.5 ps, sample_data[8]'s input setup at slow, against the check's 10 ps), BENCH VARIANTS PASS at 8.0
+  and 8.695 ns, and TABLE TRACE PASS (seeds 1 to 3). The make ended with status 0 at 06:25, 1 h 44 min after the
+  clock ECO stage began.
+- The picture at the top of the README (runs/images/release_1_4_layout.png) is this run's final DEF drawn by
+  scripts/layout_picture.py.
+
+``signoff run signoff/dpd_top.toml --release`` was not run on this build, and the layout is a release candidate,
+not a release, until the derivative is signed off with the same RTL.
+
 dpd_top_4lane
 ~~~~~~~~~~~~~
 
 At 4b0f53f the derivative's global-route stage was restarted from its clock tree at 11 threads and stopped for
-time about 20 minutes in, before its global route was written; it has no global route, detailed route or
-sign-off of the mended RTL.
+time about 20 minutes in, before its global route was written.
+
+A clean clone at bc9c1cc (whose derivative stages equal 4b0f53f's) ran ``make signoff CONFIG=dpd_top_4lane
+THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` from the clock tree of 5f5b465. The global route's first whole
+route converged; after the first repair block the whole route ended with GRT-0116 and was run again with
+congestion allowed, which left 37 edges of overflow to the detailed router ("Whole route: 37 edges of overflow
+left to the detailed router"). The antenna repair then found 156 violations, inserted 60 jumpers and 127 diodes
+and began to reroute 1,271 nets incrementally; 2 h 15 min later it was still in FastRoute's congestion loop, and
+the run was stopped. Commit 9e99011 leaves the antenna repair to the detailed route when the whole route has left
+overflow, as a forced route does.
+
+A clean clone at 9e99011 then ran ``make signoff CONFIG=dpd_top_4lane THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_ARGS=--record`` from synthesis copied from the run above. Its stages up to the clock tree were rebuilt
+(settings.tcl had changed) and came out byte for byte equal to that run's. The global route (4,242 s) again left 37
+edges of overflow and skipped the antenna repair, and read at global-route parasitics setup -3.68 ns (TNS -44.95
+ns) and hold -0.07 ns: core_clk -3.68 ns at u_engine.u_regfile.addr1_q[53], the register-file group -0.12 ns at
+u_engine.u_regfile.entry[402] through an o21ai_1 whose net reads 5.24 ns of slew, hclk -0.31 ns. The detailed-route
+stage refused it (FLW-42: below its -0.80 ns entry limit). The derivative's global route therefore does not close
+with its placement of the mended RTL; the overflow over the register file and the nets that the congested route
+leaves long are the next step. It has no detailed route, sign-off, own checks or views of the mended RTL.
 
 What was not run
 ----------------
 
-No sign-off, own check, views or views check ran on a layout of the mended RTL in either part. The function of
+No sign-off, own check, views or views check ran on a layout of the derivative with the mended RTL. The function of
 the mended RTL is covered by the sign-off bench at both lane counts (``signoff run ... --only lock,design,bench``
 at 5f5b465: 16 of 16 bench items passed, update 59,971 and 31,383 cycles, latency 12), by CI at 19b8ec2 (coverage
-and mutants at two lanes passed, six survivors as listed in the verification plan) and by the unit benches.
+and mutants at two lanes passed, six survivors as listed in the verification plan) and by the unit benches. CI
+(.ci/run in a clean clone with an empty HOME, at the lowest priority beside two layout runs) passed at 414b2bb in
+1,810 s.

@@ -6,7 +6,7 @@ two-port SRAMs, and drives a 12-bit DAC code. An adaptation engine captures what
 saw, solves for the inverse of the LED by least squares, and rewrites the idle page of each table. An AHB-Lite
 slave on the 100 MHz fabric clock controls the block.
 
-![Final layout of dpd_top from the release 1.3 run: SRAMs labelled, standard cells coloured by unit, the table-row channel framed](runs/images/release_1_3_layout.png)
+![Final layout of dpd_top with the mended RTL, from the run at 736c2b1 (scripts/layout_picture.py): SRAMs labelled, standard cells coloured by unit, the table-row channel framed](runs/images/release_1_4_layout.png)
 
 The RTL from commit 5f5b465 on carries two mends (doc/design_review.rst, X1 and X2): the held request of every
 clock-domain handshake loads only while one flop that the source reset clears is set, so a source reset with skew
@@ -14,19 +14,29 @@ can no longer reload it in mid-handshake, and an update takes one diagonal load,
 normalize starts. Both mends have unit benches that failed before them (`make unit-tests`). The static IR drop is
 now held to the block's 0.5% share of the 3% limit by both parts' locked limits.
 
-The mended RTL is not signed off in either part (Open items, runs/release_1_4.rst). dpd_top's layout of it (flow
-at 47a8df9, whose stages equal 4b0f53f's for dpd_top) routes clean, but misses setup by 0.81 ns after the detailed
-route and 0.99 ns after one ECO round, on the core's register read path into the access handshake, whose cells
-the placement put on both sides of the table row; the run was stopped in the ECO and has no sign-off. The derivative has no layout of the mended RTL: its global-route stage needed three flow
-changes (commits dbdb869, d8d5b97 and 4b0f53f) and was stopped for time once they were in.
+dpd_top with the mended RTL is signed off at commit 736c2b1 (runs/release_1_4.rst): a clean clone ran
+`make signoff CONFIG=dpd_top THREADS=7 SIGNOFF_ARGS=--record`, with the stages up to the ECO taken from the run at
+0cf5a0d (their inputs are the same), to SIGNOFF PASS (29 checks) and every own check, among them the views' LEF
+and timing checks (largest model difference 9.5 ps against 10). To rebuild it, check out 736c2b1 and run
+`make signoff CONFIG=dpd_top`. Two flow changes closed it. Global placement now holds the table read-back registers under their SRAM pins and the access handshake's 33 response registers in an array
+just under them (0cf5a0d), so that the core's register read path stays in the south band; placed freely, it
+crossed the table row three times and read setup -0.81 ns extracted. A scripted ECO stage on the routed database
+(flow/clock_eco.tcl, 736c2b1) gives a clock leaf whose registers stand on both sides of the table row a buffer for
+the far ones; it took three table-writer registers off a 0.21 pF leaf wire whose clock-pin slew, 198.95 ps at
+typical, had failed sign-off's 150 ps in the run at 0cf5a0d. This is the release 1.4 candidate of dpd_top; it is
+not released, because the derivative is not yet signed off with the same RTL.
 
-The last signed-off layouts are release 1.3's, built from the RTL before the mends. dpd_top: commit 433e2b8,
-`make signoff CONFIG=dpd_top SIGNOFF_ARGS=--record` in a clean clone ended with SIGNOFF PASS (29 checks), every
-own check, `make views` with its checks and `signoff run signoff/dpd_top.toml --release` (30 checks) passed
-(runs/release_1_3.rst); its figures are release 1.2's. dpd_top_4lane, the same RTL at four lanes at 115 MHz in a
-frozen outline of its own: commit 90d1373, SIGNOFF PASS (29 checks), every own check, and --release (30 checks)
-passed; its views' timing check fails at hresetn's recovery and removal (64.6 ps against 10 ps). To rebuild
-either, check out its commit and run `make signoff CONFIG=...`. Those layouts hold faults X1 and X2.
+The derivative has no layout of the mended RTL. Its global route leaves 37 edges of overflow after the last
+repair block (d8d5b97 and later), and at bc9c1cc the antenna repair that followed stayed over two hours in
+FastRoute's congestion loop; commit 9e99011 leaves that repair to the detailed route when overflow is left. Its run
+at 9e99011 then ended the global route with the same 37 edges and setup -3.68 ns at global-route parasitics, on
+nets that the congested route leaves long, and the detailed-route stage refused to start (Open items).
+
+The last signed-off layout of the derivative is release 1.3's, of the RTL before the mends: commit 90d1373,
+SIGNOFF PASS (29 checks), every own check, and --release (30 checks) passed; its views' timing check fails at
+hresetn's recovery and removal (64.6 ps against 10 ps). dpd_top's release 1.3 layout is commit 433e2b8
+(runs/release_1_3.rst). To rebuild either, check out its commit and run `make signoff CONFIG=...`. Those layouts
+hold faults X1 and X2.
 
 Release 1.2 (commit c9092c3) and release 1.1 (commit 3bed069, the 115 MHz two-lane part) stay available; to build
 one, check out its commit and run `make signoff`. Their runs are in runs/release_1_2.rst and runs/release_1_1.rst.
@@ -39,41 +49,43 @@ derivative's signed-off run, whose layout picture is in runs/four_lane.rst; two 
 The 1.2 figures come from the release 1.2 run (c9092c3); the 1.3 release run of dpd_top (flow at 433e2b8) rebuilt
 that layout and gave the same sign-off figures (runs/release_1_3.rst). The 1.1 figures come from the release 1.1
 run (3bed069). The derivative's figures come from its signed-off run at 90d1373 (runs/release_1_3.rst), its bench at four lanes
-from the same sign-off. All three columns are signed off, and all are layouts of the RTL before the mends. The derivative's limits are those of
-signoff/dpd_top_4lane.limits.toml where they differ.
+from the same sign-off; those three columns are layouts of the RTL before the mends. The column of the mended RTL
+comes from the run at 736c2b1 (runs/release_1_4.rst): its sign-off (SIGNOFF PASS, 29 checks; the figures it
+recorded are dpd_top's row of runs/signoff.csv) and the own checks of the same make. Every column is signed off.
+The derivative's limits are those of signoff/dpd_top_4lane.limits.toml where they differ.
 
-| target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | dpd_top_4lane (1.3) at 115 MHz | run |
-|---|---|---|---|---|---|
-| power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | 44.1 mW | release runs; derivative's sign-off power |
-| clock network power on the workload | 12 mW at most (plan) | 8.5 mW | 8.60 mW | 7.51 mW | release runs, sign-off power |
-| input-to-DAC latency | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | bench workload, transmit |
-| sample rate | 1 sample a cycle | 1.000 | 1.000 | 1.000 | bench workload |
-| update cycles | 62,670 at most at two lanes; 33,600 at four | 59,971 | 59,971 | 31,383 | bench workload, all twelve runs |
-| transmit path and tables bit-exact against the model | exact | exact on every case | exact on every case | exact on every case | bench, all twelve runs |
-| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | +0.129 ns | release runs, sign-off slack |
-| output timing | no violation | passed | passed | passed | release runs |
-| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | +0.032 ns | release runs, sign-off slack |
-| register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | +0.651 ns (read arc), entry-gate enables +2.930 ns | release runs, make checks |
-| core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.856 ns, open (0.521 ns at the tree stage) | release runs, make checks |
-| clock-pin slew at typical | 150 ps | passed | 134 ps | 124 ps; register-file entries at most 109 ps at slow | release runs, sign-off clocks |
-| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 64,583 (59,480 at synthesis; at most 102,000) | release runs, sign-off size |
-| die area | 2,500,000 um2 at most; 2,870,000 for the derivative | 2,491,142 um2 | 2,491,142 um2 | 2,858,355 um2 (frozen outline), goal passed | release runs, floorplan |
-| starting utilization | 52% +-1 | 51.95% | 51.81% | 52.00% | floorplan check |
-| aspect | about 2:1, long edge south | 2.07:1 | 2.07:1 | 2.00:1 | floorplan check |
-| pins | all on the south edge, planned order | passed | passed | passed, same order | floorplan check, LEF check |
-| signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | passed | passed | routing, TopMetal2 check |
-| static IR drop | 0.5% per rail, the block's share of the 3% limit | 0.073% | 0.077% (0.93 mV) | 0.057% | release runs, sign-off ir |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | passed | release runs, sign-off electrical |
-| routing | no marker | 0 | 0 | 0 | release runs, sign-off routing |
-| DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | passed (as 1.1) | release runs, sign-off drc |
-| LVS | clean | passed (SRAMs as black boxes) | passed (as 1.1) | passed (as 1.1) | release runs, sign-off lvs |
-| antennas | ratio 200 | passed | passed | passed | sign-off antenna |
-| layout against RTL | equal | passed | passed | passed | release runs, sign-off equiv |
-| bench on both netlists, three random starts and all ones | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | release runs, sign-off gatesim |
-| coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | 99.6% and 98.5% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | 29 of 30 and 17 of 20 | sign-off mutants |
-| scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | 691 to 692 flops, shift passed | make checks |
-| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed in both runs | LEF passed; models fail at hresetn (64.6 ps), open | release runs, make checks |
+| target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | mended RTL at 736c2b1, 125 MHz | dpd_top_4lane (1.3) at 115 MHz | run |
+|---|---|---|---|---|---|---|
+| power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | 51.9 mW | 44.1 mW | release runs; derivative's sign-off power |
+| clock network power on the workload | 12 mW at most (plan) | 8.5 mW | 8.60 mW | 8.46 mW | 7.51 mW | release runs, sign-off power |
+| input-to-DAC latency | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench workload, transmit |
+| sample rate | 1 sample a cycle | 1.000 | 1.000 | 1.000 | 1.000 | bench workload |
+| update cycles | 62,670 at most at two lanes; 33,600 at four | 59,971 | 59,971 | 59,971 | 31,383 | bench workload, all twelve runs |
+| transmit path and tables bit-exact against the model | exact | exact on every case | exact on every case | exact on every case | exact on every case | bench, all twelve runs |
+| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | +0.274 ns | +0.129 ns | release runs, sign-off slack |
+| output timing | no violation | passed | passed | passed | passed | release runs |
+| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | +0.025 ns | +0.032 ns | release runs, sign-off slack |
+| register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | +2.104 ns (read arc), entry-gate enables +2.731 ns | +0.651 ns (read arc), entry-gate enables +2.930 ns | release runs, make checks |
+| core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.491 ns | 0.856 ns, open (0.521 ns at the tree stage) | release runs, make checks |
+| clock-pin slew at typical | 150 ps | passed | 134 ps | 122 ps | 124 ps; register-file entries at most 109 ps at slow | release runs, sign-off clocks |
+| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 34,307 buffers and ties aside (37,263 at synthesis) | 64,583 (59,480 at synthesis; at most 102,000) | release runs, sign-off size |
+| die area | 2,500,000 um2 at most; 2,870,000 for the derivative | 2,491,142 um2 | 2,491,142 um2 | 2,491,142 um2 | 2,858,355 um2 (frozen outline), goal passed | release runs, floorplan |
+| starting utilization | 52% +-1 | 51.95% | 51.81% | 51.86% | 52.00% | floorplan check |
+| aspect | about 2:1, long edge south | 2.07:1 | 2.07:1 | 2.07:1 | 2.00:1 | floorplan check |
+| pins | all on the south edge, planned order | passed | passed | passed | passed, same order | floorplan check, LEF check |
+| signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | passed | passed | passed | routing, TopMetal2 check |
+| static IR drop | 0.5% per rail, the block's share of the 3% limit | 0.073% | 0.077% (0.93 mV) | 0.065% (0.78 mV) | 0.057% | release runs, sign-off ir |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | passed | passed | release runs, sign-off electrical |
+| routing | no marker | 0 | 0 | 0 | 0 | release runs, sign-off routing |
+| DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | passed (as 1.1) | passed (as 1.1) | release runs, sign-off drc |
+| LVS | clean | passed (SRAMs as black boxes) | passed (as 1.1) | passed (as 1.1) | passed (as 1.1) | release runs, sign-off lvs |
+| antennas | ratio 200 | passed | passed | passed | passed | sign-off antenna |
+| layout against RTL | equal | passed | passed | passed | passed | release runs, sign-off equiv |
+| bench on both netlists, three random starts and all ones | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | release runs, sign-off gatesim |
+| coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | 99.8% and 98.9% | 99.6% and 98.5% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | 28 of 30 and 16 of 20 | 29 of 30 and 17 of 20 | sign-off mutants |
+| scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | 570 to 571 flops, shift passed | 691 to 692 flops, shift passed | make checks |
+| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed in both runs | passed (9.5 ps, within 10) | LEF passed; models fail at hresetn (64.6 ps), open | release runs, make checks |
 
 The lane count of dpd_top is 2, chosen from trial synthesis (runs/trial_synthesis.rst): 41,095 cells against
 62,182 at four lanes. Its update goal is stated at two lanes; the derivative's at four.
@@ -82,19 +94,21 @@ The lane count of dpd_top is 2, chosen from trial synthesis (runs/trial_synthesi
 
 The mended RTL (5f5b465 and later):
 
-- dpd_top has no sign-off of the mended RTL. Its detailed route is clean after ten iterations and one antenna
-  repair, and the ECO read setup -0.810 ns (slow, extracted) after the route and -0.987 ns after round 1, on the
-  path from u_core_ctrl.access_word[3] through the register read mux to u_access_cdc/response_hold[1]. The path
-  crosses the table row three times (cells north of table1, in the channel and in the south band) on nets of 0.11
-  to 0.27 pF. The ECO's resizer times on placement parasitics, saw another worst endpoint and left this path
-  unchanged, so the buffering pass of 47a8df9 did not act on it. The placement of that path is the next step; the
-  run was stopped in ECO round 2 and wrote no final database (runs/release_1_4.rst, signoff/pending).
-- dpd_top_4lane has no layout of the mended RTL, so it has no sign-off, views or own checks of it
-  (signoff/pending). Its global-route stage at 5f5b465 stayed over 90 minutes in FastRoute's congestion loop; at
-  dbdb869 the resizer's own incremental update stopped it (GRT-0232); at d8d5b97 its last whole route left 37
-  edges of overflow over the register file (GRT-0116). Commit 4b0f53f leaves up to 100 edges of overflow to the
-  detailed router; that run was stopped for time during the global route. Whether the detailed route clears such
-  an overflow is not known.
+- dpd_top's layout of the mended RTL (736c2b1) is signed off. Its ECO met its margins after one round (setup
+  +0.274 ns, hold +0.025 ns at the flow's extraction). Of the 301 worst setup paths at its global route, 22 still
+  cross the table row once (the clip registers of u_tx_front, whose logic the placer draws north of the row, the
+  table writer's data and u_event_cdc's peer synchronizer), the worst at +0.176 ns there; the placement holds only
+  the register read path's registers.
+- The clock ECO stage is a repair on the routed database, not a change of the tree builder: a later placement
+  can give the tree another leaf across the table row, which the stage then splits again.
+- dpd_top_4lane has no routed layout of the mended RTL, so it has no sign-off, views or own checks of it
+  (signoff/pending). Its global route leaves 37 edges of overflow over the register file after the last repair
+  block (from d8d5b97 on), and at bc9c1cc the antenna repair after that route stayed 2 h 15 min in FastRoute's
+  congestion loop. Commit 9e99011 leaves that repair to the detailed route; its run at 9e99011 ended the global
+  route with the same 37 edges and setup -3.68 ns (hold -0.07 ns) at global-route parasitics, the worst on
+  u_engine.u_regfile.addr1_q[53] and through a register-file net of 5.24 ns slew, so the detailed-route stage
+  stopped with FLW-42. The overflow over the register file, and the placement of the register file that causes it
+  with the mended RTL, are the next step (runs/release_1_4.rst).
 - The answering side's held response of a handshake has the form that X1 mended, under the destination reset. A
   reset that arrives in the very cycle in which the core answers can let the acknowledge reach the hclk side, which
   would complete the access with OKAY instead of ERROR (doc/design_review.rst). No test covers it.
@@ -123,8 +137,9 @@ What the runs leave unchecked:
   there (verification plan, Limits). The netlists clear on the reset's level, and sign-off's gate-level runs pass
   from random starts.
 
-The four-lane derivative dpd_top_4lane is signed off (runs/four_lane.rst, runs/release_1_3.rst), and
-signoff/pending holds no row. What its closure found and left open:
+The four-lane derivative dpd_top_4lane is signed off in release 1.3 with the RTL before the mends
+(runs/four_lane.rst, runs/release_1_3.rst); signoff/pending holds its row for the mended RTL. What its release 1.3
+closure found and left open:
 
 - The route closes. Reserving Metal2 at 0.45 in the global route over the register file's region (trial j) moved
   its vertical wires to Metal4: 1,283 violations after four iterations and clean after fourteen, repeated count
@@ -176,11 +191,12 @@ with an empty HOME at commit 433e2b8, beside the two parts' release runs on all 
 90d1373 at the lowest priority beside a twelve-thread route (16 minutes at 64a0628 beside two routes); that is
 above the aim of about 20 minutes on a loaded machine, and it was not timed on an idle one. With the unit benches
 it took 29 minutes at commit 19b8ec2, at the lowest priority beside two layout runs, and 29 minutes at 71cde10
-with no other run on the machine.
+with no other run on the machine, and 30 minutes at 414b2bb at the lowest priority beside two layout runs.
 
 Other targets: `make interface-figures` (the interface's cycle figures measured on the RTL, about 20 minutes),
 `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make groute`, `make route`
 (detailed route, then rounds of repair on extracted parasitics and incremental route in the router's session),
+`make clock-eco` (a clock leaf with registers across the table row split on the routed database),
 `make finish`, `make all` (to GDS), `make views` (the hand-off views in build/views, with the chip SDC written from
 the layout's clock arrivals), and `make signoff`, which rebuilds everything from a clean checkout, runs the whole
 sign-off and the project's own checks (`make checks`: scan shift, four-state reset, clock tree, regfile path
