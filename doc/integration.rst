@@ -279,11 +279,11 @@ Clocks and resets
      - 25 MHz shift clock
      - asynchronous to core_clk
    * - core_rst_n
-     - active low, at least 100 ns
+     - active low, at least 100 ns and 4 hclk periods
      - held high
      - asserted and released at any time, independent of hresetn
    * - hresetn
-     - active low, at least 100 ns
+     - active low, at least 100 ns and 8 core_clk periods
      - held high
      - asserted at any time, released in step with hclk, independent of core_rst_n
    * - scan_mode
@@ -295,10 +295,11 @@ Clocks and resets
      - high
      - high while the chains shift
 
-The 100 ns minimum covers two periods of each clock for the reset synchronizers, the return of a four-phase
-handshake to idle and the clear of the transmit pipeline. Either reset may be applied alone or both together, and
-dpd_top interface, section Resets, gives what each one clears. In test, scan_mode bypasses the reset
-synchronizers, so the tester drives both resets directly.
+At the nominal clocks the 100 ns is the longer term of each minimum. Below a nominal frequency the period count
+can be longer, because core_rst_n must last until the hclk side has seen it and dropped an open request, and
+hresetn until the core has finished a request that it accepted. Either reset may be applied alone or both
+together, and dpd_top interface, section Resets, gives what each one clears and derives both minimums. In test,
+scan_mode bypasses the reset synchronizers, so the tester drives both resets directly.
 
 The block bounds every path between core_clk and hclk to one core period with set_max_delay
 -ignore_clock_latency 8.0 ns, and core_rst_n likewise. The chip may treat the two clocks as asynchronous, but

@@ -384,8 +384,15 @@ Table accesses go to port B of the table SRAMs through the core. A read returns 
   its release has not yet been seen on the hclk side.
 
 A table access takes about six core cycles and two synchronizer delays in each direction. At the nominal clocks a
-write gets 10 to 12 wait states and a read 12 to 14, so an access completes at most 16 hclk cycles after its
-address phase.
+write gets 10 to 12 wait states and a read 11 to 14, so the data phase of an access lasts at most 15 hclk cycles.
+
+After hresetn the hclk side of the crossing starts no handshake until its synchronizer has seen the core's
+acknowledge low and it has then opened its request hold. The first access to a core resource therefore waits up to
+two cycles longer. With its address phase in the first hclk cycle after the release, a table write gets 12 to 14
+wait states and a read 13 to 16 (a data phase of at most 17 hclk cycles). An address phase in the second cycle
+waits one cycle longer than the figures above, and one in the third cycle or later none. A core reset adds no
+wait: the hold opens in the cycle after the hclk side has seen the core running, so the first access that the
+slave accepts after a core reset gets the figures above.
 
 Port B of a table is shared between the table writer and the AHB window. The two never meet, because the window
 is refused while busy. Port A reads the active page every cycle, and a window write never goes to the active page,
@@ -411,21 +418,19 @@ Resets
      - clears
      - leaves
    * - core_rst_n
-     - 100 ns
+     - 100 ns and 4 hclk periods
      - transmit and ADC pipelines, configuration shadows (to the register reset values), clip counters, page
        valid flags, active page (0), the engine (idle, error none, delay and exponent 0), the core side of every
        crossing
      - the SRAM contents; the core flops that hold snapshots and table read data
    * - hresetn
-     - 100 ns
+     - 100 ns and 8 core_clk periods
      - the AHB slave and register bank, the hclk side of every crossing
      - the core and its shadows; the hclk flops that hold a request's address and data
 
 Each reset is asserted asynchronously. core_rst_n is released through a two-stage synchronizer on core_clk;
 hresetn is released by the fabric in step with hclk and reaches the AHB slave directly, so the slave accepts a
-transfer in the first hclk cycle after the release. Each domain sees the other's reset through a synchronizer. The
-minimum length covers two hclk and two core_clk periods for those synchronizers, the four-phase handshake's
-return to idle, and the clear of the transmit pipeline, with margin.
+transfer in the first hclk cycle after the release. Each domain sees the other's reset through a synchronizer.
 
 - core_rst_n alone: the transmit output goes to bypass with dac_valid low (dac_code 0) until samples arrive
   again, and an update in progress is lost with both pages invalid. An open AHB access to a core resource ends
@@ -435,14 +440,28 @@ return to idle, and the clear of the transmit pipeline, with margin.
   apply.
 - hresetn alone: the core keeps running with its shadows. An open handshake is completed or dropped by the core
   side without effect on the transmit path; a table write whose request had reached the core is completed. After
-  hresetn alone the hclk side takes the core as running, so a core access in the first cycle is served. The held
-  request has no reset, so the 100 ns minimum length also covers the six or so core cycles in which the core
-  finishes a request that it has accepted.
+  hresetn alone the hclk side takes the core as running, so a core access in the first cycle is served, with the
+  longer wait given under Table window.
 - Both together: every register takes its reset value.
 
 While core_rst_n is asserted, or until its release has been seen on the hclk side, the slave answers every access
 to a core resource with ERROR. While the core reset is seen, every access to COMMAND, STATUS and the counters gets
 ERROR, reads, writes of zero and ignored writes included. Register accesses on the hclk side are answered
 normally.
+
+Every flop that a reset clears, the transmit pipeline's included, is cleared asynchronously. A reset needs its
+length for what the other clock domain must see or finish before the release, and its minimum is the longer of
+100 ns and a count of the other clock's periods. At the nominal clocks 100 ns is the longer of the two.
+
+- core_rst_n must last until the hclk side has seen it and dropped an open request, because the core takes a
+  request that is still raised after its release as a new one. This takes at most four hclk periods: two
+  synchronizer stages, one more for a first sample that resolves late, and the cycle of the abort. The hclk side of
+  the event crossing drops its acknowledge in the same time. The two core_clk cycles of the core's own release
+  are margin.
+- hresetn must last until the core has finished a request that it accepted, because the hclk side opens its hold
+  for a new request as soon as it sees the core's acknowledge low. The core can accept a request up to two core
+  cycles after hresetn is asserted and answers a command with an abort five cycles later, and the acknowledge
+  falls in the cycle after that, which makes eight core_clk periods. The core sees hresetn through its own
+  synchronizer well within them.
 
 In scan mode (scan_mode high) both reset synchronizers are bypassed, so the tester controls both resets directly.

@@ -9,8 +9,10 @@ These changes are on main and not yet released. dpd_top's layout of the mended R
 
 - RTL. cdc_handshake loads its held request only while the flop hold_open is set, which the source reset clears
   (design review X1); source_ready rises one source cycle later after a reset or an abort, and normal handshakes
-  keep their timing. The normalizer registers the diagonal load when normalize starts (X2). Latency, update
-  durations and table access times are unchanged.
+  keep their timing. The normalizer registers the diagonal load when normalize starts (X2). Latency and update
+  durations are unchanged. Table access times are unchanged too, except that the first access to a core resource
+  after hresetn waits up to one hclk cycle more than before the mend, and up to two more than a later access
+  (dpd_top interface, Table window).
 - Tests. Unit benches of the handshake under a skewed source reset and of the engine with a load applied in
   mid-normalize, both seen to fail before the mends and run by ``make ci``; a bench that measures the interface's
   cycle figures (``make interface-figures``).
@@ -23,7 +25,9 @@ These changes are on main and not yet released. dpd_top's layout of the mended R
   clock leaf whose registers stand on both sides of the table row a buffer for the far ones.
 - Documents. The interface gives the held-capture update durations, the first pair's edge, the table window's
   bound, the diagonal load's rule and the core-reset rules in full; the specification's lane scaling of tabulate
-  and its power-grid rows are corrected.
+  and its power-grid rows are corrected. Later corrections: a table read can get 11 wait states, the first access
+  after hresetn has figures of its own, each reset's minimum length also counts periods of the other clock, and
+  the README gives every placed cell of the mended RTL's layout (45,898).
 
 Release 1.3
 -----------

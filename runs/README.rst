@@ -426,6 +426,6 @@ Runs
      - 0
      - 0
      - 2.418
-     - 34,307 (buffers and ties aside)
+     - 45,898 (34,307 buffers and ties aside)
 
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

@@ -227,3 +227,101 @@ at 5f5b465: 16 of 16 bench items passed, update 59,971 and 31,383 cycles, latenc
 and mutants at two lanes passed, six survivors as listed in the verification plan) and by the unit benches. CI
 (.ci/run in a clean clone with an empty HOME, at the lowest priority beside two layout runs) passed at 414b2bb in
 1,810 s.
+
+Interface figures: table window and resets
+------------------------------------------
+
+Four figures of the documents were wrong for the mended RTL and are corrected here. No RTL, test or limit changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stated before
+     - stated now
+     - from
+   * - table read at the nominal clocks
+     - 12 to 14 wait states
+     - 11 to 14 (writes 10 to 12, as before)
+     - window measurements below
+   * - first access to a core resource after hresetn
+     - the figures of any access
+     - up to two cycles longer (write 12 to 14, read 13 to 16)
+     - RTL, reasoned
+   * - core_rst_n and hresetn minimum length
+     - 100 ns
+     - 100 ns and 4 hclk periods; 100 ns and 8 core_clk periods
+     - RTL, reasoned
+   * - dpd_top cells as placed, mended RTL
+     - 34,307 (buffers and ties aside)
+     - 45,898
+     - sign-off report of the run at 736c2b1
+
+Table window. ``LANES_LIST="2 4" PHASES=20 tests/unit/run_interface.sh`` (the bench of ``make interface-figures``
+at 20 hclk phases, 17 min 58 s) gave the window at exactly 8.0 and 8.695 ns against 10.0 ns::
+
+   lanes 2 period 8.0 swap clear window_read 12 to 13 (60 runs)
+   lanes 2 period 8.0 swap clear window_write 10 to 12 (60 runs)
+   lanes 4 period 8.695 swap clear window_read 12 to 14 (60 runs)
+   lanes 4 period 8.695 swap clear window_write 10 to 12 (60 runs)
+
+With exact periods the phase between the clocks takes only a few values. We therefore ran the window test of the
+same binaries with core_clk a few ps off nominal, which lets the phase drift through every value:
+``build/unit_interface/lanesN/interface_tb +test=window +repeats=256 +seed=S +core_period=P +hclk_phase=H`` for
+P = 7.990, 7.996, 7.998, 8.002, 8.004 and 8.010 ns at two lanes and 8.685, 8.691, 8.693, 8.697, 8.699 and
+8.705 ns at four, with 40 seeds and hclk phases each. That is 61,440 writes and as many reads per part, and every
+read-back equalled the word written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - writes (wait states: count)
+     - reads (wait states: count)
+   * - two lanes
+     - 10: 42,573; 11: 18,766; 12: 101
+     - 11: 121; 12: 28,362; 13: 32,957
+   * - four lanes
+     - 10: 3,093; 11: 26,885; 12: 31,462
+     - 12: 25,574; 13: 22,884; 14: 12,982
+
+The 11-wait reads come only with core_clk fast against hclk (7.990 to 7.998 ns), and the 12-wait writes at two
+lanes only with it slow (8.002 to 8.010 ns). At exactly 8.0 ns a read's acknowledge rises more than 40 and at most
+48 ns after the hclk edge that raised the request (five core periods after the first core edge that samples it),
+so the hclk edge 50 ns after that edge always takes it. A core clock a few ps fast brings it before the edge at
+40 ns in a narrow band of phases, and the read ends one cycle sooner. The exact-period run shows writes of 12 but
+no read of 11.
+
+First access after hresetn. We reasoned this from the RTL and did not simulate it, because no committed bench
+times it. hresetn sets both synchronizers of the access crossing's hclk side to one. With the release just after
+edge R0 and the address phase in the cycle that ends at R1, the acknowledge synchronizer reads the core's low
+acknowledge at R1 and shows it at R2, hold_open is set at R3, and access_start is high from R3 to R4, where a later
+access has it in the cycle after its address phase. The request therefore rises at R4 instead of R2, two cycles
+late, and everything after it keeps its normal timing, so both wait-state ranges move up by two. An address phase
+ending at R2 is one cycle late, and one ending at R3 or later is on time. Before the mend (source_ready equal to
+idle_seen) the same access was one cycle late. After a core reset the acknowledge synchronizer is not reset, and it
+has seen the acknowledge low long before core_ready rises at some edge P. hold_open is then set at P + 1, which is
+when an access accepted in the cycle ending at P + 1 needs it, so that access keeps the normal figures. An earlier
+measurement with a bench that is not in the repository (144 accesses per part, hresetn 100 to 140 ns) gave two-lane
+writes 12 or 13 and reads 14 or 15 and four-lane writes 12 to 14 and reads 14 to 16, inside the ranges above.
+
+Reset lengths. Reasoned from the RTL as well. Every flop that either reset clears, the transmit pipeline's
+included, has an asynchronous reset, so the length matters only for the other domain:
+
+- core_rst_n: core_ready falls two hclk edges after the assertion (three with a late first sample), and
+  source_abort clears request_flag one edge later. The core's request synchronizer leaves reset two core_clk
+  edges after the release and samples at the third. Four hclk periods cover it, with the core's release as
+  margin. The event crossing's hclk side drops a late acknowledge within the same four periods.
+- hresetn: the core's request synchronizer can still show a new request for two core edges after the assertion,
+  the core answers a command with an abort five cycles after taking it (EXECUTE, COMMAND_B twice, COMMAND_C,
+  COMMAND_END), and the acknowledge falls one cycle later. An acknowledge that rose after the hclk side had
+  reopened its hold would answer the next request with the old response, so hresetn must span these eight
+  core_clk periods.
+
+Cell count. The sign-off report of the run at 736c2b1 gives ``"placed_cells": 45898``, ``"logic_cells": 34307``
+and ``"synth_cells": 37263``. The README, the run table and the release notes now give 45,898 as placed, like the
+other columns. The figure of 34,307 higher up in this record is the count with buffers and ties aside.
+
+Not checked: no bench measures the first access after either reset or runs a reset at its period-count minimum
+with a clock below its nominal frequency, so those figures rest on the reasoning above. The window figures come
+from hclk at exactly 10.0 ns with core_clk varied, not from both clocks varied.

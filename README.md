@@ -42,7 +42,8 @@ Release 1.2 (commit c9092c3) and release 1.1 (commit 3bed069, the 115 MHz two-la
 one, check out its commit and run `make signoff`. Their runs are in runs/release_1_2.rst and runs/release_1_1.rst.
 
 Four lanes come to about twice the requirements' estimate of 34,000 cells as placed (64,583 as placed in the
-derivative's signed-off run, whose layout picture is in runs/four_lane.rst; two lanes: 46,308).
+derivative's signed-off run, whose layout picture is in runs/four_lane.rst; two lanes: 46,308 in release 1.3 and
+45,898 with the mended RTL).
 
 ## Targets and results
 
@@ -68,7 +69,7 @@ The derivative's limits are those of signoff/dpd_top_4lane.limits.toml where the
 | register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | +2.104 ns (read arc), entry-gate enables +2.731 ns | +0.651 ns (read arc), entry-gate enables +2.930 ns | release runs, make checks |
 | core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.491 ns | 0.856 ns, open (0.521 ns at the tree stage) | release runs, make checks |
 | clock-pin slew at typical | 150 ps | passed | 134 ps | 122 ps | 124 ps; register-file entries at most 109 ps at slow | release runs, sign-off clocks |
-| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 34,307 buffers and ties aside (37,263 at synthesis) | 64,583 (59,480 at synthesis; at most 102,000) | release runs, sign-off size |
+| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 45,898 (34,307 buffers and ties aside; 37,263 at synthesis) | 64,583 (59,480 at synthesis; at most 102,000) | release runs, sign-off size |
 | die area | 2,500,000 um2 at most; 2,870,000 for the derivative | 2,491,142 um2 | 2,491,142 um2 | 2,491,142 um2 | 2,858,355 um2 (frozen outline), goal passed | release runs, floorplan |
 | starting utilization | 52% +-1 | 51.95% | 51.81% | 51.86% | 52.00% | floorplan check |
 | aspect | about 2:1, long edge south | 2.07:1 | 2.07:1 | 2.07:1 | 2.00:1 | floorplan check |
