@@ -36,7 +36,7 @@ set balance_gated_branches 1
 # The placer also sees the router's congestion: the placement session gets the routing layers, with adjustments
 # under which 80% of the router's capacity on each layer reads as full, and the routability mode; the
 # timing-driven mode serves the operand paths. Both modes need place_skip_io 0.
-set place_args {-routability_driven -timing_driven}
+set place_args {-routability_driven -timing_driven -routability_max_density 0.75}
 set place_skip_io 0
 set place_route_fill 0.80
 
