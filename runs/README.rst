@@ -428,4 +428,35 @@ Runs
      - 2.418
      - 45,898 (34,307 buffers and ties aside)
 
+   * - dpd_top_4lane, mended RTL, register file's region capped at 0.75 (release_1_4.rst)
+     - dcf4027
+     - GDS, whole sign-off; SIGNOFF FAIL (clocks, electrical), own checks passed
+     - +0.427 (slow, extracted); +0.14 at global route
+     - 0.00
+     - +0.032
+     - 0
+     - 0
+     - 2.781
+     - 63,975 (48,700 buffers and ties aside)
+   * - dpd_top_4lane, mended RTL, region at 35% and capped at 0.80 (release_1_4.rst)
+     - dcf4027 with that setting
+     - global route
+     - +0.11 at global route
+     - 0.00
+     - -0.08 at global route
+     - 0
+     - not routed
+     - 2.781
+     -
+   * - dpd_top_4lane, mended RTL, region at 30% (release_1_4.rst)
+     - dcf4027 with that setting
+     - global placement diverged (0.2496, FLW-18)
+     -
+     -
+     -
+     -
+     -
+     - 2.781
+     -
+
 Figures of placement runs come from build/flow/reports/repair_timing.txt and floorplan.txt of that run.

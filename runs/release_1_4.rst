@@ -218,10 +218,102 @@ stage refused it (FLW-42: below its -0.80 ns entry limit). The derivative's glob
 with its placement of the mended RTL; the overflow over the register file and the nets that the congested route
 leaves long are the next step. It has no detailed route, sign-off, own checks or views of the mended RTL.
 
+Register file's region density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement of 9e99011's run shows where the overflow came from. Global placement starts the register file's
+region (754 to 1,729 um by 370 to 664 um) at a target density of 0.64, its minimum feasible density, and the
+routability mode then inflates the region's cells, since its own wiring congests it::
+
+   [INFO GPL-0051] Inflated area:               66807.086 um^2 (+43.72%)
+   [INFO GPL-0079] New target density: 0.9090829
+   [INFO GPL-0079] New target density: 1.1668929
+   [INFO GPL-0053] Target density 1.1669 exceeds the maximum allowed 0.9900 in group guide_regfile.
+   [INFO GPL-0057] Target density at minimum routing congestion: 0.9091 (guide_regfile)
+
+At 0.91 the placer packed the entry flops and their gates into a column about 180 um wide (x = 900 to 1,080 um),
+at 75 to 92% in 60 um bins after placement, while the rest of the region stood at 20 to 45%. After repair, tree
+and hold buffers the densest 40 um bin reached 0.99, the hold repair's legalization moved cells up to 136 um, and
+the last whole route overflowed in gcell columns x = 742, 857, 893 and 922 um (Metal3 and Metal5, horizontal),
+inside that column and at its edge.
+
+We placed four variants side by side at three threads (the rest of the flow unchanged) and measured the densest
+40 um bins of the solver band in each place.odb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - region's target density after the routability mode
+     - global placement
+     - densest bins (bins above 0.8)
+     - global route (6 threads)
+   * - 9e99011
+     - 0.91
+     - converged (0.0993)
+     - 0.99, 0.94, 0.91 (16)
+     - 37 edges of overflow, setup -3.68 ns, hold -0.07 ns (4,242 s at 8 threads)
+   * - -routability_max_density 0.75
+     - 0.64 (GPL-0053 at 0.91, reverted)
+     - converged (0.0994)
+     - 0.76, 0.75, 0.74 (0)
+     - no overflow, setup +0.14 ns, hold -0.07 ns (1,903 s)
+   * - region at 35% (370 to 748 um)
+     - 0.86 (GPL-0053 at 1.08, reverted)
+     - converged (0.0991)
+     - 1.05, 0.89, 0.88 (16)
+     - not run
+   * - region at 30% (370 to 811 um)
+     - 0.70
+     - diverged (0.2496, FLW-18)
+     - not run
+     - not run
+   * - region at 35%, -routability_max_density 0.80
+     - 0.64 (GPL-0053 at 0.86, reverted)
+     - converged (0.0990)
+     - 0.76, 0.75, 0.73 (0)
+     - no overflow, setup +0.11 ns, hold -0.08 ns (2,596 s)
+
+A larger region alone does not help, since the inflation grows with it. The cap keeps the placer's starting
+density in the region and leaves the rest of the routability mode as it was (the top level still inflates by
+1.6%). In the capped placement the register file's cells spread over x = 900 to 1,200 um at 50 to 65%. The
+derivative now passes -routability_max_density 0.75 to global placement (dcf4027), the variant with the better
+global route. Its floorplan check and ``signoff run signoff/dpd_top_4lane.toml --early`` on its repair.odb
+passed.
+
+Run at dcf4027
+~~~~~~~~~~~~~~
+
+A clean clone at dcf4027 ran ``make signoff CONFIG=dpd_top_4lane THREADS=14 SIGNOFF_THREADS=14
+SIGNOFF_ARGS=--record`` from the capped variant's global route (its inputs are the same). The detailed route was
+clean (iteration 0 31,543 violations, iteration 1 12,505, then 11,888, 1,062, 97 and 22, clean after the antenna
+repair's reroute). The ECO rounds read::
+
+   ECO round 0: setup 0.427 ns, hold -0.117 ns, 8 slew and capacitance violators
+   ECO round 1: setup 0.427 ns, hold 0.032 ns, 2 slew and capacitance violators
+   ECO round 5: setup 0.427 ns, hold 0.032 ns, 1 slew and capacitance violators
+
+The route and ECO stage took 8,613 s, the clock ECO found no leaf across the table row, and finish took 247 s.
+Sign-off ended ``SIGNOFF FAIL dpd_top_4lane (not signed off): 27 passed; failed: clocks, electrical``::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_table1.macro/B_DIN[16] 0.6059 ns (at most 0.5952)
+   fail slew/func/typ_1p20V_25C: 186.12 ps (at most 150), u_core_ctrl.clip_hi[14]$_DFFE_PN1P_/CLK; 16 of 5549 pins over
+
+Every other item passed: slack (setup +0.427 ns, hold +0.032 ns), power 44.36 mW, IR, routing, antennas, DRC
+(4,299 s), LVS, equivalence, gate-level bench, crossings and the rest. 63,975 cells are placed (48,700 buffers
+and ties aside, 59,222 at synthesis). The own checks of the same make passed: SCAN SHIFT PASS (2,780 shifts on 8
+chains), CLOCK REPORT PASS, REGFILE REPORT PASS (1,614 endpoints, worst +1.745 ns, read arc +2.054 ns), TOPMETAL2
+PASS, the floorplan check on place.odb and final.odb, SPLIT WIRES PASS.
+
+The slew miss is the one violator that the ECO rounds left, the table write data into table1's port B. The
+clock-pin slew miss is a leaf of 16 configuration-shadow registers of u_core_ctrl; the clock ECO stage splits only
+leaves across the table row, and this leaf is not one. Neither was mended in this run. The derivative's views and
+their checks were not written on this layout.
+
 What was not run
 ----------------
 
-No sign-off, own check, views or views check ran on a layout of the derivative with the mended RTL. The function of
+The derivative with the mended RTL has a routed layout (dcf4027) whose sign-off failed on clocks and electrical; no views or views check ran on it. The function of
 the mended RTL is covered by the sign-off bench at both lane counts (``signoff run ... --only lock,design,bench``
 at 5f5b465: 16 of 16 bench items passed, update 59,971 and 31,383 cycles, latency 12), by CI at 19b8ec2 (coverage
 and mutants at two lanes passed, six survivors as listed in the verification plan) and by the unit benches. CI

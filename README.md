@@ -26,11 +26,13 @@ the far ones; it took three table-writer registers off a 0.21 pF leaf wire whose
 typical, had failed sign-off's 150 ps in the run at 0cf5a0d. This is the release 1.4 candidate of dpd_top; it is
 not released, because the derivative is not yet signed off with the same RTL.
 
-The derivative has no layout of the mended RTL. Its global route leaves 37 edges of overflow after the last
-repair block (d8d5b97 and later), and at bc9c1cc the antenna repair that followed stayed over two hours in
-FastRoute's congestion loop; commit 9e99011 leaves that repair to the detailed route when overflow is left. Its run
-at 9e99011 then ended the global route with the same 37 edges and setup -3.68 ns at global-route parasitics, on
-nets that the congested route leaves long, and the detailed-route stage refused to start (Open items).
+The derivative's layout of the mended RTL (commit dcf4027, runs/release_1_4.rst) is routed but not signed off.
+With the mended RTL the routability mode of global placement had packed the register file at a target density of
+0.91, and the global route overflowed over it; the region is now capped at 0.75. Its run (`make signoff
+CONFIG=dpd_top_4lane`) routed clean, met setup (+0.427 ns) and hold (+0.032 ns), passed 27 sign-off checks and
+every own check, and failed two: clocks (clock-pin slew 186.12 ps at typical on 16 registers of u_core_ctrl,
+limit 150) and electrical (0.6059 ns at table1's B_DIN[16], limit 0.5952). Both stand in signoff/pending, and the
+derivative has no views of this layout.
 
 The last signed-off layout of the derivative is release 1.3's, of the RTL before the mends: commit 90d1373,
 SIGNOFF PASS (29 checks), every own check, and --release (30 checks) passed; its views' timing check fails at
@@ -102,21 +104,16 @@ The mended RTL (5f5b465 and later):
   the register read path's registers.
 - The clock ECO stage is a repair on the routed database, not a change of the tree builder: a later placement
   can give the tree another leaf across the table row, which the stage then splits again.
-- dpd_top_4lane has no routed layout of the mended RTL, so it has no sign-off, views or own checks of it
-  (signoff/pending). Its global route leaves 37 edges of overflow over the register file after the last repair
-  block (from d8d5b97 on), and at bc9c1cc the antenna repair after that route stayed 2 h 15 min in FastRoute's
-  congestion loop. Commit 9e99011 leaves that repair to the detailed route; its run at 9e99011 ended the global
-  route with the same 37 edges and setup -3.68 ns (hold -0.07 ns) at global-route parasitics, the worst on
-  u_engine.u_regfile.addr1_q[53] and through a register-file net of 5.24 ns slew, so the detailed-route stage
-  stopped with FLW-42. The overflow over the register file, and the placement of the register file that causes it
-  with the mended RTL, are the next step (runs/release_1_4.rst).
+- dpd_top_4lane's layout of the mended RTL (dcf4027) fails sign-off on clocks (186.12 ps clock-pin slew at typical
+  on a leaf of 16 u_core_ctrl shadow registers) and electrical (0.6059 ns slew at table1's B_DIN[16]); its
+  other 27 checks and the own checks passed, and its views were not written (signoff/pending).
 - The answering side's held response of a handshake has the form that X1 mended, under the destination reset. A
   reset that arrives in the very cycle in which the core answers can let the acknowledge reach the hclk side, which
   would complete the access with OKAY instead of ERROR (doc/design_review.rst). No test covers it.
 - The interface's update ranges with a capture hold at 8.0 ns; at 8.695 ns the two-, three- and six-lane updates
   read one cycle below them (`make interface-figures`; doc/verification.rst, Unit benches).
 - The derivative's timing models (views) failed their check at hresetn in release 1.3, and the cause was not
-  found; there is no derivative layout of the mended RTL on which to look again.
+  found; the views of the layout at dcf4027 were not written.
 
 Release 1.3's layouts (RTL before the mends) miss no target, and their figures are in the table above. What 1.2
 passes with less margin:
