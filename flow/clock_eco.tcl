@@ -125,7 +125,7 @@ proc pin_slew {pin corner} {
 
 # Leaves over the clock-pin slew limit at typical: buffer-driven clock nets whose sinks are registers
 set clock_leaf_slew 0.135
-set row_nets [lmap {net far kind} $leaves {$net}]
+set row_nets [lmap {net far kind} $leaves {set net}]
 set slew_leaves [dict create]
 foreach pin [all_registers -clock_pins] {
     set slew [pin_slew $pin typ]
