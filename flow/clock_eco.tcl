@@ -92,7 +92,7 @@ foreach net [$block getNets] {
 }
 
 # Row leaves, each with the word row
-set row_leaves [llength $leaves]
+set row_leaves [expr {[llength $leaves] / 2}]
 set tagged {}
 foreach {net far} $leaves {
     lappend tagged $net $far row
@@ -123,16 +123,21 @@ proc pin_slew {pin corner} {
     return $worst
 }
 
-# Leaves over the clock-pin slew limit at typical: buffer-driven clock nets whose sinks are registers
+# Leaves over the clock-pin slew limit at typical: buffer-driven clock nets whose sinks are registers. The SRAMs'
+# clock pins are left to their Liberty limit, as sign-off's clock-pin rule leaves them.
 set clock_leaf_slew 0.135
 set row_nets [lmap {net far kind} $leaves {set net}]
 set slew_leaves [dict create]
 foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
     set slew [pin_slew $pin typ]
     if {$slew <= $clock_leaf_slew} {
         continue
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    set net [$iterm getNet]
     if {$net eq "NULL" || $net in $row_nets} {
         continue
     }
