@@ -438,6 +438,26 @@ Runs
      - 0
      - 2.781
      - 63,975 (48,700 buffers and ties aside)
+   * - dpd_top_4lane, mended RTL, last ECO stage (release_1_4.rst)
+     - 84226e1 (stages to the ECO from the run at dcf4027)
+     - GDS, whole sign-off; SIGNOFF PASS (29 checks), own checks
+     - +0.427 (slow, extracted)
+     - 0.00
+     - +0.017
+     - 0
+     - 0
+     - 2.781
+     - 63,979 (48,700 buffers and ties aside)
+   * - dpd_top, mended RTL, last ECO stage (release_1_4.rst)
+     - 941ec2b (global route again, detailed route from the run at 736c2b1)
+     - GDS, whole sign-off; SIGNOFF PASS (29 checks), own checks; layout equal to 736c2b1's
+     - +0.274 (slow, extracted)
+     - 0.00
+     - +0.025
+     - 0
+     - 0
+     - 2.418
+     - 45,898 (34,307 buffers and ties aside)
    * - dpd_top_4lane, mended RTL, region at 35% and capped at 0.80 (release_1_4.rst)
      - dcf4027 with that setting
      - global route

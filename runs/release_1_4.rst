@@ -305,20 +305,113 @@ and ties aside, 59,222 at synthesis). The own checks of the same make passed: SC
 chains), CLOCK REPORT PASS, REGFILE REPORT PASS (1,614 endpoints, worst +1.745 ns, read arc +2.054 ns), TOPMETAL2
 PASS, the floorplan check on place.odb and final.odb, SPLIT WIRES PASS.
 
-The slew miss is the one violator that the ECO rounds left, the table write data into table1's port B. The
-clock-pin slew miss is a leaf of 16 configuration-shadow registers of u_core_ctrl; the clock ECO stage splits only
-leaves across the table row, and this leaf is not one. Neither was mended in this run. The derivative's views and
-their checks were not written on this layout.
+The slew miss is the one violator that the ECO rounds left, the table write data into table1's port B. The 16
+clock pins over the limit sit on two leaves of core_clk's south tree: clknet_leaf_17 (a buf_4 driving seven tap0
+registers within 190 um and u_core_ctrl.clip_hi[14] 526 um away, 175 to 186 ps) and clknet_leaf_80 (eight
+transmit registers over 315 um, 158 to 161 ps). The tree stage had already placed clip_hi[14] on leaf 17. The clock
+ECO stage split only leaves across the table row, and these are not. Neither was mended in this run. The
+derivative's views and their checks were not written on this layout.
+
+Last ECO stage and sign-off of both parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO rounds of the detailed-route stage double the drive of a net whose slew violator stays over two
+extractions, but they find the net from the violator's pin name, and their pattern takes that name as a word: the
+bus pin B_DIN[16] never matched, so its driver (place15822, a buf_4 at x = 414 um driving a net of about 800 um to
+table1 and a buffer at x = 1,216 um) was never named. Commit 84226e1 turns the clock ECO stage (flow/clock_eco.tcl)
+into the last ECO on the routed database. On the detailed-route stage's extraction it also
+
+- splits each clock leaf whose clock-pin slew at typical exceeds 0.135 ns (90% of sign-off's 150 ps) into two
+  groups by place, and gives the group without the sink nearest the driver a new buffer of the leaf's cell at its
+  centre, driven from the leaf driver's parent;
+- doubles the drive of the driver of every net with a pin over its Liberty slew limit at any corner.
+
+Both then go through the stage's incremental global and detailed route. The detailed-route stage itself is
+unchanged, so that neither part's detailed route is run again; its pin pattern stays as it was (Open items).
+
+On the derivative's eco.odb of the run at dcf4027 (clone at 84226e1, ``make CONFIG=dpd_top_4lane THREADS=8
+clock-eco``, 734 s) the stage wrote::
+
+   Clock leaves with sinks across the table row: 0
+   Clock leaves over 0.135 ns of clock-pin slew at typical: 4
+   Drivers of pins over their slew limit: 1
+   clknet_leaf_17_clkbuf_south_core_clk_out: 1 sinks ... (slew 0.186 ns at typical) to clkbuf_slew_1 (sg13g2_buf_4)
+   clknet_4_13__leaf_clkbuf_gate_1_out: 1 sinks ... (slew 0.146 ns at typical) to clkbuf_slew_2 (sg13g2_buf_8)
+   clknet_leaf_80_clkbuf_south_core_clk_out: 3 sinks ... (slew 0.161 ns at typical) to clkbuf_slew_3 (sg13g2_buf_4)
+   clknet_leaf_43_clkbuf_south_core_clk_out: 1 sinks ... (slew 0.136 ns at typical) to clkbuf_slew_4 (sg13g2_buf_4)
+   place15822: sg13g2_buf_4 -> sg13g2_buf_8 at 425.28 102.06 um, for u_table1.macro/B_DIN[16] at slow
+
+The same clone then ran ``make signoff CONFIG=dpd_top_4lane THREADS=8 SIGNOFF_ARGS=--record`` (finish 292 s):
+``SIGNOFF PASS dpd_top_4lane: 29 passed``. Setup +0.427 ns and hold +0.017 ns (fast), clock-pin slew at most
+120.42 ps at typical, no slew violator (B_DIN[16] at 0.33 ns at slow on the flow's extraction), power 44.34 mW
+(clock network 7.75 mW), IR drop 0.06% (0.72 mV), DRC clean in 4,417 s, 63,979 cells placed (48,700 buffers and
+ties aside, 59,222 at synthesis), coverage 99.8% of lines and 98.7% of branches, mutants 29 of 30 and 18 of 20 in
+control. The own checks of the same make passed: SCAN SHIFT PASS (2,780 shifts on 8 chains), CLOCK REPORT PASS
+(core_clk's registers spread 0.939 ns at slow), REGFILE REPORT PASS (1,614 endpoints, worst +1.745 ns, read arc
++2.054 ns, entry-gate enables +3.016 ns), TOPMETAL2 PASS, the floorplan check on place.odb and final.odb, SPLIT
+WIRES PASS.
+
+dpd_top was rebuilt in a clean clone from a copy of the run at 736c2b1. Its global route ran again, since
+groute.tcl had changed at 9e99011 (938 s at 6 threads), and came out byte for byte equal to 736c2b1's, so the
+detailed-route stage (its inputs unchanged) was taken from that run. At 84226e1 the clock ECO stage stopped with
+"wrong # args" where it listed the row leaves' nets (the list's body ran each net object as a command), a path
+that only a design with a row leaf reaches; 941ec2b mended it. At 941ec2b ``make signoff CONFIG=dpd_top
+THREADS=6 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--record`` ran the clock ECO (1,708 s: the row leaf as before, no slew
+leaf, no driver), finish and sign-off: ``SIGNOFF PASS dpd_top: 29 passed``, with the layout figures of 736c2b1's run
+(setup +0.274 ns, hold +0.025 ns, 51.86 mW, 45,898 cells). The mutant check caught 28 of 30 and 17 of 20 in
+control (one set aside), where 736c2b1's run caught 16 of 20 in control on the same RTL and bench. clock_eco.odb, final.odb, final.def and final.v are
+byte for byte those of 736c2b1, and strmcmp finds the two GDS files equal (they differ only in bytes of the file
+that strmcmp does not compare; strmcmp does report a difference between dpd_top's and the derivative's GDS). The
+own checks passed, among them VIEWS TIMING PASS.
+
+That run showed two faults of the stage's report and one of its rule, mended at 712f789: the report counted the
+row leaves' list entries (2 for one leaf, and -1 slew leaves), and the clock-pin rule took table0's A_CLK and B_CLK
+(0.159 ns at typical, on a net of leaf buffers) as leaf sinks and warned (FLW-64), though sign-off's 150 ps rule
+does not count the SRAMs' clock pins (4,564 of dpd_top's 4,573 tree pins). Neither changes what either part's
+stage edits. Both clones were brought to 712f789 and ran ``make finish`` (clock ECO 716 s for the derivative at 8
+threads and 1,497 s for dpd_top at 7, then finish and GDS). Each wrote the report as it should read (the
+derivative's 0, 4 and 1; dpd_top's 1, 0 and 0, with no warning), and clock_eco.odb, final.odb, final.def and
+final.v byte for byte equal to the signed-off runs'; strmcmp found each GDS equal to its signed-off one. The
+sign-offs of 84226e1 and 941ec2b therefore hold for the layouts that 712f789 builds.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the derivative's clone at 712f789, after the rebuild above, ``make CONFIG=dpd_top_4lane VIEWS_THREADS=8 views``
+wrote the views (each corner's timing model in a session of its own, 117 to 131 s) and ``make
+CONFIG=dpd_top_4lane check-views-lef check-views-timing`` ran. ``VIEWS LEF PASS: 161 signal pins on the south edge
+in the order of the pin table``. The timing check failed with four differences, all at hresetn's rising edge
+(recovery and removal on hclk)::
+
+   slow input setup: 183 checks, worst slack 1.502 ns flat and 1.498 ns in the model, largest difference -144.1 ps (hresetn rise)
+   slow input hold: 183 checks, worst slack 0.370 ns flat and 0.373 ns in the model, largest difference +130.3 ps (hresetn rise)
+   fast input setup: 183 checks, worst slack 3.492 ns flat and 3.491 ns in the model, largest difference -50.1 ps (hresetn rise)
+   fast input hold: 183 checks, worst slack 0.055 ns flat and 0.057 ns in the model, largest difference +45.3 ps (hresetn rise)
+   VIEWS TIMING FAIL: 4 differences
+
+The outputs agree within 0.5 ps. The model reads hresetn about 0.14 ns late at slow, so it is pessimistic for
+recovery and optimistic for removal. In this layout the hresetn port net has no port buffer: from the pin at x =
+40 um, y = 0.5 um it runs about 470 um north, past table0, to two buf_1 fanout buffers (fanout10162,
+fanout10128) and four antenna diodes at y = 370 um, 0.10 pF at slow. dpd_top's hresetn pin drives a buf_4
+(input4460) beside it, and its views pass within 9.5 ps.
+
+One trial wrote the slow and fast models from a copy of the chip SDC without its set_driving_cell lines
+(everything else as ``make views``) and checked them against the chip SDC as written: hresetn moved to +68.9 ps
+and -62.7 ps at slow (+11.1 and -10.0 ps at fast), and every other input to 15 to 23 ps the other way, 368
+differences in all. Both runs fit a reading in which the model takes the driving cell's delay into the port's
+own net into its arcs and the chip's timing adds the driving cell again on the model's pin, so that a long port
+net shows the difference; this reading was not tested further. The views flow was not changed. A port
+buffer beside hresetn's pin is the layout's remedy; it needs a new placement of the derivative, so the item stays
+open.
 
 What was not run
 ----------------
 
-The derivative with the mended RTL has a routed layout (dcf4027) whose sign-off failed on clocks and electrical; no views or views check ran on it. The function of
-the mended RTL is covered by the sign-off bench at both lane counts (``signoff run ... --only lock,design,bench``
-at 5f5b465: 16 of 16 bench items passed, update 59,971 and 31,383 cycles, latency 12), by CI at 19b8ec2 (coverage
-and mutants at two lanes passed, six survivors as listed in the verification plan) and by the unit benches. CI
-(.ci/run in a clean clone with an empty HOME, at the lowest priority beside two layout runs) passed at 414b2bb in
-1,810 s.
+No release run (``--release``) was made of either part with the mended RTL. The derivative's views fail their
+timing check as above. The function of the mended RTL is covered by the sign-off bench at both lane counts (in
+each sign-off above: 16 of 16 bench items, update 59,971 and 31,383 cycles, latency 12), by the sign-off coverage
+and mutant checks at each lane count, and by the unit benches. CI (.ci/run in a clean clone with an empty HOME,
+at the lowest priority beside two layout runs) passed at 414b2bb in 1,810 s.
 
 Interface figures: table window and resets
 ------------------------------------------

@@ -14,70 +14,79 @@ can no longer reload it in mid-handshake, and an update takes one diagonal load,
 normalize starts. Both mends have unit benches that failed before them (`make unit-tests`). The static IR drop is
 now held to the block's 0.5% share of the 3% limit by both parts' locked limits.
 
-dpd_top with the mended RTL is signed off at commit 736c2b1 (runs/release_1_4.rst): a clean clone ran
-`make signoff CONFIG=dpd_top THREADS=7 SIGNOFF_ARGS=--record`, with the stages up to the ECO taken from the run at
-0cf5a0d (their inputs are the same), to SIGNOFF PASS (29 checks) and every own check, among them the views' LEF
-and timing checks (largest model difference 9.5 ps against 10). To rebuild it, check out 736c2b1 and run
-`make signoff CONFIG=dpd_top`. Two flow changes closed it. Global placement now holds the table read-back registers under their SRAM pins and the access handshake's 33 response registers in an array
-just under them (0cf5a0d), so that the core's register read path stays in the south band; placed freely, it
-crossed the table row three times and read setup -0.81 ns extracted. A scripted ECO stage on the routed database
-(flow/clock_eco.tcl, 736c2b1) gives a clock leaf whose registers stand on both sides of the table row a buffer for
-the far ones; it took three table-writer registers off a 0.21 pF leaf wire whose clock-pin slew, 198.95 ps at
-typical, had failed sign-off's 150 ps in the run at 0cf5a0d. This is the release 1.4 candidate of dpd_top; it is
-not released, because the derivative is not yet signed off with the same RTL.
+Both parts are signed off with the mended RTL (runs/release_1_4.rst, "Last ECO stage and sign-off of both parts"):
 
-The derivative's layout of the mended RTL (commit dcf4027, runs/release_1_4.rst) is routed but not signed off.
-With the mended RTL the routability mode of global placement had packed the register file at a target density of
-0.91, and the global route overflowed over it; the region is now capped at 0.75. Its run (`make signoff
-CONFIG=dpd_top_4lane`) routed clean, met setup (+0.427 ns) and hold (+0.032 ns), passed 27 sign-off checks and
-every own check, and failed two: clocks (clock-pin slew 186.12 ps at typical on 16 registers of u_core_ctrl,
-limit 150) and electrical (0.6059 ns at table1's B_DIN[16], limit 0.5952). Both stand in signoff/pending, and the
-derivative has no views of this layout.
+- dpd_top at commit 941ec2b: a clean clone ran `make signoff CONFIG=dpd_top THREADS=6 SIGNOFF_THREADS=6
+  SIGNOFF_ARGS=--record` to SIGNOFF PASS (29 checks) and every own check, among them the views' LEF and timing
+  checks. Its global route came out byte for byte equal to the run at 736c2b1 and its detailed-route stage was
+  taken from that run; its clock_eco.odb, final.odb, DEF and netlist equal 736c2b1's, and strmcmp finds the GDS
+  equal, so the figures below hold for both commits.
+- dpd_top_4lane at commit 84226e1: the clone of the run at dcf4027 ran the new last ECO stage (`make
+  CONFIG=dpd_top_4lane clock-eco`) on that run's routed database and then `make signoff CONFIG=dpd_top_4lane
+  THREADS=8 SIGNOFF_ARGS=--record` to SIGNOFF PASS (29 checks) and every own check of that make. Its views,
+  written and checked apart, pass the LEF check and fail the timing check at hresetn (Open items).
 
-The last signed-off layout of the derivative is release 1.3's, of the RTL before the mends: commit 90d1373,
-SIGNOFF PASS (29 checks), every own check, and --release (30 checks) passed; its views' timing check fails at
-hresetn's recovery and removal (64.6 ps against 10 ps). dpd_top's release 1.3 layout is commit 433e2b8
-(runs/release_1_3.rst). To rebuild either, check out its commit and run `make signoff CONFIG=...`. Those layouts
-hold faults X1 and X2.
+Three flow changes closed them. Global placement holds the table read-back registers under their SRAM pins and the
+access handshake's 33 response registers in an array just under them (0cf5a0d), so that the core's register read
+path stays in the south band. The derivative's routability mode caps the register file's region at a target
+density of 0.75 (dcf4027); uncapped, it packed the region at 0.91 and the global route overflowed over it. A
+scripted last ECO stage on the routed database (flow/clock_eco.tcl, 736c2b1 and 84226e1) gives a clock leaf whose
+registers stand on both sides of the table row, or whose clock-pin slew at typical exceeds 0.135 ns, a buffer for
+its far sinks, and doubles the drive of a net with a pin over its slew limit. In dpd_top it took three
+table-writer registers off a leaf whose clock pins read 198.95 ps at typical in the run at 0cf5a0d; in the
+derivative it split four leaves (186.12 ps at dcf4027 against sign-off's 150 ps) and upsized the driver of
+table1's B_DIN[16] (0.6059 ns against 0.5952 at slow). Commits 941ec2b and 712f789 mended the stage's row-leaf list
+and its report; at 712f789 the stage ran again on both parts' routed databases and wrote the same databases, DEF
+and netlists, and strmcmp found the GDS files equal, so both sign-offs hold at 712f789.
+
+To rebuild either part, check out its commit and run `make signoff CONFIG=dpd_top` or `make signoff
+CONFIG=dpd_top_4lane`. This is the release 1.4 candidate of both parts; no release run (`--release`) was made.
+
+Release 1.3's layouts are of the RTL before the mends and hold faults X1 and X2: the derivative at commit
+90d1373 (SIGNOFF PASS, 29 checks, and --release, 30 checks; its views' timing check fails at hresetn's recovery
+and removal, 64.6 ps against 10 ps) and dpd_top at commit 433e2b8 (runs/release_1_3.rst). To rebuild either, check
+out its commit and run `make signoff CONFIG=...`.
 
 Release 1.2 (commit c9092c3) and release 1.1 (commit 3bed069, the 115 MHz two-lane part) stay available; to build
 one, check out its commit and run `make signoff`. Their runs are in runs/release_1_2.rst and runs/release_1_1.rst.
 
-Four lanes come to about twice the requirements' estimate of 34,000 cells as placed (64,583 as placed in the
-derivative's signed-off run, whose layout picture is in runs/four_lane.rst; two lanes: 46,308 in release 1.3 and
-45,898 with the mended RTL).
+Four lanes come to about twice the requirements' estimate of 34,000 cells as placed (63,979 as placed in the
+derivative's run at 84226e1, whose layout picture is runs/images/four_lane_release_1_4.png; 64,583 in release 1.3;
+two lanes: 46,308 in release 1.3 and 45,898 with the mended RTL).
+
+![Final layout of dpd_top_4lane with the mended RTL, from the run at 84226e1 (scripts/layout_picture.py)](runs/images/four_lane_release_1_4.png)
 
 ## Targets and results
 
 The 1.2 figures come from the release 1.2 run (c9092c3); the 1.3 release run of dpd_top (flow at 433e2b8) rebuilt
 that layout and gave the same sign-off figures (runs/release_1_3.rst). The 1.1 figures come from the release 1.1
-run (3bed069). The derivative's figures come from its signed-off run at 90d1373 (runs/release_1_3.rst), its bench at four lanes
-from the same sign-off; those three columns are layouts of the RTL before the mends. The column of the mended RTL
-comes from the run at 736c2b1 (runs/release_1_4.rst): its sign-off (SIGNOFF PASS, 29 checks; the figures it
-recorded are dpd_top's row of runs/signoff.csv) and the own checks of the same make. Every column is signed off.
-The derivative's limits are those of signoff/dpd_top_4lane.limits.toml where they differ.
+run (3bed069); those two columns are layouts of the RTL before the mends, as is the derivative's release 1.3
+layout (90d1373), whose figures are in runs/release_1_3.rst. The columns of the mended RTL come from the sign-off
+runs at 941ec2b (dpd_top, the layout of 736c2b1) and 84226e1 (the derivative), runs/release_1_4.rst: SIGNOFF PASS
+(29 checks) in each, the figures recorded in runs/signoff.csv, and the own checks of the same makes. Every column is
+signed off. The derivative's limits are those of signoff/dpd_top_4lane.limits.toml where they differ.
 
-| target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | mended RTL at 736c2b1, 125 MHz | dpd_top_4lane (1.3) at 115 MHz | run |
+| target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | mended RTL at 941ec2b (736c2b1), 125 MHz | dpd_top_4lane, mended RTL at 84226e1, 115 MHz | run |
 |---|---|---|---|---|---|---|
-| power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | 51.9 mW | 44.1 mW | release runs; derivative's sign-off power |
-| clock network power on the workload | 12 mW at most (plan) | 8.5 mW | 8.60 mW | 8.46 mW | 7.51 mW | release runs, sign-off power |
+| power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | 51.9 mW | 44.3 mW | release runs; sign-off power |
+| clock network power on the workload | 12 mW at most (plan) | 8.5 mW | 8.60 mW | 8.46 mW | 7.75 mW | release runs, sign-off power |
 | input-to-DAC latency | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench workload, transmit |
 | sample rate | 1 sample a cycle | 1.000 | 1.000 | 1.000 | 1.000 | bench workload |
 | update cycles | 62,670 at most at two lanes; 33,600 at four | 59,971 | 59,971 | 59,971 | 31,383 | bench workload, all twelve runs |
 | transmit path and tables bit-exact against the model | exact | exact on every case | exact on every case | exact on every case | exact on every case | bench, all twelve runs |
-| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | +0.274 ns | +0.129 ns | release runs, sign-off slack |
+| setup, slow corner, 5% OCV, both modes | no violation | +0.061 ns | +0.088 ns | +0.274 ns | +0.427 ns | release runs, sign-off slack |
 | output timing | no violation | passed | passed | passed | passed | release runs |
-| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | +0.025 ns | +0.032 ns | release runs, sign-off slack |
-| register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | +2.104 ns (read arc), entry-gate enables +2.731 ns | +0.651 ns (read arc), entry-gate enables +2.930 ns | release runs, make checks |
-| core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.491 ns | 0.856 ns, open (0.521 ns at the tree stage) | release runs, make checks |
-| clock-pin slew at typical | 150 ps | passed | 134 ps | 122 ps | 124 ps; register-file entries at most 109 ps at slow | release runs, sign-off clocks |
-| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 45,898 (34,307 buffers and ties aside; 37,263 at synthesis) | 64,583 (59,480 at synthesis; at most 102,000) | release runs, sign-off size |
+| hold at slow, typical and fast | no violation | +0.034 ns (fast) | +0.033 ns (fast) | +0.025 ns | +0.017 ns (fast) | release runs, sign-off slack |
+| register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | +2.104 ns (read arc), entry-gate enables +2.731 ns | +2.054 ns (read arc), entry-gate enables +3.016 ns | release runs, make checks |
+| core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.491 ns | 0.939 ns, open | release runs, make checks |
+| clock-pin slew at typical | 150 ps | passed | 134 ps | 122 ps | 120 ps | release runs, sign-off clocks |
+| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 45,898 (34,307 buffers and ties aside; 37,263 at synthesis) | 63,979 (48,700 buffers and ties aside; 59,222 at synthesis; at most 102,000) | release runs, sign-off size |
 | die area | 2,500,000 um2 at most; 2,870,000 for the derivative | 2,491,142 um2 | 2,491,142 um2 | 2,491,142 um2 | 2,858,355 um2 (frozen outline), goal passed | release runs, floorplan |
-| starting utilization | 52% +-1 | 51.95% | 51.81% | 51.86% | 52.00% | floorplan check |
+| starting utilization | 52% +-1 | 51.95% | 51.81% | 51.86% | 52.02% | floorplan check |
 | aspect | about 2:1, long edge south | 2.07:1 | 2.07:1 | 2.07:1 | 2.00:1 | floorplan check |
 | pins | all on the south edge, planned order | passed | passed | passed | passed, same order | floorplan check, LEF check |
 | signal layers | Metal1 to Metal5, nothing on TopMetal2 | passed | passed | passed | passed | routing, TopMetal2 check |
-| static IR drop | 0.5% per rail, the block's share of the 3% limit | 0.073% | 0.077% (0.93 mV) | 0.065% (0.78 mV) | 0.057% | release runs, sign-off ir |
+| static IR drop | 0.5% per rail, the block's share of the 3% limit | 0.073% | 0.077% (0.93 mV) | 0.065% (0.78 mV) | 0.060% (0.72 mV) | release runs, sign-off ir |
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | passed | passed | passed | passed | release runs, sign-off electrical |
 | routing | no marker | 0 | 0 | 0 | 0 | release runs, sign-off routing |
 | DRC | clean | passed (no density rules; SRAMs as black boxes) | passed (as 1.1) | passed (as 1.1) | passed (as 1.1) | release runs, sign-off drc |
@@ -85,10 +94,10 @@ The derivative's limits are those of signoff/dpd_top_4lane.limits.toml where the
 | antennas | ratio 200 | passed | passed | passed | passed | sign-off antenna |
 | layout against RTL | equal | passed | passed | passed | passed | release runs, sign-off equiv |
 | bench on both netlists, three random starts and all ones | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | release runs, sign-off gatesim |
-| coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | 99.8% and 98.9% | 99.6% and 98.5% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | 28 of 30 and 16 of 20 | 29 of 30 and 17 of 20 | sign-off mutants |
-| scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | 570 to 571 flops, shift passed | 691 to 692 flops, shift passed | make checks |
-| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed in both runs | passed (9.5 ps, within 10) | LEF passed; models fail at hresetn (64.6 ps), open | release runs, make checks |
+| coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | 99.8% and 98.9% | 99.8% and 98.7% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | 28 of 30 and 17 of 20 (16 at 736c2b1) | 29 of 30 and 18 of 20 | sign-off mutants |
+| scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | 570 to 571 flops, shift passed | 693 to 694 flops, shift passed | make checks |
+| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed in both runs | passed (9.5 ps, within 10) | LEF passed; models fail at hresetn (144.1 ps), open | release runs, make checks |
 
 The lane count of dpd_top is 2, chosen from trial synthesis (runs/trial_synthesis.rst): 41,095 cells against
 62,182 at four lanes. Its update goal is stated at two lanes; the derivative's at four.
@@ -97,23 +106,35 @@ The lane count of dpd_top is 2, chosen from trial synthesis (runs/trial_synthesi
 
 The mended RTL (5f5b465 and later):
 
-- dpd_top's layout of the mended RTL (736c2b1) is signed off. Its ECO met its margins after one round (setup
-  +0.274 ns, hold +0.025 ns at the flow's extraction). Of the 301 worst setup paths at its global route, 22 still
-  cross the table row once (the clip registers of u_tx_front, whose logic the placer draws north of the row, the
-  table writer's data and u_event_cdc's peer synchronizer), the worst at +0.176 ns there; the placement holds only
-  the register read path's registers.
-- The clock ECO stage is a repair on the routed database, not a change of the tree builder: a later placement
-  can give the tree another leaf across the table row, which the stage then splits again.
-- dpd_top_4lane's layout of the mended RTL (dcf4027) fails sign-off on clocks (186.12 ps clock-pin slew at typical
-  on a leaf of 16 u_core_ctrl shadow registers) and electrical (0.6059 ns slew at table1's B_DIN[16]); its
-  other 27 checks and the own checks passed, and its views were not written (signoff/pending).
+- dpd_top's ECO met its margins after one round (setup +0.274 ns, hold +0.025 ns at the flow's extraction). Of
+  the 301 worst setup paths at its global route, 22 still cross the table row once (the clip registers of
+  u_tx_front, whose logic the placer draws north of the row, the table writer's data and u_event_cdc's peer
+  synchronizer), the worst at +0.176 ns there; the placement holds only the register read path's registers.
+- The last ECO stage is a repair on the routed database, not a change of the tree builder or the placer: a later
+  placement can give the tree another leaf across the table row or a far sink, which the stage then splits again.
+  The tree builder put u_core_ctrl.clip_hi[14] on a leaf 526 um from its other sinks in the derivative.
+- The ECO rounds of the detailed-route stage find a slew violator's driver only where the pin name is a word, so
+  they skip bus pins such as an SRAM's B_DIN[16]. The last ECO stage repairs what they leave; the detailed-route
+  stage was left as it is, so that neither part's detailed route had to run again.
+- The derivative's core_clk registers spread 0.939 ns at slow (plan: 0.5 ns); sign-off's port-skew rule passes
+  (0.419 ns of 0.5).
+- The derivative's views of the signed-off layout (`make CONFIG=dpd_top_4lane views`, on the layout that 712f789
+  builds) pass their LEF check and fail their timing check at hresetn only: the model reads the recovery check
+  144.1 ps later than flat timing at slow and the removal check 130.3 ps later (50.1 and 45.3 ps at fast), against
+  10 ps; every other port is within 0.5 ps on outputs and well inside on inputs. In this layout hresetn has no
+  port buffer: from its pin at x = 40 um on the south edge the port net (0.10 pF at slow) runs about 470 um north
+  to two buf_1 fanout buffers and four antenna diodes at y = 370 um, where dpd_top has a buf_4 beside the pin.
+  Views written without the chip SDC's driving cells moved hresetn to +68.9 ps and every other input to 15 to 23
+  ps, so that is not the fix (runs/release_1_4.rst). A chip that takes these models should time hresetn's removal with
+  0.13 ns more margin at slow and 0.05 ns at fast (signoff/pending).
 - The answering side's held response of a handshake has the form that X1 mended, under the destination reset. A
   reset that arrives in the very cycle in which the core answers can let the acknowledge reach the hclk side, which
-  would complete the access with OKAY instead of ERROR (doc/design_review.rst). No test covers it.
+  would complete the access with OKAY instead of ERROR (doc/design_review.rst). No test covers it, and the RTL is
+  not changed.
 - The interface's update ranges with a capture hold at 8.0 ns; at 8.695 ns the two-, three- and six-lane updates
   read one cycle below them (`make interface-figures`; doc/verification.rst, Unit benches).
-- The derivative's timing models (views) failed their check at hresetn in release 1.3, and the cause was not
-  found; the views of the layout at dcf4027 were not written.
+- Sign-off's mutant check caught 16 of 20 control mutants at 736c2b1 and 17 of 20 at 941ec2b on the same RTL,
+  bench and layout (one set aside in the second run); both pass its 70%.
 
 Release 1.3's layouts (RTL before the mends) miss no target, and their figures are in the table above. What 1.2
 passes with less margin:
