@@ -278,6 +278,21 @@ puts $report "Clock leaves with sinks across the table row: $row_leaves"
 puts $report "Clock leaves over [format %.3f $clock_leaf_slew] ns of clock-pin slew at typical: [expr {[llength $leaves] / 3 - $row_leaves}]"
 puts $report "Drivers of pins over their slew limit: [expr {[llength $upsizes] / 3}]"
 
+# Legalizes one placed cell with every other placed cell locked, so that only it moves
+proc legalize_alone {inst} {
+    set locked {}
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+            $other setPlacementStatus LOCKED
+            lappend locked $other
+        }
+    }
+    detailed_placement
+    foreach other $locked {
+        $other setPlacementStatus PLACED
+    }
+}
+
 if {[llength $leaves] > 0 || [llength $upsizes] > 0} {
     global_route -start_incremental
     set index 0
@@ -301,17 +316,7 @@ if {[llength $leaves] > 0 || [llength $upsizes] > 0} {
         set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {$inst ne $buffer && [$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
+        legalize_alone $buffer
         set output [odb::dbNet_create $block ${name}_out]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $parent
@@ -334,17 +339,7 @@ if {[llength $leaves] > 0 || [llength $upsizes] > 0} {
     foreach {inst master pin} $upsizes {
         set old [[$inst getMaster] getName]
         $inst swapMaster $master
-        set locked {}
-        foreach other [$block getInsts] {
-            if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
-                $other setPlacementStatus LOCKED
-                lappend locked $other
-            }
-        }
-        detailed_placement
-        foreach other $locked {
-            $other setPlacementStatus PLACED
-        }
+        legalize_alone $inst
         lassign [$inst getLocation] x y
         puts $report [format "%s: %s -> %s at %.2f %.2f um, for %s" [$inst getName] $old [$master getName] \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin]
