@@ -371,13 +371,16 @@ does not count the SRAMs' clock pins (4,564 of dpd_top's 4,573 tree pins). Neith
 stage edits. Both clones were brought to 712f789 and ran ``make finish`` (clock ECO 716 s for the derivative at 8
 threads and 1,497 s for dpd_top at 7, then finish and GDS). Each wrote the report as it should read (the
 derivative's 0, 4 and 1; dpd_top's 1, 0 and 0, with no warning), and clock_eco.odb, final.odb, final.def and
-final.v byte for byte equal to the signed-off runs'; strmcmp found each GDS equal to its signed-off one. The
-sign-offs of 84226e1 and 941ec2b therefore hold for the layouts that 712f789 builds.
+final.v byte for byte equal to the signed-off runs'; strmcmp found each GDS equal to its signed-off one. Commit
+3470a32 then put the stage's two copies of the lock, legalize and unlock loop into one procedure, and both clones
+ran ``make finish`` again at 3470a32 (clock ECO 899 s and 1,808 s at 6 threads): the same report lines, the same
+four files byte for byte, and strmcmp equal. The sign-offs of 84226e1 and 941ec2b therefore hold for the layouts
+that 3470a32 builds.
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In the derivative's clone at 712f789, after the rebuild above, ``make CONFIG=dpd_top_4lane VIEWS_THREADS=8 views``
+In the derivative's clone at 712f789, after the rebuild above (the same layout as at 3470a32), ``make CONFIG=dpd_top_4lane VIEWS_THREADS=8 views``
 wrote the views (each corner's timing model in a session of its own, 117 to 131 s) and ``make
 CONFIG=dpd_top_4lane check-views-lef check-views-timing`` ran. ``VIEWS LEF PASS: 161 signal pins on the south edge
 in the order of the pin table``. The timing check failed with four differences, all at hresetn's rising edge
@@ -411,7 +414,10 @@ No release run (``--release``) was made of either part with the mended RTL. The 
 timing check as above. The function of the mended RTL is covered by the sign-off bench at both lane counts (in
 each sign-off above: 16 of 16 bench items, update 59,971 and 31,383 cycles, latency 12), by the sign-off coverage
 and mutant checks at each lane count, and by the unit benches. CI (.ci/run in a clean clone with an empty HOME,
-at the lowest priority beside two layout runs) passed at 414b2bb in 1,810 s.
+at a lower priority beside two layout runs) ran to its last step at a14f089 in about 31 minutes; its log shows no
+failed make target or check (the early sign-offs read PARTIAL, as on every placement), and its exit status was
+not captured; 3470a32 changes only the last ECO
+stage, which CI does not run.
 
 Interface figures: table window and resets
 ------------------------------------------

@@ -36,8 +36,9 @@ its far sinks, and doubles the drive of a net with a pin over its slew limit. In
 table-writer registers off a leaf whose clock pins read 198.95 ps at typical in the run at 0cf5a0d; in the
 derivative it split four leaves (186.12 ps at dcf4027 against sign-off's 150 ps) and upsized the driver of
 table1's B_DIN[16] (0.6059 ns against 0.5952 at slow). Commits 941ec2b and 712f789 mended the stage's row-leaf list
-and its report; at 712f789 the stage ran again on both parts' routed databases and wrote the same databases, DEF
-and netlists, and strmcmp found the GDS files equal, so both sign-offs hold at 712f789.
+and its report, and 3470a32 gave its two legalizations one procedure; at 712f789 and again at 3470a32 the stage
+ran on both parts' routed databases and wrote the same databases, DEF and netlists, and strmcmp found the GDS
+files equal, so both sign-offs hold for the layouts that 3470a32 builds.
 
 To rebuild either part, check out its commit and run `make signoff CONFIG=dpd_top` or `make signoff
 CONFIG=dpd_top_4lane`. This is the release 1.4 candidate of both parts; no release run (`--release`) was made.
