@@ -120,9 +120,9 @@ The mended RTL (5f5b465 and later):
 - The derivative's core_clk registers spread 0.939 ns at slow (plan: 0.5 ns); sign-off's port-skew rule passes
   (0.419 ns of 0.5).
 - The derivative's views of the signed-off layout (`make CONFIG=dpd_top_4lane views`, on the layout that 712f789
-  builds) pass their LEF check and fail their timing check at hresetn only: the model reads the recovery check
+  and 3470a32 build) pass their LEF check and fail their timing check at hresetn only: the model reads the recovery check
   144.1 ps later than flat timing at slow and the removal check 130.3 ps later (50.1 and 45.3 ps at fast), against
-  10 ps; every other port is within 0.5 ps on outputs and well inside on inputs. In this layout hresetn has no
+  10 ps; every other port is within the 10 ps, the outputs within 0.5 ps. In this layout hresetn has no
   port buffer: from its pin at x = 40 um on the south edge the port net (0.10 pF at slow) runs about 470 um north
   to two buf_1 fanout buffers and four antenna diodes at y = 370 um, where dpd_top has a buf_4 beside the pin.
   Views written without the chip SDC's driving cells moved hresetn to +68.9 ps and every other input to 15 to 23
@@ -137,7 +137,8 @@ The mended RTL (5f5b465 and later):
 - Sign-off's mutant check caught 16 of 20 control mutants at 736c2b1 and 17 of 20 at 941ec2b on the same RTL,
   bench and layout (one set aside in the second run); both pass its 70%.
 
-Release 1.3's layouts (RTL before the mends) miss no target, and their figures are in the table above. What 1.2
+Release 1.3's layouts (RTL before the mends) miss no target; dpd_top's figures are in the table above and the
+derivative's in runs/release_1_3.rst. What 1.2
 passes with less margin:
 
 - Detailed routing moves table0's B_MEN path 0.48 ns from the global route's estimate, along 18 cells that each
