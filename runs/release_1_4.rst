@@ -416,7 +416,7 @@ each sign-off above: 16 of 16 bench items, update 59,971 and 31,383 cycles, late
 and mutant checks at each lane count, and by the unit benches. CI (.ci/run in a clean clone with an empty HOME,
 at a lower priority beside two layout runs) ran to its last step at a14f089 in about 31 minutes; its log shows no
 failed make target or check (the early sign-offs read PARTIAL, as on every placement), and its exit status was
-not captured; 3470a32 changes only the last ECO
+not captured. At eb5f12a it ran again the same way and exited 0 in about 36 minutes; 3470a32 changes only the last ECO
 stage, which CI does not run.
 
 Interface figures: table window and resets
