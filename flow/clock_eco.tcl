@@ -29,6 +29,15 @@ source [file join [file dirname [info script]] settings.tcl]
 # Here the driver of each net with a pin over the library's limit at any corner, on the same extraction, gets the
 # cell of the same function at twice the drive, legalized with every other cell locked.
 #
+# Input ports without a buffer at their pin. The plan puts each port buffer at its pin, sized for the wire that it
+# drives. In the derivative's layouts up to 3470a32 the repair stage's buffer_ports gave hresetn no buffer: from
+# its pin at x = 40 um on the south edge the port net ran about 470 um (0.10 pF at slow) to two buf_1 fanout
+# buffers that timing-driven placement had inserted, and the hand-off model read hresetn's recovery check 144.1 ps
+# later than flat timing at slow (runs/release_1_4.rst, "Views of the derivative"). Each input whose net has more
+# than one load, or a load farther than port_buffer_reach from its pin, gets a buffer of port_buffer_cell (the cell
+# that dpd_top's repair gave hresetn) beside the pin, legalized with every other cell locked, and the buffer
+# drives all of the net's loads.
+#
 # Only the changed nets are routed again: the incremental global route takes the edits, and the detailed router
 # routes only the nets that have no wires (848 s at 4 threads for the row leaves of 0cf5a0d, most of it pin
 # access).
@@ -272,11 +281,42 @@ foreach entry [over_limit_drivers] {
 }
 test_controls_low
 
+# Inputs without a buffer at the pin: signal nets of input ports, with their pin's place
+set port_buffer_cell sg13g2_buf_4
+set port_buffer_reach 30.0
+set unbuffered_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found px py
+    if {!$found} {
+        utl::error FLW 68 "the input port [$bterm getName] has no placed pin"
+    }
+    set farthest 0.0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+        if {$distance > $farthest} {
+            set farthest $distance
+        }
+    }
+    if {[llength $loads] > 1 || $farthest > $port_buffer_reach} {
+        lappend unbuffered_ports $bterm $px $py $farthest
+    }
+}
+
 set report_file $build_dir/reports/clock_eco.txt
 set report [open $report_file w]
 puts $report "Clock leaves with sinks across the table row: $row_leaves"
 puts $report "Clock leaves over [format %.3f $clock_leaf_slew] ns of clock-pin slew at typical: [expr {[llength $leaves] / 3 - $row_leaves}]"
 puts $report "Drivers of pins over their slew limit: [expr {[llength $upsizes] / 3}]"
+puts $report "Input ports without a buffer at their pin: [expr {[llength $unbuffered_ports] / 4}]"
 
 # Legalizes one placed cell with every other placed cell locked, so that only it moves
 proc legalize_alone {inst} {
@@ -293,7 +333,7 @@ proc legalize_alone {inst} {
     }
 }
 
-if {[llength $leaves] > 0 || [llength $upsizes] > 0} {
+if {[llength $leaves] > 0 || [llength $upsizes] > 0 || [llength $unbuffered_ports] > 0} {
     global_route -start_incremental
     set index 0
     set touched {}
@@ -349,6 +389,32 @@ if {[llength $leaves] > 0 || [llength $upsizes] > 0} {
                 lappend touched $net
             }
         }
+    }
+    # Each port buffer starts on the core's first row under its pin; the legalizer moves only it
+    set core_y [[$block getCoreArea] yMin]
+    set port_index 0
+    foreach {bterm px py farthest} $unbuffered_ports {
+        set net [$bterm getNet]
+        set loads [$net getITerms]
+        set name port_buffer_[incr port_index]
+        set master [[ord::get_db] findMaster $port_buffer_cell]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$px - [$master getWidth] / 2}] $core_y
+        $buffer setPlacementStatus PLACED
+        legalize_alone $buffer
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType SIGNAL
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        lassign [$buffer getLocation] bx by
+        puts $report [format "%s: %d loads up to %.1f um from the pin at %.2f %.2f um, to %s (%s) at %.2f %.2f um" \
+            [$bterm getName] [llength $loads] $farthest [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] \
+            $name $port_buffer_cell [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+        lappend touched $net
     }
     global_connect
     foreach net $touched {
