@@ -394,7 +394,8 @@ cases-check:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Unit benches: the clock-domain handshake under a skewed source reset, and the adaptation engine at LANES 2 to 6
+# Unit benches: the clock-domain handshake under skewed source and destination resets, and the adaptation engine
+# at LANES 2 to 6
 unit-tests:
 	tests/unit/run_cdc.sh
 	tests/unit/run_engine.sh

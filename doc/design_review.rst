@@ -479,8 +479,37 @@ the RTL, and both parts were laid out again from it.
        busy) are read once.
      - tests/unit/engine_tb.sv, load_change
 
-The answering side's held response has the same form under the destination reset. It loads only while the core
-answers, and once the core has answered (acknowledge set) its access state is the reset state, so a reset then
-leaves its load enable closed. A reset whose arrival falls in the very cycle in which the core answers can still
-let the acknowledge pulse reach the hclk side, which would then complete the access with OKAY instead of ERROR.
-No test covers that case; it is listed as an open weakness.
+The answering side's held response has the same form under the destination reset: its load enable is the core's
+answer AND a term that the reset opens (the request seen while the acknowledge flag is clear). It stays closed,
+because the core answers only in EXECUTE, READ_DONE and COMMAND_END and has left them for IDLE, its reset state,
+by the cycle after the answer, so a reset with any skew cannot raise the answer once the core has answered. (A
+reset that clears the flag before the request synchronizer can raise the request for the length of its skew
+inside the core domain, which recovery timing keeps under a core cycle; EXECUTE, entered then, would answer at the
+next edge, by which time the reset has reached every flop.) What a
+reset can still do is arrive in the very cycle in which the core answers: the answer may then be corrupt, the
+acknowledge flag takes it at the edge, and the reset clears the flag a moment later, a pulse that the hclk side
+may sample. The source then takes the response, but source_done needs the peer synchronizer to read the
+destination out of reset after the acknowledge has fallen; the reset reaches that synchronizer's input within the
+crossing budget (8.0 ns, 8.695 ns in the derivative), under one hclk period, so it is seen no later than the
+acknowledge's fall and the handshake aborts: the access ends with ERROR. No RTL change is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 36 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X3
+     - The destination reset asserted around the core's answer, reaching the acknowledge flag first and the peer
+       synchronizer's input up to 8.695 ns later; or after the answer, clearing the acknowledge flag while the
+       request is still seen.
+     - none found
+     - None: 1,200 answers in the reset's cycle at three flag delays, four peer skews and 100 clock phases all
+       abort (74 of them after the source took the response), and 400 resets after an answer keep the held
+       response and complete, where they complete, with the answer. The same bench with the reset reaching the
+       peer synchronizer 10.5 ns after the flag, more than one hclk period, completes 33 of 300 accesses with
+       the corrupt answer, so the bench sees the fault where it can occur.
+     - tests/unit/cdc_tb.sv, answer_reset and reset_after_answer (dpd_top verification, Unit benches)

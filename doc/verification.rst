@@ -338,6 +338,23 @@ Two unit benches check what the top-level bench cannot reach. ``make unit-tests`
   not change while the destination sees the request, and must still hold the request four source cycles later.
   A static timing run does not time the assertion of a reset and a zero-delay simulation cannot show the skew, so
   this bench stands for both.
+
+  Two more tests assert the destination reset around the destination's answer (design review X3), with the
+  reset reaching the acknowledge flag first and the peer synchronizer's input 0, 0.5, 2.0 or 8.695 ns later (the
+  derivative's crossing budget); each run moves the source clock 0.1 ns against the destination's, and 100 runs
+  step their relative phase five times over. answer_reset answers 0xEE in the destination cycle in which the
+  reset arrives, as an answer that the reset may have corrupted, and clears the acknowledge flag 0.05, 0.5 or
+  2.0 ns after the edge: the source must abort and never complete with 0xEE. reset_after_answer answers 0xA5 and
+  asserts the reset 0.3 to 30 ns later, clearing the acknowledge flag first: the held response must stay 0xA5,
+  and a completed handshake must carry it. Each run must end in done or abort, and a normal handshake follows
+  each test. Metastability is not modelled: a first synchronizer stage that resolves within its cycle acts as
+  one of the simulated samples.
+
+  At the commit that added them, answer_reset ran 1,200 answers, the source took the response in 74 and all
+  1,200 aborted; reset_after_answer ran 400, the source took the response in 321 and 302 aborted (in the rest the
+  reset came after the handshake had ended). Run on a bad input, with the reset reaching the peer synchronizer
+  10.5 ns after the flag (``vvp ... +test=answer_reset +peer_skew=10.5``, more than one hclk period and so beyond
+  the crossing budget), answer_reset failed: 33 of 300 accesses completed with 0xEE.
 - tests/unit/engine_tb.sv (tests/unit/run_engine.sh, Verilator) runs the adaptation engine alone at LANES 2 to 6
   on cases from the reference model and checks every table word. The load_change test starts an update with a
   diagonal load of 5,982, applies 0x40 in accumulate and 5,982 again 60 cycles into normalize, and expects the

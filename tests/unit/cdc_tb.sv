@@ -3,6 +3,8 @@
 // Unit bench of cdc_handshake: handshakes in both directions, and a source reset asserted with skew in
 // mid-handshake. The skew is modelled by clearing request_flag and releasing (the flops that the reset reaches
 // first) 0.1 ns before a source clock edge and asserting the reset at the other flops 0.1 ns after it.
+// Two tests assert the destination reset around the destination's answer, with the acknowledge flag reached first
+// and the peer synchronizer's input up to peer_skew later (answer_reset and reset_after_answer, below).
 module cdc_tb;
 
     localparam real SOURCE_PERIOD      = 10.0;
@@ -13,7 +15,23 @@ module cdc_tb;
     logic source_rst_n = 1'b0;
     logic destination_rst_n = 1'b0;
 
-    always #(SOURCE_PERIOD / 2.0) source_clk = !source_clk;
+    // source_pause, when set, lengthens one low phase of the source clock once, so that the tests below step the
+    // source clock's phase against the destination's.
+    real source_pause = 0.0;
+    real source_shift = 0.0;
+
+    initial begin
+        real low_phase;
+        forever begin
+            low_phase    = SOURCE_PERIOD / 2.0 + source_pause;
+            source_shift = source_shift + source_pause;
+            source_pause = 0.0;
+            #(low_phase);
+            source_clk   = 1'b1;
+            #(SOURCE_PERIOD / 2.0);
+            source_clk   = 1'b0;
+        end
+    end
     always #(DESTINATION_PERIOD / 2.0) destination_clk = !destination_clk;
 
     logic       source_start = 1'b0;
@@ -59,11 +77,13 @@ module cdc_tb;
         $display("ERROR %s: %s at %0t", test, message, $time);
     endtask
 
-    // The destination answers every request with the request's bitwise inverse, after respond_delay cycles.
+    // The destination answers every request with the request's bitwise inverse, after respond_delay cycles,
+    // while auto_answer is set.
     int respond_delay = 2;
+    bit auto_answer = 1'b1;
 
     always @(posedge destination_clk) begin
-        if (destination_request) begin
+        if (destination_request && auto_answer) begin
             fork
                 begin
                     repeat (respond_delay) @(negedge destination_clk);
@@ -163,6 +183,134 @@ module cdc_tb;
         wait (!destination_active);
     endtask
 
+    // DESTINATION RESET AROUND THE ANSWER
+    // The handshake's outcome is watched from source_start to the end: done with its response, or abort.
+    bit         outcome_done;
+    bit         outcome_abort;
+    bit         outcome_taken;       // the source took the response: it saw the acknowledge
+    logic [7:0] outcome_response;
+    bit         outcome_watch = 1'b0;
+
+    always @(posedge source_clk) begin
+        if (outcome_watch && source_done && !outcome_done && !outcome_abort) begin
+            outcome_done     <= 1'b1;
+            outcome_response <= source_response;
+        end
+        if (outcome_watch && source_abort && !outcome_done)
+            outcome_abort <= 1'b1;
+        if (outcome_watch && dut.response_take)
+            outcome_taken <= 1'b1;
+    end
+
+    // The destination's reset may reach the peer synchronizer's input up to one crossing budget after the
+    // acknowledge flag (set_max_delay of 8.695 ns); +peer_skew=NS replaces the list with one value.
+    real peer_skews [$] = '{0.0, 0.5, 2.0, 8.695};
+    // How long after the answering edge the reset clears the acknowledge flag in answer_reset
+    real flag_delays [3] = '{0.05, 0.5, 2.0};
+
+    // Starts a request with the destination's automatic answer off, and returns at the posedge where the
+    // destination sees it. Each call first moves the source clock 0.1 ns later against the destination's; the
+    // relative phase of the two clocks repeats every 2 ns of shift (the periods' greatest common divisor), so 100
+    // calls step it five times over at 0.1 ns.
+    task automatic start_unanswered(input logic [7:0] value);
+        auto_answer   = 1'b0;
+        source_pause  = 0.1;
+        reset_both();
+        outcome_done  = 1'b0;
+        outcome_abort = 1'b0;
+        outcome_taken = 1'b0;
+        outcome_watch = 1'b1;
+        start(value);
+        wait (destination_request);
+        @(posedge destination_clk);
+    endtask
+
+    // Holds the destination reset, releases it, and waits for the source to end the handshake.
+    task automatic end_after_reset(input string what);
+        int limit;
+        repeat (6) @(negedge source_clk);
+        destination_rst_n = 1'b1;
+        limit = 0;
+        while (!outcome_done && !outcome_abort && limit < 100) begin
+            @(negedge source_clk);
+            limit++;
+        end
+        if (!outcome_done && !outcome_abort)
+            fail($sformatf("%s: the handshake neither completed nor aborted", what));
+        outcome_watch = 1'b0;
+        auto_answer   = 1'b1;
+    endtask
+
+    // An answer in the very destination cycle in which the reset arrives: the reset has reached some of the
+    // destination's flops before the edge, so the answer may be corrupt (modelled as 0xEE). The acknowledge flag
+    // takes it at the edge and the reset clears the flag flag_delay after it, a pulse that the source may
+    // sample; the reset reaches the peer synchronizer's input skew later. The source must not complete the
+    // handshake with that answer: it must abort.
+    task automatic answer_reset(input real flag_delay, input real skew);
+        string what;
+        start_unanswered(8'h5A);
+        what = $sformatf("source shifted %.1f ns, flag cleared %.2f ns after the edge, peer %.3f ns later",
+                         source_shift, flag_delay, skew);
+        @(negedge destination_clk);
+        destination_response = 8'hEE;
+        destination_respond  = 1'b1;
+        @(posedge destination_clk);
+        #(flag_delay);
+        force dut.acknowledge_flag = 1'b0;
+        force dut.serving          = 1'b0;
+        destination_respond = 1'b0;
+        #(skew);
+        destination_rst_n = 1'b0;
+        #0.1;
+        release dut.acknowledge_flag;
+        release dut.serving;
+        end_after_reset(what);
+        if (outcome_done)
+            fail($sformatf("%s: completed with %02h, the answer of the reset's cycle", what, outcome_response));
+    endtask
+
+    // A destination that answered (0xA5 for 0x5A) delay after its answering edge is reset, the reset reaching
+    // the acknowledge flag first: that opens the response load's request term while the request is still seen.
+    // The held response must not change, and a completed handshake must carry the answer.
+    task automatic reset_after_answer(input real delay, input real skew);
+        string what;
+        start_unanswered(8'h5A);
+        what = $sformatf("source shifted %.1f ns, reset %.1f ns after the answer, peer %.3f ns later",
+                         source_shift, delay, skew);
+        @(negedge destination_clk);
+        destination_response = 8'hA5;
+        destination_respond  = 1'b1;
+        @(posedge destination_clk);
+        fork
+            begin
+                @(negedge destination_clk);
+                destination_respond  = 1'b0;
+                destination_response = 8'hEE;
+            end
+        join_none
+        #(delay);
+        force dut.acknowledge_flag = 1'b0;
+        #(skew);
+        destination_rst_n = 1'b0;
+        #0.1;
+        release dut.acknowledge_flag;
+        if (dut.response_hold != 8'hA5)
+            fail($sformatf("%s: held response %02h", what, dut.response_hold));
+        end_after_reset(what);
+        if (outcome_done && outcome_response != 8'hA5)
+            fail($sformatf("%s: completed with %02h", what, outcome_response));
+    endtask
+
+    int answer_runs;
+    int answer_aborts;
+    int answer_taken;
+
+    initial begin
+        real skew_value;
+        if ($value$plusargs("peer_skew=%f", skew_value))
+            peer_skews = '{skew_value};
+    end
+
     initial begin
         if (!$value$plusargs("test=%s", test))
             test = "all";
@@ -180,6 +328,44 @@ module cdc_tb;
             handshake(8'h3C);        // the hold follows the request again after the reset
         end
 
+        if (test == "all" || test == "answer_reset") begin
+            answer_runs   = 0;
+            answer_aborts = 0;
+            answer_taken  = 0;
+            for (int k = 0; k < peer_skews.size(); k++) begin
+                foreach (flag_delays[m]) begin
+                    for (int step = 0; step < 100; step++) begin
+                        answer_reset(flag_delays[m], peer_skews[k]);
+                        answer_runs++;
+                        answer_aborts += outcome_abort;
+                        answer_taken  += outcome_taken;
+                    end
+                end
+            end
+            $display("answer_reset: %0d runs, the acknowledge taken in %0d, %0d aborted", answer_runs, answer_taken,
+                     answer_aborts);
+            repeat (10) @(negedge source_clk);
+            handshake(8'h69);        // the next handshake after the resets
+        end
+
+        if (test == "all" || test == "reset_after_answer") begin
+            answer_runs   = 0;
+            answer_aborts = 0;
+            answer_taken  = 0;
+            for (int k = 0; k < peer_skews.size(); k++) begin
+                for (int step = 0; step < 100; step++) begin
+                    reset_after_answer(0.3 + 0.3 * step, peer_skews[k]);
+                    answer_runs++;
+                    answer_aborts += outcome_abort;
+                    answer_taken  += outcome_taken;
+                end
+            end
+            $display("reset_after_answer: %0d runs, the acknowledge taken in %0d, %0d aborted", answer_runs,
+                     answer_taken, answer_aborts);
+            repeat (10) @(negedge source_clk);
+            handshake(8'h96);
+        end
+
         repeat (10) @(negedge source_clk);
         if (failures == 0)
             $display("BENCH PASS %s", test);
@@ -189,7 +375,7 @@ module cdc_tb;
     end
 
     initial begin
-        #100000;
+        #10000000;
         $display("BENCH FAIL %s: watchdog", test);
         $finish;
     end

@@ -10,7 +10,7 @@ iverilog -g2012 -o "$build/cdc_tb.vvp" -s cdc_tb \
     "$root/tests/unit/cdc_tb.sv" "$root/rtl/cdc_handshake.sv" "$root/rtl/sync_bit.sv"
 
 status=0
-for test in handshake skewed_reset all; do
+for test in handshake skewed_reset answer_reset reset_after_answer all; do
     log=$build/$test.log
     vvp -n "$build/cdc_tb.vvp" +test="$test" > "$log" 2>&1 || true
     grep -E "^ERROR" "$log" | head -n 5 || true

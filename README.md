@@ -128,10 +128,9 @@ The mended RTL (5f5b465 and later):
   Views written without the chip SDC's driving cells moved hresetn to +68.9 ps and every other input to 15 to 23
   ps, so that is not the fix (runs/release_1_4.rst). A chip that takes these models should time hresetn's removal with
   0.13 ns more margin at slow and 0.05 ns at fast (signoff/pending).
-- The answering side's held response of a handshake has the form that X1 mended, under the destination reset. A
-  reset that arrives in the very cycle in which the core answers can let the acknowledge reach the hclk side, which
-  would complete the access with OKAY instead of ERROR (doc/design_review.rst). No test covers it, and the RTL is
-  not changed.
+- The answering side of a handshake under the destination reset (design review X3) is covered by two unit
+  tests and needs no RTL change: an answer in the reset's own cycle always aborts (ERROR), and the held response of
+  an answer before the reset never changes (`make unit-tests`; doc/verification.rst, Unit benches).
 - The interface's update ranges with a capture hold at 8.0 ns; at 8.695 ns the two-, three- and six-lane updates
   read one cycle below them (`make interface-figures`; doc/verification.rst, Unit benches).
 - Sign-off's mutant check caught 16 of 20 control mutants at 736c2b1 and 17 of 20 at 941ec2b on the same RTL,
