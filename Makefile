@@ -63,7 +63,7 @@ help:
 	@echo "make groute           SRAM diodes, global route, antennas -> $(BUILD)/groute.odb"
 	@echo "make route            detailed route                   -> $(BUILD)/route.odb"
 	@echo "make eco              detailed route, then rounds of repair on extracted parasitics and incremental route -> $(BUILD)/eco.odb"
-	@echo "make clock-eco        last ECO on the routed database (clock leaves, slew violators) -> $(BUILD)/clock_eco.odb"
+	@echo "make clock-eco        last ECO on the routed database (clock leaves, slew violators, port buffers) -> $(BUILD)/clock_eco.odb"
 	@echo "make finish           fill, netlist, DEF and GDS       -> $(BUILD)/final.gds"
 	@echo "make all              the whole flow to GDS"
 	@echo "make signoff          full sign-off of the routed block (about an hour, outside CI)"
@@ -172,8 +172,8 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb $(call stage_inputs,droute) $(call hashe
 $(BUILD)/eco.odb: $(BUILD)/route.odb
 	@test -s $@ || (echo "$@ is missing: the detailed-route stage writes it"; exit 1)
 
-# A scripted ECO on the routed database: clock leaves across the table row or over the clock-pin slew limit, and
-# drivers of pins over their slew limit (flow/clock_eco.tcl)
+# A scripted ECO on the routed database: clock leaves across the table row or over the clock-pin slew limit,
+# drivers of pins over their slew limit, and inputs without a buffer at their pin (flow/clock_eco.tcl)
 $(BUILD)/clock_eco.odb: $(BUILD)/eco.odb $(call stage_inputs,clock_eco)
 	$(call run_stage,clock_eco)
 

@@ -64,9 +64,10 @@ except where a section names the lane count or the period.
      - ``make CONFIG=dpd_top_4lane``, build/flow_4lane, signoff/dpd_top_4lane.toml
    * - stage
      - release 1.3 signed off at 433e2b8 with the RTL before the mends of design review X1 and X2; the mended
-       RTL signed off at 736c2b1, not yet released (runs, release 1.4)
+       RTL signed off at 941ec2b (the layout of 736c2b1), its release run passed at 6225886 (runs, release 1.4)
      - release 1.3 signed off at 90d1373 with the RTL before the mends, its views' timing check failing at
-       hresetn; no routed layout of the mended RTL yet (runs, release 1.4)
+       hresetn; the mended RTL signed off at 6225886 with a port buffer at hresetn, its views passing (runs,
+       release 1.4)
 
 The constraints take the core period from the variable DPD_CORE_PERIOD, which the Makefile and each sign-off mode
 set; scan ports and test controls are at 40% of it and the crossings are bounded to one period. The register file

@@ -350,7 +350,7 @@ Two unit benches check what the top-level bench cannot reach. ``make unit-tests`
   each test. Metastability is not modelled: a first synchronizer stage that resolves within its cycle acts as
   one of the simulated samples.
 
-  At the commit that added them, answer_reset ran 1,200 answers, the source took the response in 74 and all
+  At commit 6225886, which added them, answer_reset ran 1,200 answers, the source took the response in 74 and all
   1,200 aborted; reset_after_answer ran 400, the source took the response in 321 and 302 aborted (in the rest the
   reset came after the handshake had ended). Run on a bad input, with the reset reaching the peer synchronizer
   10.5 ns after the flag (``vvp ... +test=answer_reset +peer_skew=10.5``, more than one hclk period and so beyond

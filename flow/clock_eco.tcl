@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # LAST ECO ON THE ROUTED DATABASE
-# A scripted ECO on the routed database of the detailed-route stage, for three causes that the earlier stages do
+# A scripted ECO on the routed database of the detailed-route stage, for four causes that the earlier stages do
 # not see. Each change is listed in reports/clock_eco.txt; a design with none is saved unchanged.
 #
 # Clock leaves across the table row. A leaf whose registers stand on both sides of the table row reaches the far

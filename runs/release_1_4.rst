@@ -407,11 +407,61 @@ net shows the difference; this reading was not tested further. The views flow wa
 buffer beside hresetn's pin is the layout's remedy; it needs a new placement of the derivative, so the item stays
 open.
 
+Port buffer at hresetn and release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's hresetn had no port buffer from its placement on: global placement, timing-driven, had put two
+buf_1 fanout buffers on the port net (place.odb), and the repair stage's buffer_ports inserted 94 input buffers
+but none on hresetn. dpd_top's hresetn reached 215 flops directly at placement and got its buffer (input4460,
+a buf_4 after repair) there. Of both parts' inputs, hresetn in the derivative was the only one whose net had more
+than one load or a load over 30 um from its pin (a query of every input port on both clock_eco.odb files).
+
+Commit 045c82b adds a fourth rule to the last ECO stage: an input whose net has more than one load, or a load
+farther than 30 um from its pin, gets an sg13g2_buf_4 beside the pin, on the core's first row, legalized with every
+other cell locked, and the buffer drives all of the net's loads; both nets are routed again with the stage's
+other edits. A clone at 045c82b with a copy of the derivative's build of 3470a32 ran ``make CONFIG=dpd_top_4lane
+THREADS=8 finish`` (clock ECO 828 s, then finish and GDS). The stage wrote the four leaf splits and the upsize as
+before and::
+
+   Input ports without a buffer at their pin: 1
+   hresetn: 6 loads up to 477.3 um from the pin at 39.84 0.50 um, to port_buffer_1 (sg13g2_buf_4) at 37.92 11.34 um
+
+The clone was brought to 6225886 (a unit bench and documents; no flow or RTL file changed) and ran ``make
+CONFIG=dpd_top_4lane THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record signoff``: ``SIGNOFF PASS dpd_top_4lane: 29
+passed``, with setup +0.427 ns, hold +0.017 ns (fast), clock-pin slew at most 120.42 ps at typical, power 44.34 mW
+(clock network 7.75 mW), IR drop 0.06% (0.72 mV), DRC clean in 4,818 s, 63,980 cells placed (48,700 buffers and
+ties aside), coverage 99.8% of lines and 98.7% of branches, mutants 29 of 30 and 18 of 20 in control (the three
+survivors of doc/verification.rst). Every own check of the same make passed: SCAN SHIFT PASS (2,780 shifts on 8
+chains of 693 to 694 flops), CLOCK REPORT PASS (core_clk's registers spread 0.939 ns at slow), REGFILE REPORT PASS
+(worst +1.745 ns, read arc +2.054 ns, entry-gate enables +3.016 ns), TOPMETAL2 PASS, the floorplan check on
+place.odb and final.odb, SPLIT WIRES PASS. The record moved only cell area (897,344 to 897,359 um2), power and
+wire length in their last digits (commit 3b5f26d).
+
+Beside it ``make CONFIG=dpd_top_4lane THREADS=2 views check-views-lef check-views-timing`` wrote the views of this
+layout: VIEWS PASS at slow, typical and fast, ``VIEWS LEF PASS: 161 signal pins on the south edge in the order of
+the pin table``, and::
+
+   slow input setup: 183 checks, worst slack 1.502 ns flat and 1.498 ns in the model, largest difference -7.4 ps (scan_in[3] rise)
+   slow input hold: 183 checks, worst slack 0.370 ns flat and 0.373 ns in the model, largest difference +6.8 ps (scan_in[3] rise)
+   fast input setup: 183 checks, worst slack 3.492 ns flat and 3.491 ns in the model, largest difference -3.2 ps (scan_in[3] rise)
+   fast input hold: 183 checks, worst slack 0.055 ns flat and 0.057 ns in the model, largest difference +2.9 ps (scan_in[3] rise)
+   VIEWS TIMING PASS
+
+hresetn's recovery on hclk now reads 1.8511 ns flat and 1.8445 ns in the model at slow, its removal 0.7545 and
+0.7605 ns (4.3026 and 4.2996, 0.2543 and 0.2570 ns at fast), against 144.1 and 130.3 ps of difference before.
+
+A clone of dpd_top at 045c82b with a copy of its build of 3470a32 ran ``make CONFIG=dpd_top THREADS=6 finish``: the clock ECO
+(1,962 s) reported the same row leaf and ``Input ports without a buffer at their pin: 0``, and clock_eco.odb,
+final.odb, final.def and final.v are byte for byte those of the signed-off run; strmcmp finds the GDS equal. At
+6225886 that clone ran ``signoff run signoff/dpd_top.toml --release -j 6``: ``SIGNOFF PASS dpd_top: 30 passed;
+not applicable: frozen, rebuilt, levels, faults``, with the record check passing 18 of 18 figures (setup +0.274 ns,
+hold +0.025 ns, 51.86 mW, clock network 8.46 mW, clock-pin slew 121.7 ps, IR drop 0.065%, DRC clean in 1,560 s,
+45,898 cells, coverage 99.8% and 98.9%, mutants 28 of 30 and 16 of 20 in control).
+
 What was not run
 ----------------
 
-No release run (``--release``) was made of either part with the mended RTL. The derivative's views fail their
-timing check as above. The function of the mended RTL is covered by the sign-off bench at both lane counts (in
+The function of the mended RTL is covered by the sign-off bench at both lane counts (in
 each sign-off above: 16 of 16 bench items, update 59,971 and 31,383 cycles, latency 12), by the sign-off coverage
 and mutant checks at each lane count, and by the unit benches. CI (.ci/run in a clean clone with an empty HOME,
 at a lower priority beside two layout runs) ran to its last step at a14f089 in about 31 minutes; its log shows no

@@ -14,34 +14,39 @@ can no longer reload it in mid-handshake, and an update takes one diagonal load,
 normalize starts. Both mends have unit benches that failed before them (`make unit-tests`). The static IR drop is
 now held to the block's 0.5% share of the 3% limit by both parts' locked limits.
 
-Both parts are signed off with the mended RTL (runs/release_1_4.rst, "Last ECO stage and sign-off of both parts"):
+Both parts are signed off with the mended RTL (runs/release_1_4.rst, "Last ECO stage and sign-off of both parts"
+and "Port buffer at hresetn and release runs"):
 
 - dpd_top at commit 941ec2b: a clean clone ran `make signoff CONFIG=dpd_top THREADS=6 SIGNOFF_THREADS=6
   SIGNOFF_ARGS=--record` to SIGNOFF PASS (29 checks) and every own check, among them the views' LEF and timing
   checks. Its global route came out byte for byte equal to the run at 736c2b1 and its detailed-route stage was
   taken from that run; its clock_eco.odb, final.odb, DEF and netlist equal 736c2b1's, and strmcmp finds the GDS
-  equal, so the figures below hold for both commits.
-- dpd_top_4lane at commit 84226e1: the clone of the run at dcf4027 ran the new last ECO stage (`make
-  CONFIG=dpd_top_4lane clock-eco`) on that run's routed database and then `make signoff CONFIG=dpd_top_4lane
-  THREADS=8 SIGNOFF_ARGS=--record` to SIGNOFF PASS (29 checks) and every own check of that make. Its views,
-  written and checked apart, pass the LEF check and fail the timing check at hresetn (Open items).
+  equal, so the figures below hold for both commits. The flow of 045c82b builds the same files again, and at
+  commit 6225886 `signoff run signoff/dpd_top.toml --release` passed (30 checks).
+- dpd_top_4lane at commit 6225886 (flow of 045c82b): the last ECO stage gave hresetn a port buffer beside its pin,
+  and `make signoff CONFIG=dpd_top_4lane THREADS=8 SIGNOFF_ARGS=--record` ended with SIGNOFF PASS (29 checks) and
+  every own check of that make; its views pass their LEF and timing checks (largest difference 7.4 ps). Its
+  release run is in runs/release_1_4.rst.
 
 Three flow changes closed them. Global placement holds the table read-back registers under their SRAM pins and the
 access handshake's 33 response registers in an array just under them (0cf5a0d), so that the core's register read
 path stays in the south band. The derivative's routability mode caps the register file's region at a target
 density of 0.75 (dcf4027); uncapped, it packed the region at 0.91 and the global route overflowed over it. A
-scripted last ECO stage on the routed database (flow/clock_eco.tcl, 736c2b1 and 84226e1) gives a clock leaf whose
-registers stand on both sides of the table row, or whose clock-pin slew at typical exceeds 0.135 ns, a buffer for
-its far sinks, and doubles the drive of a net with a pin over its slew limit. In dpd_top it took three
+scripted last ECO stage on the routed database (flow/clock_eco.tcl, 736c2b1, 84226e1 and 045c82b) gives a clock
+leaf whose registers stand on both sides of the table row, or whose clock-pin slew at typical exceeds 0.135 ns, a
+buffer for its far sinks, doubles the drive of a net with a pin over its slew limit, and gives an input without a
+buffer at its pin a buf_4 there. In dpd_top it took three
 table-writer registers off a leaf whose clock pins read 198.95 ps at typical in the run at 0cf5a0d; in the
 derivative it split four leaves (186.12 ps at dcf4027 against sign-off's 150 ps) and upsized the driver of
 table1's B_DIN[16] (0.6059 ns against 0.5952 at slow). Commits 941ec2b and 712f789 mended the stage's row-leaf list
 and its report, and 3470a32 gave its two legalizations one procedure; at 712f789 and again at 3470a32 the stage
 ran on both parts' routed databases and wrote the same databases, DEF and netlists, and strmcmp found the GDS
-files equal, so both sign-offs hold for the layouts that 3470a32 builds.
+files equal. At 045c82b the stage gave the derivative's hresetn its port buffer and left dpd_top's files byte for
+byte as they were.
 
-To rebuild either part, check out its commit and run `make signoff CONFIG=dpd_top` or `make signoff
-CONFIG=dpd_top_4lane`. This is the release 1.4 candidate of both parts; no release run (`--release`) was made.
+To rebuild either part, check out commit 6225886 or later and run `make signoff CONFIG=dpd_top` or `make signoff
+CONFIG=dpd_top_4lane`. This is the release 1.4 candidate of both parts; the integration notes still describe
+release 1.3's layouts (Open items).
 
 Release 1.3's layouts are of the RTL before the mends and hold faults X1 and X2: the derivative at commit
 90d1373 (SIGNOFF PASS, 29 checks, and --release, 30 checks; its views' timing check fails at hresetn's recovery
@@ -51,11 +56,11 @@ out its commit and run `make signoff CONFIG=...`.
 Release 1.2 (commit c9092c3) and release 1.1 (commit 3bed069, the 115 MHz two-lane part) stay available; to build
 one, check out its commit and run `make signoff`. Their runs are in runs/release_1_2.rst and runs/release_1_1.rst.
 
-Four lanes come to about twice the requirements' estimate of 34,000 cells as placed (63,979 as placed in the
-derivative's run at 84226e1, whose layout picture is runs/images/four_lane_release_1_4.png; 64,583 in release 1.3;
+Four lanes come to about twice the requirements' estimate of 34,000 cells as placed (63,980 as placed in the
+derivative's run at 6225886, whose layout picture is runs/images/four_lane_release_1_4.png; 64,583 in release 1.3;
 two lanes: 46,308 in release 1.3 and 45,898 with the mended RTL).
 
-![Final layout of dpd_top_4lane with the mended RTL, from the run at 84226e1 (scripts/layout_picture.py)](runs/images/four_lane_release_1_4.png)
+![Final layout of dpd_top_4lane with the mended RTL, from the run at 6225886 (scripts/layout_picture.py)](runs/images/four_lane_release_1_4.png)
 
 ## Targets and results
 
@@ -63,11 +68,11 @@ The 1.2 figures come from the release 1.2 run (c9092c3); the 1.3 release run of 
 that layout and gave the same sign-off figures (runs/release_1_3.rst). The 1.1 figures come from the release 1.1
 run (3bed069); those two columns are layouts of the RTL before the mends, as is the derivative's release 1.3
 layout (90d1373), whose figures are in runs/release_1_3.rst. The columns of the mended RTL come from the sign-off
-runs at 941ec2b (dpd_top, the layout of 736c2b1) and 84226e1 (the derivative), runs/release_1_4.rst: SIGNOFF PASS
-(29 checks) in each, the figures recorded in runs/signoff.csv, and the own checks of the same makes. Every column is
+runs at 941ec2b (dpd_top, the layout of 736c2b1) and 6225886 (the derivative, flow of 045c82b),
+runs/release_1_4.rst: SIGNOFF PASS (29 checks) in each, the figures recorded in runs/signoff.csv, and the own checks of the same makes. Every column is
 signed off. The derivative's limits are those of signoff/dpd_top_4lane.limits.toml where they differ.
 
-| target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | mended RTL at 941ec2b (736c2b1), 125 MHz | dpd_top_4lane, mended RTL at 84226e1, 115 MHz | run |
+| target | limit | 1.1 at 115 MHz | 1.2 and 1.3 at 125 MHz | mended RTL at 941ec2b (736c2b1), 125 MHz | dpd_top_4lane, mended RTL at 6225886, 115 MHz | run |
 |---|---|---|---|---|---|---|
 | power on the workload, typical corner | 58.8 mW at most | 48.3 mW | 52.0 mW | 51.9 mW | 44.3 mW | release runs; sign-off power |
 | clock network power on the workload | 12 mW at most (plan) | 8.5 mW | 8.60 mW | 8.46 mW | 7.75 mW | release runs, sign-off power |
@@ -81,7 +86,7 @@ signed off. The derivative's limits are those of signoff/dpd_top_4lane.limits.to
 | register-file path group with its read arc, no exception | own group | +0.512 ns | +0.801 ns (read arc +2.305 ns) | +2.104 ns (read arc), entry-gate enables +2.731 ns | +2.054 ns (read arc), entry-gate enables +3.016 ns | release runs, make checks |
 | core_clk spread over the registers at slow | 0.5 ns at most (plan) | 0.99 ns | 0.446 ns | 0.491 ns | 0.939 ns, open | release runs, make checks |
 | clock-pin slew at typical | 150 ps | passed | 134 ps | 122 ps | 120 ps | release runs, sign-off clocks |
-| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 45,898 (34,307 buffers and ties aside; 37,263 at synthesis) | 63,979 (48,700 buffers and ties aside; 59,222 at synthesis; at most 102,000) | release runs, sign-off size |
+| cells as placed | about 34,000, at most 68,000 | 47,438 | 46,308 | 45,898 (34,307 buffers and ties aside; 37,263 at synthesis) | 63,980 (48,700 buffers and ties aside; 59,222 at synthesis; at most 102,000) | release runs, sign-off size |
 | die area | 2,500,000 um2 at most; 2,870,000 for the derivative | 2,491,142 um2 | 2,491,142 um2 | 2,491,142 um2 | 2,858,355 um2 (frozen outline), goal passed | release runs, floorplan |
 | starting utilization | 52% +-1 | 51.95% | 51.81% | 51.86% | 52.02% | floorplan check |
 | aspect | about 2:1, long edge south | 2.07:1 | 2.07:1 | 2.07:1 | 2.00:1 | floorplan check |
@@ -98,7 +103,7 @@ signed off. The derivative's limits are those of signoff/dpd_top_4lane.limits.to
 | coverage | 90% of lines and branches | 99.6% and 98.5% | 99.6% and 98.7% | 99.8% and 98.9% | 99.8% and 98.7% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 28 of 30 and 16 of 20 | 28 of 30 and 17 of 20 (16 at 736c2b1) | 29 of 30 and 18 of 20 | sign-off mutants |
 | scan chains balanced within 10% | 10% | 554 to 555 flops, shift passed | 568 to 569 flops, shift passed | 570 to 571 flops, shift passed | 693 to 694 flops, shift passed | make checks |
-| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed in both runs | passed (9.5 ps, within 10) | LEF passed; models fail at hresetn (144.1 ps), open | release runs, make checks |
+| hand-off views | LEF pins and model timing agree with the layout | passed (6 ps) | passed (8.9 ps), with OCV and output hold; `make views` passed in both runs | passed (9.5 ps, within 10) | passed (7.4 ps) | release runs, make checks |
 
 The lane count of dpd_top is 2, chosen from trial synthesis (runs/trial_synthesis.rst): 41,095 cells against
 62,182 at four lanes. Its update goal is stated at two lanes; the derivative's at four.
@@ -119,15 +124,12 @@ The mended RTL (5f5b465 and later):
   stage was left as it is, so that neither part's detailed route had to run again.
 - The derivative's core_clk registers spread 0.939 ns at slow (plan: 0.5 ns); sign-off's port-skew rule passes
   (0.419 ns of 0.5).
-- The derivative's views of the signed-off layout (`make CONFIG=dpd_top_4lane views`, on the layout that 712f789
-  and 3470a32 build) pass their LEF check and fail their timing check at hresetn only: the model reads the recovery check
-  144.1 ps later than flat timing at slow and the removal check 130.3 ps later (50.1 and 45.3 ps at fast), against
-  10 ps; every other port is within the 10 ps, the outputs within 0.5 ps. In this layout hresetn has no
-  port buffer: from its pin at x = 40 um on the south edge the port net (0.10 pF at slow) runs about 470 um north
-  to two buf_1 fanout buffers and four antenna diodes at y = 370 um, where dpd_top has a buf_4 beside the pin.
-  Views written without the chip SDC's driving cells moved hresetn to +68.9 ps and every other input to 15 to 23
-  ps, so that is not the fix (runs/release_1_4.rst). A chip that takes these models should time hresetn's removal with
-  0.13 ns more margin at slow and 0.05 ns at fast (signoff/pending).
+- The repair stage's buffer_ports gave the derivative's hresetn no port buffer (its net already drove two fanout
+  buffers from timing-driven placement), and the hand-off model then read hresetn's recovery 144.1 ps late. The
+  last ECO stage now adds the buffer (045c82b) and the views pass; the repair stage itself is unchanged, so that
+  neither part's placement had to run again.
+- The integration notes describe release 1.3's layouts; the mended RTL's figures stand in this README and in
+  runs/release_1_4.rst.
 - The answering side of a handshake under the destination reset (design review X3) is covered by two unit
   tests and needs no RTL change: an answer in the reset's own cycle always aborts (ERROR), and the held response of
   an answer before the reset never changes (`make unit-tests`; doc/verification.rst, Unit benches).
