@@ -23,9 +23,11 @@ The same design is built in two configurations (specification, Configurations). 
 the part that these notes describe in full. dpd_top_4lane, four lanes at 115 MHz, is the second part of release
 1.3, signed off at commit 90d1373 (runs, release 1.3); its figures below come from that run, its south-edge pin
 positions stand in the table under Pins, and ``make CONFIG=dpd_top_4lane views`` writes its views into
-build/views_4lane, with the same files and checks as dpd_top's. Its LEF check passes; its timing check fails at
-hresetn's recovery and removal (up to 64.6 ps from flat timing against 10 ps), so its timing models are not yet a
-hand-off.
+build/views_4lane, with the same files and checks as dpd_top's. On that layout its LEF check passes and its
+timing check fails at hresetn's recovery and removal (up to 64.6 ps from flat timing against 10 ps), so those
+timing models are not a hand-off. The derivative's layout of the mended RTL (commit 6225886, runs, release 1.4)
+has a port buffer at hresetn, and its views pass both checks (largest difference 7.4 ps); these notes do not yet
+give that layout's figures, which stand in the README and in runs, release 1.4.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,9 @@ dpd_top release notes
 After release 1.3
 -----------------
 
-These changes are on main and not yet released. dpd_top's layout of the mended RTL passed sign-off at commit
-736c2b1; the derivative's has not been built to the end (runs, release 1.4).
+These changes are on main and not yet released. With the mended RTL, dpd_top passed sign-off at commit 941ec2b
+(the layout of 736c2b1) and its release run at 6225886, and the derivative passed sign-off at 6225886 with its
+views' checks (runs, release 1.4).
 
 - RTL. cdc_handshake loads its held request only while the flop hold_open is set, which the source reset clears
   (design review X1); source_ready rises one source cycle later after a reset or an abort, and normal handshakes
@@ -15,14 +16,18 @@ These changes are on main and not yet released. dpd_top's layout of the mended R
   (dpd_top interface, Table window).
 - Tests. Unit benches of the handshake under a skewed source reset and of the engine with a load applied in
   mid-normalize, both seen to fail before the mends and run by ``make ci``; a bench that measures the interface's
-  cycle figures (``make interface-figures``).
+  cycle figures (``make interface-figures``). Two more tests of the handshake assert the destination reset around
+  the answer (design review X3); they pass on the RTL, and fail where the reset reaches the peer synchronizer more
+  than one hclk period after the acknowledge flag.
 - Limits. Both parts' locked limits hold the static IR drop to the block's 0.5% share of the 3% limit.
 - Flow. Incremental global routes allow congestion and each repair block ends with a whole route, which may leave
   up to 100 edges of overflow to the detailed router, and the antenna repair is then left to the detailed route;
   the ECO buffers a path that sizing cannot mend. In dpd_top, global placement holds the table read-back registers
   under their SRAM pins and the access handshake's response registers just under them, so that the register read
   path stays south of the table row. A scripted ECO stage on the routed database (flow/clock_eco.tcl) gives a
-  clock leaf whose registers stand on both sides of the table row a buffer for the far ones.
+  clock leaf whose registers stand on both sides of the table row, or whose clock-pin slew at typical exceeds
+  0.135 ns, a buffer for the far ones, doubles the drive of a net with a pin over its slew limit, and gives an input
+  without a buffer at its pin a buf_4 there (the derivative's hresetn, whose views then pass).
 - Documents. The interface gives the held-capture update durations, the first pair's edge, the table window's
   bound, the diagonal load's rule and the core-reset rules in full; the specification's lane scaling of tabulate
   and its power-grid rows are corrected. Later corrections: a table read can get 11 wait states, the first access

@@ -458,6 +458,26 @@ Runs
      - 0
      - 2.418
      - 45,898 (34,307 buffers and ties aside)
+   * - dpd_top_4lane, mended RTL, port buffer at hresetn (release_1_4.rst)
+     - 6225886 (last ECO of 045c82b on the routed database of the run at dcf4027)
+     - GDS, whole sign-off; SIGNOFF PASS (29 checks), own checks, views' checks
+     - +0.427 (slow, extracted)
+     - 0.00
+     - +0.017
+     - 0
+     - 0
+     - 2.781
+     - 63,980 (48,700 buffers and ties aside)
+   * - dpd_top, mended RTL, release run (release_1_4.rst)
+     - 6225886 (layout of 941ec2b, rebuilt byte for byte at 045c82b)
+     - signoff run --release; SIGNOFF PASS (30 checks)
+     - +0.274 (slow, extracted)
+     - 0.00
+     - +0.025
+     - 0
+     - 0
+     - 2.418
+     - 45,898 (34,307 buffers and ties aside)
    * - dpd_top_4lane, mended RTL, region at 35% and capped at 0.80 (release_1_4.rst)
      - dcf4027 with that setting
      - global route
