@@ -241,6 +241,26 @@ module cdc_tb;
         auto_answer   = 1'b1;
     endtask
 
+    // The destination answers value at the next destination edge; returns at that edge.
+    task automatic answer(input logic [7:0] value);
+        @(negedge destination_clk);
+        destination_response = value;
+        destination_respond  = 1'b1;
+        @(posedge destination_clk);
+    endtask
+
+    // The destination reset reaches the acknowledge flag and serving now, and the peer synchronizer's input and
+    // the other flops skew later.
+    task automatic flag_first_reset(input real skew);
+        force dut.acknowledge_flag = 1'b0;
+        force dut.serving          = 1'b0;
+        #(skew);
+        destination_rst_n = 1'b0;
+        #0.1;
+        release dut.acknowledge_flag;
+        release dut.serving;
+    endtask
+
     // An answer in the very destination cycle in which the reset arrives: the reset has reached some of the
     // destination's flops before the edge, so the answer may be corrupt (modelled as 0xEE). The acknowledge flag
     // takes it at the edge and the reset clears the flag flag_delay after it, a pulse that the source may
@@ -251,36 +271,25 @@ module cdc_tb;
         start_unanswered(8'h5A);
         what = $sformatf("source shifted %.1f ns, flag cleared %.2f ns after the edge, peer %.3f ns later",
                          source_shift, flag_delay, skew);
-        @(negedge destination_clk);
-        destination_response = 8'hEE;
-        destination_respond  = 1'b1;
-        @(posedge destination_clk);
+        answer(8'hEE);
         #(flag_delay);
-        force dut.acknowledge_flag = 1'b0;
-        force dut.serving          = 1'b0;
         destination_respond = 1'b0;
-        #(skew);
-        destination_rst_n = 1'b0;
-        #0.1;
-        release dut.acknowledge_flag;
-        release dut.serving;
+        flag_first_reset(skew);
         end_after_reset(what);
         if (outcome_done)
             fail($sformatf("%s: completed with %02h, the answer of the reset's cycle", what, outcome_response));
     endtask
 
     // A destination that answered (0xA5 for 0x5A) delay after its answering edge is reset, the reset reaching
-    // the acknowledge flag first: that opens the response load's request term while the request is still seen.
+    // the acknowledge flag first: that opens the response load's request term while the request is still seen
+    // (serving is already clear after an answer).
     // The held response must not change, and a completed handshake must carry the answer.
     task automatic reset_after_answer(input real delay, input real skew);
         string what;
         start_unanswered(8'h5A);
         what = $sformatf("source shifted %.1f ns, reset %.1f ns after the answer, peer %.3f ns later",
                          source_shift, delay, skew);
-        @(negedge destination_clk);
-        destination_response = 8'hA5;
-        destination_respond  = 1'b1;
-        @(posedge destination_clk);
+        answer(8'hA5);
         fork
             begin
                 @(negedge destination_clk);
@@ -289,11 +298,7 @@ module cdc_tb;
             end
         join_none
         #(delay);
-        force dut.acknowledge_flag = 1'b0;
-        #(skew);
-        destination_rst_n = 1'b0;
-        #0.1;
-        release dut.acknowledge_flag;
+        flag_first_reset(skew);
         if (dut.response_hold != 8'hA5)
             fail($sformatf("%s: held response %02h", what, dut.response_hold));
         end_after_reset(what);
