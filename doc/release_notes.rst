@@ -6,7 +6,8 @@ After release 1.3
 
 These changes are on main and not yet released. With the mended RTL, dpd_top passed sign-off at commit 941ec2b
 (the layout of 736c2b1) and its release run at 6225886, and the derivative passed sign-off at 6225886 with its
-views' checks (runs, release 1.4).
+views' checks and its release run at 3b5f26d (runs, release 1.4). The integration notes still describe release
+1.3's layouts.
 
 - RTL. cdc_handshake loads its held request only while the flop hold_open is set, which the source reset clears
   (design review X1); source_ready rises one source cycle later after a reset or an abort, and normal handshakes

@@ -468,6 +468,16 @@ Runs
      - 0
      - 2.781
      - 63,980 (48,700 buffers and ties aside)
+   * - dpd_top_4lane, mended RTL, release run (release_1_4.rst)
+     - 3b5f26d (the build of the run at 6225886)
+     - signoff run --release; SIGNOFF PASS (30 checks)
+     - +0.427 (slow, extracted)
+     - 0.00
+     - +0.017
+     - 0
+     - 0
+     - 2.781
+     - 63,980 (48,700 buffers and ties aside)
    * - dpd_top, mended RTL, release run (release_1_4.rst)
      - 6225886 (layout of 941ec2b, rebuilt byte for byte at 045c82b)
      - signoff run --release; SIGNOFF PASS (30 checks)

@@ -458,16 +458,29 @@ not applicable: frozen, rebuilt, levels, faults``, with the record check passing
 hold +0.025 ns, 51.86 mW, clock network 8.46 mW, clock-pin slew 121.7 ps, IR drop 0.065%, DRC clean in 1,560 s,
 45,898 cells, coverage 99.8% and 98.9%, mutants 28 of 30 and 16 of 20 in control).
 
+The derivative's clone, brought to 3b5f26d (its new record committed; no flow or RTL file changed), then ran
+``signoff run signoff/dpd_top_4lane.toml -D flow=build/flow_4lane --release -j 8`` on the same build:
+``SIGNOFF PASS dpd_top_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the record check 18 of
+18, with the figures above (DRC clean in 1,453 s; the same three mutant survivors). Both parts have therefore
+passed a release run with the mended RTL, on flows that equal 045c82b's.
+
+Commit e62ec1a changed only the last ECO stage's header comment, which changes the stage's hash. Clones at e62ec1a
+and 6882fbd with copies of both builds ran ``make finish`` again (dpd_top's clock ECO 1,833 s at 6 threads): its
+report lines, clock_eco.odb, final.odb, final.def and final.v are byte for byte those above, and strmcmp finds the
+GDS equal. The derivative's rerun is given below.
+
 What was not run
 ----------------
 
-The function of the mended RTL is covered by the sign-off bench at both lane counts (in
+The integration notes were not brought to the mended RTL's layouts; they describe release 1.3's. DRC density
+rules were not run, and the SRAMs stay the kit's black boxes in DRC and LVS. The function of the mended RTL is covered by the sign-off bench at both lane counts (in
 each sign-off above: 16 of 16 bench items, update 59,971 and 31,383 cycles, latency 12), by the sign-off coverage
 and mutant checks at each lane count, and by the unit benches. CI (.ci/run in a clean clone with an empty HOME,
 at a lower priority beside two layout runs) ran to its last step at a14f089 in about 31 minutes; its log shows no
 failed make target or check (the early sign-offs read PARTIAL, as on every placement), and its exit status was
 not captured. At eb5f12a it ran again the same way and exited 0 in about 36 minutes; 3470a32 changes only the last ECO
-stage, which CI does not run.
+stage, which CI does not run. At 4494ded it ran again the same way (nice 10, beside the derivative's release run
+and dpd_top's clock ECO) and printed ``CI exit 0``.
 
 Interface figures: table window and resets
 ------------------------------------------

@@ -25,8 +25,8 @@ and "Port buffer at hresetn and release runs"):
   commit 6225886 `signoff run signoff/dpd_top.toml --release` passed (30 checks).
 - dpd_top_4lane at commit 6225886 (flow of 045c82b): the last ECO stage gave hresetn a port buffer beside its pin,
   and `make signoff CONFIG=dpd_top_4lane THREADS=8 SIGNOFF_ARGS=--record` ended with SIGNOFF PASS (29 checks) and
-  every own check of that make; its views pass their LEF and timing checks (largest difference 7.4 ps). Its
-  release run is in runs/release_1_4.rst.
+  every own check of that make; its views pass their LEF and timing checks (largest difference 7.4 ps). At commit
+  3b5f26d (its new record) `signoff run signoff/dpd_top_4lane.toml --release` passed on the same build (30 checks).
 
 Three flow changes closed them. Global placement holds the table read-back registers under their SRAM pins and the
 access handshake's 33 response registers in an array just under them (0cf5a0d), so that the core's register read
