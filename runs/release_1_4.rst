@@ -467,7 +467,9 @@ passed a release run with the mended RTL, on flows that equal 045c82b's.
 Commit e62ec1a changed only the last ECO stage's header comment, which changes the stage's hash. Clones at e62ec1a
 and 6882fbd with copies of both builds ran ``make finish`` again (dpd_top's clock ECO 1,833 s at 6 threads): its
 report lines, clock_eco.odb, final.odb, final.def and final.v are byte for byte those above, and strmcmp finds the
-GDS equal. The derivative's rerun is given below.
+GDS equal. The derivative's clone at 6882fbd did the same (clock ECO 676 s at 8 threads): the same report, the
+same four files byte for byte, and strmcmp equal. Both sign-offs and release runs therefore hold for the layouts
+that 6882fbd and later commits build.
 
 What was not run
 ----------------

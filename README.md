@@ -44,7 +44,8 @@ ran on both parts' routed databases and wrote the same databases, DEF and netlis
 files equal. At 045c82b the stage gave the derivative's hresetn its port buffer and left dpd_top's files byte for
 byte as they were.
 
-To rebuild either part, check out commit 6225886 or later and run `make signoff CONFIG=dpd_top` or `make signoff
+Both layouts were built again at 6882fbd and came out byte for byte the same. To rebuild either part, check out
+commit 6225886 or later and run `make signoff CONFIG=dpd_top` or `make signoff
 CONFIG=dpd_top_4lane`. This is the release 1.4 candidate of both parts; the integration notes still describe
 release 1.3's layouts (Open items).
 
