@@ -482,7 +482,8 @@ at a lower priority beside two layout runs) ran to its last step at a14f089 in a
 failed make target or check (the early sign-offs read PARTIAL, as on every placement), and its exit status was
 not captured. At eb5f12a it ran again the same way and exited 0 in about 36 minutes; 3470a32 changes only the last ECO
 stage, which CI does not run. At 4494ded it ran again the same way (nice 10, beside the derivative's release run
-and dpd_top's clock ECO) and printed ``CI exit 0``.
+and dpd_top's clock ECO) and printed ``CI exit 0``, and at 6882fbd, the last commit that changed a test, again
+``CI exit 0`` (about 31 minutes).
 
 Interface figures: table window and resets
 ------------------------------------------
