@@ -353,7 +353,7 @@ Two unit benches check what the top-level bench cannot reach. ``make unit-tests`
   At commit 6225886, which added them, answer_reset ran 1,200 answers, the source took the response in 74 and all
   1,200 aborted; reset_after_answer ran 400, the source took the response in 321 and 302 aborted (in the rest the
   reset came after the handshake had ended). The same counts came again after the two tests' answer and reset steps
-became shared tasks (the commit after 4494ded). Run on a bad input, with the reset reaching the peer synchronizer
+became shared tasks (6882fbd). Run on a bad input, with the reset reaching the peer synchronizer
   10.5 ns after the flag (``vvp ... +test=answer_reset +peer_skew=10.5``, more than one hclk period and so beyond
   the crossing budget), answer_reset failed: 33 of 300 accesses completed with 0xEE.
 - tests/unit/engine_tb.sv (tests/unit/run_engine.sh, Verilator) runs the adaptation engine alone at LANES 2 to 6
